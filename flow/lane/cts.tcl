@@ -1,18 +1,9 @@
 source flow/common.tcl
 source flow/lane/settings.tcl
+source flow/backend.tcl
 
 # both corners in one session, so that repair sees setup at slow and hold at fast
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [macro_lefs $macros] {
-    read_lef $lef
-}
-foreach corner {slow fast} {
-    foreach lib [corner_libs $corner $macros] {
-        read_liberty -corner $corner $lib
-    }
-}
+read_corners {slow fast} $macros
 read_db $build/6_stitch.odb
 read_sdc $sdc_func
 set_wire_values
@@ -20,10 +11,6 @@ set_routing_layers -signal [join $signal_layers -]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # late arrival of the rising clock edge at a pin
 proc rise_arrival {pin_name corner} {

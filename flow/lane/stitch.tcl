@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/lane/settings.tcl
+source flow/backend.tcl
 
 read_kit slow $macros
 read_db $build/5_place.odb
@@ -8,97 +9,6 @@ set_wire_values
 set_routing_layers -signal [join $signal_layers -]
 
 set block [ord::get_db_block]
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc port_net {name} {
-    set port [$::block findBTerm $name]
-    if {$port eq "NULL"} {
-        error "stitch: no port $name"
-    }
-    $port getNet
-}
-
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return NULL
-}
-
-# Nearest-neighbour order from the chain's input pin, then 2-opt with both
-# ends held, which takes out the long returns that the greedy order leaves.
-# points maps each flop to its centre; the result is the flops in order.
-proc chain_order {start end points} {
-    set names [dict keys $points]
-    set here $start
-    set order {}
-    while {[llength $names]} {
-        lassign $here here_x here_y
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach name $names {
-            lassign [dict get $points $name] x y
-            set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $index
-            }
-            incr index
-        }
-        set name [lindex $names $best]
-        lappend order $name
-        set here [dict get $points $name]
-        set names [lreplace $names $best $best]
-    }
-
-    set xs [list [lindex $start 0]]
-    set ys [list [lindex $start 1]]
-    foreach name $order {
-        lassign [dict get $points $name] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    lappend xs [lindex $end 0]
-    lappend ys [lindex $end 1]
-    set last [expr {[llength $xs] - 1}]
-    set passes 0
-    set improved 1
-    while {$improved && $passes < 50} {
-        set improved 0
-        incr passes
-        for {set i 0} {$i < $last - 2} {incr i} {
-            set ax [lindex $xs $i]
-            set ay [lindex $ys $i]
-            set bx [lindex $xs $i+1]
-            set by [lindex $ys $i+1]
-            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-            for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
-                set cx [lindex $xs $j]
-                set cy [lindex $ys $j]
-                set dx [lindex $xs $j+1]
-                set dy [lindex $ys $j+1]
-                set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy)
-                                - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
-                if {$gain > 0} {
-                    set xs [lreplace $xs $i+1 $j {*}[lreverse [lrange $xs $i+1 $j]]]
-                    set ys [lreplace $ys $i+1 $j {*}[lreverse [lrange $ys $i+1 $j]]]
-                    set order [lreplace $order $i $j-1 {*}[lreverse [lrange $order $i $j-1]]]
-                    set bx $cx
-                    set by $cy
-                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-                    set improved 1
-                }
-            }
-        }
-    }
-    return $order
-}
 
 # scan flops
 set flops {}
@@ -271,14 +181,7 @@ if {[dict size $seen] != [llength $flops] || [llength $twice]
     error "stitch: chains hold [dict size $seen] of [llength $flops] flops, lengths $lengths, [llength $twice] flops twice"
 }
 
-# every endpoint timed, the scan inputs of the flops now included
-check_setup -verbose -unconstrained_endpoints > $build/6_stitch_unconstrained.rpt
-set report [open $build/6_stitch_unconstrained.rpt]
-set untimed [lsearch -all -inline -not [split [string trim [read $report]] \n] Warning:*]
-close $report
-if {[llength $untimed]} {
-    error "stitch: [llength $untimed] endpoints are not timed, such as [lrange $untimed 0 4]"
-}
+require_timed_endpoints $build/6_stitch_unconstrained.rpt
 
 # chain lengths and wire estimate
 estimate_parasitics -placement

@@ -11,13 +11,13 @@ cts-top: $(TOP)/7_cts.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
-$(eval $(call layout_stage,$(TOP),6_stitch,5_place.def,flow/top/stitch.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,$(TOP),6_stitch,5_place.def,flow/top/stitch.tcl,flow/backend.tcl $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(TOP),7_cts,6_stitch.def,flow/top/cts.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,$(TOP),8_route,7_cts.def,flow/top/route.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,$(TOP),8_route,7_cts.def,flow/top/route.tcl,flow/backend.tcl $(TOP_VIEWS)))
 
 # fill, checks and timing of the routed top, as final.odb and final.def
 $(TOP)/final.md5: $(TOP)/8_route.def FORCE
-	$(call stamp,$(TOP)/8_route.def flow/top/finish.tcl $(TOP_VIEWS),)
+	$(call stamp,$(TOP)/8_route.def flow/top/finish.tcl flow/backend.tcl $(TOP_VIEWS),)
 $(TOP)/final.odb: $(TOP)/final.md5
 	$(call place_and_route,flow/top/finish.tcl,$(TOP)/final.log)
 $(TOP)/final.def: $(TOP)/final.odb
@@ -31,7 +31,7 @@ TOP_CELL_GDS := $(call kit_file,gds/sg13g2_stdcell.gds) \
                 $(foreach macro,$(TOP_MACROS),$(call kit_file,gds/$(macro).gds,$(SRAM_FOLDERS)))
 
 $(TOP)/9_gds.md5: $(TOP)/final.def $(LANE)/final.gds FORCE
-	$(call stamp,$(TOP)/final.def flow/top/gds.py flow/lane/gds.py $(KIT_LAYERS) $(TOP_LEFS) $(TOP_CELL_GDS) $(LANE)/final.gds,)
+	$(call stamp,$(TOP)/final.def flow/gds.py $(KIT_LAYERS) $(TOP_LEFS) $(TOP_CELL_GDS) $(LANE)/final.gds,)
 $(TOP)/final.gds: $(TOP)/9_gds.md5
-	$(PYTHON_EXE) flow/top/gds.py --def $(TOP)/final.def --out $@ --lyt $(KIT_LAYERS) --lef $(TOP_LEFS) \
+	$(PYTHON_EXE) flow/gds.py --def $(TOP)/final.def --out $@ --lyt $(KIT_LAYERS) --lef $(TOP_LEFS) \
 	    --gds $(TOP_CELL_GDS) --blocks $(LANE)/final.gds --black-box rx_converter > $(TOP)/9_gds.log 2>&1

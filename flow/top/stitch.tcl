@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/backend.tcl
 
 read_kit slow $macros
 read_lef $converter_lef
@@ -14,27 +15,6 @@ set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc port_net {name} {
-    set port [$::block findBTerm $name]
-    if {$port eq "NULL"} {
-        error "stitch: no port $name"
-    }
-    $port getNet
-}
-
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return NULL
-}
 
 proc lane_pin {lane name} {
     set pin [[$::block findInst $lane] findITerm $name]
@@ -68,75 +48,6 @@ proc clock_source {pin} {
         set net [$input getNet]
     }
     error "stitch: the clock of [[$pin getInst] getName] comes from no clock port"
-}
-
-# Nearest-neighbour order from the segment's input pin, then 2-opt with
-# both ends held, as in the lane. points maps each flop to its centre.
-proc chain_order {start end points} {
-    set names [dict keys $points]
-    set here $start
-    set order {}
-    while {[llength $names]} {
-        lassign $here here_x here_y
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach name $names {
-            lassign [dict get $points $name] x y
-            set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $index
-            }
-            incr index
-        }
-        set name [lindex $names $best]
-        lappend order $name
-        set here [dict get $points $name]
-        set names [lreplace $names $best $best]
-    }
-
-    set xs [list [lindex $start 0]]
-    set ys [list [lindex $start 1]]
-    foreach name $order {
-        lassign [dict get $points $name] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    lappend xs [lindex $end 0]
-    lappend ys [lindex $end 1]
-    set last [expr {[llength $xs] - 1}]
-    set passes 0
-    set improved 1
-    while {$improved && $passes < 50} {
-        set improved 0
-        incr passes
-        for {set i 0} {$i < $last - 2} {incr i} {
-            set ax [lindex $xs $i]
-            set ay [lindex $ys $i]
-            set bx [lindex $xs $i+1]
-            set by [lindex $ys $i+1]
-            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-            for {set j [expr {$i + 2}]} {$j < $last} {incr j} {
-                set cx [lindex $xs $j]
-                set cy [lindex $ys $j]
-                set dx [lindex $xs $j+1]
-                set dy [lindex $ys $j+1]
-                set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy)
-                                - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
-                if {$gain > 0} {
-                    set xs [lreplace $xs $i+1 $j {*}[lreverse [lrange $xs $i+1 $j]]]
-                    set ys [lreplace $ys $i+1 $j {*}[lreverse [lrange $ys $i+1 $j]]]
-                    set order [lreplace $order $i $j-1 {*}[lreverse [lrange $order $i $j-1]]]
-                    set bx $cx
-                    set by $cy
-                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
-                    set improved 1
-                }
-            }
-        }
-    }
-    return $order
 }
 
 # Takes out the cells that drove a cut-off scan net and now drive nothing.
@@ -475,19 +386,7 @@ foreach segments $chains {
         lappend heads [string map {\\ ""} "[lindex $order 0]/SCD"]
     }
 }
-check_setup -verbose -unconstrained_endpoints > $build/6_stitch_unconstrained.rpt
-set report [open $build/6_stitch_unconstrained.rpt]
-set untimed {}
-foreach line [split [string trim [read $report]] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match Warning:* $line] && $line ni $heads} {
-        lappend untimed $line
-    }
-}
-close $report
-if {[llength $untimed]} {
-    error "stitch: [llength $untimed] endpoints are not timed, such as [lrange $untimed 0 4]"
-}
+require_timed_endpoints $build/6_stitch_unconstrained.rpt $heads
 
 # chain order, the lanes' own chains standing in by name
 set order_file [open $build/scan_chains.txt w]

@@ -1,21 +1,44 @@
-"""Stream the routed top to GDS with the kit's cell layouts and the routed lane's GDS.
+"""Stream a routed level to GDS with the kit's cell layouts and the GDS of
+its hardened blocks.
 
-usage: python3 flow/top/gds.py --def DEF --out GDS --lyt LYT --lef LEF... --gds GDS...
-                               --blocks GDS... [--black-box NAME...]
+usage: python3 flow/gds.py --def DEF --out GDS --lyt LYT --lef LEF... --gds GDS...
+                           [--blocks GDS...] [--black-box NAME...]
 """
 
 import argparse
-import importlib.util
 import os
+import re
 import sys
 
 import klayout.db as kdb
 
-# the DEF readers of the lane's stream script
-_spec = importlib.util.spec_from_file_location(
-    "lane_gds", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lane", "gds.py"))
-lane_gds = importlib.util.module_from_spec(_spec)
-_spec.loader.exec_module(lane_gds)
+
+KEYWORDS = {"NEW", "RECT", "MASK", "VIRTUAL", "SHAPE", "STYLE", "USE", "ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def used_vias(def_file):
+    """Vias that the DEF's wires place: the names that follow a point."""
+    used = set()
+    section = None
+    with open(def_file) as source:
+        for line in source:
+            words = line.split()
+            if words and words[0] in ("NETS", "SPECIALNETS"):
+                section = words[0]
+            elif words and words[0] == "END":
+                section = None
+            elif section:
+                used.update(name for name in re.findall(r"\)\s+([A-Za-z]\w*)", line) if name not in KEYWORDS)
+    return used
+
+
+def component_count(def_file):
+    with open(def_file) as source:
+        for line in source:
+            match = re.match(r"COMPONENTS\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+    return 0
 
 
 def main():
@@ -29,6 +52,9 @@ def main():
     parser.add_argument("--black-box", nargs="+", default=[])
     arguments = parser.parse_args()
 
+    # LEF paths are given whole: the technology file's own list counts from
+    # the DEF's folder, and a LEF that is not found loses the vias with only
+    # a warning.
     technology = kdb.Technology()
     technology.load(arguments.lyt)
     options = technology.load_layout_options
@@ -41,6 +67,7 @@ def main():
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
 
+    # cell layouts, merged by name into the cells that the DEF placed
     for gds in arguments.gds:
         layout.read(gds)
 
@@ -68,13 +95,13 @@ def main():
         if not empty and name in arguments.black_box:
             problems.append(f"black box {name} has a layout")
 
-    used = lane_gds.used_vias(arguments.def_file)
+    used = used_vias(arguments.def_file)
     for name in sorted(used):
         cell = layout.cell("VIA_" + name) or layout.cell(name)
         if cell is None or cell.is_empty():
             problems.append(f"via {name} has no shapes")
 
-    expected = lane_gds.component_count(arguments.def_file)
+    expected = component_count(arguments.def_file)
     instances = sum(1 for instance in top.each_inst() if not instance.cell.name.startswith("VIA_"))
     if instances != expected:
         problems.append(f"{instances} cell instances against {expected} components in the DEF")
