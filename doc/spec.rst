@@ -544,3 +544,38 @@ below the 1.8 G that the function needs. The excess over the plan lies in the
 top's own logic, chiefly the canceller's two complex multipliers that the
 fixed-order cancellation pass needs, which no choice of the parameter
 changes.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``d515b37``, the last change to ``rtl/`` and
+``designs/``. Both levels were routed and signed off from it, and a later RTL
+change needs a reason from a sign-off report, a review row or a failing
+test.
+
+The outline follows from the 54% utilization of the partitions. The lane's
+core of 380 rows by 899.52 um (1,292,071 um2) holds its placed cells and
+SRAMs at 54%, so the lane's die is 910.08 x 1,451.52 um (1,320,999 um2).
+The top's core is one row taller than the lane's die on each side, 384 rows
+or 1,451.52 um, and its die 1,459.08 um high with the margins. The 4:1 strip
+is then 5,836.32 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``aphid_lane`` die
+     - 910.08
+     - 1,451.52
+     - 1,320,999
+   * - ``aphid_ssp`` die
+     - 5,836.32
+     - 1,459.08
+     - 8,515,658
+
+These figures stand as goals in the sign-off configuration of each level
+(``die_area_um2`` at most the area above, and the top's width at four times
+its height), so a run fails on a larger outline.

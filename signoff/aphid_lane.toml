@@ -87,3 +87,8 @@ hold = { scan_en_in = 0, scan_mode_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# outline from the 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1320999.4
