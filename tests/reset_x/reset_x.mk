@@ -7,16 +7,7 @@ RESET_X_TIMEOUT_S ?= 300
 # the lane inside the top netlist: netlist or rtl
 RESET_X_TOP_LANE ?= netlist
 
-# kit models
-RESET_X_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-RESET_X_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RESET_X_MODELS := $(RESET_X_CELLS)/sg13g2_udp.v $(RESET_X_CELLS)/sg13g2_stdcell.v \
-    $(RESET_X_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(RESET_X_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $(RESET_X_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $(RESET_X_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-    $(RESET_X_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-RESET_X_CONVERTER := tb/rx_converter_feed_pkg.sv tb/rx_converter_model.sv
+include tests/harness/harness.mk
 
 # RTL of a level as its design file lists it, taken from RESET_X_RTL_DIR, with the converter's
 # model in place of its empty module
@@ -29,27 +20,20 @@ RESET_X_LANE_FILES_netlist = $(RESET_X_LANE_NETLIST)
 RESET_X_TOP_BENCH := tests/reset_x/reset_x_top_tb.sv
 RESET_X_LANE_BENCH := tests/reset_x/reset_x_lane_tb.sv
 
-# One run passes only when the simulator exits 0 within the time limit and the bench has
-# printed its pass line: $(call reset_x_run,NAME,BENCH_TOP,FILES)
+# $(call reset_x_run,NAME,BENCH_TOP,FILES)
 define reset_x_run
 	@mkdir -p $(RESET_X_OUT)
-	@for file in $(3); do \
-	    test -f $$file || { echo "reset-x $(1): $$file is missing"; exit 1; }; \
-	done
+	@$(call harness_require,reset-x,$(1),$(3))
 	@timeout $(RESET_X_TIMEOUT_S) $(call simulate_four_state,$(2),$(3)) > $(RESET_X_OUT)/$(1).log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] || ! grep -q '^reset-x [a-z_]*: PASS$$' $(RESET_X_OUT)/$(1).log; then \
-	    tail -n 30 $(RESET_X_OUT)/$(1).log; \
-	    echo "reset-x $(1): FAIL (exit $$status), log in $(RESET_X_OUT)/$(1).log"; exit 1; \
-	fi; \
-	grep -h '^reset-x' $(RESET_X_OUT)/$(1).log
+	$(call harness_verdict,reset-x,$(1),$(RESET_X_OUT)/$(1).log)
 endef
 
-RESET_X_RTL_TOP_FILES = $(RESET_X_MODELS) $(RESET_X_CONVERTER) $(call reset_x_rtl,aphid_ssp) $(RESET_X_TOP_BENCH)
-RESET_X_RTL_LANE_FILES = $(RESET_X_MODELS) $(call reset_x_rtl,aphid_lane) $(RESET_X_LANE_BENCH)
-RESET_X_NETLIST_TOP_FILES = $(RESET_X_MODELS) $(RESET_X_CONVERTER) $(RESET_X_LANE_FILES_$(RESET_X_TOP_LANE)) \
+RESET_X_RTL_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(call reset_x_rtl,aphid_ssp) $(RESET_X_TOP_BENCH)
+RESET_X_RTL_LANE_FILES = $(HARNESS_MODELS) $(call reset_x_rtl,aphid_lane) $(RESET_X_LANE_BENCH)
+RESET_X_NETLIST_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(RESET_X_LANE_FILES_$(RESET_X_TOP_LANE)) \
     $(RESET_X_TOP_NETLIST) $(RESET_X_TOP_BENCH)
-RESET_X_NETLIST_LANE_FILES = $(RESET_X_MODELS) $(RESET_X_LANE_NETLIST) $(RESET_X_LANE_BENCH)
+RESET_X_NETLIST_LANE_FILES = $(HARNESS_MODELS) $(RESET_X_LANE_NETLIST) $(RESET_X_LANE_BENCH)
 
 .PHONY: reset-x-rtl reset-x-rtl-top reset-x-rtl-lane reset-x-netlist reset-x-netlist-top reset-x-netlist-lane
 

@@ -2,106 +2,22 @@
 
 module reset_x_lane_tb;
 
-  localparam int RESET_CYCLES = 32;
   localparam int CHAIN_CYCLE = 100;
   localparam int RING_CYCLE = 120;
   localparam int START_CYCLE = 640;
   localparam int PAIR_CYCLES = 16;
   localparam int LIMIT_CYCLES = 4000;
-  localparam int REPORT_LIMIT = 20;
 
-  localparam real PERIOD_NS = 8.695;
+  `include "tests/reset_x/reset_x_common.svh"
 
-  // Inputs are known from time zero and every register starts unknown.
-  logic        clk = 1'b0;
   logic        rst_in_n = 1'b0;
-  logic [1:0]  lane_id = 2'd0;
-  logic [31:0] smp_in_data = '0;
-  logic        smp_in_valid = 1'b0;
-  logic        smp_in_frame = 1'b0;
-  logic [7:0]  cfgw_in_data = '0;
-  logic        cfgw_in_valid = 1'b0;
-  logic        cfgw_in_sof = 1'b0;
-  logic [7:0]  cfge_in_data = '0;
-  logic        cfge_in_valid = 1'b0;
-  logic        cfge_in_sof = 1'b0;
-  logic [79:0] rese_in_data = '0;
-  logic        rese_in_valid = 1'b0;
-  logic [79:0] resw_in_data = '0;
-  logic        resw_in_valid = 1'b0;
 
-  logic        clk_thru_out;
-  logic        rst_out_n;
-  logic [31:0] smp_out_data;
-  logic        smp_out_valid;
-  logic        smp_out_frame;
-  logic [7:0]  cfgw_out_data;
-  logic        cfgw_out_valid;
-  logic        cfgw_out_sof;
-  logic [7:0]  cfge_out_data;
-  logic        cfge_out_valid;
-  logic        cfge_out_sof;
-  logic [79:0] rese_out_data;
-  logic        rese_out_valid;
-  logic [79:0] resw_out_data;
-  logic        resw_out_valid;
-  logic [3:0]  scan_out;
-  logic        scan_en_out;
-  logic        scan_mode_out;
+  // scan off
+  logic [3:0]  scan_in = '0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
 
-  aphid_lane dut (
-    .clk            (clk),
-    .clk_thru_in    (clk),
-    .clk_thru_out   (clk_thru_out),
-    .rst_in_n       (rst_in_n),
-    .rst_out_n      (rst_out_n),
-    .lane_id        (lane_id),
-    .smp_in_data    (smp_in_data),
-    .smp_in_valid   (smp_in_valid),
-    .smp_in_frame   (smp_in_frame),
-    .smp_out_data   (smp_out_data),
-    .smp_out_valid  (smp_out_valid),
-    .smp_out_frame  (smp_out_frame),
-    .cfgw_in_data   (cfgw_in_data),
-    .cfgw_in_valid  (cfgw_in_valid),
-    .cfgw_in_sof    (cfgw_in_sof),
-    .cfgw_out_data  (cfgw_out_data),
-    .cfgw_out_valid (cfgw_out_valid),
-    .cfgw_out_sof   (cfgw_out_sof),
-    .cfge_in_data   (cfge_in_data),
-    .cfge_in_valid  (cfge_in_valid),
-    .cfge_in_sof    (cfge_in_sof),
-    .cfge_out_data  (cfge_out_data),
-    .cfge_out_valid (cfge_out_valid),
-    .cfge_out_sof   (cfge_out_sof),
-    .rese_in_data   (rese_in_data),
-    .rese_in_valid  (rese_in_valid),
-    .rese_out_data  (rese_out_data),
-    .rese_out_valid (rese_out_valid),
-    .resw_in_data   (resw_in_data),
-    .resw_in_valid  (resw_in_valid),
-    .resw_out_data  (resw_out_data),
-    .resw_out_valid (resw_out_valid),
-    .scan_in        (4'b0),
-    .scan_en_in     (1'b0),
-    .scan_mode_in   (1'b0),
-    .scan_out       (scan_out),
-    .scan_en_out    (scan_en_out),
-    .scan_mode_out  (scan_mode_out)
-  );
-
-  // clock
-  int unsigned cycle = 0;
-
-  initial begin
-    forever begin
-      #(PERIOD_NS / 2.0);
-      clk = 1'b1;
-      cycle++;
-      #(PERIOD_NS / 2.0);
-      clk = 1'b0;
-    end
-  end
+  `include "tests/harness/aphid_lane_harness.svh"
 
   // reset at the minimum length of rst_n, which reaches a lane as a synchronous relay
   bit          released = 1'b0;
@@ -121,21 +37,15 @@ module reset_x_lane_tb;
     $display("[%t] rst_in_n released at clk cycle %0d, lane_id %0d", $realtime, cycle, lane_id);
   end
 
-  // unknown values
-  int unsigned samples = 0;
-  int unsigned unknowns = 0;
+  // unknown values, and the outputs seen valid
   int unsigned west_bytes = 0;
   int unsigned east_bytes = 0;
   int unsigned east_results = 0;
   int unsigned west_results = 0;
 
   function automatic void sample(string name, logic [79:0] value, bit known);
-    samples++;
-    if (!known) begin
-      unknowns++;
-      if (unknowns <= REPORT_LIMIT) begin
-        $display("[%t] UNKNOWN %s = %h at clk cycle %0d", $realtime, name, value, cycle);
-      end
+    if (count_sample(known)) begin
+      $display("[%t] UNKNOWN %s = %h at clk cycle %0d", $realtime, name, value, cycle);
     end
   endfunction
 

@@ -2,83 +2,33 @@
 
 module reset_x_top_tb;
 
-  localparam int RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
   localparam int PING_CYCLE = 800;
   localparam int LIMIT_CYCLES = 6000;
-  localparam int REPORT_LIMIT = 20;
 
-  localparam real PERIOD_NS = 8.695;
   localparam real RING_PERIOD_NS = 40.0;
 
-  // Inputs are known from time zero and every register starts unknown.
-  logic        clk = 1'b0;
+  `include "tests/reset_x/reset_x_common.svh"
+
   logic        rst_n = 1'b0;
-  logic [31:0] ping_data = '0;
-  logic        ping_valid = 1'b0;
-  logic        ping_ready;
-  logic [63:0] range_data;
-  logic        range_valid;
   logic        range_ready = 1'b1;
   logic        ring_clk = 1'b0;
   logic        ring_rst_n = 1'b0;
-  logic [7:0]  ring_in_data = '0;
-  logic        ring_in_valid = 1'b0;
-  logic [7:0]  ring_out_data;
-  logic        ring_out_valid;
-  logic [3:0]  scan_out;
-  logic        scan_out_ring;
 
-  aphid_ssp dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ain_port_p     (1'b0),
-    .ain_port_n     (1'b0),
-    .ain_stbd_p     (1'b0),
-    .ain_stbd_n     (1'b0),
-    .ping_data      (ping_data),
-    .ping_valid     (ping_valid),
-    .ping_ready     (ping_ready),
-    .range_data     (range_data),
-    .range_valid    (range_valid),
-    .range_ready    (range_ready),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .scan_in        (4'b0),
-    .scan_out       (scan_out),
-    .scan_in_ring   (1'b0),
-    .scan_out_ring  (scan_out_ring)
-  );
+  // scan off
+  logic [3:0]  scan_in = '0;
+  logic        scan_in_ring = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
 
-  // clocks
-  int unsigned cycle = 0;
+  `include "tests/harness/aphid_ssp_harness.svh"
+
+  // ring clock
   int unsigned ring_cycle = 0;
 
   initial begin
-    forever begin
-      #(PERIOD_NS / 2.0);
-      clk = 1'b1;
-      cycle++;
-      #(PERIOD_NS / 2.0);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin
     #3.1;
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b1;
-      ring_cycle++;
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
-    end
+    run_clock(ring_clk, ring_cycle, RING_PERIOD_NS);
   end
 
   // resets at their minimum lengths, asserted together at time zero
@@ -104,20 +54,14 @@ module reset_x_top_tb;
     $display("[%t] ring_rst_n released at ring_clk cycle %0d", $realtime, ring_cycle);
   end
 
-  // unknown values
-  int unsigned samples = 0;
-  int unsigned unknowns = 0;
+  // unknown values, and the outputs seen valid
   int unsigned range_words = 0;
   int unsigned ring_bytes = 0;
 
   function automatic void sample(string name, logic [63:0] value, bit known);
-    samples++;
-    if (!known) begin
-      unknowns++;
-      if (unknowns <= REPORT_LIMIT) begin
-        $display("[%t] UNKNOWN %s = %h at clk cycle %0d, ring_clk cycle %0d", $realtime, name,
-                 value, cycle, ring_cycle);
-      end
+    if (count_sample(known)) begin
+      $display("[%t] UNKNOWN %s = %h at clk cycle %0d, ring_clk cycle %0d", $realtime, name,
+               value, cycle, ring_cycle);
     end
   endfunction
 

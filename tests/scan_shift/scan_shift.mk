@@ -9,20 +9,11 @@ SCAN_SHIFT_TOP_CHAINS ?= build/aphid_ssp/scan_chains.txt
 SCAN_SHIFT_FAULT_CHAIN ?= 1
 SCAN_SHIFT_FAULT_POSITION ?= 300
 
-# kit models
-SCAN_SHIFT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SCAN_SHIFT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SCAN_SHIFT_MODELS := $(SCAN_SHIFT_CELLS)/sg13g2_udp.v $(SCAN_SHIFT_CELLS)/sg13g2_stdcell.v \
-    $(SCAN_SHIFT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(SCAN_SHIFT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $(SCAN_SHIFT_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $(SCAN_SHIFT_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-    $(SCAN_SHIFT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-SCAN_SHIFT_CONVERTER := tb/rx_converter_feed_pkg.sv tb/rx_converter_model.sv
+include tests/harness/harness.mk
 
-SCAN_SHIFT_LANE_FILES = $(SCAN_SHIFT_MODELS) $(1) tests/scan_shift/scan_shift_driver.sv \
+SCAN_SHIFT_LANE_FILES = $(HARNESS_MODELS) $(1) tests/scan_shift/scan_shift_driver.sv \
     tests/scan_shift/scan_shift_lane_tb.sv
-SCAN_SHIFT_TOP_FILES = $(SCAN_SHIFT_MODELS) $(SCAN_SHIFT_CONVERTER) $(SCAN_SHIFT_LANE_NETLIST) \
+SCAN_SHIFT_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(SCAN_SHIFT_LANE_NETLIST) \
     $(SCAN_SHIFT_TOP_NETLIST) tests/scan_shift/scan_shift_driver.sv tests/scan_shift/scan_shift_top_tb.sv
 
 SCAN_SHIFT_BROKEN_NETLIST := $(SCAN_SHIFT_OUT)/aphid_lane_broken.v
@@ -31,23 +22,16 @@ SCAN_SHIFT_BROKEN_NETLIST := $(SCAN_SHIFT_OUT)/aphid_lane_broken.v
 # NAME.log and its exit status in NAME.status:
 # $(call scan_shift_simulate,NAME,BENCH_TOP,FILES,PLUSARGS_FILE)
 define scan_shift_simulate
-	@for file in $(3) $(4); do \
-	    test -f $$file || { echo "scan-shift $(1): $$file is missing"; exit 1; }; \
-	done
+	@$(call harness_require,scan-shift,$(1),$(3) $(4))
 	@timeout $(SCAN_SHIFT_TIMEOUT_S) $(call simulate_scan_shift,$(2),$(3),$$(cat $(4))) \
 	    > $(SCAN_SHIFT_OUT)/$(1).log 2>&1; \
 	echo $$? > $(SCAN_SHIFT_OUT)/$(1).status
 endef
 
-# A run passes only when the simulator exits 0 within the time limit and the
-# bench has printed its pass line: $(call scan_shift_verdict,NAME)
+# $(call scan_shift_verdict,NAME)
 define scan_shift_verdict
 	@status=$$(cat $(SCAN_SHIFT_OUT)/$(1).status); \
-	if [ $$status -ne 0 ] || ! grep -q '^scan-shift [a-z_]*: PASS$$' $(SCAN_SHIFT_OUT)/$(1).log; then \
-	    tail -n 30 $(SCAN_SHIFT_OUT)/$(1).log; \
-	    echo "scan-shift $(1): FAIL (exit $$status), log in $(SCAN_SHIFT_OUT)/$(1).log"; exit 1; \
-	fi; \
-	grep -h '^scan-shift' $(SCAN_SHIFT_OUT)/$(1).log
+	$(call harness_verdict,scan-shift,$(1),$(SCAN_SHIFT_OUT)/$(1).log)
 endef
 
 .PHONY: scan-shift scan-shift-lane scan-shift-lane-fault scan-shift-top
