@@ -32,13 +32,22 @@ module aphid_ssp_tb;
   logic [3:0]  scan_out;
   logic        scan_out_ring;
 
+  // analog inputs: a count, stepped between rising edges, that the
+  // converter's model compares with its pins
+  logic [3:0]  analog = '0;
+
+  always @(negedge clk) begin
+    analog = analog + 4'd1;
+    rx_converter_feed_pkg::analog_expected = analog;
+  end
+
   aphid_ssp dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .ain_port_p     (1'b0),
-    .ain_port_n     (1'b0),
-    .ain_stbd_p     (1'b0),
-    .ain_stbd_n     (1'b0),
+    .ain_port_p     (analog[3]),
+    .ain_port_n     (analog[2]),
+    .ain_stbd_p     (analog[1]),
+    .ain_stbd_n     (analog[0]),
     .ping_data      (ping_data),
     .ping_valid     (ping_valid),
     .ping_ready     (ping_ready),
@@ -1009,6 +1018,9 @@ module aphid_ssp_tb;
       "reset_both": test_reset_both();
       default: test_model(test);
     endcase
+    check(rx_converter_feed_pkg::analog_faults == 0,
+          $sformatf("%0d converter clock edges with its analog pins unlike the bench's levels",
+                    rx_converter_feed_pkg::analog_faults));
     check(rx_converter_feed_pkg::control_faults == 0,
           $sformatf("%0d changes of the converter's en or gain next to a rising clock edge",
                     rx_converter_feed_pkg::control_faults));

@@ -19,4 +19,9 @@ package rx_converter_feed_pkg;
   bit          checking = 1'b0;
   int unsigned control_faults = 0;
 
+  // levels that the bench drives on {ain_port_p, ain_port_n, ain_stbd_p, ain_stbd_n}; clock
+  // edges at which the macro's pins differ are counted once the bench sets checking
+  logic [3:0]  analog_expected = '0;
+  int unsigned analog_faults = 0;
+
 endpackage

@@ -48,6 +48,18 @@ module rx_converter (
     end
   end
 
+  // The analog inputs carry no samples here. The bench drives them with a
+  // count, so a pin that is cut or swapped on its way to the macro is seen.
+  always @(posedge clk) begin
+    if (checking && {ain_port_p, ain_port_n, ain_stbd_p, ain_stbd_n} !== analog_expected) begin
+      analog_faults++;
+      if (analog_faults <= 4) begin
+        $display("[%0t] converter: analog pins %b, the bench drives %b", $time,
+                 {ain_port_p, ain_port_n, ain_stbd_p, ain_stbd_n}, analog_expected);
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (align) begin
       count = 0;
