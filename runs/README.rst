@@ -97,6 +97,234 @@ record of each run that decided something follows the table.
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
 
+Partial sign-off runs
+---------------------
+
+Runs of the sign-off command with ``--only`` or ``--early``, between the
+whole runs above, whose folders were kept. The commit is the last one at
+the run's time, and the working tree may have held changes that were
+committed later. The flow's own runs between them left no record beyond
+the logs of the stage that replaced them, and have no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - Level
+     - Checks
+     - Verdict
+   * - 2026-12-22 23:00
+     - ``16c87f4``
+     - ``aphid_lane``
+     - lock, design
+     - PARTIAL
+   * - 2026-12-22 23:00
+     - ``16c87f4``
+     - ``aphid_ssp``
+     - lock, design
+     - PARTIAL
+   * - 2026-12-22 23:09
+     - ``16c87f4``
+     - ``aphid_lane``
+     - lock, design, bench
+     - FAIL (bench)
+   * - 2026-12-22 23:09
+     - ``16c87f4``
+     - ``aphid_ssp``
+     - lock, design, bench
+     - PARTIAL
+   * - 2026-12-22 23:10
+     - ``16c87f4``
+     - ``aphid_ssp``
+     - design, bench
+     - PARTIAL
+   * - 2026-12-22 23:13
+     - ``a80bda0``
+     - ``aphid_lane``
+     - lock, design, bench
+     - PARTIAL
+   * - 2026-12-22 23:13
+     - ``a80bda0``
+     - ``aphid_ssp``
+     - lock, design, bench
+     - PARTIAL
+   * - 2026-12-22 23:14
+     - ``c08350e``
+     - ``aphid_lane``
+     - early: placement, sdc, constrained, exceptions
+     - FAIL (sdc)
+   * - 2026-12-22 23:15
+     - ``c08350e``
+     - ``aphid_lane``
+     - mutants
+     - PARTIAL
+   * - 2026-12-22 23:26
+     - ``c08350e``
+     - ``aphid_ssp``
+     - mutants
+     - FAIL (mutants: error)
+   * - 2026-12-22 23:48
+     - ``c08350e``
+     - ``aphid_lane``
+     - early: placement, sdc, constrained, exceptions
+     - PARTIAL
+   * - 2026-12-22 23:55
+     - ``b5b047e``
+     - ``aphid_ssp``
+     - early: placement, sdc, constrained, exceptions
+     - PARTIAL
+   * - 2026-12-22 23:57
+     - ``bde7d39``
+     - ``aphid_ssp``
+     - lock, design, bench
+     - PARTIAL
+   * - 2026-12-23 00:05
+     - ``bde7d39``
+     - ``aphid_ssp``
+     - mutants
+     - FAIL (mutants)
+   * - 2026-12-23 00:31
+     - ``13fab0b``
+     - ``aphid_ssp``
+     - early: placement, sdc, constrained, exceptions
+     - PARTIAL
+   * - 2026-12-23 00:32
+     - ``31599cd``
+     - ``aphid_lane``
+     - coverage
+     - PARTIAL
+   * - 2026-12-23 00:33
+     - ``31599cd``
+     - ``aphid_ssp``
+     - coverage
+     - FAIL (coverage)
+   * - 2026-12-23 00:44
+     - ``31599cd``
+     - ``aphid_ssp``
+     - bench
+     - PARTIAL
+   * - 2026-12-23 00:53
+     - ``31599cd``
+     - ``aphid_lane``
+     - bench
+     - PARTIAL
+   * - 2026-12-23 00:54
+     - ``31599cd``
+     - ``aphid_lane``
+     - mutants
+     - PARTIAL
+   * - 2026-12-23 00:55
+     - ``31599cd``
+     - ``aphid_lane``
+     - lock, design
+     - PARTIAL
+   * - 2026-12-23 01:01
+     - ``31599cd``
+     - ``aphid_ssp``
+     - lock, design, bench, mutants
+     - PARTIAL
+   * - 2026-12-23 01:08
+     - ``4da697e``
+     - ``aphid_lane``
+     - slack, clocks, electrical
+     - PARTIAL
+   * - 2026-12-23 01:10
+     - ``4da697e``
+     - ``aphid_lane``
+     - placement, macros, grid, routing, antenna
+     - PARTIAL
+   * - 2026-12-23 01:18
+     - ``4da697e``
+     - ``aphid_lane``
+     - drc, lvs
+     - PARTIAL
+   * - 2026-12-23 01:29
+     - ``d1b7342``
+     - ``aphid_lane``
+     - bench
+     - PARTIAL
+   * - 2026-12-23 01:32
+     - ``d1b7342``
+     - ``aphid_lane``
+     - gatesim, equiv, rtl
+     - PARTIAL
+   * - 2026-12-23 01:33
+     - ``22ea611``
+     - ``aphid_ssp``
+     - lock, design, bench, mutants
+     - PARTIAL
+   * - 2026-12-23 01:34
+     - ``22ea611``
+     - ``aphid_lane``
+     - lock, design, bench, coverage, mutants
+     - PARTIAL
+   * - 2026-12-23 01:34
+     - ``22ea611``
+     - ``aphid_ssp``
+     - coverage
+     - PARTIAL
+   * - 2026-12-23 01:36
+     - ``34431ee``
+     - ``aphid_ssp``
+     - bench
+     - PARTIAL
+   * - 2026-12-23 01:42
+     - ``fe8276e``
+     - ``aphid_ssp``
+     - mutants
+     - PARTIAL
+   * - 2026-12-23 01:45
+     - ``750c7c0``
+     - ``aphid_ssp``
+     - slack, clocks, electrical
+     - FAIL (clocks)
+   * - 2026-12-23 01:50
+     - ``e72de0c``
+     - ``aphid_ssp``
+     - slack, clocks
+     - PARTIAL
+   * - 2026-12-23 01:53
+     - ``e72de0c``
+     - ``aphid_ssp``
+     - placement, macros, grid, routing, antenna
+     - PARTIAL
+   * - 2026-12-23 02:46
+     - ``6730f35``
+     - ``aphid_ssp``
+     - structure, crossings
+     - PARTIAL
+   * - 2026-12-23 02:49
+     - ``99a4b91``
+     - ``aphid_ssp``
+     - bench, gatesim
+     - PARTIAL
+   * - 2026-12-23 03:02
+     - ``99a4b91``
+     - ``aphid_ssp``
+     - equiv
+     - PARTIAL
+   * - 2026-12-23 03:02
+     - ``99a4b91``
+     - ``aphid_ssp``
+     - lock, design, bench, coverage, mutants
+     - PARTIAL
+   * - 2026-12-23 03:06
+     - ``de52f02``
+     - ``aphid_ssp``
+     - rtl
+     - PARTIAL
+   * - 2026-12-23 03:58
+     - ``be7d75b``
+     - ``aphid_lane``
+     - placement, goals
+     - PARTIAL
+   * - 2026-12-23 03:59
+     - ``be7d75b``
+     - ``aphid_ssp``
+     - placement, goals
+     - FAIL (goals: the bench figure, not run)
+
 Records
 -------
 
