@@ -114,6 +114,8 @@ def main():
 
     save = kdb.SaveLayoutOptions()
     save.format = "GDS2"
+    # without dates, so that the same layout streams to the same bytes
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)
     boxes = ", ".join(arguments.black_box) or "none"
