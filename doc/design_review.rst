@@ -93,9 +93,10 @@ not run yet; the four-state reset check has.
      - The locked cell counts are twice the estimates.
      - reported serious
      - No change: the limit is a ceiling. The planned sizes are tracked by
-       the project's count at each synthesis, and the outline from 54%
-       utilization joins the limits at RTL freeze.
-     - cell counts in ``runs/`` at every synthesis
+       the project's count at each synthesis. At RTL freeze the outline
+       from 54% utilization became goals of both sign-off configurations.
+     - cell counts in ``runs/`` at every synthesis; ``die_area_um2`` and
+       the top's aspect ratio in the goals check
    * - 11
      - Tap counts of 1,001 to 1,023 overran the frame.
      - minor

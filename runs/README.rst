@@ -92,6 +92,66 @@ record of each run that decided something follows the table.
      - none after detailed routing
      - 0
      - 715,017 of 8,456,207 core
+   * - 8
+     - ``be7d75b``
+     - both
+     - rebuilt from placement to GDS with the shared back-end scripts
+     - lane +0.076, top +0.861 (own, extracted)
+     - 0
+     - lane +0.051, top +0.085 (own, fast)
+     - none after detailed routing
+     - 0
+     - same DEF, netlist and SPEF as runs 5 and 7
+   * - 9
+     - ``0f6c927``
+     - both
+     - ``make signoff`` and ``make handoff`` from a clean checkout: lane SIGNOFF PASS, top FAIL on ``record`` alone
+     - lane +0.170, top +0.765
+     - 0
+     - lane +0.059, top +0.037 (fast)
+     - none after detailed routing
+     - 0
+     - same DEF, netlist and SPEF as runs 5 and 7
+   * - 10
+     - ``be7d75b``
+     - both
+     - clock measurement across both levels (own script)
+     - registers within 3.685 to 4.004 ns (slow)
+     - n/a
+     - registers within 1.616 to 1.750 ns (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - 11
+     - ``c44ce70`` layout
+     - both
+     - stricter antenna deck by hand on both GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 antenna faults
+     - n/a
+   * - 12
+     - ``a3745cd``
+     - ``aphid_ssp``
+     - bench, coverage and mutants with the analog pin check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 27 of 30 and 17 of 20
+   * - 13
+     - ``ef4e121``
+     - both
+     - whole sign-off with ``--record``, lane then top: SIGNOFF PASS at both levels
+     - lane +0.170, top +0.765
+     - 0
+     - lane +0.059, top +0.037 (fast)
+     - none after detailed routing
+     - 0
+     - lane 331,799 of 1,292,071 core; top 715,017 of 8,456,207 core
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -340,3 +400,6 @@ Records
 - ``2026-12-23-top-routed.rst``: the top's back end, flat timing and first
   whole sign-off (run 6)
 - ``2026-12-23-top-signoff.rst``: the top's whole sign-off (run 7)
+- ``2026-12-23-clean-rebuild.rst``: the shared back-end scripts, the clean
+  rebuild and sign-off, the clock measurement, the stricter antenna check,
+  the analog pin check and the top's sign-off at the frozen RTL (runs 8 to 13)

@@ -18,6 +18,7 @@ aphid_ssp,bench_measure_start_ns,919388
 aphid_ssp,cell_area_um2,715017
 aphid_ssp,core_area_um2,8.45621e+06
 aphid_ssp,die_area_um2,8.51566e+06
+aphid_ssp,die_aspect_ratio,4
 aphid_ssp,excepted_endpoints,445
 aphid_ssp,exceptions,22
 aphid_ssp,hold_slack_ns,0.03669
