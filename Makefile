@@ -241,3 +241,15 @@ handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
 	cp $(TOP_SDC) $(HANDOFF)/aphid_ssp/
 	cp views/rx_converter.lef views/rx_converter_*.lib $(HANDOFF)/rx_converter/
 	ls -R $(HANDOFF)
+
+# layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
+# display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)
+.PHONY: pictures
+
+layout_picture = mkdir -p $(BUILD)/pictures && QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) MACROS="$(3)" \
+    EXTRA_LEF="$(4)" WIDTH=1600 openroad -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(notdir $(2:.png=.log)) 2>&1
+
+pictures: $(LANE)/final.def $(LANE_VIEWS) $(TOP)/5_place.def $(TOP)/final.def
+	$(call layout_picture,$(LANE)/final.def,doc/pictures/aphid_lane_routed.png,$(LANE_MACROS),)
+	$(call layout_picture,$(TOP)/5_place.def,doc/pictures/aphid_ssp_placed.png,$(TOP_MACROS),$(LANE)/aphid_lane.lef views/rx_converter.lef)
+	$(call layout_picture,$(TOP)/final.def,doc/pictures/aphid_ssp_routed.png,$(TOP_MACROS),$(LANE)/aphid_lane.lef views/rx_converter.lef)

@@ -9,7 +9,10 @@ in IHP SG13G2 at 115 MHz in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp after placement: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_placed.png)
+![aphid_ssp routed, the layout of runs 7 and 13: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+
+The routed top of runs 7 and 13 (`make pictures` draws it and the other
+pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
