@@ -159,3 +159,20 @@ The verdict lines are in ``reports/aphid_lane-signoff-ef4e121.txt`` and
 The layouts are those of runs 5 and 7, so the timing, drop and deck figures
 are unchanged. The top's mutant check took 24 minutes beside the lane's
 run and a CI run, against 11 minutes alone.
+
+Clean checkout at the frozen RTL
+--------------------------------
+
+``make signoff`` then ``make handoff`` ran again in a fresh clone of
+``0dabed0`` (run 14), with ``runs/signoff.csv`` as run 13 wrote it. Both
+levels gave SIGNOFF PASS, the top's record check included, and every one of
+the project's own checks passed. The GDS of both levels equals that of run
+13 byte for byte. The run took 41 minutes, and its verdict lines are in
+``reports/aphid_lane-signoff-0dabed0-clean.txt`` and
+``reports/aphid_ssp-signoff-0dabed0-clean.txt``.
+
+::
+
+    SIGNOFF PASS aphid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS aphid_ssp: 31 passed; not applicable: frozen, rebuilt, faults

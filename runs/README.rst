@@ -152,6 +152,16 @@ record of each run that decided something follows the table.
      - none after detailed routing
      - 0
      - lane 331,799 of 1,292,071 core; top 715,017 of 8,456,207 core
+   * - 14
+     - ``0dabed0``
+     - both
+     - ``make signoff`` and ``make handoff`` from a clean checkout: SIGNOFF PASS at both levels, own checks passed
+     - lane +0.170, top +0.765
+     - 0
+     - lane +0.059, top +0.037 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 13
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -402,4 +412,4 @@ Records
 - ``2026-12-23-top-signoff.rst``: the top's whole sign-off (run 7)
 - ``2026-12-23-clean-rebuild.rst``: the shared back-end scripts, the clean
   rebuild and sign-off, the clock measurement, the stricter antenna check,
-  the analog pin check and the top's sign-off at the frozen RTL (runs 8 to 13)
+  the analog pin check and both levels' sign-off at the frozen RTL (runs 8 to 14)

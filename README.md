@@ -39,10 +39,10 @@ sign-off command on extracted parasitics.
 | benches | pass at both levels | lane 8 of 8, top 12 of 12 | `fe8276e`, top `a3745cd` |
 | coverage | 90% of lines and branches | lane 100%, top 100% (four branches excluded with reasons) | `68cf58c` |
 | mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | lane `fe8276e`, top runs 12 and 13, `a3745cd` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.170 ns, hold +0.059 ns, DRC and LVS clean, drop 0.043% (limit 1%) | run 5, `22ea611`; run 13, `ef4e121` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.170 ns, hold +0.059 ns, DRC and LVS clean, drop 0.043% (limit 1%) | run 5, `22ea611`; runs 13 and 14, `ef4e121`, `0dabed0` |
 | sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | `count-sample-registers` |
 | AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | run 6, `6730f35` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.765 ns, hold +0.037 ns, DRC and LVS clean, drop 0.38% (limit 2%), levels and goals passed | run 7, `c44ce70`; run 13, `ef4e121` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.765 ns, hold +0.037 ns, DRC and LVS clean, drop 0.38% (limit 2%), levels and goals passed | run 7, `c44ce70`; run 13, `ef4e121`; run 14 from a clean checkout, `0dabed0` |
 | flat timing of both levels | met at slow and fast | setup +0.351 / +3.292 ns, hold +0.161 / +0.064 ns (slow / fast), own script | run 6, `6730f35` |
 | converter interface at the macro pins | met at both corners | data +1.90 ns setup, +1.20 ns hold; controls +4.22 ns setup, +0.20 ns hold | run 6, `6730f35` |
 | keep-out, no signal over the converter | clean | clean, own check on the routed top | run 6, `6730f35` |
@@ -56,8 +56,9 @@ outline goals, run 13), and the project's own checks pass on the routed
 levels: flat timing at slow and fast, the scan shift simulation through
 every chain, the four-state reset check, the sample-path register count, the
 top's layout checks and the clock measurement across both levels. `make
-signoff` and `make handoff` rebuild both levels from a clean checkout to the
-same layouts byte for byte (run 9).
+signoff` from a clean checkout rebuilds both levels to the same GDS byte for
+byte, gives SIGNOFF PASS at both levels and passes the project's own checks
+(run 14, `0dabed0`), and `make handoff` collects the hand-off views.
 
 The RTL is frozen at `d515b37`. The outline that 54% partition utilization
 gives is derived in the specification (section RTL freeze and outline) and
