@@ -394,6 +394,35 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp``
      - placement, goals
      - FAIL (goals: the bench figure, not run)
+   * - 2026-12-23 03:55
+     - ``550d633``
+     - ``aphid_lane``
+     - whole run in a clean clone outside the workspace, stopped early for a clone with the lock beside it
+     - stopped, no verdict
+   * - 2026-12-23 04:06
+     - ``a3745cd``
+     - ``aphid_ssp``
+     - design, bench with the analog pin check
+     - PARTIAL
+   * - 2026-12-23 04:07
+     - ``a3745cd``
+     - ``aphid_ssp``
+     - design, bench in a scratch copy with ``ain_stbd_p`` tied to ``ain_stbd_n``
+     - FAIL (bench, 12 of 12 runs), as it must
+   * - 2026-12-23 04:16
+     - ``a3745cd``
+     - ``aphid_ssp``
+     - lock, design, bench, coverage, mutants (run 12)
+     - PARTIAL
+   * - 2026-12-23 05:08
+     - ``11bd74c``
+     - ``aphid_ssp``
+     - whole run with ``--record``, stopped after LVS
+     - ERROR (lvs: the lane's GDS re-streamed with a new date)
+
+CI was also run by hand on clean clones with an empty home folder, at
+``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
+seconds), and passed both times.
 
 Records
 -------
