@@ -94,7 +94,7 @@ not run yet; the four-state reset check has.
      - reported serious
      - No change: the limit is a ceiling. The planned sizes are tracked by
        the project's count at each synthesis. At RTL freeze the outline
-       from 54% utilization became goals of both sign-off configurations.
+       from 54% utilization became goals of both levels' locked limits.
      - cell counts in ``runs/`` at every synthesis; ``die_area_um2`` and
        the top's aspect ratio in the goals check
    * - 11

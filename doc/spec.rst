@@ -576,6 +576,7 @@ is then 5,836.32 um wide.
      - 1,459.08
      - 8,515,658
 
-These figures stand as goals in the sign-off configuration of each level
-(``die_area_um2`` at most the area above, and the top's width at four times
-its height), so a run fails on a larger outline.
+The locked limits of both levels hold this outline as goals: the lane's
+``die_area_um2`` at most 1,321,000 um2, the top's at most 8,515,660 um2 and
+its ``die_aspect_ratio`` (die width over height) within 3.999 to 4.001, so a
+sign-off run fails on a larger outline or another shape.

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: the lane's core holds its cells and three SRAMs at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 1321000

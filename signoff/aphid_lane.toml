@@ -88,7 +88,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
 
-# outline from the 54% utilization, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 1320999.4

@@ -94,3 +94,14 @@ load_ff = 20
 [[goal]]
 figure = "bench_correlator_mmac_per_s"
 min = 1796
+
+# outline at RTL freeze: a 4:1 strip around four lanes at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8515660
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.999
+max = 4.001

@@ -123,14 +123,3 @@ hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched through the lanes after placement; the RTL declares the scan ports and ties the chains low"
-
-# outline from the partitions' 54% utilization, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 8515658
-
-[[goal]]
-figure = "die_aspect_ratio"
-value = "die_width_um / die_height_um"
-min = 3.999
-max = 4.001

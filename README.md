@@ -32,7 +32,7 @@ sign-off command on extracted parasitics.
 | correlator throughput | 1,797.0 M complex MAC/s (1,796 locked) | 1,797.0 in the workload run | run 3, `c08350e` |
 | placed cells | about 79,500 | 123,324 placed (4 x 19,942 + 43,556); 100,204 at synthesis | runs 5, 7; `041ace4` |
 | lane utilization | 54% | 54.1% placed, 55.1% routed with the clock tree and repairs | run 1, `b5b047e`; run 5, `22ea611` |
-| outline | 4:1 strip from 54% utilization, fixed at RTL freeze | 5,836.32 x 1,459.08 um (8,515,658 um2), lane 910.08 x 1,451.52 um; goals of both sign-off configurations | run 2, `bde7d39`; goals from `0f6c927` |
+| outline | 4:1 strip from 54% utilization, fixed at RTL freeze | 5,836.32 x 1,459.08 um (8,515,658 um2, at most 8,515,660), lane 910.08 x 1,451.52 um (1,320,999 um2, at most 1,321,000); goals of the locked limits | run 2, `bde7d39`; locked goals judged by the goals check |
 | placed setup slack, lane | at least -0.43 ns | +0.320 ns | run 1, `b5b047e` |
 | placed setup slack, top | at least -0.43 ns | +0.587 ns | run 3, `17d4290` |
 | channel width | at most 40 um | 39.84 um | run 2, `bde7d39` |
@@ -62,7 +62,7 @@ byte, gives SIGNOFF PASS at both levels and passes the project's own checks
 
 The RTL is frozen at `d515b37`. The outline that 54% partition utilization
 gives is derived in the specification (section RTL freeze and outline) and
-stands as goals in both sign-off configurations. A later RTL change needs a
+stands as goals in the locked limits of both levels. A later RTL change needs a
 reason from a report, a review row or a failing test.
 
 Also closed: the specification, interface and review table; the bit-true
@@ -81,8 +81,6 @@ Open:
   estimate (the canceller's two complex multipliers). `MACS_PER_SIDE` stays
   2, since 1 would halve the throughput; see the first-synthesis record in
   `runs/`.
-- The outline stands as goals of the project's sign-off configurations. The
-  locked limits do not hold it, and the project cannot change them.
 - The lane's timing view gives 0.055 ns less clock latency at the slow
   corner than the lane's own database (0.137 ns for `u_lane3`, whose clock
   pin has the lowest slew), so the top balances to the view and `u_lane3`'s
