@@ -101,7 +101,9 @@ lane-early: $(LANE)/5_place.def
 LANE_VIEW_STAGE ?= final
 LANE_VIEW_CLOCK := $(if $(filter 5_place 6_stitch,$(LANE_VIEW_STAGE)),ideal,propagated)
 LANE_VIEWS := $(LANE)/aphid_lane.lef $(LANE)/aphid_lane_slow_1p08V_125C.lib \
-              $(LANE)/aphid_lane_typ_1p20V_25C.lib $(LANE)/aphid_lane_fast_1p32V_m40C.lib
+              $(LANE)/aphid_lane_typ_1p20V_25C.lib $(LANE)/aphid_lane_fast_1p32V_m40C.lib \
+              $(LANE)/aphid_lane_clock_slow_1p08V_125C.txt $(LANE)/aphid_lane_clock_typ_1p20V_25C.txt \
+              $(LANE)/aphid_lane_clock_fast_1p32V_m40C.txt
 
 lane-views: $(LANE_VIEWS)
 
@@ -136,7 +138,7 @@ TOP_RTL ?= $(call design_files,aphid_ssp)
 TOP_LIBS = $(STDCELL_SLOW) $(call SRAM_SLOW,$(TOP_MACROS)) views/rx_converter_slow_1p08V_125C.lib \
            $(LANE)/aphid_lane_slow_1p08V_125C.lib
 TOP_SDC := constraints/aphid_ssp.func.sdc constraints/aphid_ssp.shift.sdc
-TOP_FLOW := flow/common.tcl flow/top/settings.tcl views/rx_converter.lef $(LANE)/aphid_lane.lef
+TOP_FLOW := flow/common.tcl flow/top/settings.tcl views/rx_converter.lef $(LANE_VIEWS)
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb

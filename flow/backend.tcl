@@ -130,14 +130,18 @@ proc timing_summary {channel stage} {
 }
 
 # Global route, repair on the global routes at both corners, antennas and
-# detailed route, written as 8_route. repair_options go to repair_design.
-proc route_and_repair {build repair_options} {
+# detailed route, written as 8_route. repair_options go to repair_design,
+# and on_global_routes, if given, runs on the global routes ahead of it.
+proc route_and_repair {build repair_options {on_global_routes {}}} {
     global_route -congestion_report_file $build/8_route_congestion.rpt -verbose
     estimate_parasitics -global_routing
     set summary [open $build/8_route.rpt w]
     timing_summary $summary global_route
 
     global_route -start_incremental
+    if {$on_global_routes ne ""} {
+        {*}$on_global_routes $summary
+    }
     repair_design {*}$repair_options
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin

@@ -131,3 +131,25 @@ proc swap_scan_flops {block enable_of} {
         puts "scan: plain $name"
     }
 }
+
+# Extraction has the kit's nominal rules alone. As in sign-off, a corner's
+# parasitics are the nominal file with its capacitance unit scaled by the
+# spread of the kit's other rule sets.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc corner_spef {file corner folder} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set header [string range $text 0 [string first *NAME_MAP $text]]
+    if {![regexp -indices {\*C_UNIT\s+([0-9.eE+-]+)\s+PF} $header -> unit]} {
+        error "$file gives no capacitance unit in pF"
+    }
+    set value [expr {[string range $text {*}$unit] * [dict get $::capacitance_scale $corner]}]
+    file mkdir $folder
+    set copy $folder/${corner}_[file tail $file]
+    set channel [open $copy w]
+    puts -nonewline $channel [string replace $text {*}$unit $value]
+    close $channel
+    return $copy
+}

@@ -16,6 +16,8 @@ CLOCK_TOP_DB ?= $(if $(wildcard build/aphid_ssp/final.odb),build/aphid_ssp/final
 CLOCK_TOP_SPEF ?= $(if $(filter %/final.odb,$(CLOCK_TOP_DB)),$(dir $(CLOCK_TOP_DB))final.spef)
 CLOCK_LANE_DB ?= build/aphid_lane/final.odb
 CLOCK_LANE_SPEF ?= build/aphid_lane/final.spef
+CLOCK_TOP_NETLIST ?= build/aphid_ssp/final.v
+CLOCK_LANE_NETLIST ?= build/aphid_lane/final.v
 CLOCK_CORNERS := slow fast
 
 .PHONY: check-top-layout check-top-placement check-top-layout-fault measure-clocks
@@ -93,24 +95,33 @@ check-top-layout-fault:
 	    $(LANE_DEF) > $(LAYOUT_FAULT_OUT)/lane_small_bank.def
 	$(call expect_layout_fault,lane_small_bank,$(LAYOUT_FAULT_BASE),$(LAYOUT_FAULT_OUT)/lane_small_bank.def,1,utilization u_lane0)
 
-# Clock arrivals across both levels, one session a level and corner. The
-# lane's session gives its own insertion delay, which the top's adds at
-# each lane's clock pin.
+# Clock arrivals across both levels, one session a level and corner: the
+# lane alone, both levels flat for the lanes' registers in the top, and the
+# top on the lanes' views, which it compares with the flat figures. It fails
+# where a view's latency or the lanes' balance misses.
 measure-clocks:
-	@for file in $(CLOCK_TOP_DB) $(CLOCK_LANE_DB) $(CLOCK_TOP_SPEF) $(CLOCK_LANE_SPEF); do \
+	@for file in $(CLOCK_TOP_DB) $(CLOCK_LANE_DB) $(CLOCK_TOP_SPEF) $(CLOCK_LANE_SPEF) $(CLOCK_TOP_NETLIST) $(CLOCK_LANE_NETLIST); do \
 	    test -f $$file || { echo "measure-clocks: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(LAYOUT_CHECK_OUT)
 	@for corner in $(CLOCK_CORNERS); do \
-	    rm -f $(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.txt $(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt; \
+	    rm -f $(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.txt $(LAYOUT_CHECK_OUT)/clocks_flat_$$corner.txt $(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt; \
 	    CORNER=$$corner LEVEL=lane LANE_DB=$(CLOCK_LANE_DB) LANE_SPEF=$(CLOCK_LANE_SPEF) \
 	    LANE_CLOCKS=$(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.txt timeout $(LAYOUT_CHECK_TIMEOUT_S) \
 	        $(call run_layout_script,scripts/measure_clocks.tcl,$(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.log) > /dev/null \
 	        || { tail -n 2 $(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.log; echo "measure-clocks: the lane at $$corner failed"; exit 1; }; \
-	    CORNER=$$corner LEVEL=top TOP_DB=$(CLOCK_TOP_DB) TOP_SPEF=$(CLOCK_TOP_SPEF) \
-	    LANE_CLOCKS=$(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.txt CLOCK_REPORT=$(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt \
+	    CORNER=$$corner LEVEL=flat TOP_NETLIST=$(CLOCK_TOP_NETLIST) LANE_NETLIST=$(CLOCK_LANE_NETLIST) \
+	    TOP_SPEF=$(CLOCK_TOP_SPEF) LANE_SPEF=$(CLOCK_LANE_SPEF) FLAT_CLOCKS=$(LAYOUT_CHECK_OUT)/clocks_flat_$$corner.txt \
 	    timeout $(LAYOUT_CHECK_TIMEOUT_S) \
-	        $(call run_layout_script,scripts/measure_clocks.tcl,$(LAYOUT_CHECK_OUT)/clocks_top_$$corner.log) > /dev/null \
-	        || { tail -n 2 $(LAYOUT_CHECK_OUT)/clocks_top_$$corner.log; echo "measure-clocks: the top at $$corner failed"; exit 1; }; \
-	    cat $(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt; echo; \
+	        $(call run_layout_script,scripts/measure_clocks.tcl,$(LAYOUT_CHECK_OUT)/clocks_flat_$$corner.log) > /dev/null \
+	        || { tail -n 2 $(LAYOUT_CHECK_OUT)/clocks_flat_$$corner.log; echo "measure-clocks: the flat levels at $$corner failed"; exit 1; }; \
+	    CORNER=$$corner LEVEL=top TOP_DB=$(CLOCK_TOP_DB) TOP_SPEF=$(CLOCK_TOP_SPEF) \
+	    LANE_CLOCKS=$(LAYOUT_CHECK_OUT)/clocks_lane_$$corner.txt FLAT_CLOCKS=$(LAYOUT_CHECK_OUT)/clocks_flat_$$corner.txt \
+	    CLOCK_REPORT=$(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt \
+	    timeout $(LAYOUT_CHECK_TIMEOUT_S) \
+	        $(call run_layout_script,scripts/measure_clocks.tcl,$(LAYOUT_CHECK_OUT)/clocks_top_$$corner.log) > /dev/null; \
+	    status=$$?; \
+	    cat $(LAYOUT_CHECK_OUT)/clocks_$$corner.rpt 2>/dev/null; echo; \
+	    [ $$status -eq 0 ] || { grep -E '^measure_clocks: MISS' $(LAYOUT_CHECK_OUT)/clocks_top_$$corner.log || \
+	        tail -n 2 $(LAYOUT_CHECK_OUT)/clocks_top_$$corner.log; echo "measure-clocks: the top at $$corner failed"; exit 1; }; \
 	done

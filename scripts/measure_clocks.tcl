@@ -6,21 +6,26 @@ foreach name {CORNER LEVEL} {
 }
 set corner $::env(CORNER)
 set level $::env(LEVEL)
-set required [dict get {lane {LANE_DB LANE_CLOCKS} top {TOP_DB LANE_CLOCKS CLOCK_REPORT}} $level]
+set required [dict get {
+    lane {LANE_DB LANE_CLOCKS}
+    flat {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF FLAT_CLOCKS}
+    top {TOP_DB LANE_CLOCKS FLAT_CLOCKS CLOCK_REPORT}
+} $level]
 foreach name $required {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "measure_clocks: $name is not set"
         exit 1
     }
 }
-set database $::env([string toupper $level]_DB)
+set database $::env([dict get {lane LANE_DB flat TOP_NETLIST top TOP_DB} $level])
 if {![file exists $database]} {
     puts "measure_clocks: no database $database"
     exit 1
 }
 set ::env(BUILD_DIR) [file dirname $database]
 source flow/common.tcl
-source flow/$level/settings.tcl
+source flow/[expr {$level eq "lane" ? "lane" : "top"}]/settings.tcl
+set parasitic_folder [file join [file dirname $::env([lindex $required end])] parasitics]
 
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -64,8 +69,8 @@ proc read_parasitics {variable} {
         if {![file exists $::env($variable)]} {
             error "measure_clocks: no parasitics $::env($variable)"
         }
-        read_spef $::env($variable)
-        return "extracted ($::env($variable))"
+        read_spef [corner_spef $::env($variable) $::corner $::parasitic_folder/[file tail [file dirname $::env($variable)]]]
+        return "extracted ($::env($variable), $::corner capacitance)"
     }
     estimate_parasitics -placement
     return "placement estimates"
@@ -89,7 +94,89 @@ if {$level eq "lane"} {
     exit 0
 }
 
-# top, with the lane's and the converter's timing views at this corner
+# both levels flat, each lane from its netlist and parasitics: the lanes'
+# registers as the top clocks them, late-derated as the constraints say,
+# and the latest of them without derates, as the lanes' views count it
+if {$level eq "flat"} {
+    foreach lib [corner_libs $corner $macros] {
+        read_liberty $lib
+    }
+    read_liberty [file dirname $converter_lib]/${converter_master}_[dict get $corners $corner stdcell].lib
+    read_verilog $::env(LANE_NETLIST)
+    read_verilog $::env(TOP_NETLIST)
+    link_design -hier $design
+    set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+    set lane_spef [corner_spef $::env(LANE_SPEF) $corner $parasitic_folder/lane]
+    foreach lane $lanes {
+        read_spef -path $lane $lane_spef
+    }
+    read_spef [corner_spef $::env(TOP_SPEF) $corner $parasitic_folder/top]
+    set parasitics "extracted ($::env(TOP_SPEF), $corner capacitance), lanes flat from $::env(LANE_SPEF)"
+    set ::clock_tree_built 1
+    source $sdc_func
+    set_propagated_clock [all_clocks]
+
+    proc arrival {pin} {
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value]} {
+            error "measure_clocks: no clk arrival at [get_full_name $pin]"
+        }
+        return $value
+    }
+
+    set figures {}
+    foreach lane $lanes {
+        set flops {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set name [get_full_name $pin]
+            if {[string first $lane/ $name] != 0 || [get_property $pin lib_pin_name] ne "CLK"} continue
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            lappend flops $pin
+        }
+        if {![llength $flops]} {
+            error "measure_clocks: clk reaches no register of $lane"
+        }
+        dict set figures $lane registers [spread [lmap pin $flops { arrival $pin }]]
+        dict set figures $lane pins $flops
+
+        # the clock pin itself has no arrival flat, so the first loads
+        # inside the lane stand for it
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $lane/clk]] {
+            if {[get_property $pin is_hierarchical]} continue
+            if {[string first $lane/ [get_full_name $pin]] == 0 && [get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+        if {![llength $loads]} {
+            error "measure_clocks: $lane/clk reaches no cell"
+        }
+        dict set figures $lane loads $loads
+        dict set figures $lane pin [tcl::mathfunc::min {*}[lmap pin $loads { arrival $pin }]]
+        dict set figures $lane slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]]
+    }
+    set_timing_derate -early -cell_delay -net_delay 1.0
+    set_timing_derate -late -cell_delay -net_delay 1.0
+    foreach lane $lanes {
+        dict set figures $lane plain [spread [lmap pin [dict get $figures $lane pins] { arrival $pin }]]
+        dict set figures $lane plain_pin [tcl::mathfunc::min {*}[lmap pin [dict get $figures $lane loads] { arrival $pin }]]
+        dict unset figures $lane pins
+        dict unset figures $lane loads
+    }
+    set channel [open $::env(FLAT_CLOCKS) w]
+    puts $channel [list corner $corner parasitics $parasitics lanes $figures]
+    close $channel
+    dict for {lane entry} $figures {
+        puts [format "measure_clocks: flat %s %s, %d registers, mean %.3f, derated; latest %.3f without derates" \
+            $corner $lane [lindex [dict get $entry registers] 0] [lindex [dict get $entry registers] 2] \
+            [lindex [dict get $entry plain] 3]]
+    }
+    exit 0
+}
+
+# top, with the lane's and the converter's timing views at this corner.
+# A lane's view may be off its latency in the top by 0.02 ns.
+set view_latency_tolerance 0.02
 if {![file exists $::env(LANE_CLOCKS)]} {
     puts "measure_clocks: no lane figures $::env(LANE_CLOCKS)"
     exit 1
@@ -99,6 +186,17 @@ set lane_figures [read $channel]
 close $channel
 if {[dict get $lane_figures corner] ne $corner} {
     puts "measure_clocks: the lane figures are of the [dict get $lane_figures corner] corner"
+    exit 1
+}
+if {![file exists $::env(FLAT_CLOCKS)]} {
+    puts "measure_clocks: no flat figures $::env(FLAT_CLOCKS)"
+    exit 1
+}
+set channel [open $::env(FLAT_CLOCKS)]
+set flat_figures [read $channel]
+close $channel
+if {[dict get $flat_figures corner] ne $corner} {
+    puts "measure_clocks: the flat figures are of the [dict get $flat_figures corner] corner"
     exit 1
 }
 
@@ -179,6 +277,7 @@ proc line {text} {
 line "Clock clk at the $corner corner, late rising edge, in ns"
 line "top: $database, $parasitics"
 line "lane: [dict get $lane_figures database], [dict get $lane_figures parasitics]"
+line "lanes in the top: [dict get $flat_figures parasitics]"
 line ""
 line [format "%-22s %4s %6s %8s %8s %8s" "sinks" tap count first mean last]
 
@@ -214,24 +313,40 @@ for {set tap 0} {$tap < [llength $tap_regions]} {incr tap} {
         error "measure_clocks: no clk arrival or slew at [$lane getName]/clk"
     }
     row "[$lane getName] clk pin" $tap [list 1 $arrival $arrival $arrival]
-    set figures [list [dict get $lane_figures registers] [expr {$arrival + [dict get $lane_figures least]}] \
-        [expr {$arrival + [dict get $lane_figures mean]}] [expr {$arrival + [dict get $lane_figures most]}]]
+    set figures [dict get $flat_figures lanes [$lane getName] registers]
     row "[$lane getName] registers" $tap $figures
     lappend chain [$lane getName] $figures
     lappend lane_rows [list [$lane getName] $tap $region $arrival $slew [view_latency $lane_view $slew]]
 }
 
+
 line ""
 line [format "Inside the lane: insertion delay %.3f mean, %.3f to %.3f, skew %.3f, SRAM clocks at %.3f" \
     [dict get $lane_figures mean] [dict get $lane_figures least] [dict get $lane_figures most] \
     [expr {[dict get $lane_figures most] - [dict get $lane_figures least]}] [dict get $lane_figures sram_mean]]
-line [format "%-10s %4s %-14s %10s %10s %12s %12s" lane tap "tap registers" "pin" "pin slew" \
-    "own latency" "view latency"]
+line "Lanes flat in the top: the latest register less the clock pin, without derates, against the view at the pin's slew:"
+line [format "%-10s %4s %-14s %10s %10s %12s %12s %10s" lane tap "tap registers" "pin" "pin slew" \
+    "in the top" "view" "view error"]
+set misses {}
 foreach entry $lane_rows {
     lassign $entry name tap region arrival slew latency
     set top [expr {[dict exists $groups $region] ? [format %.3f [mean [dict get $groups $region]]] : "none"}]
-    line [format "%-10s %4d %-14s %10.3f %10.3f %12.3f %12.3f" $name $tap $top $arrival $slew \
-        [dict get $lane_figures mean] $latency]
+    set flat [dict get $flat_figures lanes $name]
+    set own [expr {[lindex [dict get $flat plain] 3] - [dict get $flat plain_pin]}]
+    set latency [view_latency $lane_view [dict get $flat slew]]
+    set error [expr {$latency - $own}]
+    line [format "%-10s %4d %-14s %10.3f %10.3f %12.3f %12.3f %+10.3f" $name $tap $top [dict get $flat pin] \
+        [dict get $flat slew] $own $latency $error]
+    if {abs($error) > $view_latency_tolerance} {
+        lappend misses [format "%s's view latency is %+.3f ns off its latency in the top" $name $error]
+    }
+}
+set means [lmap entry $lane_rows { lindex [dict get $chain [lindex $entry 0]] 2 }]
+set lane_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+line [format "Lane register means %.3f to %.3f, %.3f apart (the clock tree's balance limit %.3f)" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $lane_spread $clock_balance_limit]
+if {$lane_spread > $clock_balance_limit} {
+    lappend misses [format "the lanes' register means lie %.3f ns apart" $lane_spread]
 }
 
 # skew of neighbours along the data flow, each against the one west of it
@@ -258,3 +373,7 @@ foreach entry $lane_rows {
     line [format "%-34s %+10.3f" "$tap $region, $name" [expr {$lane_mean - [mean [dict get $groups $region]]}]]
 }
 close $report
+foreach miss $misses {
+    puts "measure_clocks: MISS $miss"
+}
+exit [expr {[llength $misses] ? 1 : 0}]

@@ -33,6 +33,11 @@ set synchronizer_first_stage {*.stage1\[*}
 set scan_chain_count 4
 set scan_port_buffer sg13g2_buf_1
 
+# Timing views are characterized at the clock pin slew that the top's lane
+# feed buffer delivers, so that their data arcs hold at the top. The top's
+# clock tree checks each lane pin against these figures.
+set view_clock_slew {slow 0.09 typ 0.06 fast 0.04}
+
 # clock tree: the kit's fanout limit of 8 binds the leaves too
 set tree_cluster_size 8
 set sram_clock_lead 0.6

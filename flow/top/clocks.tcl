@@ -176,9 +176,33 @@ proc mean_arrival {pins corner} {
 }
 
 
+# The view's latency is the lane's latest register, without derates. The
+# top's own arrivals are late-derated means, so the lane's figure is taken
+# to its mean, by the spread that the view step measured at the same slew,
+# and derated alike.
+proc lane_mean_latency {corner slew} {
+    if {![info exists ::lane_clock_figures] || ![dict exists $::lane_clock_figures $corner]} {
+        set file $::lane_views/${::lane_master}_clock_[dict get $::corners $corner stdcell].txt
+        if {![file exists $file]} {
+            error "clocks: no lane clock figures $file"
+        }
+        set channel [open $file]
+        dict set ::lane_clock_figures $corner [read $channel]
+        close $channel
+    }
+    set figures [dict get $::lane_clock_figures $corner]
+    expr {$::clock_late_derate * ([lane_latency $corner $slew] - [dict get $figures most] + [dict get $figures mean])}
+}
+
 proc lane_register_arrival {lane corner} {
     set pin [$lane getName]/clk
-    expr {[rise_arrival $pin $corner] + [lane_latency $corner [rise_slew $pin $corner]]}
+    expr {[rise_arrival $pin $corner] + [lane_mean_latency $corner [rise_slew $pin $corner]]}
+}
+
+# slew at a lane's clock pin against the one that its views assume
+proc lane_pin_slew_error {lane corner} {
+    lane_mean_latency $corner 0.0
+    expr {[rise_slew [$lane getName]/clk $corner] - [dict get $::lane_clock_figures $corner slew]}
 }
 
 
@@ -225,9 +249,10 @@ proc report_clock_balance {channel} {
         foreach lane [lanes_west_to_east] {
             set pin [$lane getName]/clk
             set arrival [rise_arrival $pin $corner]
-            set latency [lane_latency $corner [rise_slew $pin $corner]]
-            puts $channel [format "%s_%s_registers_ns  %.3f, pin %.3f + view %.3f, %+.3f from the mean" $corner \
-                [$lane getName] [expr {$arrival + $latency}] $arrival $latency [expr {$arrival + $latency - $top}]]
+            set slew [rise_slew $pin $corner]
+            set latency [lane_mean_latency $corner $slew]
+            puts $channel [format "%s_%s_registers_ns  %.3f, pin %.3f + view %.3f, %+.3f from the mean, pin slew %.3f" $corner \
+                [$lane getName] [expr {$arrival + $latency}] $arrival $latency [expr {$arrival + $latency - $top}] $slew]
         }
         if {[llength $early]} {
             set arrival [mean_arrival $early $corner]

@@ -284,12 +284,16 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         if {$value >= $target - $clock_balance_tolerance} continue
         if {[dict exists $roots $name]} {
             set after [dict get $roots $name]
+            lassign [microns [center [$after getBBox]]] x y
+            add_buffer -buffer_cell $clock_pad_buffer -net [[output_of $after] getName] -location [list $x $y] \
+                -buffer_name clk_pad -net_name clk_pad
         } else {
-            set after [dict get $feeds $name]
+            # a lane's pads go ahead of its feed, which keeps the pin's slew
+            set feed [dict get $feeds $name]
+            lassign [microns [center [$feed getBBox]]] x y
+            add_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
+                -location [list [expr {$x - $lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad
         }
-        lassign [microns [center [$after getBBox]]] x y
-        add_buffer -buffer_cell $clock_pad_buffer -net [[output_of $after] getName] -location [list $x $y] \
-            -buffer_name clk_pad -net_name clk_pad
         incr added
     }
     foreach pin $sram_pins {
@@ -307,6 +311,15 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts "cts: $pads pad buffers in $round rounds"
+foreach lane $lanes {
+    foreach corner {slow fast} {
+        set error [lane_pin_slew_error $lane $corner]
+        puts [format "cts: %s clock pin slew at %s %+.3f ns from its views'" [$lane getName] $corner $error]
+        if {abs($error) > $lane_pin_slew_tolerance} {
+            error "cts: [$lane getName]'s clock pin slew at $corner is off its views' by over $lane_pin_slew_tolerance ns"
+        }
+    }
+}
 dict for {name value} [balance_figures slow] {
     puts [format "cts: after balance %-8s %.3f ns" $name $value]
     if {abs($value - $target) > $clock_balance_limit} {

@@ -72,4 +72,59 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $electrical_margin]
+# The lanes were balanced at the slow corner on placement estimates. Their
+# pads sit in chains of differing length, so on the global routes the
+# lanes' registers drift apart, and at the fast corner a pad's delay falls
+# further than the spine's. Each lane takes the count of further pads ahead
+# of its feed that brings it nearest the latest lane at both corners. The
+# lanes with short chains read up to 0.04 ns later on the global routes
+# than routed, so a tie within 5 ps goes to the larger count.
+proc rebalance_lanes {summary} {
+    set arrivals {}
+    foreach lane [lanes_west_to_east] {
+        foreach corner {slow fast} {
+            dict set arrivals [$lane getName] $corner [lane_register_arrival $lane $corner]
+        }
+    }
+    set reference [lindex [lsort -real -decreasing -stride 2 -index {1 1} $arrivals] 0]
+    foreach corner {slow fast} {
+        set delays {}
+        foreach pad [get_cells clk_pad*] {
+            set name [get_full_name $pad]
+            lappend delays [expr {[rise_arrival $name/X $corner] - [rise_arrival $name/A $corner]}]
+        }
+        dict set pad_delay $corner [mean $delays]
+    }
+    set added {}
+    dict for {name figures} $arrivals {
+        set best 0
+        set best_error inf
+        for {set count 0} {$count <= 3} {incr count} {
+            set error 0.0
+            foreach corner {slow fast} {
+                set offset [expr {[dict get $figures $corner] + $count * [dict get $pad_delay $corner]
+                    - [dict get $arrivals $reference $corner]}]
+                set error [expr {max($error, abs($offset))}]
+            }
+            if {$error <= $best_error + 0.005} {
+                set best $count
+                set best_error $error
+            }
+        }
+        set feed [$::block findInst [get_full_name [get_cells clk_${name}_feed*]]]
+        lassign [microns [center [$feed getBBox]]] x y
+        unset_dont_touch [get_cells [$feed getName]]
+        for {set pad 0} {$pad < $best} {incr pad} {
+            lappend added [add_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
+                -location [list [expr {$x - $::lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad]
+        }
+        set_dont_touch [get_cells [$feed getName]]
+        puts $summary [format "rebalance %-8s %.3f / %.3f ns at slow / fast on the global routes, %d pads of %.3f / %.3f ns added" \
+            $name [dict get $figures slow] [dict get $figures fast] $best [dict get $pad_delay slow] [dict get $pad_delay fast]]
+    }
+    if {[llength $added]} {
+        set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
+    }
+}
+
+route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $electrical_margin] rebalance_lanes

@@ -100,6 +100,12 @@ set clock_pad_rounds 40
 set clock_balance_tolerance 0.07
 set clock_balance_limit 0.1
 
+# clock tree: each lane's clock pin is driven by its feed buffer alone, at
+# the slew that the lane's views were made at; the derate is the late one
+# of the constraints, which the lanes' view latencies do not carry
+set lane_pin_slew_tolerance 0.03
+set clock_late_derate 1.05
+
 # clock tree: taps that are not balanced to the registers. The port budgets
 # count from the mean clock arrival at the registers, so an early tap for
 # the centre's port registers gained only 0.2 ns of output slack and broke
