@@ -182,6 +182,7 @@ include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/layout_checks.mk
 include scripts/flat_timing.mk
+include scripts/pin_table.mk
 
 # The test command of CI: model self-tests, benches and mutants of both
 # levels, the lane's flow through global placement with its equivalence and
