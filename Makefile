@@ -107,13 +107,22 @@ LANE_VIEWS := $(LANE)/aphid_lane.lef $(LANE)/aphid_lane_slow_1p08V_125C.lib \
 
 lane-views: $(LANE_VIEWS)
 
-$(LANE)/views.md5: $(LANE)/$(LANE_VIEW_STAGE).def FORCE
-	$(call stamp,$(LANE)/$(LANE_VIEW_STAGE).def flow/lane/abstract.tcl constraints/aphid_lane.views.sdc $(LANE_FLOW),$(LANE_VIEW_STAGE) $(LANE_VIEW_CLOCK))
+# antenna figures of a lane abstract against the lane's layout and the
+# kit's views (LANE_LEFS, in the lane's back end): $(call check_lane_antenna,ABSTRACT,DEF)
+check_lane_antenna = python3 scripts/check_lane_antenna.py --abstract $(1) --def $(2) --tech-lef $(TECH_LEF) \
+    $(addprefix --lef ,$(LANE_LEFS))
 
+$(LANE)/views.md5: $(LANE)/$(LANE_VIEW_STAGE).def FORCE
+	$(call stamp,$(LANE)/$(LANE_VIEW_STAGE).def flow/lane/abstract.tcl flow/lane/lef_antenna.tcl scripts/check_lane_antenna.py constraints/aphid_lane.views.sdc $(LANE_FLOW),$(LANE_VIEW_STAGE) $(LANE_VIEW_CLOCK))
+
+# The top's antenna repair sees across the lane's edge only through the
+# abstract's antenna figures, so the abstract is held to the routed lane.
 $(LANE_VIEWS) &: $(LANE)/views.md5
 	for corner in slow typ fast; do \
 	    CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) $(if $(filter propagated,$(LANE_VIEW_CLOCK)),CLOCK_PROPAGATED=1) $(call place_and_route,flow/lane/abstract.tcl,$(LANE)/views_$$corner.log) || exit 1; \
 	done
+	$(call check_lane_antenna,$(LANE)/aphid_lane.lef,$(LANE)/$(LANE_VIEW_STAGE).def) > $(LANE)/views_antenna.log; \
+	    status=$$?; cat $(LANE)/views_antenna.log; exit $$status
 
 clean-lane:
 	rm -rf $(LANE)
@@ -181,6 +190,7 @@ include tests/reset_x/reset_x.mk
 include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/layout_checks.mk
+include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk
 include scripts/pin_table.mk
 

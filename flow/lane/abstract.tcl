@@ -40,4 +40,6 @@ puts $channel [list corner $corner slew [dict get $view_clock_slew $corner] regi
 close $channel
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/aphid_lane.lef
+    source flow/lane/lef_antenna.tcl
+    add_antenna_figures $build/aphid_lane.lef [ord::get_db_block]
 }

@@ -16,9 +16,8 @@ foreach {layer adjustment} $routing_adjustments {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The lane's abstract carries no antenna figures, so a long wire of the top
-# into a lane input is not seen by the top's repair. Each input gets a diode
-# beside its pin here.
+# Each input gets a diode beside its pin, so that a long wire of the top
+# into a lane input is safe whatever the top's repair makes of it.
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set core [$block getCoreArea]
 set diodes 0

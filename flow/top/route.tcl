@@ -31,34 +31,9 @@ proc add_diode {net x y} {
     incr ::diodes
 }
 
-# The lane's abstract carries no antenna figures, so the top's repair sees
-# neither the gates behind a lane input nor a lane output's diffusion. Each
-# lane input gets a diode beside its pin outside the lane, and each gate
-# that a lane drives gets one beside it. The analog nets take none.
-set lane_inputs 0
-set driven_gates 0
-foreach lane [lanes_west_to_east] {
-    set box [$lane getBBox]
-    foreach pin [$lane getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$pin isInputSignal]} {
-            lassign [center [$pin getBBox]] x y
-            set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$antenna_master getWidth] : [$box xMax]}]
-            add_diode $net $x $y
-            incr lane_inputs
-        } elseif {[$pin isOutputSignal]} {
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
-                add_diode $net {*}[center [$inst getBBox]]
-                incr driven_gates
-            }
-        }
-    }
-}
-
-# Each input port of the top gets a diode beside its pin, as in the lane.
+# The lane's abstract gives the antenna figures of its pins, so the top's
+# repair sees across the lane's edge. Each input port of the top gets a
+# diode beside its pin, as in the lane.
 set analog [lmap port [get_ports $analog_ports] { get_full_name $port }]
 set input_ports 0
 foreach port [$block getBTerms] {
@@ -66,8 +41,7 @@ foreach port [$block getBTerms] {
     add_diode [$port getNet] {*}[center [$port getBBox]]
     incr input_ports
 }
-puts "route: [expr {$lane_inputs + $driven_gates + $input_ports}] diodes: $lane_inputs at lane inputs,\
-    $driven_gates at gates that lanes drive, $input_ports at input ports"
+puts "route: $input_ports diodes at input ports"
 global_connect
 detailed_placement
 check_placement -verbose
