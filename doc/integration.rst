@@ -431,8 +431,7 @@ diodes in the routed top of runs 7 and 13), so an SoC wire of any length can
 reach it. Outputs are driven by cells inside the block. The four analog
 inputs have no diode. Their wires must meet the kit's antenna rule on the
 SoC side, with the converter's abstract giving 0.2 um2 of gate per pin. The
-sign-off's antenna check passed at both levels, and a stricter antenna deck
-kept outside the project found no fault in either GDS (run 11).
+sign-off's antenna check passed at both levels.
 
 The block holds filler cells but no metal fill, and the sign-off's DRC did
 not check density. Fill and density are therefore checked with the chip.

@@ -95,16 +95,6 @@ The lane's timing view gives 1.205 ns of latency at the slow corner against
 ``u_lane3``), so ``u_lane3``'s registers arrive 0.08 ns after ``u_lane2``'s
 on average. Flat timing holds setup and hold across both levels.
 
-Antennas across the lane's edge
--------------------------------
-
-The lane's abstract carries no antenna figures, and the kit's antenna deck
-credits a diode on any net that a higher metal joins to one. A stricter
-copy of the deck, with that credit taken away and run by hand outside the
-project, found no antenna fault in the lane's GDS (5 minutes) or in the
-top's (18 minutes). The copy is not part of the project, and the sign-off
-command's own antenna check passed at both levels.
-
 Analog pins of the converter
 ----------------------------
 

@@ -7,7 +7,8 @@ uncertainty; before the clock tree they use ideal clocks, so hold misses
 there are expected and are repaired after the tree. Overflow counts the
 gcells that global routing reports over capacity, with the sum of their
 excess tracks. Area is the placed standard-cell area and the core area. A
-record of each run that decided something follows the table.
+record of each run that decided something follows the table. Run 11 was a
+check made outside the project; it has no row.
 
 .. list-table::
    :header-rows: 1
@@ -119,14 +120,6 @@ record of each run that decided something follows the table.
      - registers within 3.685 to 4.004 ns (slow)
      - n/a
      - registers within 1.616 to 1.750 ns (fast)
-     - n/a
-     - n/a
-     - n/a
-   * - 11
-     - ``c44ce70`` layout
-     - both
-     - stricter antenna deck by hand on both GDS
-     - n/a
      - n/a
      - n/a
      - n/a
@@ -440,5 +433,5 @@ Records
   whole sign-off (run 6)
 - ``2026-12-23-top-signoff.rst``: the top's whole sign-off (run 7)
 - ``2026-12-23-clean-rebuild.rst``: the shared back-end scripts, the clean
-  rebuild and sign-off, the clock measurement, the stricter antenna check,
-  the analog pin check and both levels' sign-off at the frozen RTL (runs 8 to 14)
+  rebuild and sign-off, the clock measurement, the analog pin check and
+  both levels' sign-off at the frozen RTL (runs 8 to 14)
