@@ -389,6 +389,18 @@ fetch read data between bytes. The ring runs west through ``u_lane3``, ``u_lane2
 leg (``cfge``) back through the lanes to ``ring_node``. Every hop is a
 register.
 
+``ring_clk`` is 25 MHz within 1%, so its period is 4.55 to 4.65 ``clk``
+periods, and the write pointer of each byte reaches the ``clk`` side 4 or 5
+cycles after that of the previous one. A synchronizer that takes one cycle
+more for one update than for the next only swaps these two, because an
+update resolves late only when it arrives just before a ``clk`` edge, and
+the next one then arrives about half a period after an edge. The pacing
+therefore never holds a byte back at this rate. Each byte leaves on ``cfgw``
+as soon as it has crossed, and the time that a frame takes through the ring,
+unless a node holds one of its bytes, depends only on the phase of
+``ring_clk`` against ``clk``. The pacing delays bytes only when ``ring_clk``
+is faster than a quarter of ``clk`` (28.75 MHz).
+
 Each node acts on the west leg. A byte with the start-of-frame bit begins a
 new frame and abandons any frame that had not reached byte 7. A node
 answers a read by replacing bytes 3 to 6 as they pass and setting status bit

@@ -99,3 +99,139 @@ any stimulus that the specification allows, so they get no test:
 
 All runs of the top bench take 12.4 s of simulation and the lane's 3.3 s; the
 mutant checks took 5.8 and 1.3 minutes.
+
+Ring pacing and the last survivors
+----------------------------------
+
+The mutant check of the top's last sign-off run caught 27 of 30 and 17 of 20
+in control logic. Of its six survivors one changes what the ports show, and
+the bench now catches it. The other five change no output under any input
+that the specification allows, for the reasons given below.
+
+The ``ring_node`` survivor holds bit 0 of ``west_pace`` at 1 in
+``west_pace != 2'd0`` (``rtl/ring_node.sv`` line 153). The pacing counter
+then also counts down from zero while the FIFO is empty, so it runs free and
+a byte can leave only in one cycle of every four. Bytes still leave at least
+four cycles apart and every node gets every byte. At 25 MHz within 1% the
+pacing of the design never holds a byte back (specification, Crossing and
+configuration ring), while the mutant delays a byte by up to three cycles
+according to the phase of its free-running counter, which no port shows
+directly. The time that a frame takes through the ring does show it.
+
+The top bench therefore moves every rising ``ring_clk`` edge that would fall
+within 0.15 ns of a ``clk`` edge to 0.15 ns before or after it, at random,
+as a synchronizer would resolve either way. For every frame that returns it
+counts the ``ring_clk`` cycles from the edge that takes byte 7 to the first
+byte on ``ring_out``, and all frames at one phase of ``ring_clk`` against
+``clk``, binned at 0.25 ns, must take the same number. Kernel accesses, which
+wait for the canceller, responses that may have waited behind the previous
+one, and trips over a moved edge are left out. The mutant, switched on in the
+sign-off run's mutated netlist (``+signoff_mutant=1``), failed all 12 runs:
+
+::
+
+    [8483000] MISMATCH ring frame 8410015ff8850000 took 11 ring cycles, an earlier one at the same clock phase 10
+
+Without it every run passes, and the workload compares 693 trips at 35
+phases and the three reset runs 62 to 94 each. A monitor inside the design,
+used for this analysis and not kept, saw no cycle in which a byte waited for
+the pacing and no two bytes closer than four cycles, in five runs with moved
+edges.
+
+The survivors that no legal input reaches are these:
+
+- ``centre_node`` bit 3 of lane 0's DELAY held at 0 in the hold branch
+  (``rtl/centre_node.sv`` line 325). The register bank is clocked through
+  ``u_bank_gate``, enabled by ``commit | !rst_out_n`` (line 297). ``commit``
+  (line 293) needs ``register_known``, which byte 2 of a frame sets only when
+  ``address_high``, taken from byte 1, is zero (lines 117 and 174). On every
+  bank clock edge outside reset the condition of line 325 is therefore true,
+  and the hold value is never taken. Only ``scan_en`` on the gate's test
+  enable opens it otherwise, and in scan shift the netlist's registers shift
+  instead of holding. The coverage check leaves out the same arm for this
+  reason.
+- ``motion`` reset value of ``table_length`` (bit 0 of the constant,
+  ``rtl/motion.sv`` line 322). An entry is read only as the length of a
+  dropped line (line 260), which needs its ``table_dropped`` bit (line 252),
+  and that bit is set only together with a write of the entry (lines 352
+  and 353).
+- ``motion`` reset of ``lane_length``, lost (line 313) or with its value held
+  (line 316). The entry is the default of ``open_length`` (line 256), which
+  acts only through ``do_act`` (line 273), and that needs ``lane_open``. A
+  lane opens only in ``do_open``, which writes ``lane_length`` with the length
+  of the buffer, of the dropped-line table or of ``LINE_LEN`` (lines 257 to
+  262 and 339), so the reset value is never used.
+- ``lane_corr`` ``bank_read`` set with a sample write (``rtl/lane_corr.sv``
+  line 161). The bank then also drives the written word on its output, but a
+  running lane reads the bank in the next cycle, before the MACs take read
+  data, and a stopped lane's MACs take none (specification, Frame schedule of
+  the lane).
+
+The top's check with the new bench (``signoff run signoff/aphid_ssp.toml
+--only design,bench,coverage,mutants``) passed every check. All 12 runs pass
+in 18.0 s of simulation together (15.1 s before), the workload still prints
+``FIGURE correlator_mmac_per_s 1797.0``, and coverage stays at 1,547 of 1,547
+lines and 805 of 805 branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``aphid_ssp`` mutants
+     - All modules (26 needed)
+     - Control logic (14 needed)
+   * - last sign-off run
+     - 27 of 30
+     - 17 of 20
+   * - with the trip check
+     - 28 of 30
+     - 17 of 20
+
+Power workload of the lane
+--------------------------
+
+The lane's power and static drop came from its first bench run
+(``+test=basic +lane_id=0``), which loads a 16-tap replica and runs 48
+frames. ``signoff/aphid_lane.toml`` now selects the sustained run
+``test=full,lane_id=1`` in its ``[power]`` table: a 1,000-tap replica with
+noise on both sides for 1,006 frames. ``signoff run signoff/aphid_lane.toml
+--only bench,power,ir`` passed all three checks on the routed lane:
+
+::
+
+    PASS  power        3 of 3 items passed, 86 s
+    PASS  ir           2 of 2 items passed, 127 s
+    figures: power_mw=35.737
+
+A workload name that is not one of the runs fails the power check. In the
+top's last sign-off run the four ``u_laneN`` instances have no power of their
+own in ``power/instances.tsv``. The top's 74.90 mW less the sum of its
+instances (33.25 mW) is 41.66 mW, which is four times the 10.41 mW of the
+lane's own run, added as the macro power of each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, first run
+     - Lane, sustained run
+     - Each lane in the top's workload run
+   * - power (mW)
+     - 10.41
+     - 35.74
+     - 10.41
+   * - of which SRAMs (mW)
+     - 0.04
+     - 17.91
+     - not split
+   * - static drop (%)
+     - 0.043
+     - 0.047
+     - not split
+   * - workload (us)
+     - 224.0
+     - 4,488.9
+     - 1,351.8
+
+The top counts each lane with the lane's own run, so its next sign-off will
+take 35.74 mW a lane, about 101 mW more than the 74.90 mW of its last run.
+The top's power and static drop have not been run with that figure.

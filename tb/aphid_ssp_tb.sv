@@ -74,8 +74,15 @@ module aphid_ssp_tb;
   int unsigned cycle = 0;
   int unsigned ring_cycle = 0;
 
+  real         high_ns;
+  realtime     ring_rise = 0.0;
+
+  // time since the last clk rising edge
+  function automatic real clk_phase(realtime at);
+    return (at + high_ns) - period_ns * $floor((at + high_ns) / period_ns);
+  endfunction
+
   initial begin
-    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     // both halves fall on the 1 ps grid and add up to the exact period
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
@@ -88,16 +95,36 @@ module aphid_ssp_tb;
     end
   end
 
-  // the ring clock starts out of phase with clk, and the two never share an edge for long
+  // The ring clock starts out of phase with clk. A rising edge that would fall within
+  // RING_MOVE_NS of a clk edge is moved to that distance before or after it, at random, as a
+  // synchronizer would resolve either way. No period changes by more than 1%.
+  localparam real RING_MOVE_NS = 0.15;
+
+  realtime     ring_moved [$];
+
   initial begin
+    realtime nominal;
+    realtime rise;
+    real     past;
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
-    #3.1;
+    #0.5;
+    nominal = 3.1 + ring_period_ns / 2.0;
     forever begin
-      #(ring_period_ns / 2.0);
+      rise = nominal;
+      past = clk_phase(rise);
+      if (past < RING_MOVE_NS || past > period_ns - RING_MOVE_NS) begin
+        rise = rise - past + (past > RING_MOVE_NS ? period_ns : 0.0);
+        rise = rise + ($urandom % 2 == 0 ? -RING_MOVE_NS : RING_MOVE_NS);
+        ring_moved.push_back(rise);
+        while (ring_moved[0] < rise - 5000.0) void'(ring_moved.pop_front());
+      end
+      #(rise - $realtime);
       ring_clk = 1'b1;
+      ring_rise = $realtime;
       ring_cycle++;
-      #(ring_period_ns / 2.0);
+      #(nominal + ring_period_ns / 2.0 - $realtime);
       ring_clk = 1'b0;
+      nominal = nominal + ring_period_ns;
     end
   end
 
@@ -253,6 +280,12 @@ module aphid_ssp_tb;
 
   // with now set, the first byte is driven at once and taken at the next ring edge
   task automatic send_bytes(logic [63:0] frame, int count, bit now = 1'b0);
+    realtime last_edge;
+    send_bytes_timed(frame, count, last_edge, now);
+  endtask
+
+  task automatic send_bytes_timed(logic [63:0] frame, int count, output realtime last_edge,
+                                  input bit now = 1'b0);
     ring_lock.get();
     if (now) begin
       ring_in_valid = 1'b1;
@@ -261,20 +294,34 @@ module aphid_ssp_tb;
     end else begin
       @(posedge ring_clk);
     end
+    last_edge = $realtime;
     for (int index = now ? 1 : 0; index < count; index++) begin
       ring_in_valid <= #(RING_DELAY_NS) 1'b1;
       ring_in_data  <= #(RING_DELAY_NS) index < 8 ? frame_byte(frame, index) : 8'($urandom);
       @(posedge ring_clk);
+      if (index == 7) last_edge = $realtime;
     end
     ring_in_valid <= #(RING_DELAY_NS) 1'b0;
     ring_in_data  <= #(RING_DELAY_NS) 8'($urandom);
     ring_lock.put();
   endtask
 
+  // trip of each frame through the ring, kept by its response number
+  typedef struct {
+    logic [63:0] frame;
+    realtime     last_edge;
+  } trip_t;
+
+  trip_t       trips [int unsigned];
+
   task automatic send_frame(logic [63:0] frame, logic [63:0] expect_frame, bit check_it, int tag = 0);
+    int unsigned index;
+    realtime     last_edge;
+    index = frames_expected;
     expected_q.push_back('{expect_frame, check_it, tag, rx_converter_feed_pkg::pair_time});
     frames_expected++;
-    send_bytes(frame, 8);
+    send_bytes_timed(frame, 8, last_edge);
+    trips[index] = '{frame, last_edge};
   endtask
 
   task automatic ring_access(logic [63:0] frame, output logic [63:0] response);
@@ -338,9 +385,48 @@ module aphid_ssp_tb;
     int unsigned extra;
     extra = response_log.size() - frames_expected;
     expected_q.delete();
+    trips.delete();
     responses_checked = response_log.size();
     frames_expected = response_log.size();
     return extra;
+  endfunction
+
+  // trips at one clock phase must take the same number of ring cycles
+  // Phases are binned at 0.25 ns, less than twice the edge move, so no bin holds compared trips
+  // on both sides of a ring edge meeting a clk edge. Kernel accesses wait for the canceller and a
+  // response may wait behind the one before it, so those trips are left out, as are trips over
+  // a moved edge.
+  int unsigned trip_cycles [int];
+  int unsigned trips_compared = 0;
+  realtime     rx_first_edge = 0.0;
+  realtime     rx_previous_edge = -1.0e6;
+
+  function automatic void compare_trip(int unsigned index, logic [63:0] response, realtime first_edge);
+    trip_t       trip;
+    int          phase;
+    int unsigned cycles;
+    bit          moved;
+    if (!trips.exists(index)) return;
+    trip = trips[index];
+    trips.delete(index);
+    if (response[63:40] !== trip.frame[63:40]) return;
+    if (trip.frame[58:56] == NODE_CENTRE && trip.frame[55:40] >= CENTRE_KERNEL) return;
+    if (first_edge - rx_previous_edge < 10.5 * ring_period_ns) return;
+    moved = 1'b0;
+    foreach (ring_moved[position]) begin
+      if (ring_moved[position] >= trip.last_edge && ring_moved[position] <= first_edge) moved = 1'b1;
+    end
+    if (moved) return;
+    phase = int'($floor(clk_phase(trip.last_edge) * 4.0));
+    cycles = int'((first_edge - trip.last_edge) / ring_period_ns + 0.5);
+    if (trip_cycles.exists(phase)) begin
+      check(trip_cycles[phase] == cycles,
+            $sformatf("ring frame %h took %0d ring cycles, an earlier one at the same clock phase %0d",
+                      trip.frame, cycles, trip_cycles[phase]));
+      trips_compared++;
+    end else begin
+      trip_cycles[phase] = cycles;
+    end
   endfunction
 
   // frames leave ring_out whole, eight bytes in consecutive cycles
@@ -353,8 +439,13 @@ module aphid_ssp_tb;
     end else if (ring_out_valid === 1'b1) begin
       rx_frame = {rx_frame[55:0], ring_out_data};
       rx_count++;
+      if (rx_count == 1) begin
+        rx_first_edge = ring_rise;
+      end
       if (rx_count == 8) begin
         response_log.push_back(rx_frame);
+        compare_trip(response_log.size() - 1, rx_frame, rx_first_edge);
+        rx_previous_edge = rx_first_edge;
         rx_count = 0;
       end
     end else begin
@@ -1018,6 +1109,7 @@ module aphid_ssp_tb;
       "reset_both": test_reset_both();
       default: test_model(test);
     endcase
+    note($sformatf("%0d ring trips compared at %0d clock phases", trips_compared, trip_cycles.num()));
     check(rx_converter_feed_pkg::analog_faults == 0,
           $sformatf("%0d converter clock edges with its analog pins unlike the bench's levels",
                     rx_converter_feed_pkg::analog_faults));
