@@ -4,15 +4,16 @@ FLAT_TOP_SPEF ?= build/aphid_ssp/final.spef
 FLAT_LANE_NETLIST ?= build/aphid_lane/final.v
 FLAT_LANE_SPEF ?= build/aphid_lane/final.spef
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
+FLAT_BUDGETS ?= signoff/aphid_lane.toml
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := slow fast
 FLAT_TIMEOUT_S ?= 600
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-budget-fault
 
 # one session a corner: $(call flat_timing_run,CORNER,OUT,LANE_SPEFS)
 flat_timing_run = (mkdir -p $(2) && export FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEFS="$(3)" \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEFS="$(3)" FLAT_BUDGETS=$(FLAT_BUDGETS) \
     BUILD_DIR=build/aphid_ssp && $(call time_flat,scripts/flat_timing.tcl,$(2)/$(1).log,$(FLAT_TIMEOUT_S)))
 
 define flat_inputs_present
@@ -22,15 +23,17 @@ define flat_inputs_present
 endef
 
 # Both corners are timed even when the first fails, and the target fails
-# when either does.
+# when either does. The budget table then takes the worst of both corners
+# for every lane instance.
 flat-timing:
 	$(flat_inputs_present)
 	@failed=""; \
 	for corner in $(FLAT_CORNERS); do \
-	    rm -f $(FLAT_OUT)/$$corner.rpt; \
+	    rm -f $(FLAT_OUT)/$$corner.rpt $(FLAT_OUT)/$${corner}_budgets.txt; \
 	    $(call flat_timing_run,$$corner,$(FLAT_OUT),$(FLAT_LANE_SPEF)) || failed="$$failed $$corner"; \
 	    cat $(FLAT_OUT)/$$corner.rpt 2>/dev/null || tail -n 1 $(FLAT_OUT)/$$corner.log; \
 	done; \
+	tclsh scripts/flat_budget_table.tcl $(FLAT_OUT) $(FLAT_CORNERS) || failed="$$failed budgets"; \
 	if [ -n "$$failed" ]; then echo "flat-timing: fails at$$failed"; exit 1; fi
 
 # The run must fail when u_lane2 alone is given the lane's parasitics at
@@ -50,4 +53,24 @@ flat-timing-fault:
 	    echo "flat-timing-fault: the tripled parasitics of u_lane2 were found"; \
 	else \
 	    echo "flat-timing-fault: the run failed, but not on u_lane2"; exit 1; \
+	fi
+
+# The run must fail when the lane's input budget is tightened to 4.0 ns,
+# and name u_lane3's sample bus, whose outside part is the longest.
+FLAT_BUDGET_FAULT_OUT := $(FLAT_OUT)/budget_fault
+flat-timing-budget-fault:
+	$(flat_inputs_present)
+	@mkdir -p $(FLAT_BUDGET_FAULT_OUT)
+	sed 's/^input_ns = \[0.0, 5.652\]$$/input_ns = [0.0, 4.0]/' $(FLAT_BUDGETS) > $(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml
+	@grep -q '^input_ns = \[0.0, 4.0\]$$' $(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml || { echo "flat-timing-budget-fault: the budget was not tightened"; exit 1; }
+	@rm -f $(FLAT_BUDGET_FAULT_OUT)/slow.rpt
+	@if $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_OUT=$(FLAT_BUDGET_FAULT_OUT) \
+	        FLAT_BUDGETS=$(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml > $(FLAT_BUDGET_FAULT_OUT)/make.log 2>&1; then \
+	    echo "flat-timing-budget-fault: the tightened budget passed"; exit 1; \
+	fi
+	@tail -n 1 $(FLAT_BUDGET_FAULT_OUT)/slow.rpt
+	@if grep -q '^slow fails:.*u_lane3 samples_in setup budget exceeded' $(FLAT_BUDGET_FAULT_OUT)/slow.rpt; then \
+	    echo "flat-timing-budget-fault: the tightened budget was found"; \
+	else \
+	    echo "flat-timing-budget-fault: the run failed, but not on u_lane3's sample bus"; exit 1; \
 	fi

@@ -122,6 +122,7 @@ read_parasitics
 set failures {}
 set summary [open $out/$corner.rpt w]
 set paths [open $out/${corner}_paths.rpt w]
+set groups [open $out/${corner}_groups.rpt w]
 
 proc figure {name value {note ""}} {
     set text [format "%-36s %s" ${::corner}_$name $value]
@@ -134,6 +135,10 @@ proc figure {name value {note ""}} {
 
 proc time_value {value} {
     format %.3f $value
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
 # parasitics
@@ -151,9 +156,18 @@ foreach side {max min} kind {setup hold} {
     if {$worst < 0} {
         lappend failures "$kind WNS [time_value $worst] ns"
     }
-    with_output_to_variable text { report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 }
-    puts $paths "== worst $kind paths\n$text"
 }
+
+# worst paths of each path group: ten endpoints, then the worst three in full
+foreach side {max min} kind {setup hold} {
+    with_output_to_variable text { report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 }
+    puts $groups "== worst $kind endpoints of each path group\n$text"
+}
+foreach side {max min} kind {setup hold} {
+    with_output_to_variable text { report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 3 }
+    puts $groups "== worst $kind paths of each path group\n$text"
+}
+close $groups
 
 # worst path of a selection, in full to the path report and as its slack to
 # the summary; an empty selection fails, since every one names real paths
@@ -211,6 +225,102 @@ foreach side {max min} {
     }
 }
 
+# Mean register clock arrival of the top's own registers and of each lane
+# instance, midway between early and late and without the SRAMs, as the
+# port budgets count it.
+set clock_means {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set group [lindex [split [get_full_name $pin] /] 0]
+    if {$group ni $lanes} {
+        set group top
+    }
+    dict lappend clock_means $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set clock_means [dict map {group values} $clock_means { mean $values }]
+
+# Paths as {slack steps}, where each step of the data path is {region
+# arrival pin} and the region is the lane instance that holds the pin, or
+# top. The paths are read from the timing report, because the timer's path
+# objects give their points only for the first thousand paths found in a
+# session.
+proc reported_paths {args} {
+    with_output_to_variable text { report_checks {*}$args -fields {input_pins} -digits 4 }
+    set paths {}
+    set steps {}
+    set data 0
+    foreach line [split $text \n] {
+        if {[string match Startpoint:* $line]} {
+            set steps {}
+            set data 1
+        } elseif {[string match "*data arrival time*" $line]} {
+            set data 0
+        } elseif {$data && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> arrival pin]} {
+            set first [lindex [split $pin /] 0]
+            lappend steps [list [expr {$first in $::lanes ? $first : "top"}] $arrival $pin]
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            lappend paths [list $slack $steps]
+        }
+    }
+    return $paths
+}
+
+# Entry and exit of each lane that a path crosses, as {lane entry exit},
+# taken at the first and last leaf pin inside the lane.
+proc lane_crossings {steps} {
+    set crossings {}
+    set current ""
+    foreach step $steps {
+        lassign $step lane arrival
+        if {$lane ni $::lanes} {
+            set current ""
+        } elseif {$lane ne $current} {
+            lappend crossings [list $lane $arrival $arrival]
+            set current $lane
+        } else {
+            lset crossings end 2 $arrival
+        }
+    }
+    return $crossings
+}
+
+# The longest feedthrough chain is the run to u_lane3. Its worst setup path
+# is broken down by lane, against the mean register clock arrival of the
+# top, and every lane's own pin-to-pin delay over all bus bits is added.
+set samples [open $out/${corner}_samples.rpt w]
+set last_lane [lindex $lanes end]
+set bus_to_last [list -from $sample_head -through [get_pins $last_lane/smp_in_*] -to [dict get $lane_cells $last_lane]]
+set top_register_mean [dict get $clock_means top]
+lassign [lindex [reported_paths {*}$bus_to_last -path_delay max] 0] chain_slack chain
+puts $samples "worst setup path of the sample bus into $last_lane, slack [time_value $chain_slack] ns"
+puts $samples "times from the mean register clock arrival of the top ([time_value $top_register_mean] ns)\n"
+puts $samples [format "%-8s %9s %9s %12s %16s" lane entry exit "this path" "worst bit"]
+foreach crossing [lane_crossings $chain] {
+    lassign $crossing lane entry exit
+    set widest 0.0
+    foreach path [reported_paths -from $sample_head -through [get_pins $lane/smp_in_*] -through [get_pins $lane/smp_out_*] \
+            -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        foreach through [lane_crossings [lindex $path 1]] {
+            if {[lindex $through 0] eq $lane} {
+                set widest [expr {max($widest, [lindex $through 2] - [lindex $through 1])}]
+            }
+        }
+    }
+    puts $samples [format "%-8s %9.3f %9.3f %12.3f %16s" $lane [expr {$entry - $top_register_mean}] \
+        [expr {$exit - $top_register_mean}] [expr {$exit - $entry}] \
+        [expr {$lane eq $last_lane ? "-" : [format %.3f $widest]}]]
+    if {$lane ne $last_lane} {
+        figure ${lane}_sample_feedthrough_ns [time_value $widest] "worst bus bit, first to last leaf pin in the lane"
+    }
+}
+figure samples_at_${last_lane}_ns [time_value [expr {[lindex [lindex [lane_crossings $chain] end] 1] - $top_register_mean}]] \
+    "entry into $last_lane from the top's mean register clock arrival"
+foreach side {max min} {
+    with_output_to_variable text { report_checks {*}$bus_to_last -path_delay $side -format full_clock_expanded -digits 3 }
+    puts $samples "\n== worst [expr {$side eq "max" ? "setup" : "hold"}] path into $last_lane\n$text"
+}
+close $samples
+
 # converter interface at the macro pins
 set converter [get_full_name [get_cells -filter "ref_name == $converter_master" *]]
 foreach side {max min} {
@@ -219,12 +329,72 @@ foreach side {max min} {
 }
 close $paths
 
+# The timing model gives data and valid one delay a corner (3.0 ns at slow,
+# 0.8 ns at fast), so each corner checks only one side of the interface.
+# Both figures are applied here at both corners: the capture registers must
+# take data that changes up to 3.0 ns after the macro's clock pin and that
+# is held 0.8 ns after it. The control pins carry 2.0 ns setup and 0.5 ns
+# hold in every corner's model, so their slacks are the margins.
+set data_valid 3.0
+set data_held 0.8
+set clock_pin [get_pins $converter/clk]
+set clock_late [get_property $clock_pin arrival_max_rise]
+set clock_early [get_property $clock_pin arrival_min_rise]
+set interface [open $out/${corner}_converter.rpt w]
+puts $interface "data and valid: latest change the capture takes (valid by) and earliest change it"
+puts $interface "allows (held from), in ns after the clock at $converter/clk ($data_valid and $data_held ns at the pins)\n"
+puts $interface [format "%-16s %9s %8s %11s %8s" pin "valid by" margin "held from" margin]
+set valid_worst {}
+set held_worst {}
+foreach pin [get_pins "$converter/dout_* $converter/dvalid"] {
+    set late [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+    set early [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0]
+    set change_late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set change_early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    set valid_by [expr {$change_late + [get_property $late slack] - $clock_late}]
+    set held_from [expr {$change_early - [get_property $early slack] - $clock_early}]
+    set valid_margin [expr {$valid_by - $data_valid}]
+    set held_margin [expr {$data_held - $held_from}]
+    puts $interface [format "%-16s %9.3f %8.3f %11.3f %8.3f" [get_property $pin lib_pin_name] \
+        $valid_by $valid_margin $held_from $held_margin]
+    if {$valid_worst eq "" || $valid_margin < [lindex $valid_worst 0]} {
+        set valid_worst [list $valid_margin [get_full_name $pin]]
+    }
+    if {$held_worst eq "" || $held_margin < [lindex $held_worst 0]} {
+        set held_worst [list $held_margin [get_full_name $pin]]
+    }
+}
+figure converter_valid_margin_ns [time_value [lindex $valid_worst 0]] "data valid $data_valid ns after the clock, [lindex $valid_worst 1]"
+figure converter_held_margin_ns [time_value [lindex $held_worst 0]] "data held $data_held ns after the clock, [lindex $held_worst 1]"
+if {[lindex $valid_worst 0] < 0} {
+    lappend failures "converter data valid at $data_valid ns misses by [time_value [expr {-[lindex $valid_worst 0]}]] ns"
+}
+if {[lindex $held_worst 0] < 0} {
+    lappend failures "converter data held for $data_held ns misses by [time_value [expr {-[lindex $held_worst 0]}]] ns"
+}
+
+puts $interface "\ncontrols: slack against the model's 2.0 ns setup and 0.5 ns hold\n"
+puts $interface [format "%-16s %9s %9s" pin setup hold]
+foreach pin [get_pins "$converter/en $converter/gain*"] {
+    set late [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set early [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    puts $interface [format "%-16s %9.3f %9.3f" [get_property $pin lib_pin_name] [get_property $late slack] [get_property $early slack]]
+}
+foreach side {max min} kind {setup hold} {
+    with_output_to_variable text {
+        report_checks -through [get_pins "$converter/dout_* $converter/dvalid"] -path_delay $side -format full_clock_expanded -digits 3
+    }
+    puts $interface "\n== data, worst $kind\n$text"
+    with_output_to_variable text {
+        report_checks -to [get_pins "$converter/en $converter/gain*"] -path_delay $side -format full_clock_expanded -digits 3
+    }
+    puts $interface "\n== controls, worst $kind\n$text"
+}
+close $interface
+
 # Register clock arrival by spine tap. Tap n feeds lane n and the top
 # registers of its region. The late rising arrival is taken, as the clock
 # tree is balanced on it.
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
 
 proc region_of {name} {
     dict for {region patterns} $::region_units {
@@ -267,6 +437,9 @@ if {[dict exists $arrivals other]} {
     figure other_register_clock_ns [time_value [mean [dict get $arrivals other]]] \
         "[llength [dict get $arrivals other]] top registers outside the named units"
 }
+
+# lane port budgets; this changes the case analysis, so it comes last
+source scripts/flat_budgets.tcl
 
 figure run_time_s [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
 
