@@ -18,7 +18,7 @@ set_load 0.020 [all_outputs]
 # gets 65% of the period outside the lane (5.65 ns), which leaves 2.78 ns
 # inside after uncertainty, and 2.87 ns between the output pin of one lane and
 # the input pin of the next. The sample bus reaches the pins of u_lane3 about
-# 3.5 ns after the clock at the slow corner, within the same 5.65 ns.
+# 4.6 ns after the clock at the slow corner, within the same 5.65 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.65 * $period}]

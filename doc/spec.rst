@@ -524,11 +524,20 @@ beside the macros.
 Every lane port is registered at its pin except the feedthroughs. A
 registered port has 65% of the period outside the lane (5.652 ns), which
 leaves 2.78 ns inside after the uncertainty and 2.87 ns from one lane's
-output pin to the next lane's input pin. The sample bus is read inside the
-lane and passed on: its input budget is the same 5.652 ns, and its output
-delay of 1.983 ns leaves exactly 0.8 ns from pin to pin. Three feedthroughs,
-the centre column and two channels bring the bus to ``u_lane3`` about 3.5 ns
-after the clock at the slow corner, within the 5.652 ns.
+output pin to the next lane's input pin. The top's logic behind a lane
+output is repaired against that budget, as if the lane launched at the end
+of its 2.78 ns, and not against the lane's faster launch. The top drives
+each lane input from a cell at least as strong as a ``sg13g2_buf_4`` and
+buffers a lane output beside its pin where the wire runs further than
+100 um, since the budgets assume that driver and a 20 fF load. The
+sample bus is read inside the lane and passed on: its input budget is the
+same 5.652 ns, and its output delay of 1.983 ns leaves exactly 0.8 ns from
+pin to pin, which bounds the feedthrough rather than the wiring beyond the
+pin. The bus's arrival at every lane is held to the input budget instead.
+Three feedthroughs, the centre column and two channels bring the bus to
+``u_lane3`` about 4.6 ns after the clock at the slow corner (flat timing),
+within the 5.652 ns. The flat timing holds each port group of each lane
+instance to these figures.
 
 The clock spine runs east through each lane. Each tap drives the next lane's
 ``clk`` and the top registers near it, and is balanced at the registers: a

@@ -199,6 +199,26 @@ proc lane_register_arrival {lane corner} {
     expr {[rise_arrival $pin $corner] + [lane_mean_latency $corner [rise_slew $pin $corner]]}
 }
 
+# For repair only, each lane's registered outputs are taken as late as
+# their budget allows: the lane's mean register latency and what the
+# period leaves inside the lane after the output budget. The top's logic
+# behind a lane output is then held to the budget, not to the lane's own
+# faster launch. The final timing reads the views as they stand.
+proc apply_lane_output_budgets {} {
+    lane_mean_latency slow 0.0
+    set figures [dict get $::lane_clock_figures slow]
+    set inside [expr {$::lane_output_share_inside * $::period - $::setup_uncertainty}]
+    set delay [expr {[dict get $figures mean] + $inside / $::clock_late_derate}]
+    set count 0
+    foreach lane [lanes_west_to_east] {
+        foreach pin [get_pins [lmap port $::lane_registered_outputs { string cat [$lane getName]/ $port }]] {
+            set_assigned_delay -cell -max -corner slow -from [get_pins [$lane getName]/clk] -to $pin $delay
+            incr count
+        }
+    }
+    puts [format "clocks: %d lane outputs taken at %.3f ns after their lane's clock pin, for repair" $count $delay]
+}
+
 # slew at a lane's clock pin against the one that its views assume
 proc lane_pin_slew_error {lane corner} {
     lane_mean_latency $corner 0.0

@@ -338,6 +338,7 @@ set_dont_touch [get_cells {clk_* sram_clock_*}]
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $sdc_func
+apply_lane_output_budgets
 estimate_parasitics -placement
 
 # repair at both corners: the converter's control pins and the SRAM

@@ -17,6 +17,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+apply_lane_output_budgets
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set core [$block getCoreArea]
 
@@ -101,4 +102,62 @@ proc rebalance_lanes {summary} {
     }
 }
 
-route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $electrical_margin] rebalance_lanes
+# The lanes' port budgets assume a driver as strong as a buf_4. A weaker
+# repeater ahead of a lane input is sized up to it and kept, since one on
+# the sample bus across the centre column slowed u_lane2's feedthrough past
+# its 0.8 ns.
+proc strengthen_lane_drivers {} {
+    set sized 0
+    foreach lane [lanes_west_to_east] {
+        foreach pin [$lane getITerms] {
+            set net [$pin getNet]
+            if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set driver [driver_pin $net]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] ni $::weak_repeaters} continue
+            replace_cell [get_cells [$inst getName]] $::lane_input_driver
+            set_dont_touch [get_cells [$inst getName]]
+            incr sized
+        }
+    }
+    return $sized
+}
+
+# The budgets also assume a 20 fF load on a lane output, so a lane output
+# whose loads lie further off than a short wire gets a buffer beside its
+# pin. Without it u_lane1's sample bus drove the wire across the centre
+# column, and its feedthrough took 1.2 ns of the 0.8 ns.
+proc isolate_lane_outputs {} {
+    set added 0
+    foreach lane [lanes_west_to_east] {
+        foreach pin [$lane getITerms] {
+            set net [$pin getNet]
+            if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lassign [microns [center [$pin getBBox]]] pin_x pin_y
+            set reach 0.0
+            foreach load [concat [$net getITerms] [$net getBTerms]] {
+                if {$load eq $pin} continue
+                lassign [microns [center [$load getBBox]]] x y
+                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+            }
+            if {$reach <= $::lane_output_reach} continue
+            set box [$lane getBBox]
+            set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 / $::dbu ? -1 : 1}]
+            set buffer [add_buffer -buffer_cell $::lane_input_driver -net [$net getName] \
+                -location [list [expr {$pin_x + $side * $::lane_feed_offset}] $pin_y] \
+                -buffer_name lane_output_buffer -net_name lane_output]
+            set_dont_touch [get_cells [$buffer getName]]
+            incr added
+        }
+    }
+    return $added
+}
+
+proc prepare_global_routes {summary} {
+    rebalance_lanes $summary
+    puts $summary "lane_input_drivers_sized [strengthen_lane_drivers]"
+    puts $summary "lane_output_buffers [isolate_lane_outputs]"
+}
+
+route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $electrical_margin] prepare_global_routes

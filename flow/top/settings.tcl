@@ -106,6 +106,20 @@ set clock_balance_limit 0.1
 set lane_pin_slew_tolerance 0.03
 set clock_late_derate 1.05
 
+# repair: a lane's registered outputs as its budget gives them, 35% of the
+# period inside the lane less the uncertainty, as the lane's constraints
+# set them
+set lane_registered_outputs {rst_out_n cfgw_out_* cfge_out_* rese_out_* resw_out_* scan_out*}
+set lane_output_share_inside 0.35
+
+# routing: repeaters ahead of lane inputs, sized up to the budgets' driver
+set weak_repeaters {sg13g2_buf_1 sg13g2_buf_2}
+set lane_input_driver sg13g2_buf_4
+
+# routing: lane outputs with loads further off than this (um) are buffered
+# at the pin, to keep to the budgets' 20 fF
+set lane_output_reach 100.0
+
 # clock tree: taps that are not balanced to the registers. The port budgets
 # count from the mean clock arrival at the registers, so an early tap for
 # the centre's port registers gained only 0.2 ns of output slack and broke

@@ -242,6 +242,17 @@ foreach name [list $scan_ring_in scan_en scan_mode] {
         -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
 }
 
+# Scan enable and mode reach registers in the lanes, which the clock can
+# reach up to 0.06 ns after the top's mean at the fast corner, so a control
+# that the SoC switches on that clock would arrive first. Both enter
+# through a delay cell.
+foreach name {scan_en scan_mode} {
+    lassign [center [[$block findBTerm $name] getBBox]] pin_x pin_y
+    set x [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] + 6 * $dbu : [$core xMax] - 8 * $dbu}]
+    insert_buffer -buffer_cell $scan_head_delay -net $name -buffer_name scan_control_delay \
+        -net_name scan_control_delay -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+}
+
 # The lanes' timing views set no fanout limit, so repair would leave the
 # scan enable behind a lane unbuffered. Each lane's enable output gets a
 # buffer at its pin.
@@ -309,7 +320,7 @@ foreach source $sources {
                 incr inverted [expr {$inversions % 2}]
             } elseif {$master eq $lane_master && [[$pin getMTerm] getName] eq "scan_en_in"} {
                 lappend lane_inputs [list [$inst getName] [$source getName] [expr {$inversions % 2}]]
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || $master eq $scan_head_delay} {
                 lappend front [list [[$inst findITerm X] getNet] $inversions]
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend front [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
@@ -333,13 +344,14 @@ if {[dict size $reached] != [llength $enable_pins] || [llength $twice] || $inver
         $widest loads on $widest_net"
 }
 
-# scan mode passes from the port through each lane, buffered only
+# scan mode passes from the port through each lane, buffered or delayed only
 set previous [port_net scan_mode]
 foreach lane $lane_names {
     set net [[lane_pin $lane scan_mode_in] getNet]
     while {$net ne $previous} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || !([string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+                || [[[$driver getInst] getMaster] getName] eq $scan_head_delay)} {
             error "stitch: $lane/scan_mode_in does not follow the scan mode of its west neighbour"
         }
         set net [[[$driver getInst] findITerm A] getNet]
