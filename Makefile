@@ -181,6 +181,9 @@ $(eval $(call layout_stage,$(TOP),5_place,4_scan.def,flow/top/place.tcl,$(TOP_FL
 include flow/lane/backend.mk
 include flow/top/backend.mk
 
+# hand-off constraints and the lane's budget set
+include scripts/handoff_sdc.mk
+
 # equivalence of the lane flow's netlists with the RTL
 include tools/equiv.mk
 
@@ -193,6 +196,7 @@ include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk
 include scripts/pin_table.mk
+include scripts/handoff_views.mk
 
 # The test command of CI: model self-tests, benches and mutants of both
 # levels, the lane's flow through global placement with its equivalence and
@@ -236,24 +240,32 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks
 
-# hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels,
-# and the converter's abstract and timing views
+# hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
+# corner and constraints resolved to numbers, of both levels; the lane's
+# budgets; the flat timing reports; the converter's views. The resolved
+# constraints are written from the sign-off run's parasitics, so the set
+# follows make signoff.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
+handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
+	$(MAKE) flat-timing pin-table
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/aphid_lane $(HANDOFF)/aphid_ssp $(HANDOFF)/rx_converter
+	mkdir -p $(HANDOFF)/aphid_lane $(HANDOFF)/aphid_ssp/flat_timing $(HANDOFF)/rx_converter
 	cp $(LANE)/final.gds $(HANDOFF)/aphid_lane/aphid_lane.gds
 	cp $(LANE_VIEWS) $(HANDOFF)/aphid_lane/
 	cp $(LANE)/final.v $(HANDOFF)/aphid_lane/aphid_lane.v
-	cp $(LANE)/final.spef $(HANDOFF)/aphid_lane/aphid_lane.spef
-	cp $(LANE_SDC) $(HANDOFF)/aphid_lane/
+	cp $(LANE_SPEFS) $(HANDOFF)/aphid_lane/
+	cp $(filter $(HANDOFF_SDC_OUT)/aphid_lane.%,$(HANDOFF_SDC_FILES)) $(LANE_BUDGET_FILES) $(HANDOFF)/aphid_lane/
 	cp $(TOP)/final.gds $(HANDOFF)/aphid_ssp/aphid_ssp.gds
+	cp $(TOP_ABSTRACT) $(TOP_MODELS) $(HANDOFF)/aphid_ssp/
 	cp $(TOP)/final.v $(HANDOFF)/aphid_ssp/aphid_ssp.v
-	cp $(TOP)/final.spef $(HANDOFF)/aphid_ssp/aphid_ssp.spef
-	cp $(TOP_SDC) $(HANDOFF)/aphid_ssp/
+	cp $(TOP_SPEFS) $(HANDOFF)/aphid_ssp/
+	cp $(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)) $(HANDOFF)/aphid_ssp/
+	cp $(TOP)/pin_groups.rst $(TOP)/pins.rst $(HANDOFF)/aphid_ssp/
+	cp $(FLAT_OUT)/*.rpt $(HANDOFF)/aphid_ssp/flat_timing/
 	cp views/rx_converter.lef views/rx_converter_*.lib $(HANDOFF)/rx_converter/
-	ls -R $(HANDOFF)
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
 # display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)
