@@ -230,11 +230,15 @@ ci-top: ci-lane $(TOP)/5_place.def
 
 signoff: signoff-lane signoff-top own-checks
 
+# SIGNOFF_FLAGS takes --record or --release for a run that records or
+# releases
+SIGNOFF_FLAGS ?=
+
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane $(TOP)/final.gds
-	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \

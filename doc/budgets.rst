@@ -60,11 +60,21 @@ the output pin of one lane to the input pin of the next.
 The sample bus, scan enable and scan mode are read inside a lane and passed
 on unregistered. Their input budget is the same 5.652 ns, and their output
 delay of 8.435 - 5.652 - 0.8 = 1.983 ns leaves exactly 0.8 ns from pin to
-pin. The bus leaves the capture register in the west column and reaches all
-four lanes in the same cycle. The specification puts it at the pins of
-``u_lane3`` about 3.5 ns after the clock at the slow corner, after three
+pin. That output delay bounds the lane's own feedthrough, not the wiring
+beyond its pin: the bus's arrival at every lane is held to the input budget
+instead. The bus leaves the capture register in the west column and reaches
+all four lanes in the same cycle. Flat timing puts it at the pins of
+``u_lane3`` about 4.6 ns after the clock at the slow corner, after three
 feedthroughs, the centre column and two channels, which is within the
-5.652 ns of that lane's input budget. The clock spine has no port budget,
+5.652 ns of that lane's input budget.
+
+The budgets assume a ``sg13g2_buf_4`` driving each lane input and 20 fF on
+each lane output. The top therefore drives every lane input from a cell at
+least that strong, buffers a lane output beside its pin where its loads lie
+more than 100 um away, and repairs its logic behind a lane's registered
+output as if the lane launched at the end of its 2.783 ns. Flat timing
+measures the outside part of every port group in each of the four
+instances against these figures. The clock spine has no port budget,
 and its buffers are held to the same 0.8 ns.
 
 In ``shift`` the same rule gives 0.65 x 40 = 26.0 ns for registered ports
