@@ -60,6 +60,10 @@ def main():
     options = technology.load_layout_options
     lefdef = options.lefdef_config
     lefdef.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
+
+    # Only the LEFs given are read: the DEF's folder also holds the level's
+    # own hand-off abstract, which would name the top cell twice.
+    lefdef.read_lef_with_def = False
     if lefdef.map_file:
         lefdef.map_file = os.path.join(os.path.dirname(os.path.abspath(arguments.lyt)), lefdef.map_file)
 
