@@ -195,6 +195,7 @@ include tests/scan_shift/scan_shift.mk
 include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk
+include scripts/cell_classes.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
 

@@ -556,15 +556,59 @@ clock-to-output.
 Size
 ----
 
-``MACS_PER_SIDE`` is a parameter of ``aphid_lane`` (1 or 2) and is 2. At the
-first synthesis a lane has 16,586 cells with 2 and 12,527 with 1, and the
-top's own logic 33,860, so the whole block has 100,204 cells with 2 and
-83,968 with 1, against the planned 79,500. One MAC per side would come
-nearer the planned size but halves the correlator to 898 M complex MAC/s,
-below the 1.8 G that the function needs. The excess over the plan lies in the
-top's own logic, chiefly the canceller's two complex multipliers that the
-fixed-order cancellation pass needs, which no choice of the parameter
-changes.
+``MACS_PER_SIDE`` is a parameter of ``aphid_lane`` (1 or 2) and is 2, the
+only value that gives 1,000 taps and 1.8 G complex MAC/s. With 1 a lane has
+12,527 cells at the first synthesis, but it reads one bank a cycle and
+reaches 500 taps, and the block 898 M complex MAC/s.
+
+The requirements plan about 79,500 placed cells, 16,500 for each lane and
+13,500 for the top's own logic. The lane meets its share with 16,586 cells at
+the first synthesis. The top's own logic has 33,860, because the cancellation
+pass is built for its worst case in every frame. When all eight streams
+detect at one index, each detection is cancelled from the other three lanes
+at 33 lags, which is 99 complex products, so a frame can need 8 x 99 = 792.
+The pass makes them in its 396 kernel reads by applying each kernel to the
+port and the starboard amplitude of its source lane, which keeps two 20 x 16
+complex multipliers busy in every cycle of the pass. At the first synthesis
+these two multipliers have 10,600 cells, the decision units that compute the
+lag-0 corrections for both outcomes 5,000, and the canceller 24,800 in all.
+The other units of the top (converter interface, motion stage, ring node and
+centre node) have 9,060 together, within their share of the 13,500. The
+whole excess over the plan therefore lies in the canceller, and no value of
+``MACS_PER_SIDE`` removes it.
+
+The corrected plan keeps the lanes' share and gives the top the canceller
+that its worst-case pass needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements
+     - Corrected plan
+     - First synthesis
+   * - ``aphid_lane``, each of four
+     - 16,500
+     - 16,500
+     - 16,586
+   * - ``aphid_ssp``, own logic
+     - 13,500
+     - 9,100 + 24,800 = 33,900
+     - 33,860
+   * - all levels
+     - 79,500
+     - 99,900
+     - 100,204
+
+These are synthesized cells. Placement adds port buffers, repair buffers, tie
+cells and antenna diodes, and the clock trees add their buffers. At the
+routed levels a lane holds 1.19 times its synthesized cells and the top 1.21
+times (run record Placed cells by class, and shared tie cells), so the
+corrected plan is about 119,500 placed cells.
+
+The sign-off size check counts the cells of each level's synthesized netlist
+with buffers and ties aside, and holds them within 1.5 times the planned
+cells of the locked limits.
 
 RTL freeze and outline
 ----------------------
