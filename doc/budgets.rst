@@ -70,8 +70,8 @@ feedthroughs, the centre column and two channels, which is within the
 
 The budgets assume a ``sg13g2_buf_4`` driving each lane input and 20 fF on
 each lane output. The top therefore drives every lane input from a cell at
-least that strong, buffers a lane output beside its pin where its loads lie
-more than 100 um away, and repairs its logic behind a lane's registered
+least that strong, buffers every lane output beside its pin (a lane input
+alone presents 56 fF), and repairs its logic behind a lane's registered
 output as if the lane launched at the end of its 2.783 ns. Flat timing
 measures the outside part of every port group in each of the four
 instances against these figures. The clock spine has no port budget,

@@ -528,8 +528,8 @@ output pin to the next lane's input pin. The top's logic behind a lane
 output is repaired against that budget, as if the lane launched at the end
 of its 2.78 ns, and not against the lane's faster launch. The top drives
 each lane input from a cell at least as strong as a ``sg13g2_buf_4`` and
-buffers a lane output beside its pin where the wire runs further than
-100 um, since the budgets assume that driver and a 20 fF load. The
+buffers every lane output beside its pin, since the budgets assume that
+driver and a 20 fF load, while a lane input alone presents 56 fF. The
 sample bus is read inside the lane and passed on: its input budget is the
 same 5.652 ns, and its output delay of 1.983 ns leaves exactly 0.8 ns from
 pin to pin, which bounds the feedthrough rather than the wiring beyond the

@@ -124,16 +124,20 @@ proc strengthen_lane_drivers {} {
     return $sized
 }
 
-# The budgets also assume a 20 fF load on a lane output, so a lane output
-# whose loads lie further off than a short wire gets a buffer beside its
-# pin. Without it u_lane1's sample bus drove the wire across the centre
-# column, and its feedthrough took 1.2 ns of the 0.8 ns.
+# The budgets also assume a 20 fF load on a lane output, but a lane input
+# alone presents 56 fF, so every lane output with a load gets a buffer
+# beside its pin. Without it u_lane1's sample bus drove the wire across the
+# centre column (its feedthrough took 1.2 ns of the 0.8 ns), and u_lane0's
+# drove u_lane1's input (0.87 ns). The next lane's input is then driven by
+# that buffer, as its budget assumes.
 proc isolate_lane_outputs {} {
     set added 0
     foreach lane [lanes_west_to_east] {
         foreach pin [$lane getITerms] {
             set net [$pin getNet]
             if {![$pin isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            # the clock spine keeps the cells that its balance counted
+            if {[[$pin getMTerm] getName] eq "clk_thru_out"} continue
             lassign [microns [center [$pin getBBox]]] pin_x pin_y
             set reach 0.0
             foreach load [concat [$net getITerms] [$net getBTerms]] {
@@ -141,7 +145,7 @@ proc isolate_lane_outputs {} {
                 lassign [microns [center [$load getBBox]]] x y
                 set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
             }
-            if {$reach <= $::lane_output_reach} continue
+            if {$reach == 0.0} continue
             set box [$lane getBBox]
             set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 / $::dbu ? -1 : 1}]
             set buffer [add_buffer -buffer_cell $::lane_input_driver -net [$net getName] \

@@ -116,10 +116,6 @@ set lane_output_share_inside 0.35
 set weak_repeaters {sg13g2_buf_1 sg13g2_buf_2}
 set lane_input_driver sg13g2_buf_4
 
-# routing: lane outputs with loads further off than this (um) are buffered
-# at the pin, to keep to the budgets' 20 fF
-set lane_output_reach 100.0
-
 # clock tree: taps that are not balanced to the registers. The port budgets
 # count from the mean clock arrival at the registers, so an early tap for
 # the centre's port registers gained only 0.2 ns of output slack and broke
