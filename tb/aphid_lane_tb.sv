@@ -264,8 +264,20 @@ module aphid_lane_tb;
     return acted(ring_frame(1'b0, lane_node(lane_id), address, 32'h0), data, 1'b1);
   endfunction
 
+  // While scan_en_in is high a scanned netlist shifts its chains, so the
+  // relay, the ring output and the result chains carry chain data until two
+  // cycles after it falls; the RTL ignores scan_en_in.
+  int unsigned cycles_since_shift = 0;
+
+  always @(posedge clk) begin
+    if (scan_en_in !== 1'b0)
+      cycles_since_shift <= 0;
+    else if (cycles_since_shift < 1000)
+      cycles_since_shift <= cycles_since_shift + 1;
+  end
+
   always @(negedge clk) begin
-    if (!rst_out_n) begin
+    if (!rst_out_n || cycles_since_shift < 2) begin
       rx_count   = 0;
       rx_started = 1'b0;
     end else if (cfgw_out_valid === 1'b1) begin
@@ -402,17 +414,6 @@ module aphid_lane_tb;
 
   bit passthrough_checks = 1'b0;
 
-  // While scan_en_in is high a scanned netlist shifts its chains, so the
-  // relay and the result chains carry chain data until two cycles after it
-  // falls; the RTL ignores scan_en_in.
-  int unsigned cycles_since_shift = 0;
-
-  always @(posedge clk) begin
-    if (scan_en_in !== 1'b0)
-      cycles_since_shift <= 0;
-    else if (cycles_since_shift < 1000)
-      cycles_since_shift <= cycles_since_shift + 1;
-  end
 
   always @(negedge clk) begin
     logic        own_valid;
