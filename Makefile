@@ -243,7 +243,8 @@ signoff-top: signoff-lane $(TOP)/final.gds
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
-	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks
+	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
+	    check-handoff-views check-handoff-sdc
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's
