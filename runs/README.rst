@@ -155,6 +155,46 @@ check made outside the project; it has no row.
      - none after detailed routing
      - 0
      - same GDS as run 13
+   * - 15
+     - ``8d40de4``
+     - ``aphid_lane``
+     - whole sign-off on the layout before shared ties: SIGNOFF FAIL on the record check alone (power 35.74 mW from the sustained run against 10.41 recorded)
+     - +0.170
+     - 0
+     - +0.059 (fast)
+     - none after detailed routing
+     - 0
+     - 331,799 of 1,292,071 core
+   * - 16
+     - ``072968b``
+     - ``aphid_lane``
+     - ``make signoff`` with ``--record``: SIGNOFF FAIL on gatesim (8 of 16, the ring output judged during the power-up shift, seed 3); the top was not run
+     - +0.198
+     - 0
+     - +0.041 (fast)
+     - none after detailed routing
+     - 0
+     - 333,862 of 1,292,071 core
+   * - 17
+     - ``5bc69a1``
+     - ``aphid_lane``
+     - ``make signoff`` with ``--record``, lane: SIGNOFF PASS
+     - +0.198
+     - 0
+     - +0.041 (fast)
+     - none after detailed routing
+     - 0
+     - 333,862 of 1,292,071 core
+   * - 18
+     - ``5bc69a1``
+     - ``aphid_ssp``
+     - ``make signoff`` with ``--record``, top: SIGNOFF PASS; own checks passed, the hand-off checks after it at ``11358d0``
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - 702,997 of 8,456,207 core
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -413,6 +453,42 @@ the logs of the stage that replaced them, and have no row.
      - whole run with ``--record``, stopped after LVS
      - ERROR (lvs: the lane's GDS re-streamed with a new date)
 
+   * - 2026-12-23 07:29
+     - ``34a213a``, scratch clone
+     - ``aphid_ssp``
+     - antenna, with and without the top's diodes beside lane pins
+     - PARTIAL (antenna passed both times)
+   * - 2026-12-23 07:33 to 08:30
+     - ``34a213a`` to ``8d40de4``, scratch clones
+     - both
+     - slack, electrical, routing, antenna, before and after shared ties (eleven runs)
+     - PARTIAL; FAIL (electrical, and slack in shift at fast) on three tops built without the shared ties at the top
+   * - 2026-12-23 07:36
+     - ``34a213a``, scratch clone
+     - ``aphid_lane``
+     - bench, power, ir with the sustained workload
+     - PARTIAL
+   * - 2026-12-23 07:44
+     - ``34a213a``, scratch clone
+     - ``aphid_lane``
+     - power with a workload named for a run that does not exist
+     - FAIL (power), as it must
+   * - 2026-12-23 07:54
+     - ``34a213a``, scratch clone
+     - ``aphid_ssp``
+     - design, bench, coverage, mutants with the ring pacing test (28 of 30)
+     - PARTIAL
+   * - 2026-12-23 07:58
+     - ``34a213a``, scratch clone
+     - ``aphid_ssp``
+     - gatesim with the ring pacing test
+     - PARTIAL
+   * - 2026-12-23 09:05
+     - ``072968b``
+     - ``aphid_lane``
+     - design, bench, gatesim, coverage, mutants with the lane bench's shift gating
+     - PARTIAL
+
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
 seconds), and passed both times.
@@ -435,3 +511,8 @@ Records
 - ``2026-12-23-clean-rebuild.rst``: the shared back-end scripts, the clean
   rebuild and sign-off, the clock measurement, the analog pin check and
   both levels' sign-off at the frozen RTL (runs 8 to 14)
+- ``2026-12-23-cell-classes.rst``: placed cells by class and shared tie
+  cells
+- ``2026-12-23-closure.rst``: closure at the locked outline, lane views true
+  to the lanes in the top, the budgets in all four instances, and both
+  levels' sign-off (runs 15 to 18)

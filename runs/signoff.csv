@@ -1,31 +1,31 @@
 name,figure,value
-aphid_lane,cell_area_um2,331799
+aphid_lane,cell_area_um2,333862
 aphid_lane,core_area_um2,1.29207e+06
 aphid_lane,die_area_um2,1.321e+06
 aphid_lane,excepted_endpoints,2
 aphid_lane,exceptions,4
-aphid_lane,hold_slack_ns,0.058879
+aphid_lane,hold_slack_ns,0.041469
 aphid_lane,max_delays_ns,0.8
 aphid_lane,period_ns,8.695
-aphid_lane,power_mw,10.4138
-aphid_lane,setup_slack_ns,0.170155
+aphid_lane,power_mw,35.9142
+aphid_lane,setup_slack_ns,0.198007
 aphid_lane,synth_cells,16586
 aphid_lane,timed_endpoints,14274
-aphid_lane,wire_length_um,1.00005e+06
+aphid_lane,wire_length_um,994585
 aphid_ssp,bench_correlator_mmac_per_s,1797
 aphid_ssp,bench_measure_end_ns,1.20431e+06
 aphid_ssp,bench_measure_start_ns,919388
-aphid_ssp,cell_area_um2,715017
+aphid_ssp,cell_area_um2,702997
 aphid_ssp,core_area_um2,8.45621e+06
 aphid_ssp,die_area_um2,8.51566e+06
 aphid_ssp,die_aspect_ratio,4
 aphid_ssp,excepted_endpoints,445
 aphid_ssp,exceptions,22
-aphid_ssp,hold_slack_ns,0.03669
+aphid_ssp,hold_slack_ns,0.058477
 aphid_ssp,max_delays_ns,8.695
 aphid_ssp,period_ns,8.695
-aphid_ssp,power_mw,74.903
-aphid_ssp,setup_slack_ns,0.764731
-aphid_ssp,synth_cells,33724
+aphid_ssp,power_mw,175.578
+aphid_ssp,setup_slack_ns,0.55782
+aphid_ssp,synth_cells,33787
 aphid_ssp,timed_endpoints,23571
-aphid_ssp,wire_length_um,3.01738e+06
+aphid_ssp,wire_length_um,3.04585e+06

@@ -74,3 +74,9 @@ flat-timing-budget-fault:
 	else \
 	    echo "flat-timing-budget-fault: the run failed, but not on u_lane3's sample bus"; exit 1; \
 	fi
+
+# excerpts of the last flat timing reports for runs/reports
+.PHONY: flat-timing-excerpts
+flat-timing-excerpts:
+	@test -f $(FLAT_OUT)/budgets.rpt || { echo "flat-timing-excerpts: run make flat-timing first"; exit 1; }
+	python3 scripts/report_excerpts.py --reports $(FLAT_OUT) --out runs/reports
