@@ -441,7 +441,9 @@ if {[dict exists $arrivals other]} {
 # lane port budgets; this changes the case analysis, so it comes last
 source scripts/flat_budgets.tcl
 
-figure run_time_s [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
+# The run time goes to the log alone, so that the reports of one layout are
+# the same bytes on every run.
+puts [format "flat timing: %s took %.1f s" $corner [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 if {[llength $failures]} {
     puts $summary "$corner fails: [join $failures {; }]"
