@@ -1,19 +1,28 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and a second review of the plan added cases 20 to
-25. Each row is a fault that was shown with a concrete case, the fix that the
-specification now carries, and the test or run that covers it. Run numbers
-are those of the table of runs in the run records.
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second review of the plan added cases 20 to 25. Each row is a
+fault that was shown with a concrete case, the fix that the specification now
+carries, and the test or run that covers it. Run numbers are those of the
+table of runs in the run records.
+
+The covers ran in the whole sign-off of both levels at ``5bc69a1``
+(``make signoff`` with ``--record``), run 17 for the lane and run 18 for the
+top, and both gave SIGNOFF PASS. The same ``make signoff`` then ran the
+project's own checks on those layouts, and every one passed. The release runs
+19 and 20 repeat all of these checks from a clean checkout. The checks of the
+lane abstract's antenna figures, of the top's hand-off views and of the
+resolved hand-off constraints joined the own checks during that run, and ran
+right after it on the same build and passed. Figures in the table come from
+runs 17 and 18 or from the own checks that followed them, and a row says so
+where a cover did not run.
 
 Bench runs are named as ``BENCH:RUN``, with ``lane`` for the ``aphid_lane``
-bench and ``top`` for the ``aphid_ssp`` bench. Every named run passes in the
+bench and ``top`` for the ``aphid_ssp`` bench. Every named run passed in the
 sign-off's ``bench`` check on the RTL and in its ``gatesim`` check on the
-synthesized and routed netlists from three random starts and an all-ones
-start, for the lane in runs 5, 13 and 14 and for the top in runs 7, 13 and
-14. The project's own checks, which ``make own-checks`` runs, passed on the
-routed levels in runs 9 and 14.
+synthesized and the routed netlist, each from three random starts and an
+all-ones start (16 of 16 items for the lane, 24 of 24 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +49,10 @@ routed levels in runs 9 and 14.
      - Lag-0 corrections are computed ahead of the loop for both outcomes of
        each earlier decision; the loop is select, 20-bit subtract, envelope
        and compare.
-     - ``top:leak_lag0``; placed timing of the top (run 3) and sign-off
-       ``slack`` of the routed top, +0.765 ns at slow with the worst path in
-       the canceller (runs 7, 13 and 14)
+     - ``top:leak_lag0``, and the sign-off ``slack`` check of the routed
+       top, +0.558 ns at slow with the worst path inside the canceller, from
+       ``u_canceller.step`` into the starboard decision unit's difference
+       register (run 18)
    * - 3
      - Range bins ignored the processing delay, so with 1,000 taps bins 0 to
        511 were written before their echoes were final.
@@ -70,17 +80,18 @@ routed levels in runs 9 and 14.
      - Every clock gate is open while its local reset is active; the
        minimum ``rst_n`` length covers the synchronizer, the relay and two
        cycles.
-     - ``top:reset_clk``, ``top:reset_both``; sign-off ``gatesim`` from
-       random and all-ones starts; the four-state reset check on the RTL
-       (``make reset-x-rtl``) and on the synthesized netlists of both
-       levels (``make reset-x-netlist``), in CI and in runs 9 and 14
+     - ``top:reset_clk``, ``top:reset_both``, the sign-off ``gatesim``
+       check from random and all-ones starts, and the four-state reset check
+       on the RTL (``make reset-x-rtl``) and on the synthesized netlists of
+       both levels (``make reset-x-netlist``), with no unknown control
+       output after reset (own checks after run 18)
    * - 7
      - Memories were read before they were written after reset.
      - serious
      - Every memory is cleared after reset before the first frame mark, and
        ring access to a memory is refused while it clears.
-     - ``top:reset_clk``, ``top:reset_both``; sign-off ``gatesim`` from
-       random starts
+     - ``top:reset_clk``, ``top:reset_both`` and the sign-off ``gatesim``
+       check from random starts
    * - 8
      - Either reset could cut a ring frame and make a data byte the
        address.
@@ -88,7 +99,7 @@ routed levels in runs 9 and 14.
      - Start-of-frame bit in every FIFO entry and on the configuration
        ring; discard until the next frame start; commit only at byte 7 of a
        whole frame.
-     - ``top:reset_ring``, ``top:reset_both``, ``top:reset_clk``;
+     - ``top:reset_ring``, ``top:reset_both``, ``top:reset_clk`` and
        ``lane:ring``
    * - 9
      - A registered scan-enable relay would shift chain data into the
@@ -96,19 +107,20 @@ routed levels in runs 9 and 14.
      - serious
      - ``scan_en`` and ``scan_mode`` are buffered feedthroughs with no
        register.
-     - scan shift simulation through every chain (``make scan-shift-lane
-       scan-shift-top``): all five chains of the routed top in runs 6, 9 and
-       14
+     - scan shift simulation through every chain of the routed netlists
+       (``make scan-shift-lane scan-shift-top``), the lane's four chains and
+       all five of the top without a mismatch (own checks after run 18)
    * - 10
      - The locked cell counts are twice the estimates.
      - reported serious
      - No change: the limit is a ceiling. The planned sizes are tracked by
        the project's count at each synthesis. At RTL freeze the outline
        from 54% utilization became goals of both levels' locked limits.
-     - cell counts in the first-synthesis record (runs 1 and 2) and each
-       level's ``synth_cells`` in ``runs/signoff.csv`` (run 13);
-       ``die_area_um2`` and the top's ``die_aspect_ratio`` in the ``goals``
-       check (runs 13 and 14)
+     - sign-off ``size`` check of both levels, with 15,851 cells in the
+       lane and 32,607 in the top once buffers and ties are set aside, and
+       the recorded ``synth_cells`` of 16,586 and 33,787 (runs 17 and 18).
+       The ``goals`` check holds both levels' ``die_area_um2`` and the
+       top's ``die_aspect_ratio`` (runs 17 and 18).
    * - 11
      - Tap counts of 1,001 to 1,023 overran the frame.
      - minor
@@ -127,51 +139,58 @@ routed levels in runs 9 and 14.
      - serious
      - Each lane's clock pin is fed earlier than the top registers at its
        tap by the lane's insertion delay, per corner.
-     - flat timing of both levels at slow and fast (``make flat-timing``,
-       runs 6, 9 and 14); clock measurement across both levels (``make
-       measure-clocks``, run 10)
+     - flat timing of both levels at slow and fast (``make flat-timing``),
+       in which ``u_conv_if`` to ``u_lane0`` holds with +0.281 ns at fast,
+       and the clock measurement across both levels (``make
+       measure-clocks``), in which every lane's view is within 0.007 ns of
+       the lane in the top (own checks after run 18)
    * - 14
      - The sample-bus figure contradicted the feedthrough budget.
      - minor
      - About 4 ns at slow against 8.4 ns; lane budgets derived from it.
-     - flat timing (``make flat-timing``): the sample bus reaches
-       ``u_lane3`` with +2.89 ns at slow (run 6)
+     - flat timing (``make flat-timing``), in which the sample bus reaches
+       ``u_lane3`` 5.116 ns after that lane's mean clock arrival at slow,
+       inside its 5.652 ns input budget, and no lane's feedthrough takes more
+       than 0.641 of its 0.8 ns (own checks after run 18)
    * - 15
      - The floorplan widths summed to 3.88:1.
      - minor
      - Centre column 1,080 um, so the strip is 4:1.
-     - the top's layout check (``make check-top-layout``): channels of
-       39.84 um in runs 6, 9 and 14; the ``goals`` check's
-       ``die_aspect_ratio`` of 4.00 in runs 13 and 14
+     - the top's layout check (``make check-top-layout``), with both
+       channels 39.84 um wide (own checks after run 18), and the ``goals``
+       check's ``die_aspect_ratio`` of 4.00 (run 18)
    * - 16
      - Budgets for ``ping_ready`` and ``range_ready`` were locked without a
        requirement.
      - minor
      - The interface specification states an assumed budget for each, held
        by the block's own constraints.
-     - sign-off ``sdc`` check of the top (runs 7, 13 and 14)
+     - sign-off ``sdc`` and ``slack`` checks of the top (run 18), in which
+       ``ping_ready`` leaves with +1.543 ns and ``range_ready`` arrives with
+       +0.863 ns at slow
    * - 17
      - The throughput goal has 0.06% margin, and one MAC per side halves it.
      - minor
      - ``MACS_PER_SIDE`` stays 2 unless the first count argues otherwise;
        the bench measures whole frames.
      - ``top:workload`` figure, 1,797.0 M complex MAC/s, judged by the
-       ``goals`` check (runs 13 and 14)
+       ``goals`` check against at least 1,796 (run 18)
    * - 18
      - SRAM input hold at slow exceeds a register's clock-to-output.
      - minor
      - SRAM clocks arrive about 0.6 ns early; the read path has about
        1.45 ns to spare.
-     - sign-off ``slack``: hold at slow +0.258 ns in the lane (run 5) and
-       +0.194 ns at the top (runs 7 and 13); the clock measurement puts the
-       centre's SRAM clocks 0.83 ns ahead of its registers on average (run
-       10). Placed timing uses ideal clocks and cannot show this case.
+     - sign-off ``slack``, with hold into the SRAMs at slow of +0.215 ns
+       in the lane (run 17) and +0.282 ns at the top (run 18). The clock
+       measurement puts the SRAM clocks 0.889 ns ahead of the registers in
+       the centre and 0.606 ns in the lane, on average at slow (own checks
+       after run 18). Placed timing uses ideal clocks and cannot show this
+       case.
    * - 19
      - The top grid did not reach the centre SRAMs' Metal4 supply pins.
      - minor
      - Metal5 straps over the centre SRAMs.
-     - sign-off ``grid`` and ``macros`` checks of the top (runs 7, 13 and
-       14)
+     - sign-off ``grid`` and ``macros`` checks of the top (run 18)
    * - 20
      - The raised threshold left out index ``m`` of lanes not yet decided and
        used the largest kernel magnitude, not the sum over lags: a lane-3
@@ -182,7 +201,9 @@ routed levels in runs 9 and 14.
      - The margin of each other lane is its largest envelope over the
        undecided samples, index ``m`` included for lanes decided later,
        times the sum of its kernel magnitudes over lags -16 to 0.
-     - ``top:margin``, ``top:negative_lag``; model self-tests (``make ci``)
+     - ``top:margin`` and ``top:negative_lag``. The model's self-tests,
+       which CI runs, also cover this case but were not run with runs 17
+       and 18.
    * - 21
      - A balanced clock reaches the range output registers too late for the
        4.35 ns output budget once the lanes are hardened.
@@ -192,17 +213,18 @@ routed levels in runs 9 and 14.
        insertion delay is not spent from the output budget. An early tap was
        built and failed the 0.5 ns port skew (1.17 ns at slow) for 0.2 ns of
        slack.
-     - sign-off ``slack`` and ``clocks`` of the routed top: port skew
-       0.090 ns at slow and ``range_data`` output slack +2.624 ns (run 13),
-       the early tap failing ``clocks`` (run 6); flat timing (``make
-       flat-timing``, runs 6, 9 and 14)
+     - sign-off ``slack`` and ``clocks`` checks of the routed top (run 18),
+       with port skew 0.103 ns at slow against 0.5 ns and the range outputs
+       leaving with +2.762 ns (``range_valid``) and +3.214 ns
+       (``range_data``) at slow, and flat timing (``make flat-timing``, own
+       checks after run 18)
    * - 22
      - The configuration ring had no frame marker, so a frame cut by
        ``ring_rst_n`` joined the next one and committed a wrong write.
      - serious
      - The start-of-frame bit travels with each byte on both legs, and every
        node abandons an unfinished frame when it sees it.
-     - ``lane:ring``; ``top:reset_ring``, ``top:reset_both``
+     - ``lane:ring``, ``top:reset_ring`` and ``top:reset_both``
    * - 23
      - Launch time had no time base shared with the transmit block, and a
        queued event was displaced by back-pressure.
@@ -210,15 +232,15 @@ routed levels in runs 9 and 14.
      - Launch time is the frame index at acceptance; each lane's queue has
        four entries so events never wait in operation; ``ping_ready`` is low
        in reset and clearing.
-     - ``top:motion`` (pings during a readout); ``top:reset_clk`` (no ping
-       taken in reset)
+     - ``top:motion`` (pings during a readout) and ``top:reset_clk`` (no
+       ping taken in reset)
    * - 24
      - With a stopped lane or unequal replicas, results were credited to the
        wrong lane.
      - serious
      - Every lane sends exactly one result per frame at a fixed frame cycle;
        a stopped lane sends zeros.
-     - ``lane:chain`` (both lane ids); ``top:stopped``
+     - ``lane:chain`` (both lane ids) and ``top:stopped``
    * - 25
      - A stalled telemetry link let a new line overwrite an unsent one.
      - serious

@@ -13,14 +13,17 @@ lane. The function, registers and port protocols are in the specification
 and the interface specification.
 
 Each figure below names the run that gave it, as numbered in the table of
-runs in the project's run records. Positions are taken from the routed top of runs
-7 and 13, which runs 8, 9 and 14 rebuilt to the same DEF and GDS.
+runs in the project's run records. Run 17 is the lane's whole sign-off and
+run 18 the top's, both at commit ``5bc69a1`` and the frozen RTL. The
+project's own checks ran on the same layouts straight after run 18, and
+their figures are cited as run 18, own checks. Positions are taken from the
+routed top of run 18.
 
 Outline and placement
 ---------------------
 
 The outline was fixed at RTL freeze (specification, section RTL freeze and
-outline) and is held by the sign-off goals, which passed in runs 13 and 14.
+outline) and is held by the sign-off goals, which passed in runs 17 and 18.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +145,10 @@ layers and positions into ``build/aphid_ssp/pins.rst``.
 Port timing
 -----------
 
-The port budgets are those of the requirements, with an assumed budget for
-``ping_ready`` and ``range_ready`` that the interface specification states.
-Their derivation is in the document Port budgets.
+The port budgets are those of the requirements, with assumed budgets for
+``ping_ready`` and ``range_ready`` that the interface specification states
+(section Top ports). With the driver and load given below, they are all
+the timing that the SoC must meet at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +189,15 @@ weaker driver or a heavier load at the pin needs the block's timing to be
 run again.
 
 The budgets count from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. That arrival is the block's insertion
-delay, so a budget seen from the ``clk`` pin is shifted by it. With a clock
-edge at the ``clk`` or ``ring_clk`` pin at 0 ns, the pins must meet the
-following absolute times. They follow from the arrivals that the sign-off's
-``clocks`` check measured on the routed top in run 13 (3.804, 2.445 and
-1.655 ns for ``clk`` at slow, typical and fast, and 0.465, 0.299 and 0.202
-ns for ``ring_clk``), which run 7 gave the same at slow and fast.
+registers (211 registers on ``clk`` and 18 on ``ring_clk`` in ``func``),
+not from the ``clk`` pin. That arrival is the block's insertion delay, so a
+budget seen from the ``clk`` pin is shifted by it. With a clock edge at the
+``clk`` or ``ring_clk`` pin at 0 ns, the pins must meet the following
+absolute times. They follow from the mean arrivals that the sign-off's
+``clocks`` check measured on the routed top in run 18 (2.973, 1.921 and
+1.321 ns for ``clk`` at slow, typical and fast, and 0.456, 0.290 and 0.194
+ns for ``ring_clk``). The hold side of the ring and scan ports is the mean
+arrival itself, as for the ``ping`` and ``range`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -203,65 +209,108 @@ ns for ``ring_clk``), which run 7 gave the same at slow and fast.
      - Fast (ns)
    * - ``ping_data``, ``ping_valid``, ``range_ready``
      - stable from
-     - 7.704
-     - 6.345
-     - 5.555
+     - 6.873
+     - 5.821
+     - 5.221
    * - ``ping_data``, ``ping_valid``, ``range_ready``
      - may change after
-     - 3.804
-     - 2.445
-     - 1.655
+     - 2.973
+     - 1.921
+     - 1.321
    * - ``range_data``, ``range_valid``, ``ping_ready``
      - valid from
-     - 8.149
-     - 6.790
-     - 6.000
+     - 7.318
+     - 6.266
+     - 5.666
    * - ``range_data``, ``range_valid``, ``ping_ready``
      - held until at least
-     - 3.804
-     - 2.445
-     - 1.655
+     - 2.973
+     - 1.921
+     - 1.321
    * - ``ring_in_*``
      - stable from
-     - 16.465
-     - 16.299
-     - 16.202
+     - 16.456
+     - 16.290
+     - 16.194
    * - ``ring_out_*``
      - valid from
-     - 24.465
-     - 24.299
-     - 24.202
+     - 24.456
+     - 24.290
+     - 24.194
    * - ``scan_in[3:0]``
      - stable from
-     - 13.804
-     - 12.445
-     - 11.655
+     - 12.973
+     - 11.921
+     - 11.321
    * - ``scan_out[3:0]``
      - valid from
-     - 33.804
-     - 32.445
-     - 31.655
+     - 32.973
+     - 31.921
+     - 31.321
    * - ``scan_in_ring``
      - stable from
-     - 10.465
-     - 10.299
-     - 10.202
+     - 10.456
+     - 10.290
+     - 10.194
    * - ``scan_out_ring``
      - valid from
-     - 30.465
-     - 30.299
-     - 30.202
+     - 30.456
+     - 30.290
+     - 30.194
 
 The simplest way to meet them is to treat the block as the lanes are
 treated inside it. If the SoC feeds the ``clk`` pin earlier than the
 registers that talk to the block by the insertion delay of the corner,
 those registers see the plain 3.9 ns and 4.35 ns budgets.
 
-In the sign-off of run 13 the output paths kept at least +2.062 ns of setup
-slack at slow (``ping_ready``, with ``range_data`` at +2.624 ns) and
-+0.166 ns of hold slack at fast (``ring_out_valid``). The 211 port
-registers on ``clk`` lay within 0.090 ns of their mean at slow, against the
+In the sign-off of run 18 the output paths kept at least +1.543 ns of setup
+slack at slow (``ping_ready``, with ``range_valid`` at +2.762 ns and
+``range_data`` at +3.214 ns) and +0.149 ns of hold slack at fast
+(``range_data[15]``, with ``ring_out_valid`` at +0.172 ns). The 211 port
+registers on ``clk`` lay within 0.103 ns of their mean at slow, against the
 0.5 ns that the sign-off allows.
+
+Budgets inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four lane partitions are hardened against one set of port budgets,
+which holds in all four instances. These budgets and the drivers and loads
+they assume are the top's own, and the SoC does not need to act on them.
+Their derivation is in the document Aphid-SSP timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - inputs and outputs registered at the pin
+     - 5.652 in, 5.652 out
+     - 26.0 in, 26.0 out
+   * - feedthrough inputs (``smp_in_*``, ``scan_en_in``, ``scan_mode_in``)
+     - 5.652 in
+     - 26.0 in
+   * - feedthrough outputs (``smp_out_*``, ``scan_en_out``,
+       ``scan_mode_out``)
+     - 1.983 out
+     - 12.94 out
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 5.652 in, 5.652 out
+     - 10.0 in, 10.0 out
+   * - clock spine, ``clk_thru_in`` to ``clk_thru_out``
+     - 0.8 at most
+     - 0.8 at most
+
+The lane budgets count from the mean clock arrival at the lane's own port
+registers, which sign-off measured 1.308, 0.822 and 0.546 ns after the
+lane's ``clk`` pin at slow, typical and fast (run 17). They assume an
+``sg13g2_buf_4`` driving each lane input and 20 fF on each lane output, so
+the top drives every lane input from a cell at least that strong and
+buffers every lane output beside its pin. Flat timing measures the outside
+part of every lane port group in each of the four instances against these
+budgets. Every group holds them, with the least setup margin 0.536 ns on the
+sample bus into ``u_lane3`` at slow and the least hold margin 0.115 ns on
+``u_lane3``'s sample bus feedthrough at fast (run 18, own checks).
 
 Clocks
 ------
@@ -279,17 +328,25 @@ delay.
      - ``clk``, registers of both levels (ns)
      - ``ring_clk``, mean at the port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 3.804 (runs 7 and 13)
-     - 3.685 to 4.004 (run 10)
-     - 0.465 (run 13)
+     - 2.973 (run 18)
+     - 2.885 to 3.215 (run 18, own checks)
+     - 0.456 (run 18)
    * - typical, 1.20 V, 25 C
-     - 2.445 (run 13)
+     - 1.921 (run 18)
      - not measured
-     - 0.299 (run 13)
+     - 0.290 (run 18)
    * - fast, 1.32 V, -40 C
-     - 1.655 (runs 7 and 13)
-     - 1.616 to 1.750 (run 10)
-     - 0.202 (run 13)
+     - 1.321 (run 18)
+     - 1.213 to 1.343 (run 18, own checks)
+     - 0.194 (run 18)
+
+Each lane's clock pin is driven by a feed buffer of its own. The lane's
+timing views were made at the slew of that feed (0.09, 0.06 and 0.04 ns at
+slow, typical and fast), and the routed top delivers 0.103 to 0.104 ns at
+slow and 0.048 ns at fast. At these slews the views' latency to the latest
+register lies within 0.007 ns of the lanes as the top clocks them, and the
+four lanes' mean register arrivals lie 0.052 ns apart at slow and 0.011 ns
+apart at fast (run 18, own checks).
 
 ``clk`` runs at 115 MHz (8.695 ns) in ``func`` and at 25 MHz (40 ns) in
 ``shift``. The converter clock ``conv_clk`` is made inside by dividing
@@ -397,41 +454,57 @@ be budgeted by the SoC.
      - Run
    * - ``VDD`` and ``VSS``, top
      - 2%
-     - 0.38% on ``VSS`` (4.5 mV) and 0.32% on ``VDD``
-     - runs 7 and 13
+     - 0.70% on ``VSS`` (8.40 mV) and 0.68% on ``VDD`` (8.17 mV)
+     - run 18
    * - ``VDD`` and ``VSS``, inside a lane
      - 1%
-     - 0.043%
-     - runs 5 and 13
+     - 0.048% on ``VDD`` (0.58 mV) and 0.039% on ``VSS``
+     - run 17
    * - ``AVDD`` and ``AVSS`` at 8 mA
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
-     - run 6, the project's layout check
+     - run 18, own checks
 
-The digital drops are estimates, because the converter's power is not
-modelled and the activity leaves out glitches (section Sign-off). The
-sign-off's drop analysis sees no current in ``AVDD``, so the analog
-figure comes from the project's layout check at the 8 mA that the
-requirements give.
+The top's drop counts each lane at the 35.91 mW of the lane's own
+sustained run (run 17), and its worst point lies over ``u_lane1``. The
+digital drops are estimates, because the converter's power is not modelled
+and the activity leaves out glitches (section Sign-off). The sign-off's
+drop analysis sees only the converter current that the converter's views
+state (0.008 mV on ``AVDD`` in run 18), so the analog figure comes from the
+project's layout check at the 8 mA that the requirements give.
 
 Routing, keep-out and antennas
 ------------------------------
 
-The block routes signals on Metal1 to TopMetal1 over the whole die and puts
-its supply straps on TopMetal2, so it offers no routing channel to the SoC.
+The block routes its signals on Metal1 to TopMetal1 and puts its supply
+straps on TopMetal2. No signal of the block uses TopMetal2 (run 18). The
+abstract (``aphid_ssp.lef``) closes Metal1 to TopMetal1 over the whole die.
+On TopMetal2 it closes the 38 supply straps, each 10 um wide and running
+east-west over the whole width at a pitch of 37.8 um, and the converter with
+its keep-out from (0, 569.34) to (475.28, 889.34) um. The SoC may therefore
+route on TopMetal2 over the block in the 27.8 um between neighbouring
+straps, south of the first strap (below y 17.68 um) and north of the last
+(above y 1,426.28 um), except over the converter and its keep-out. The
+straps' positions are those of the ``VDD`` and ``VSS`` pins in section
+Power.
+
 The converter's 30 um cell keep-out reaches past the west edge, because the
 macro lies 5.28 um inside the edge. SoC cells must therefore stay at least
 24.72 um west of the block from y 569.34 to 889.34 um. No SoC wire may
 pass over the converter on any layer. In the block no signal shape lies
-over it, and the nearest cell is 30.40 um away (run 6, the project's layout
-check).
+over it, and the nearest cell is 30.40 um away (run 18, own checks).
 
-Each digital input pin has an antenna diode beside it inside the block (54
-diodes in the routed top of runs 7 and 13), so an SoC wire of any length can
-reach it. Outputs are driven by cells inside the block. The four analog
-inputs have no diode. Their wires must meet the kit's antenna rule on the
-SoC side, with the converter's abstract giving 0.2 um2 of gate per pin. The
-sign-off's antenna check passed at both levels.
+Each digital input pin has an antenna diode beside it inside the block, so
+an SoC wire of any length can reach it. The routed top of run 18 holds 54
+diodes, one at each of its 54 digital input ports, and no other. Outputs are
+driven by cells inside the block. The four analog inputs have no diode.
+Their wires must meet the kit's antenna rule on the SoC side, with the
+converter's abstract giving 0.2 um2 of gate per pin. Inside the block the
+lane's abstract gives antenna figures on all 451 of its signal pins, so the
+top's routing repairs antennas across the lane edges. The view step that
+wrote the abstract for the run 17 layout checked these figures against the
+routed lane and found no fault. The sign-off's antenna check passed at both
+levels (runs 17 and 18).
 
 The block holds filler cells but no metal fill, and the sign-off's DRC did
 not check density. Fill and density are therefore checked with the chip.
@@ -471,7 +544,7 @@ the first stages of the synchronizers. Shift runs at 25 MHz with
 A chain of ``clk`` runs from its input through the west column, chain k of
 each lane and the centre column to the east column. A full load of the
 longest chain takes 4,021 cycles (160.8 us). The scan shift simulation
-passed on all five chains of the routed top (runs 6, 9 and 14). No test
+passed on all five chains of the routed top (run 18, own checks). No test
 patterns or fault coverage figure are part of the block.
 
 The SRAM wrappers (``rtl/sram_sp_512x64.sv``, ``rtl/sram_sp_512x32.sv`` and
@@ -486,10 +559,12 @@ read over the ring while their units are stopped.
 Sign-off
 --------
 
-Both levels passed the whole sign-off with SIGNOFF PASS, the lane in runs
-5, 13 and 14 and the top in runs 7, 13 and 14. Run 14 rebuilt both from a
-clean checkout at the frozen RTL and passed the project's own checks as
-well.
+Both levels passed the whole sign-off with SIGNOFF PASS, the lane in run 17
+and the top in run 18, at the frozen RTL. The project's own checks passed on
+the same layouts, and the checks of the hand-off views and of the hand-off
+constraints passed right after them on the same build: the model's port
+slacks agree with the routed top's within 0.075 ns at each corner, and the
+resolved constraints give sign-off's slacks within their stated tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -499,28 +574,34 @@ well.
      - Runs
    * - benches on the RTL, the synthesized and the routed netlists, from
        random and all-ones starts; coverage; mutants
-     - pass; benches 8 of 8 (lane) and 12 of 12 (top), coverage 100%, top
-       mutants 27 of 30 and 17 of 20 (26 of 30 in run 7)
-     - 5, 7, 13, 14
+     - pass; benches 8 of 8 (lane) and 12 of 12 (top), coverage 100% at
+       both levels, mutants 29 of 30 and 18 of 20 (lane), 28 of 30 and 17
+       of 20 (top)
+     - 17, 18
    * - setup and hold in ``func`` and ``shift`` at three corners with
        extracted parasitics and 5% derates
-     - top setup +0.765 ns (slow), hold +0.037 ns (fast); lane +0.170 and
-       +0.059 ns
-     - 5, 7, 13, 14
+     - top setup +0.558 ns (slow), hold +0.058 ns (fast); lane +0.198 and
+       +0.041 ns
+     - 17, 18
    * - flat timing of both levels, by the project's script
-     - setup +0.351 / +3.292 ns, hold +0.161 / +0.064 ns (slow / fast)
-     - 6, 9, 14
+     - setup +0.362 / +3.115 ns, hold +0.185 / +0.032 ns (slow / fast);
+       every lane port group within its budget in all four instances
+     - 18, own checks
    * - converter interface at the macro pins
-     - data +1.90 ns setup, +1.20 ns hold; controls +4.22 ns setup, +0.20
-       ns hold
-     - 6
+     - data +1.622 ns setup (slow), +1.213 ns hold (fast); controls +4.140
+       ns setup (slow), +0.157 ns hold (fast)
+     - 18, own checks
+   * - clock measurement across both levels
+     - lane views within 0.007 ns of the lanes in the top, lanes' mean
+       arrivals 0.052 ns apart at slow against a limit of 0.1 ns
+     - 18, own checks
    * - placement, macros, grid, routing, antennas, DRC, LVS
      - clean at both levels
-     - 5, 7, 13, 14
+     - 17, 18
    * - keep-out, wiring over the converter, channels, ``AVDD`` drop,
        scan shift, four-state reset, sample-path registers
      - pass, the project's own checks
-     - 9, 14
+     - 18, own checks
 
 The sign-off left these out:
 
@@ -530,8 +611,9 @@ The sign-off left these out:
 - The kit's SRAMs are black boxes to DRC and LVS, and the lane is checked
   in its own run and seen by the top as an abstract.
 - The converter's power is only what its timing view states, so the block's
-  power (74.9 mW in the workload run at the typical corner, run 7) and its
-  static drops are estimates.
+  power (175.6 mW in the workload run at the typical corner, run 18, with
+  each lane counted at the 35.91 mW of its own sustained run, run 17) and
+  its static drops are estimates.
 - The activity for power comes from a simulation without cell delays, so
   glitch power is left out.
 - Density was not checked, and the block holds no metal fill.
@@ -539,26 +621,22 @@ The sign-off left these out:
   the figures of the requirements, so the converter interface slacks are
   estimates until the analog team's views replace them.
 - The top's sign-off timing sees each lane through its timing view, so the
-  top's slacks rest on that view. Flat timing of both levels (run 6) covers
-  the paths across the lane edges.
+  top's slacks rest on that view. Flat timing of both levels (run 18, own
+  checks) covers the paths across the lane edges.
 - The extraction rules are nominal only, and the sign-off takes the slow and
   fast corners as their capacitance times 1.12 and 0.88.
 - The comparison of the routed netlist with the RTL is not a full proof. At
-  the top 350 of 18,693 compare points, and in the lane 153 of 9,017, rest
-  on 20,000 random cycles (run 13).
+  the top 212 of 18,693 compare points (run 18), and in the lane 153 of
+  9,017 (run 17), rest on random runs of 20,000 cycles.
 
 Open items
 ----------
 
-- The block is larger than planned, 123,324 placed cells against about
-  79,500 (runs 5 and 7). The top's own logic is 2.5 times its estimate
-  because of the canceller's two complex multipliers.
-- The lane's timing view gives 0.055 ns less clock latency at the slow
-  corner than the lane's own database, so ``u_lane3``'s registers arrive
-  0.08 ns after ``u_lane2``'s on average (run 10). Flat timing meets setup
-  and hold across both levels.
-- The top's mutant check passes with one mutant to spare (27 of 30, 26
-  needed, run 12).
+- The block places 120,093 cells (4 x 19,745 + 41,113, runs 17 and 18),
+  above the 79,500 that the requirements plan. The specification gives the
+  reason and a corrected plan of about 119,500 (section Size).
+- The top's mutant check passes with two mutants to spare (28 of 30, 26
+  needed, run 18).
 - The SRAMs have no BIST access and the block has no scan patterns (section
   Scan and memory test).
 - The converter's views are written by the project until the analog team
@@ -568,46 +646,105 @@ Hand-off set
 ------------
 
 ``make handoff`` collects the set in ``build/handoff``, in one folder for
-each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``.
+each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``. In the names
+below, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``, and MODE is ``func`` or ``shift``.
 
-.. list-table::
+.. list-table:: ``build/handoff/aphid_ssp``
    :header-rows: 1
 
-   * - View
-     - ``aphid_ssp``
-     - ``aphid_lane``
-     - ``rx_converter``
-   * - layout
-     - ``aphid_ssp.gds``, with the lane's layout merged and an empty
+   * - File
+     - Contents
+   * - ``aphid_ssp.gds``
+     - layout of the block, with the lane's layout merged and an empty
        converter cell
-     - ``aphid_lane.gds``
-     - not in the set, delivered by the analog team
-   * - abstract
-     - ``aphid_ssp.lef``
-     - ``aphid_lane.lef``
-     - ``rx_converter.lef``
-   * - timing views
-     - Liberty at the slow, typical and fast corners
-     - Liberty at the slow, typical and fast corners
-     - Liberty at the slow, typical and fast corners
-   * - netlist
-     - ``aphid_ssp.v``
-     - ``aphid_lane.v``
-     -
-   * - parasitics
-     - SPEF, one for each corner
-     - SPEF, one for each corner
-     -
-   * - constraints
-     - hand-off SDC for each mode and corner, with the clock arrivals
-       resolved to numbers
-     - hand-off SDC for each mode and corner
-     -
-   * - timing reports
-     - flat timing of both levels at the slow and fast corners
-     -
-     -
+   * - ``aphid_ssp.lef``
+     - abstract, closed and open by layer as section Routing, keep-out and
+       antennas gives
+   * - ``aphid_ssp_CORNER.lib``
+     - timing model of the block at each corner, with the analog and supply
+       pins (``scan_mode`` reaches no register and has no arc)
+   * - ``aphid_ssp.v``
+     - routed netlist
+   * - ``aphid_ssp_CORNER.spef``
+     - parasitics of the routed top at each corner
+   * - ``aphid_ssp.MODE.CORNER.sdc``
+     - the top's sign-off constraints for each mode and corner, resolved to
+       numbers
+   * - ``pin_groups.rst``, ``pins.rst``
+     - pins by edge, group and layer, and every pin with its layer and
+       position
+   * - ``flat_timing/budgets.rpt``
+     - every lane port group in each of the four instances against its
+       budget, worst of the slow and fast corners
+   * - ``flat_timing/slow.rpt``, ``flat_timing/fast.rpt``
+     - summary of the flat timing of both levels at each corner
+   * - ``flat_timing/slow_budgets.rpt``, ``flat_timing/fast_budgets.rpt``
+     - the lane port groups against their budgets at each corner
+   * - ``flat_timing/slow_paths.rpt``, ``flat_timing/fast_paths.rpt``
+     - worst setup and hold path inside each lane, between lanes, between
+       each lane and the top, of the sample bus and of the converter
+       interface
+   * - ``flat_timing/slow_groups.rpt``, ``flat_timing/fast_groups.rpt``
+     - worst endpoints and paths of each path group
+   * - ``flat_timing/slow_converter.rpt``,
+       ``flat_timing/fast_converter.rpt``
+     - the converter interface at the macro pins
+   * - ``flat_timing/slow_samples.rpt``, ``flat_timing/fast_samples.rpt``
+     - the sample bus through the lanes into ``u_lane3``
 
-The constraints in ``constraints/`` call a procedure of the sign-off
-command to find the mean clock arrival, so they serve only inside the
-project. The SoC reads the hand-off SDC.
+.. list-table:: ``build/handoff/aphid_lane``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``aphid_lane.gds``
+     - layout of the lane
+   * - ``aphid_lane.lef``
+     - abstract, with antenna figures on every signal pin
+   * - ``aphid_lane_CORNER.lib``
+     - timing view at each corner, made at the clock slew of the top's feed
+   * - ``aphid_lane_clock_CORNER.txt``
+     - the clock slew of each view and the lane's register latencies
+       (least, mean, latest)
+   * - ``aphid_lane.v``
+     - routed netlist
+   * - ``aphid_lane_CORNER.spef``
+     - parasitics of the routed lane at each corner
+   * - ``aphid_lane.MODE.CORNER.sdc``
+     - the lane's sign-off constraints for each mode and corner, resolved to
+       numbers
+   * - ``aphid_lane.budgets.MODE.sdc``
+     - the lane budgets of section Budgets inside the block for an
+       integrator's timing tool, with the clock, drivers and loads
+
+.. list-table:: ``build/handoff/rx_converter``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rx_converter.lef``
+     - abstract of the converter macro
+   * - ``rx_converter_CORNER.lib``
+     - timing view of the converter at each corner
+
+The converter's views are written by the project from the figures of the
+requirements. Its layout is not in the set and is delivered by the analog
+team. ``build/handoff/SHA256SUMS`` lists a SHA-256 checksum of every file of
+the set, and the README gives them for release 1.0.
+
+The parasitics of both levels come from one nominal extraction, with the
+capacitance scaled by 1.12 at slow and 0.88 at fast, as in sign-off. Each
+hand-off SDC file states the mean register arrival of each clock at its
+corner in its first lines, adds it to every input delay and takes it off
+every output delay, so that another timing tool counts the budgets from the
+clock pins. The constraints in ``constraints/`` call a procedure of the
+sign-off command to find the mean clock arrival, so they serve only inside
+the project. The SoC reads the hand-off SDC.
+
+``make check-handoff-views`` reads the abstract and the models back against
+the routed top and requires the model's port slacks to agree with the
+routed top's within 0.075 ns at each corner. ``make check-handoff-sdc``
+times each hand-off SDC file on the routed netlist and compares the worst
+slack of each check with sign-off's, with the tolerances that the document
+Aphid-SSP timing budgets gives (section Check of the hand-off constraints).
