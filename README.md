@@ -9,86 +9,160 @@ in IHP SG13G2 at 115 MHz in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of runs 7 and 13: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of runs 17 and 18: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of runs 7 and 13 (`make pictures` draws it and the other
+The routed top of runs 17 and 18 (`make pictures` draws it and the other
 pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst). The flow's tools, their
+are in [doc/interface.rst](doc/interface.rst), the review of the plan is
+[doc/design_review.rst](doc/design_review.rst), the notes for the SoC team
+are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
+derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its layouts are those of
+runs 17 and 18 (`5bc69a1`), which later commits did not change: they touch
+documents, records and checks, and the flat timing reports no longer carry
+their run time. `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+from a clean checkout of it are the release run, recorded in
+[runs/](runs/README.rst).
+
+The hand-off set, as `make handoff` writes it into `build/handoff`, with the
+SHA-256 of each file (the list is `build/handoff/SHA256SUMS`), from the
+build of runs 17 and 18. The release run compares a rebuild from a clean
+checkout with this list. The integration notes describe each file.
+
+```
+b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+9212c9077e6c212e2829dbdbe3fb843c569bc78cd17991d9f1f46f5e0d102d2c  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+42e344334e506f1af1a65db45e225862bf0c8ac1b8186eb7c99f52d877da28ec  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+ef1f1648498d2ffe43a80afe895b3c4aa4a065dce815dff428b2eceb40fc7e92  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+521934ffed8fb04215b92ed868ee885fa84492a2d04f6b790c411624b16626e4  ./aphid_lane/aphid_lane.gds
+925f2b2d6d585a6f08375c56094275b99ec014397e19a1bb14d793d200e7bb49  ./aphid_lane/aphid_lane.lef
+d2ec5bcc3cefcf8cb4b89d8324177fda626eb062a2c616517e24c7b5a56a3887  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+e99a83b3d39c96278f005172780d4ece2f11800ce4f34fb30759d30c26d8fe08  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+6c3a3554f992e8978135d57711db0a4215bc105f48ec0ea381de1a99d3338a9a  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+3565aa0d067b41d13113175ae3ac5e855267e9f4e072c61b53e46e00cf3b6d44  ./aphid_lane/aphid_lane.v
+1a90d0f3e01008d55c9f8e20251b751e1e26149cf02c8c6fbc9723cb91d7eccb  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+ed50ceec13f5b5f848c896c6e9fa5defc112218564ee215ea8a44081d641e8bc  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+8150630b5b53e6d35203d8985e191ca7e17d01f6877689cd834512846c71a7cf  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+3410173bf4eb8f319c26d33e60753d3f66ec7e8930173a11abb251dc4de9dae2  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+3009e5607c6c3aa2df85208600fce48acbb209649d56874eb974259589be0be7  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+f4e938fb2d36c49777826735869c636360a1e26a73d07aaf21579ffca1f383e6  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+12a0c67b34ed8e75b3aa48d3280c7140790de54fabfb4af1eb891f60f4415ef0  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+9f9bd551c22026ecfe86c1224f1f102be04c36925308923238f06361a58247c2  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+67548a15b0a24fd84e6b87073a7208ef52c63e1e1b509943200c28a1e4df2b43  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+481b5fd6009210311d3d5671d636019f14a6e7d56753a71b145d5d10315375fa  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+24e3caf0bd78b5e6ec547c46218e2f182ba5d989e279905a92fbd02318b318ae  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+e5d225a80a815bafd1950ca0f255e8609dd512650eab9bb21e51886768916862  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+0bf168d4ee8207232b543a110ac61b9f5686e83bcc964dad0753a961393982d4  ./aphid_ssp/aphid_ssp.gds
+9375b9a87413a2a0a513c82300e51422f74a00690f7bb212c05a1d61d553cda9  ./aphid_ssp/aphid_ssp.lef
+c065857b782e2c410aadb3fc20b6706cb5b5a3224f4049c1dbd80408960bfc21  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+a1713397d57db6d48c66b1fe12b052da476f8591612aaeb1b9c1e76c5ce95e25  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+f3b3fecc175a113d780bb2e440284401ab7077508c025b2ea692f7788ed361b8  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+8443534fefad6d77f67a96caecebbb1db2c23e5102e1d020a26737316507afa2  ./aphid_ssp/aphid_ssp.v
+4345d476ff094f11ef2faf2982dce7e848abe730c1c1428c6d7cd040e58081ad  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+282e03652bde6812bde57745cfc9a017e9e2c5e74c9bf4ed7784cfa75b8730a1  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+78a3f2f785ee8863225f45994bece475158cd6bc58ee16561dc14782b52876b1  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+c50ab07e62ad953e8a8a35f1837377276595c97152afc437d5c17887c7807b24  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+43e6d5987c4e0f7124efa7852afde04a173dede8b5836a264cde2b94d83acaaf  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+093601a9176b666c0dbaf04ad9a2693391e22d9160e5aff28f819a00be4a1b90  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+f688d8ce98bc3d41763950578c92bcf38979f9b011c8eec8c917f83e2d9c9af2  ./aphid_ssp/flat_timing/budgets.rpt
+71f967730c803025b76e9762edfce7966dd43598961c81959370f16265e734de  ./aphid_ssp/flat_timing/fast.rpt
+db2212dbedf387daf18906c53146d610135243918e67c1a8e80d66d4f6515434  ./aphid_ssp/flat_timing/fast_budgets.rpt
+f4b0a1dea05fab51341706dacc4548c8a27d87e98fbcd2848f0a1355e6e92528  ./aphid_ssp/flat_timing/fast_converter.rpt
+bf2c1567f1f383ec319127e723cf5c312332badaf483c605cc2e0c98e92e0ade  ./aphid_ssp/flat_timing/fast_groups.rpt
+d9196c10f862f9d003f161fdd482cfb2f90b677838c23112091f09d52156f3ad  ./aphid_ssp/flat_timing/fast_paths.rpt
+6668119c7abce2bafb10dd7cf8776577c2a787885c53cf4cfc4ecc4e151a93f8  ./aphid_ssp/flat_timing/fast_samples.rpt
+3f7c77a515a1471f473fe33ba4a6a9710d7c316e4b67153b5895905fd79809c1  ./aphid_ssp/flat_timing/slow.rpt
+1c31441bf60ee64d9a773d948ec6671bed6a197ab2744d2990c05f65db713598  ./aphid_ssp/flat_timing/slow_budgets.rpt
+07b6a404b03b61bd75ba7e57789a37af37ede6bd91909312683a97861ea79236  ./aphid_ssp/flat_timing/slow_converter.rpt
+884dff1481df1028d48522379479a96713bee3cb1fba8e474a1085b4f655d9c1  ./aphid_ssp/flat_timing/slow_groups.rpt
+a68800caf8a96b8312869c781d4a70446e33961b10659defe6e00809d0100a87  ./aphid_ssp/flat_timing/slow_paths.rpt
+09d539baf1d7c39b3a7a43a0b427f358528c079d1e113ee0c4e29c9526c80c42  ./aphid_ssp/flat_timing/slow_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
 
 ## Targets and results
 
 Figures name the run in [runs/](runs/README.rst) and the commit that gave
 them. Slacks are at the slow corner with 5% derates and the specification's
-uncertainty; placed figures are before the clock tree, routed ones from the
-sign-off command on extracted parasitics.
+uncertainty, hold at the fast corner; routed figures come from the sign-off
+command on extracted parasitics.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| clock | 8.695 ns | synthesized and placed at 8.695 ns | runs 1, 2 |
-| correlator throughput | 1,797.0 M complex MAC/s (1,796 locked) | 1,797.0 in the workload run | run 3, `c08350e` |
-| placed cells | about 79,500 | 123,324 placed (4 x 19,942 + 43,556); 100,204 at synthesis | runs 5, 7; `041ace4` |
-| lane utilization | 54% | 54.1% placed, 55.1% routed with the clock tree and repairs | run 1, `b5b047e`; run 5, `22ea611` |
-| outline | 4:1 strip from 54% utilization, fixed at RTL freeze | 5,836.32 x 1,459.08 um (8,515,658 um2, at most 8,515,660), lane 910.08 x 1,451.52 um (1,320,999 um2, at most 1,321,000); goals of the locked limits | run 2, `bde7d39`; locked goals judged by the goals check |
-| placed setup slack, lane | at least -0.43 ns | +0.320 ns | run 1, `b5b047e` |
-| placed setup slack, top | at least -0.43 ns | +0.587 ns | run 3, `17d4290` |
+| clock | 8.695 ns | synthesized, placed and routed at 8.695 ns | runs 1, 2, 17, 18 |
+| correlator throughput | 1,797.0 M complex MAC/s (1,796 locked) | 1,797.0 in the workload run | run 18, `5bc69a1` |
+| placed cells | about 119,500 in the corrected plan (specification, section Size; the requirements' 79,500 left out the canceller's worst-case pass) | 120,093 placed (4 x 19,745 + 41,113); 100,131 at synthesis | runs 17, 18, `5bc69a1`; cell-classes record |
+| lane utilization | 54% | 54.0% placed, 55.2% routed with the clock tree and repairs | run 17, `5bc69a1` |
+| outline | 4:1 strip from 54% utilization, fixed at RTL freeze | 5,836.32 x 1,459.08 um (8,515,658 um2, at most 8,515,660), lane 910.08 x 1,451.52 um (1,320,999 um2, at most 1,321,000); goals of the locked limits | runs 17, 18, `5bc69a1` |
 | channel width | at most 40 um | 39.84 um | run 2, `bde7d39` |
-| benches | pass at both levels | lane 8 of 8, top 12 of 12 | `fe8276e`, top `a3745cd` |
-| coverage | 90% of lines and branches | lane 100%, top 100% (four branches excluded with reasons) | `68cf58c` |
-| mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | lane `fe8276e`, top runs 12 and 13, `a3745cd` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.170 ns, hold +0.059 ns, DRC and LVS clean, drop 0.043% (limit 1%) | run 5, `22ea611`; runs 13 and 14, `ef4e121`, `0dabed0` |
-| sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | `count-sample-registers` |
-| AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | run 6, `6730f35` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.765 ns, hold +0.037 ns, DRC and LVS clean, drop 0.38% (limit 2%), levels and goals passed | run 7, `c44ce70`; run 13, `ef4e121`; run 14 from a clean checkout, `0dabed0` |
-| flat timing of both levels | met at slow and fast | setup +0.351 / +3.292 ns, hold +0.161 / +0.064 ns (slow / fast), own script | run 6, `6730f35` |
-| converter interface at the macro pins | met at both corners | data +1.90 ns setup, +1.20 ns hold; controls +4.22 ns setup, +0.20 ns hold | run 6, `6730f35` |
-| keep-out, no signal over the converter | clean | clean, own check on the routed top | run 6, `6730f35` |
-| clock skew across both levels | balanced per corner | registers of both levels within 3.685 to 4.004 ns (slow) and 1.616 to 1.750 ns (fast); neighbouring regions 0.08 ns apart at most on average (0.27 ns worst pair), slow corner | run 10, `be7d75b`, own script |
+| benches | pass at both levels | lane 8 of 8, top 12 of 12, also on both netlists from four starts | runs 17, 18 |
+| coverage | 90% of lines and branches | lane 100%, top 100% (four branches excluded with reasons) | runs 17, 18 |
+| mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 28 of 30 and 17 of 20 | runs 17, 18 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, DRC and LVS clean, drop 0.048% (limit 1%), 35.9 mW in its sustained run | run 17, `5bc69a1` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, DRC and LVS clean, drop 0.70% (limit 2%), 175.6 mW, levels and outline goals passed | run 18, `5bc69a1` |
+| sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | own check after run 18 |
+| AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | own check after run 18 |
+| flat timing of both levels | met at slow and fast | setup +0.362 / +3.115 ns, hold +0.185 / +0.032 ns (slow / fast), own script | own check after run 18 |
+| one budget set in all four lanes | every lane port group within its budget in every instance | held; least margin 0.536 ns (sample bus into `u_lane3`), least hold 0.115 ns | own check after run 18 |
+| converter interface at the macro pins | met at both corners | data +1.62 ns setup, +1.21 ns hold; controls +4.14 ns setup, +0.16 ns hold | own check after run 18 |
+| keep-out, no signal over the converter | clean | clean, own check on the routed top | own check after run 18 |
+| lane views true to the lanes in the top | within 0.02 ns | +0.006 / +0.007 ns (slow), +0.006 ns (fast) | own check after run 18 |
+| clock balance across both levels | lanes within the tree's 0.1 ns | lanes' register means 0.052 ns apart (slow), 0.011 ns (fast); registers of both levels within 2.885 to 3.215 ns (slow), 1.213 to 1.343 ns (fast) | own check after run 18 |
+| hand-off views and constraints | model and resolved constraints agree with the routed top and sign-off | model's port slacks within 0.075 ns at each corner; resolved constraints within their stated tolerance | own checks after run 18 |
 
 ## What is closed and what is open
 
-Closed: both levels are signed off, `aphid_lane` (SIGNOFF PASS, run 5)
-and `aphid_ssp` (SIGNOFF PASS, run 7, and again at the frozen RTL with the
-outline goals, run 13), and the project's own checks pass on the routed
-levels: flat timing at slow and fast, the scan shift simulation through
-every chain, the four-state reset check, the sample-path register count, the
-top's layout checks and the clock measurement across both levels. `make
-signoff` from a clean checkout rebuilds both levels to the same GDS byte for
-byte, gives SIGNOFF PASS at both levels and passes the project's own checks
-(run 14, `0dabed0`), and `make handoff` collects the hand-off views.
+Closed: both levels are signed off at the locked outline (runs 17 and 18),
+and the project's own checks pass on the routed levels: flat timing at slow
+and fast with the lane budgets in all four instances, the clock measurement
+with the lanes timed flat in the top, the scan shift simulation through
+every chain, the four-state reset check, the sample-path register count,
+the top's layout checks, the lane abstract's antenna figures, the read-back
+of the top's hand-off views with the model's port slacks, and the resolved
+hand-off constraints against sign-off. `make handoff` writes the hand-off
+set below.
 
 The RTL is frozen at `d515b37`. The outline that 54% partition utilization
 gives is derived in the specification (section RTL freeze and outline) and
-stands as goals in the locked limits of both levels. A later RTL change needs a
-reason from a report, a review row or a failing test.
+stands as goals in the locked limits of both levels.
 
 Also closed: the specification, interface and review table; the bit-true
 reference model with its self-tests; the full-size RTL of both levels; the
 converter's abstract, timing views and simulation model; the benches of both
-levels, passing through the sign-off command; constraints of both levels in
-both modes; synthesis, scan, clock trees, routing and GDS at both levels;
-the lane's abstract and timing views, one corner a session; the
-equivalence of the placed lane with its RTL; the floorplan and scan check;
-`signoff run --early` on both placed levels; coverage in CI.
+levels; constraints of both levels in both modes; synthesis, scan, clock
+trees, routing and GDS at both levels; the lane's abstract and timing
+views, one corner a session, made at the slew that the top delivers; the
+top's abstract and timing model; the equivalence of the placed lane with
+its RTL; the floorplan and scan check; `signoff run --early` on both placed
+levels; coverage in CI.
 
-Open:
+Open, with their records:
 
-- The block's size is over the planned 79,500 cells (123,324 placed,
-  100,204 at synthesis), because the top's own logic is 2.5 times its
-  estimate (the canceller's two complex multipliers). `MACS_PER_SIDE` stays
-  2, since 1 would halve the throughput; see the first-synthesis record in
-  `runs/`.
-- The lane's timing view gives 0.055 ns less clock latency at the slow
-  corner than the lane's own database (0.137 ns for `u_lane3`, whose clock
-  pin has the lowest slew), so the top balances to the view and `u_lane3`'s
-  registers arrive 0.08 ns after `u_lane2`'s on average. Flat timing meets
-  setup and hold across both levels.
-- The top's mutant check passes with one mutant to spare (27 of 30, 26
-  needed). The survivors and why no legal input reaches them are in the
-  benches record and the clean-rebuild record.
+- The lanes are balanced within the clock tree's limit of 0.1 ns, not
+  within half a balancing pad, and the pads track the clock spine only
+  roughly across corners (closure record).
+- The typical corner is not timed flat (closure record).
+- The top's thinnest margins are fast-corner hold (+0.058 ns, a scan chain
+  link into the canceller's gated clock branch) and the lane's SRAM input
+  hold at fast (+0.041 ns); what would be tried next is in the closure
+  record.
+- The top's mutant check leaves three survivors, and the lane's one; the
+  reasons why no legal input reaches them are in the benches record.
+- The converter is a black box: its power, its layout and its analog
+  behaviour are outside this sign-off, and fill and density are left to the
+  chip (integration notes).
 
 ## Building and testing
 
@@ -115,9 +189,10 @@ Sign-off and hand-off, outside CI:
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on the lane and then on the top (whose levels check reads the
-lane's run), and then the project's own checks (`make own-checks`). `make
-handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
-and the converter's views in `build/handoff`.
+lane's run), and then the project's own checks (`make own-checks`);
+`SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews
+`runs/signoff.csv`. `make handoff`, after it, writes the hand-off set into
+`build/handoff` with a `SHA256SUMS` list.
 
 Other targets: `make place-lane`, `make lane-views`, `make gds-lane`,
 `make place-top`, `make gds-top`, `make equiv-lane`, `make check-floorplan`,
@@ -126,4 +201,6 @@ reset-x-netlist` (no control output unknown after the resets, four-state
 simulation), `make count-sample-registers` (two registers from every
 converter pin to every lane's down-converter input), `make scan-shift-lane
 scan-shift-top` (scan shift through every chain), `make check-top-layout`,
-`make flat-timing` and `make measure-clocks`.
+`make flat-timing`, `make measure-clocks`, `make check-lane-antenna`,
+`make check-handoff-views`, `make check-handoff-sdc`, `make cell-classes`
+and `make pin-table`.
