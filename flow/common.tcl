@@ -132,6 +132,11 @@ proc swap_scan_flops {block enable_of} {
     }
 }
 
+# tie cells shared by macro pins: the antenna repair leaves the shared nets
+# alone, so the span is kept short (at 40 um one broke the Metal2 ratio)
+set tie_loads 8
+set tie_span 10.0
+
 # Extraction has the kit's nominal rules alone. As in sign-off, a corner's
 # parasitics are the nominal file with its capacitance unit scaled by the
 # spread of the kit's other rule sets.
@@ -152,4 +157,54 @@ proc corner_spef {file corner folder} {
     puts -nonewline $channel [string replace $text {*}$unit $value]
     close $channel
     return $copy
+}
+
+# Neighbouring constant pins of one value on a macro share one tie cell, up
+# to tie_loads pins within tie_span um of the first, and the shared nets are
+# kept whole from later repairs.
+proc share_macro_ties {block} {
+    set span [expr {round($::tie_span * [$block getDbUnitsPerMicron])}]
+    set tied {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+        set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+        set box [[lindex $loads 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend tied [list [[[lindex $loads 0] getInst] getName] $master] [list $x $y $inst [lindex $loads 0]]
+    }
+    set shared 0
+    set removed 0
+    dict for {key members} $tied {
+        set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+        set group {}
+        foreach member [concat $members [list {}]] {
+            if {[llength $group] && ($member eq {} || [llength $group] == $::tie_loads
+                || abs([lindex $member 0] - [lindex $group 0 0]) > $span
+                || abs([lindex $member 1] - [lindex $group 0 1]) > $span)} {
+                set keep [lindex $group [expr {[llength $group] / 2}]]
+                set net [[lindex $keep 3] getNet]
+                foreach other $group {
+                    if {$other eq $keep} continue
+                    set pin [lindex $other 3]
+                    set old [$pin getNet]
+                    $pin disconnect
+                    $pin connect $net
+                    odb::dbInst_destroy [lindex $other 2]
+                    odb::dbNet_destroy $old
+                    incr removed
+                }
+                set_dont_touch [get_nets [$net getName]]
+                incr shared
+                set group {}
+            }
+            if {$member ne {}} {
+                lappend group $member
+            }
+        }
+    }
+    puts "place: $removed ties removed, $shared ties shared by the macro pins"
 }

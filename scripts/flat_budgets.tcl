@@ -49,9 +49,9 @@ proc boundary_pins {lane port direction} {
 # Input side: the latest (or earliest) arrival over all paths at the first
 # leaf pins inside the lane, from the lane's mean. A port held constant or
 # left open has none.
-proc input_outside {lane port side} {
+proc boundary_arrival {lane port direction side} {
     set arrivals {}
-    foreach pin [boundary_pins $lane $port input] {
+    foreach pin [boundary_pins $lane $port $direction] {
         foreach edge {rise fall} {
             set arrival [get_property $pin arrival_${side}_$edge]
             if {![string match *INF* $arrival]} {
@@ -62,7 +62,15 @@ proc input_outside {lane port side} {
     if {![llength $arrivals]} {
         return {}
     }
-    expr {[tcl::mathfunc::$side {*}$arrivals] - [dict get $::lane_means $lane]}
+    tcl::mathfunc::$side {*}$arrivals
+}
+
+proc input_outside {lane port side} {
+    set arrival [boundary_arrival $lane $port input $side]
+    if {$arrival eq ""} {
+        return {}
+    }
+    expr {$arrival - [dict get $::lane_means $lane]}
 }
 
 # Output side: from the required time at the lane's driver of the port, the
@@ -125,23 +133,12 @@ proc output_outside {lane port side} {
 # driver of the matching smp_out_*, against that remainder.
 proc feedthrough {lane port side} {
     set in_port [string map {smp_out_ smp_in_} $port]
-    set ends {}
-    foreach {pin_port direction} [list $in_port input $port output] {
-        set arrivals {}
-        foreach pin [boundary_pins $lane $pin_port $direction] {
-            foreach edge {rise fall} {
-                set arrival [get_property $pin arrival_${side}_$edge]
-                if {![string match *INF* $arrival]} {
-                    lappend arrivals $arrival
-                }
-            }
-        }
-        if {![llength $arrivals]} {
-            return {}
-        }
-        lappend ends [tcl::mathfunc::$side {*}$arrivals]
+    set entry [boundary_arrival $lane $in_port input $side]
+    set exit [boundary_arrival $lane $port output $side]
+    if {$entry eq "" || $exit eq ""} {
+        return {}
     }
-    expr {[lindex $ends 1] - [lindex $ends 0]}
+    expr {$exit - $entry}
 }
 
 proc feedthrough_budget {port mode} {

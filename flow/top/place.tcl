@@ -159,56 +159,8 @@ repair_timing -setup
 
 # The floorplan gives every constant input a tie cell of its own, and the
 # repair joins them again only on the flops' resets. The SRAMs' test and
-# mask pins and the lanes' unused chain inputs would keep over 1,400 ties,
-# so neighbouring pins of one value on a macro share a tie here, up to the
-# fanout limit and within 10 um of the first pin. The shared nets are kept
-# whole from later repairs, and from the antenna repair too, so the span is
-# kept short. At 40 um a shared net broke the Metal2 antenna ratio.
-set tie_loads 8
-set tie_span [expr {round(10.0 * $dbu)}]
-set tied {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
-    set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
-    set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
-    set box [[lindex $loads 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend tied [list [[[lindex $loads 0] getInst] getName] $master] [list $x $y $inst [lindex $loads 0]]
-}
-set shared 0
-set removed 0
-dict for {key members} $tied {
-    set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
-    set group {}
-    foreach member [concat $members [list {}]] {
-        if {[llength $group] && ($member eq {} || [llength $group] == $tie_loads
-            || abs([lindex $member 0] - [lindex $group 0 0]) > $tie_span
-            || abs([lindex $member 1] - [lindex $group 0 1]) > $tie_span)} {
-            set keep [lindex $group [expr {[llength $group] / 2}]]
-            set net [[lindex $keep 3] getNet]
-            foreach other $group {
-                if {$other eq $keep} continue
-                set pin [lindex $other 3]
-                set old [$pin getNet]
-                $pin disconnect
-                $pin connect $net
-                odb::dbInst_destroy [lindex $other 2]
-                odb::dbNet_destroy $old
-                incr removed
-            }
-            set_dont_touch [get_nets [$net getName]]
-            incr shared
-            set group {}
-        }
-        if {$member ne {}} {
-            lappend group $member
-        }
-    }
-}
-puts "place: $removed ties removed, $shared ties shared by the macro pins"
+# mask pins and the lanes' unused chain inputs would keep over 1,400 ties.
+share_macro_ties $block
 
 detailed_placement
 check_placement -verbose
