@@ -23,12 +23,13 @@ versions and which one runs each step are in [tools/README.rst](tools/README.rst
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its layouts are those of
-runs 17 and 18 (`5bc69a1`), which later commits did not change: they touch
-documents, records and checks, and the flat timing reports no longer carry
-their run time. `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-from a clean checkout of it are the release run, recorded in
-[runs/](runs/README.rst).
+Release 1.0 is the commit of the release run, `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout, which
+the table of runs in [runs/](runs/README.rst) names. Its layouts are those
+of runs 17 and 18 (`5bc69a1`): later commits changed documents, records and
+checks, gave the flat timing reports no run time, and moved the shared tie
+cells into one procedure, after which both levels streamed to the same GDS
+bytes and the hand-off set to the same checksums.
 
 The hand-off set, as `make handoff` writes it into `build/handoff`, with the
 SHA-256 of each file (the list is `build/handoff/SHA256SUMS`), from the
