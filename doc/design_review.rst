@@ -11,7 +11,8 @@ The covers ran in the whole sign-off of both levels at ``5bc69a1``
 (``make signoff`` with ``--record``), run 17 for the lane and run 18 for the
 top, and both gave SIGNOFF PASS. The same ``make signoff`` then ran the
 project's own checks on those layouts, and every one passed. The release runs
-19 and 20 repeat all of these checks from a clean checkout. The checks of the
+19 and 20 repeated all of these checks from a clean checkout of ``c5f7fa8``,
+hand-off checks included, and every one passed again. The checks of the
 lane abstract's antenna figures, of the top's hand-off views and of the
 resolved hand-off constraints joined the own checks during that run, and ran
 right after it on the same build and passed. Figures in the table come from

@@ -7,7 +7,7 @@ most 1,321,000, the top's at most 8,515,660 with ``die_aspect_ratio``
 within 3.999 to 4.001. The project's copies equal the locked files, and the
 same goals left the project's own configurations (``34a213a``). This record
 covers the closure work that followed, up to the whole sign-off of both
-levels in runs 17 and 18.
+levels in runs 17 and 18 and the release run (runs 19 and 20).
 
 Lane timing views against the lane in the top
 ---------------------------------------------
@@ -290,6 +290,20 @@ verdict lines are in ``reports/aphid_lane-signoff-5bc69a1.txt`` and
    * - DRC, LVS, antenna
      - clean
      - clean
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran from
+a clean clone of ``c5f7fa8`` with its own empty build folder (runs 19 and
+20, 32 minutes for the sign-off and own checks). Both levels gave SIGNOFF
+PASS under the release bars, with nothing pending and the record check
+passing against runs 17 and 18, and every own check passed, the hand-off
+checks included. Both levels rebuilt to the same GDS bytes as runs 17 and
+18, and all 54 files of the hand-off set matched the checksums that the
+README lists. The verdict lines are in
+``reports/aphid_lane-signoff-c5f7fa8-release.txt`` and
+``reports/aphid_ssp-signoff-c5f7fa8-release.txt``.
 
 Worst paths
 -----------

@@ -195,6 +195,26 @@ check made outside the project; it has no row.
      - none after detailed routing
      - 0
      - 702,997 of 8,456,207 core
+   * - 19
+     - ``c5f7fa8``
+     - ``aphid_lane``
+     - release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS, record check passed against runs 17 and 18
+     - +0.198
+     - 0
+     - +0.041 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 17
+   * - 20
+     - ``c5f7fa8``
+     - ``aphid_ssp``
+     - release run, top: SIGNOFF PASS; every own check passed, hand-off checks included; ``make handoff`` wrote the set with the checksums of the README
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 18
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -515,4 +535,4 @@ Records
   cells
 - ``2026-12-23-closure.rst``: closure at the locked outline, lane views true
   to the lanes in the top, the budgets in all four instances, and both
-  levels' sign-off (runs 15 to 18)
+  levels' sign-off and the release run (runs 15 to 20)

@@ -23,9 +23,10 @@ versions and which one runs each step are in [tools/README.rst](tools/README.rst
 
 ## Release 1.0
 
-Release 1.0 is the commit of the release run, `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout, which
-the table of runs in [runs/](runs/README.rst) names. Its layouts are those
+Release 1.0 is commit `c5f7fa8`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` from a clean checkout of it (runs 19 and 20) gave SIGNOFF
+PASS at both levels with nothing pending, passed every own check, and wrote
+the hand-off set below with the same checksums. Its layouts are those
 of runs 17 and 18 (`5bc69a1`): later commits changed documents, records and
 checks, gave the flat timing reports no run time, and moved the shared tie
 cells into one procedure, after which both levels streamed to the same GDS
@@ -33,8 +34,8 @@ bytes and the hand-off set to the same checksums.
 
 The hand-off set, as `make handoff` writes it into `build/handoff`, with the
 SHA-256 of each file (the list is `build/handoff/SHA256SUMS`), from the
-build of runs 17 and 18. The release run compares a rebuild from a clean
-checkout with this list. The integration notes describe each file.
+build of runs 17 and 18; the release run's rebuild from a clean checkout
+matched every one. The integration notes describe each file.
 
 ```
 b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
@@ -111,8 +112,8 @@ command on extracted parasitics.
 | benches | pass at both levels | lane 8 of 8, top 12 of 12, also on both netlists from four starts | runs 17, 18 |
 | coverage | 90% of lines and branches | lane 100%, top 100% (four branches excluded with reasons) | runs 17, 18 |
 | mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 28 of 30 and 17 of 20 | runs 17, 18 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, DRC and LVS clean, drop 0.048% (limit 1%), 35.9 mW in its sustained run | run 17, `5bc69a1` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, DRC and LVS clean, drop 0.70% (limit 2%), 175.6 mW, levels and outline goals passed | run 18, `5bc69a1` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, DRC and LVS clean, drop 0.048% (limit 1%), 35.9 mW in its sustained run | run 17, `5bc69a1`; release run 19, `c5f7fa8` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, DRC and LVS clean, drop 0.70% (limit 2%), 175.6 mW, levels and outline goals passed | run 18, `5bc69a1`; release run 20, `c5f7fa8` |
 | sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | own check after run 18 |
 | AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | own check after run 18 |
 | flat timing of both levels | met at slow and fast | setup +0.362 / +3.115 ns, hold +0.185 / +0.032 ns (slow / fast), own script | own check after run 18 |
@@ -125,7 +126,8 @@ command on extracted parasitics.
 
 ## What is closed and what is open
 
-Closed: both levels are signed off at the locked outline (runs 17 and 18),
+Closed: both levels are signed off at the locked outline (runs 17 and 18,
+and under the release bars from a clean checkout in runs 19 and 20),
 and the project's own checks pass on the routed levels: flat timing at slow
 and fast with the lane budgets in all four instances, the clock measurement
 with the lanes timed flat in the top, the scan shift simulation through
