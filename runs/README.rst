@@ -511,7 +511,8 @@ the logs of the stage that replaced them, and have no row.
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
-seconds), and passed both times.
+seconds), and passed both times, and again at ``c5f7fa8`` (7 minutes
+9 seconds).
 
 Records
 -------
