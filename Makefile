@@ -199,6 +199,9 @@ include scripts/cell_classes.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
 
+# release 1.1, a change on the routed release 1.0 top
+include eco/eco1/eco1.mk
+
 # The test command of CI: model self-tests, benches and mutants of both
 # levels, the lane's flow through global placement with its equivalence and
 # floorplan checks, the top placed on the lane's views, and the early

@@ -380,9 +380,10 @@ Converter node (node 1)
    * - 0x0000
      - ``CONV_CTRL``
      - 0, 2:1
-     - 1, 0
+     - 0, 0
      - rw
-     - converter ``en`` pin; converter ``gain`` pins
+     - converter ``en`` pin, held low while ``scan_mode`` is high; converter
+       ``gain`` pins
 
 A frame addressed to a node that has no register at that address acts as a
 read of zero, sets neither status bit on a read, and is ignored on a write.

@@ -62,8 +62,10 @@ Converter interface
 ``conv_if`` divides ``clk`` by two into ``conv_clk`` and drives the
 converter's ``clk`` pin with it. The divider is held low in reset, so
 ``conv_clk`` stops low and rises on the first ``clk`` edge after the
-release. While its ``en`` pin is high the converter
-presents one sample pair every eight ``conv_clk`` periods, with ``dvalid``
+release. ``en`` follows ``CONV_CTRL.en``, which resets to 0, and is held
+low while ``scan_mode`` is high (see Converter enable). While its ``en`` pin
+is high the converter presents one sample pair every eight ``conv_clk``
+periods, with ``dvalid``
 high for one ``conv_clk`` period. Data and valid change 0.8 to 3.0 ns after
 the rising ``conv_clk`` edge that launches them. ``conv_if`` samples
 ``dout_port``, ``dout_stbd`` and ``dvalid`` with ``clk`` one ``clk`` period
@@ -463,7 +465,53 @@ to them are refused, and ``ping_ready`` is low while the motion stage is in
 reset or clearing. No memory is read before it is written.
 
 Registers take their reset values as the interface specification gives them.
-Lanes start stopped, with ``T = 0``, and the canceller starts stopped.
+Lanes start stopped, with ``T = 0``, the canceller starts stopped, and the
+converter starts disabled.
+
+Converter enable
+----------------
+
+The converter draws its supply current from ``AVDD``, which the SoC brings
+up after the digital supply, so the block keeps it off until software turns
+it on. Release 1.0 enabled it from reset and let the scan chains drive
+``en`` in test. From release 1.1:
+
+* ``CONV_CTRL.en`` resets to 0, both in ``ctrl_en``, which the ring reads
+  back, and in the pin register that drives the macro's ``en`` pin. The gain
+  bits reset to 0 as before.
+* ``rst_n`` clears the west column's synchronizer at once, the relayed reset
+  ``rst_out_n`` is low from the first ``clk`` edge after ``rst_n`` falls, and
+  the pin register takes its reset value at the second. With ``clk``
+  running, as the minimum reset length requires, ``en`` is therefore low from
+  the second ``clk`` edge after ``rst_n`` falls. While ``clk`` is stopped
+  ``en`` keeps its value.
+* ``en`` stays low after the release until a ring write sets
+  ``CONV_CTRL.en``. The pin register loads ``ctrl_en`` on the next ``clk``
+  edge that lowers ``conv_clk``, so ``en`` rises one or two ``clk`` cycles
+  after the write commits.
+* ``en`` is the pin register ANDed with the inverse of ``scan_mode``. It is
+  low for as long as ``scan_mode`` is high, in shift and capture, whatever
+  the chains hold.
+* ``ring_rst_n`` alone changes no ``clk``-domain register, so it leaves
+  ``CONV_CTRL`` and ``en`` as they are, and pair numbering goes on without a
+  gap.
+
+The pin register still changes only on the ``clk`` edge that lowers
+``conv_clk``, apart from its reset. That edge comes while ``conv_clk`` is
+held low by the reset and at least one ``clk`` period before its next rising
+edge, so ``en`` and ``gain`` keep the macro's 2.0 ns setup and 0.5 ns hold.
+
+All else is as after an enable that follows a disable. The start delay runs
+from the release of ``rst_out_n`` whatever ``en`` is, and ``conv_if`` takes
+no pair before it ends. The first pair taken after reset is pair 0 with its
+frame mark, whether the enable comes before the start delay ends or long
+after it. A disable does not reset the pair count, so after a later enable
+the numbering goes on from the last pair taken. While no pair arrives, no
+lane frame starts: the down-converters, delay lines and correlators hold,
+no result enters the result chains, the canceller starts no frame, and the
+motion stage's frame index stays where it is. The ring, the registers and
+the memories answer as usual, and the motion stage accepts ping events
+while its queues have room, but no line advances and no range word is sent.
 
 Modes and test
 --------------
