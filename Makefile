@@ -217,6 +217,9 @@ ci-function:
 	$(MAKE) reset-x-rtl
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
 	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
+	$(MAKE) eco1-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
+	signoff run signoff/aphid_ssp_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_eco1_function
 
 ci-lane: $(LANE)/5_place.def
 	$(MAKE) lane-views equiv-lane check-floorplan check-floorplan-fault
@@ -227,12 +230,14 @@ ci-top: ci-lane $(TOP)/5_place.def
 	$(MAKE) reset-x-netlist count-sample-registers check-top-placement
 	signoff run signoff/aphid_ssp.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_early
 
-# Full rebuild and sign-off: both levels from the RTL to GDS, the sign-off
-# command at each level (lane first, since the top's levels check reads the
-# lane's run), and the project's own checks. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top own-checks handoff
+# Full rebuild and sign-off: both levels of release 1.0 from the RTL to
+# GDS, the change of release 1.1 on the routed top, the sign-off command on
+# the lane, the release 1.0 top and the changed top (lane first, since the
+# tops' levels checks read the lane's run), and the project's own checks on
+# both tops. Failures here are the next work.
+.PHONY: signoff signoff-lane signoff-top signoff-eco1 own-checks eco1-own-checks handoff handoff-1.0
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top signoff-eco1 own-checks eco1-own-checks
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases
@@ -244,6 +249,9 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 signoff-top: signoff-lane $(TOP)/final.gds
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+signoff-eco1: signoff-top $(ECO1_SRC)/applied $(ECO1)/1_synth.v $(ECO1)/final.gds
+	signoff run signoff/aphid_ssp_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
@@ -253,28 +261,39 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 # corner and constraints resolved to numbers, of both levels; the lane's
 # budgets; the flat timing reports; the converter's views. The resolved
 # constraints are written from the sign-off run's parasitics, so the set
-# follows make signoff.
+# follows make signoff. `make handoff` writes the set of the current
+# release, 1.1, and `make handoff-1.0` that of release 1.0, which differs
+# in the top's files alone.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_1_0 := $(BUILD)/handoff_1.0
 
-handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
+# $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR)
+define write_handoff
+	rm -rf $(1)
+	mkdir -p $(1)/aphid_lane $(1)/aphid_ssp/flat_timing $(1)/rx_converter
+	cp $(LANE)/final.gds $(1)/aphid_lane/aphid_lane.gds
+	cp $(LANE_VIEWS) $(1)/aphid_lane/
+	cp $(LANE)/final.v $(1)/aphid_lane/aphid_lane.v
+	cp $(LANE_SPEFS) $(1)/aphid_lane/
+	cp $(filter $(HANDOFF_SDC_OUT)/aphid_lane.%,$(HANDOFF_SDC_FILES)) $(LANE_BUDGET_FILES) $(1)/aphid_lane/
+	cp $(2)/final.gds $(1)/aphid_ssp/aphid_ssp.gds
+	cp $(call top_views,$(2)) $(1)/aphid_ssp/
+	cp $(2)/final.v $(1)/aphid_ssp/aphid_ssp.v
+	cp $(3) $(1)/aphid_ssp/
+	cp $(2)/pin_groups.rst $(2)/pins.rst $(1)/aphid_ssp/
+	cp $(4)/*.rpt $(1)/aphid_ssp/flat_timing/
+	cp views/rx_converter.lef views/rx_converter_*.lib $(1)/rx_converter/
+	cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cat $(1)/SHA256SUMS
+endef
+
+handoff-1.0: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
 	$(MAKE) flat-timing pin-table
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/aphid_lane $(HANDOFF)/aphid_ssp/flat_timing $(HANDOFF)/rx_converter
-	cp $(LANE)/final.gds $(HANDOFF)/aphid_lane/aphid_lane.gds
-	cp $(LANE_VIEWS) $(HANDOFF)/aphid_lane/
-	cp $(LANE)/final.v $(HANDOFF)/aphid_lane/aphid_lane.v
-	cp $(LANE_SPEFS) $(HANDOFF)/aphid_lane/
-	cp $(filter $(HANDOFF_SDC_OUT)/aphid_lane.%,$(HANDOFF_SDC_FILES)) $(LANE_BUDGET_FILES) $(HANDOFF)/aphid_lane/
-	cp $(TOP)/final.gds $(HANDOFF)/aphid_ssp/aphid_ssp.gds
-	cp $(TOP_ABSTRACT) $(TOP_MODELS) $(HANDOFF)/aphid_ssp/
-	cp $(TOP)/final.v $(HANDOFF)/aphid_ssp/aphid_ssp.v
-	cp $(TOP_SPEFS) $(HANDOFF)/aphid_ssp/
-	cp $(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)) $(HANDOFF)/aphid_ssp/
-	cp $(TOP)/pin_groups.rst $(TOP)/pins.rst $(HANDOFF)/aphid_ssp/
-	cp $(FLAT_OUT)/*.rpt $(HANDOFF)/aphid_ssp/flat_timing/
-	cp views/rx_converter.lef views/rx_converter_*.lib $(HANDOFF)/rx_converter/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
+	$(call write_handoff,$(HANDOFF_1_0),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
+
+handoff: handoff-1.0 $(ECO1)/final.gds $(ECO1_VIEWS) $(ECO1_SDC_FILES)
+	$(MAKE) eco1-flat-timing eco1-pin-table
+	$(call write_handoff,$(HANDOFF),$(ECO1),$(ECO1_SDC_FILES),$(ECO1_FLAT_OUT))
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
 # display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)

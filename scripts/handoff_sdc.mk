@@ -14,9 +14,11 @@ handoff_corner_fast := fast_1p32V_m40C
 # than sign-off with the same constraints and parasitics.
 HANDOFF_TIMER := openroad -no_init -no_splash -threads 1 -exit
 
-# one session: $(call handoff_session,STEP,LEVEL,MODE,CORNER,OUT,LOG,SDC)
+# one session: $(call handoff_session,STEP,LEVEL,MODE,CORNER,OUT,LOG,SDC[,LAYOUT_DIR,SIGNOFF_DIR]),
+# where the layout and the sign-off run default to the level's own
 handoff_session = HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-    HANDOFF_NETLIST=$(BUILD)/$(2)/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(2)/parasitics/$(handoff_corner_$(4)).spef \
+    HANDOFF_NETLIST=$(or $(8),$(BUILD)/$(2))/final.v \
+    HANDOFF_SPEF=$(or $(9),$(HANDOFF_SIGNOFF)/$(2))/parasitics/$(handoff_corner_$(4)).spef \
     HANDOFF_OUT=$(5) HANDOFF_SDC=$(7) $(HANDOFF_TIMER) -log $(6) scripts/handoff_sdc.tcl > /dev/null \
     || { grep -E '^Error' $(6) || tail -n 3 $(6); echo "$(2) $(3) $(4): the session failed, log in $(6)"; exit 1; }
 

@@ -37,34 +37,42 @@ endef
 $(eval $(call level_parasitics,$(TOP),aphid_ssp,$(TOP_LEFS)))
 $(eval $(call level_parasitics,$(LANE),aphid_lane,$(LANE_LEFS)))
 
+# views of a routed top in DIR, and their rules: $(call top_views,DIR),
+# $(call top_view_rules,DIR)
+top_views = $(1)/aphid_ssp.lef $(foreach suffix,$(VIEW_SUFFIXES),$(1)/aphid_ssp_$(suffix).lib $(1)/aphid_ssp_$(suffix).spef)
+
 # The model is written from the functional constraints without the driving
 # cell, which the writer would count into every arc, and with scan enable and
 # the scan ports left free, so that it also holds their arcs.
-$(TOP)/aphid_ssp.views.sdc: constraints/aphid_ssp.func.sdc
-	grep -v -E 'set_driving_cell|set_case_analysis .*scan_|set_false_path -(from|to) \[get_ports scan_' $< > $@
-
-TOP_WRITTEN := $(TOP)/aphid_ssp.written.lef $(TOP)/aphid_ssp.shapes \
-               $(foreach suffix,$(VIEW_SUFFIXES),$(TOP)/aphid_ssp_$(suffix).written.lib)
-
-$(TOP)/handoff_views.md5: $(TOP)/final.def FORCE
-	$(call stamp,$(TOP)/final.def flow/top/abstract.tcl $(TOP_FLOW) $(LANE_VIEWS) $(wildcard views/rx_converter_*.lib),)
-
-$(TOP_WRITTEN) &: $(TOP)/handoff_views.md5 $(TOP)/aphid_ssp.views.sdc $(TOP_SPEFS)
-	for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner VIEW_DIR=$(TOP) VIEW_SDC=$(TOP)/aphid_ssp.views.sdc \
-	        $(call view_session,flow/top/abstract.tcl,$(TOP)/handoff_views_$$corner.log) || exit 1; \
-	done
-
+#
 # The writer closes every layer over the whole block. The abstract keeps
 # that below TopMetal2, where the block routes everywhere, and gives
 # TopMetal2 the block's own supply straps, the converter and its keep-out.
-$(TOP_ABSTRACT): $(TOP)/aphid_ssp.written.lef $(TOP)/aphid_ssp.shapes scripts/handoff_views.py
-	python3 scripts/handoff_views.py lef $(TOP)/aphid_ssp.written.lef $(TOP)/aphid_ssp.shapes $@ \
+#
+# scan_mode only passes through the lanes and reaches no register.
+define top_view_rules
+$(1)/aphid_ssp.views.sdc: constraints/aphid_ssp.func.sdc
+	grep -v -E 'set_driving_cell|set_case_analysis .*scan_|set_false_path -(from|to) \[get_ports scan_' $$< > $$@
+
+$(1)/handoff_views.md5: $(1)/final.def FORCE
+	$$(call stamp,$(1)/final.def flow/top/abstract.tcl $$(TOP_FLOW) $$(LANE_VIEWS) $$(wildcard views/rx_converter_*.lib),)
+
+$(1)/aphid_ssp.written.lef $(1)/aphid_ssp.shapes $(foreach suffix,$(VIEW_SUFFIXES),$(1)/aphid_ssp_$(suffix).written.lib) &: \
+        $(1)/handoff_views.md5 $(1)/aphid_ssp.views.sdc $(foreach suffix,$(VIEW_SUFFIXES),$(1)/aphid_ssp_$(suffix).spef)
+	for corner in $$(VIEW_CORNERS); do \
+	    CORNER=$$$$corner VIEW_DIR=$(1) VIEW_SDC=$(1)/aphid_ssp.views.sdc \
+	        $$(call view_session,flow/top/abstract.tcl,$(1)/handoff_views_$$$$corner.log) || exit 1; \
+	done
+
+$(1)/aphid_ssp.lef: $(1)/aphid_ssp.written.lef $(1)/aphid_ssp.shapes scripts/handoff_views.py
+	python3 scripts/handoff_views.py lef $(1)/aphid_ssp.written.lef $(1)/aphid_ssp.shapes $$@ \
 	    --closed-layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" --open-layers TopMetal2
 
-# scan_mode only passes through the lanes and reaches no register.
-$(TOP)/aphid_ssp_%.lib: $(TOP)/aphid_ssp_%.written.lib scripts/handoff_views.py signoff/aphid_ssp.toml
-	python3 scripts/handoff_views.py liberty $< $@ --config signoff/aphid_ssp.toml --untimed scan_mode
+$(1)/aphid_ssp_%.lib: $(1)/aphid_ssp_%.written.lib scripts/handoff_views.py signoff/aphid_ssp.toml
+	python3 scripts/handoff_views.py liberty $$< $$@ --config signoff/aphid_ssp.toml --untimed scan_mode
+endef
+
+$(eval $(call top_view_rules,$(TOP)))
 
 # Read-back and port slacks. The views are read into OpenROAD, and the model
 # is timed by OpenSTA in a wrapper under the functional constraints, less
@@ -102,33 +110,40 @@ $(VIEW_CHECKS)/wrapper.sdc: constraints/aphid_ssp.func.sdc
 	mkdir -p $(@D)
 	grep -v -E 'u_conv|conv_clk|u_lane' $< > $@
 
-check-handoff-views: $(HANDOFF_VIEWS) $(VIEW_CHECKS)/wrapper.sdc
-	READ_BACK_LEF=$(TOP_ABSTRACT) READ_BACK_LIBS="$(TOP_MODELS)" READ_BACK_DEF=$(TOP)/final.def \
-	    openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/read_back_views.tcl > $(VIEW_CHECKS)/read_back.log 2>&1; \
-	    status=$$?; grep -E '^(ok   |FAIL |     |read_back_views)' $(VIEW_CHECKS)/read_back.log; test $$status -eq 0
+# $(call check_views,DIR,OUT): the views of the routed top in DIR, with the
+# lane's parasitics, checked into OUT
+define check_views
+	@mkdir -p $(2)
+	READ_BACK_LEF=$(1)/aphid_ssp.lef READ_BACK_LIBS="$(foreach suffix,$(VIEW_SUFFIXES),$(1)/aphid_ssp_$(suffix).lib)" READ_BACK_DEF=$(1)/final.def \
+	    openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/read_back_views.tcl > $(2)/read_back.log 2>&1; \
+	    status=$$?; grep -E '^(ok   |FAIL |     |read_back_views)' $(2)/read_back.log; test $$status -eq 0
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \
 	    suffix=$$(echo $(VIEW_SUFFIXES) | tr ' ' '\n' | grep "^$$corner"); \
 	    for level in lane top; do \
-	        dir=$(TOP); design=aphid_ssp; \
+	        dir=$(1); design=aphid_ssp; \
 	        if [ $$level = lane ]; then dir=$(LANE); design=aphid_lane; fi; \
-	        $(call read_back_parasitics,$$corner,$$level,$$dir,$$dir/$${design}_$$suffix.spef,$(VIEW_CHECKS)/parasitics_$${level}_$$corner.log) \
+	        $(call read_back_parasitics,$$corner,$$level,$$dir,$$dir/$${design}_$$suffix.spef,$(2)/parasitics_$${level}_$$corner.log) \
 	            || failed="$$failed $$corner"; \
-	        grep -E '^(aphid|Error)' $(VIEW_CHECKS)/parasitics_$${level}_$$corner.log; \
+	        grep -E '^(aphid|Error)' $(2)/parasitics_$${level}_$$corner.log; \
 	    done; \
-	    CORNER=$$corner SLACK_DESIGN=flat SLACK_SPEF=$(TOP)/aphid_ssp_$$suffix.spef SLACK_OUT=$(VIEW_CHECKS)/flat_$$corner.txt \
-	        sta -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/port_slacks.tcl > $(VIEW_CHECKS)/flat_$$corner.log 2>&1 \
-	        || { tail -n 3 $(VIEW_CHECKS)/flat_$$corner.log; failed="$$failed $$corner"; continue; }; \
-	    CORNER=$$corner SLACK_DESIGN=flat SLACK_FROM_MEAN_ARRIVAL=1 SLACK_SPEF=$(TOP)/aphid_ssp_$$suffix.spef \
-	        SLACK_OUT=$(VIEW_CHECKS)/budgets_$$corner.txt sta -no_init -no_splash -threads $(VIEW_THREADS) -exit \
-	        scripts/port_slacks.tcl > $(VIEW_CHECKS)/budgets_$$corner.log 2>&1 \
-	        || { tail -n 3 $(VIEW_CHECKS)/budgets_$$corner.log; failed="$$failed $$corner"; continue; }; \
-	    $(call model_slacks,$$corner,$(TOP)/aphid_ssp_$$suffix.lib,$(VIEW_CHECKS)/model_$$corner) \
-	        || { tail -n 3 $(VIEW_CHECKS)/model_$$corner.log; failed="$$failed $$corner"; continue; }; \
-	    $(call compare_slacks,$$corner,$(VIEW_CHECKS)/flat_$$corner,$(VIEW_CHECKS)/model_$$corner,$(VIEW_CHECKS)/ports_$$corner.rpt) \
-	        --budgets $(VIEW_CHECKS)/budgets_$$corner.txt || failed="$$failed $$corner"; \
+	    BUILD_DIR=$(1) CORNER=$$corner SLACK_DESIGN=flat SLACK_SPEF=$(1)/aphid_ssp_$$suffix.spef SLACK_OUT=$(2)/flat_$$corner.txt \
+	        sta -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/port_slacks.tcl > $(2)/flat_$$corner.log 2>&1 \
+	        || { tail -n 3 $(2)/flat_$$corner.log; failed="$$failed $$corner"; continue; }; \
+	    BUILD_DIR=$(1) CORNER=$$corner SLACK_DESIGN=flat SLACK_FROM_MEAN_ARRIVAL=1 SLACK_SPEF=$(1)/aphid_ssp_$$suffix.spef \
+	        SLACK_OUT=$(2)/budgets_$$corner.txt sta -no_init -no_splash -threads $(VIEW_THREADS) -exit \
+	        scripts/port_slacks.tcl > $(2)/budgets_$$corner.log 2>&1 \
+	        || { tail -n 3 $(2)/budgets_$$corner.log; failed="$$failed $$corner"; continue; }; \
+	    $(call model_slacks,$$corner,$(1)/aphid_ssp_$$suffix.lib,$(2)/model_$$corner) \
+	        || { tail -n 3 $(2)/model_$$corner.log; failed="$$failed $$corner"; continue; }; \
+	    $(call compare_slacks,$$corner,$(2)/flat_$$corner,$(2)/model_$$corner,$(2)/ports_$$corner.rpt) \
+	        --budgets $(2)/budgets_$$corner.txt || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-handoff-views: fails at$$failed"; exit 1; fi
+endef
+
+check-handoff-views: $(HANDOFF_VIEWS) $(VIEW_CHECKS)/wrapper.sdc
+	$(call check_views,$(TOP),$(VIEW_CHECKS))
 
 # A copy of the slow model with the setup and hold arcs of ping_valid 20%
 # longer must fail the comparison on that port alone, an abstract whose

@@ -1,4 +1,6 @@
-set ::env(BUILD_DIR) build/aphid_ssp
+if {![info exists ::env(BUILD_DIR)]} {
+    set ::env(BUILD_DIR) build/aphid_ssp
+}
 source flow/common.tcl
 source flow/top/settings.tcl
 

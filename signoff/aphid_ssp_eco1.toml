@@ -123,3 +123,43 @@ hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched through the lanes after placement; the RTL declares the scan ports and ties the chains low"
+
+# The change starts from the routed release 1.0 top. base_layers holds
+# every cell and fill cell to its place, so each base-layer change is
+# listed:
+#   _56952_, _56944_: the reset gates of u_conv_if.conv_en and
+#     u_conv_if.ctrl_en, sg13g2_nand2_1 swapped in place for sg13g2_nor2_1
+#     of the same footprint, which gives the new reset value 0
+#   FILLER_206_1007: the fill_8 under the new enable gate, removed
+#   eco1_conv_en_scan_hold: the new sg13g2_nor2b_1 ahead of the converter's
+#     en pin, which holds en low while scan_mode is high
+#   FILLER_206_1012, FILLER_206_1014: the fill_2 and fill_1 that close the
+#     three sites of the fill_8 that the gate leaves
+[frozen]
+start = "build/aphid_ssp/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+except = ["_56952_", "_56944_", "FILLER_206_1007", "eco1_conv_en_scan_hold", "FILLER_206_1012", "FILLER_206_1014"]
+reason = "two reset gates change function in place, and one fill cell gives way to the enable gate that holds the converter off in scan, with new fill in the rest of its place"
+
+# Bounds of the change, fill counted: one gate and two fill cells added,
+# one fill cell removed, two gates resized in place, and the ten nets
+# whose pins changed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
