@@ -201,6 +201,7 @@ include scripts/handoff_views.mk
 
 # release 1.1, a change on the routed release 1.0 top
 include eco/eco1/eco1.mk
+include eco/eco1/checks.mk
 
 # The test command of CI: model self-tests, benches and mutants of both
 # levels, the lane's flow through global placement with its equivalence and

@@ -136,3 +136,16 @@ eco1-pin-table: $(ECO1)/final.odb
 
 eco1-count-sample-registers: $(ECO1)/1_synth.v
 	$(MAKE) count-sample-registers COUNT_TOP_NETLIST=$(ECO1)/1_synth.v
+
+# timing of the rerouted nets, for the change's record
+$(ECO1)/eco_nets.rpt: $(ECO1)/final.odb eco/eco1/nets.tcl
+	$(call place_and_route,eco/eco1/nets.tcl,$(ECO1)/eco_nets.log)
+	cat $@
+
+# setup and hold of each mode and corner, release 1.0 against 1.1, from the
+# two sign-off runs
+.PHONY: eco1-compare-slacks
+eco1-compare-slacks:
+	python3 scripts/compare_signoff_slacks.py $(HANDOFF_SIGNOFF)/aphid_ssp/report.json $(ECO1_SIGNOFF)/report.json \
+	    > $(ECO1)/slack_compare.rpt || { cat $(ECO1)/slack_compare.rpt; exit 1; }
+	cat $(ECO1)/slack_compare.rpt
