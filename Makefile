@@ -253,6 +253,14 @@ signoff-top: signoff-lane $(TOP)/final.gds
 signoff-eco1: signoff-top $(ECO1_SRC)/applied $(ECO1)/1_synth.v $(ECO1)/final.gds
 	signoff run signoff/aphid_ssp_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# the own checks on the changed top: its netlist benches, the patched
+# benches' failing runs on release 1.0, and the layout, timing and hand-off
+# checks of the release
+eco1-own-checks: $(ECO1)/final.gds
+	$(MAKE) -k eco1-checks eco1-flat-timing eco1-check-top-layout eco1-measure-clocks \
+	    eco1-check-handoff-views eco1-check-handoff-sdc eco1-count-sample-registers eco1-compare-slacks \
+	    $(ECO1)/eco_nets.rpt
+
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \

@@ -26,7 +26,7 @@ eco1-reset-x-rtl-top eco1-reset-x-netlist-top: RESET_X_OUT = $(ECO1_CHECKS_OUT)/
 
 eco1-reset-x-rtl-top: eco1-sources
 	$(call reset_x_run,rtl_top,reset_x_top_tb,$(HARNESS_MODELS) $(ECO1_CONVERTER) \
-	    $(call eco1_rtl,aphid_ssp_eco1) $(ECO1_RESET_X_BENCH))
+	    $(filter-out %/rx_converter.sv,$(ECO1_RTL)) $(ECO1_RESET_X_BENCH))
 
 eco1-reset-x-netlist-top: eco1-sources
 	$(call reset_x_run,netlist_top,reset_x_top_tb,$(HARNESS_MODELS) $(ECO1_CONVERTER) \

@@ -44,8 +44,37 @@
      send_ring_frame(64'h80_0002_01000000_00);
      repeat (4) @(negedge ring_clk);
      send_ring_frame(64'h01_0000_00000000_00);
-@@ -136,13 +159,18 @@
+@@ -129,20 +152,53 @@
+     ping_data  = '0;
+   end
+ 
++  // scan_mode holds the enabled converter off, and lets it on again
++  int unsigned mode_checks = 0;
++  int unsigned mode_faults = 0;
++
++  task automatic check_en(logic expected, string when);
++    @(negedge clk);
++    mode_checks++;
++    if (dut.u_conv.en !== expected) begin
++      mode_faults++;
++      $display("[%t] EN u_conv.en = %b %s, %b expected", $realtime, dut.u_conv.en, when, expected);
++    end
++  endtask
++
++  task automatic check_scan_hold();
++    check_en(1'b1, "before scan_mode rose, with the converter enabled");
++    scan_mode = 1'b1;
++    repeat (8) check_en(1'b0, "with scan_mode high");
++    scan_mode = 1'b0;
++    check_en(1'b1, "after scan_mode fell");
++  endtask
++
+   // verdict
+   initial begin
+     wait (clk_released);
+     wait ((range_words >= 1 && ring_bytes >= 16) || cycle >= release_cycle + LIMIT_CYCLES);
      repeat (64) @(posedge clk);
++    check_scan_hold();
      $display("reset-x aphid_ssp: %0d samples, %0d unknown, %0d range words, %0d ring bytes",
               samples, unknowns, range_words, ring_bytes);
 +    $display("reset-x aphid_ssp: u_conv.en sampled %0d times before the enable, %0d not low",
@@ -56,11 +85,17 @@
 +    if (en_faults != 0 || en_checks == 0) begin
 +      $error("reset-x aphid_ssp: u_conv.en was not low from the third clk edge of the reset");
 +    end
++    $display("reset-x aphid_ssp: u_conv.en sampled %0d times around a scan_mode pulse, %0d wrong",
++             mode_checks, mode_faults);
++    if (mode_faults != 0 || mode_checks == 0) begin
++      $error("reset-x aphid_ssp: scan_mode did not hold u_conv.en low, or did not let it go");
++    end
      if (range_words < 1 || ring_bytes < 16) begin
        $error("reset-x aphid_ssp: range_data or ring_out_data was never valid, so it went unchecked");
      end
 -    if (unknowns == 0 && range_words >= 1 && ring_bytes >= 16) begin
-+    if (unknowns == 0 && en_faults == 0 && en_checks != 0 && range_words >= 1 && ring_bytes >= 16) begin
++    if (unknowns == 0 && en_faults == 0 && en_checks != 0 && mode_faults == 0 && mode_checks != 0
++        && range_words >= 1 && ring_bytes >= 16) begin
        $display("reset-x aphid_ssp: PASS");
      end
      $finish;
