@@ -248,3 +248,82 @@ all-ones start (16 of 16 items for the lane, 24 of 24 for the top).
      - A line that would open in a buffer not yet sent and cleared is
        dropped for all lanes and counted.
      - ``top:stall``
+
+Release 1.1 change
+------------------
+
+The change that holds the converter off from reset and in scan was reviewed
+by reading, before it was made, from the requirements, the released
+specification, interface and integration notes, the converter interface's
+RTL and model, and the planned change. Each row below is a fault of the
+plan that the review showed. The covers ran in the sign-off of the changed
+top and in its own checks (run 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The plan said that ``en`` is low from the assertion of ``rst_n``. The
+       pin register resets synchronously on the relayed reset, so after
+       ``rst_n`` falls it can load a set ``ctrl_en`` at the next edge and
+       fall only at the second. It stays high for as long as ``clk`` is
+       stopped.
+     - serious
+     - The specification gives ``en`` low from the second ``clk`` edge
+       after ``rst_n`` falls, with ``clk`` running as the minimum reset
+       length requires, and the third at power-up.
+     - ``top:reset_clk`` and ``top:reset_both`` (``rst_n`` asserted at a
+       random point and phase with the converter enabled, en checked at every
+       edge); the four-state reset check on the patched RTL and the changed
+       netlist
+   * - E2
+     - The plan required that no pair arrives after ``ring_rst_n`` alone
+       until ``en`` is written. ``ring_rst_n`` alone changes no
+       ``clk``-domain register, so a correct design fails that check, or the
+       check pushes the design to break the reset rule.
+     - serious
+     - "Reads 0, no pair until written" applies only to resets that include
+       ``rst_n``. After ``ring_rst_n`` alone, ``CONV_CTRL`` and ``en`` are
+       unchanged and pair numbering goes on without a gap.
+     - ``top:reset_ring`` (``ring_rst_n`` alone in mid-traffic: ``en`` high
+       throughout, ``CONV_CTRL`` reads 1, every pair 16 cycles after the
+       last across the resets)
+   * - E3
+     - In scan shift and capture the pin register is on a chain, so ``en``
+       follows pattern data and the converter switches on during production
+       test. That defeats the purpose of the change, and no planned check
+       saw it.
+     - serious
+     - ``en`` is held low while ``scan_mode`` is high, by one gate behind the
+       pin register. The scan shift simulation checks ``en`` at the macro
+       pin.
+     - scan shift simulation on the changed top (``en`` low through every
+       shift), and its failing run on the release 1.0 netlist; a
+       ``scan_mode`` pulse in the four-state reset check
+   * - E4
+     - The routed start database is filled to every site, so a new cell has
+       no free site. Removing fill under it shows up as removed start cells
+       in the frozen check, and the planned bounds on added and removed
+       cells did not count fill.
+     - serious
+     - Only the fill under the new gate is removed, the cells are listed in
+       ``except`` with the reason, and the gaps are filled again. The bounds
+       are derived with fill counted.
+     - sign-off ``frozen`` and ``goals`` of the changed top, with the base
+       layers held to the start
+   * - E5
+     - The plan said that a metal-only version is impossible without spare
+       cells. The flops' reset pins are tied off and could be rewired in
+       metal. The reset relay registers that could drive them are on the
+       scan chains, so the rewiring has scan and recovery/removal
+       consequences that were not worked through.
+     - minor
+     - The change's run record works through the metal-only option and its
+       scan and timing consequences.
+     - run record of release 1.1, section Metal-only option

@@ -387,6 +387,50 @@ status bit 1. A ring frame that starts within six ``ring_clk`` cycles after
 either reset ends is discarded whole, so the SoC should wait that long
 before its first frame.
 
+Converter enable
+~~~~~~~~~~~~~~~~
+
+The converter is off from reset. ``CONV_CTRL.en`` (node 1, address 0x0000,
+bit 0) resets to 0, and the macro's ``en`` pin is low from the second
+``clk`` edge after ``rst_n`` falls, with ``clk`` running as the minimum
+reset length requires. ``en`` stays low until software writes
+``CONV_CTRL.en = 1``. ``ring_rst_n`` alone leaves ``CONV_CTRL`` and ``en``
+as they are. Release 1.0 enabled the converter from reset.
+
+After every reset that includes ``rst_n`` the SoC must:
+
+1. bring up ``AVDD``,
+2. wait at least 16 ``ring_clk`` cycles after the later release of
+   ``rst_n`` and ``ring_rst_n`` at the pins,
+3. write ``CONV_CTRL`` with bit 0 set and the gain in bits 2:1.
+
+The six ``ring_clk`` cycles of section Resets count from the end of the
+ring side's own reset, which follows the pins by the synchronizers and the
+reset relay. From the pins, the top bench saw the first frame taken when it
+started in the tenth ``ring_clk`` cycle after an ``rst_n`` release and in
+the eighth after a ``ring_rst_n`` release (section Release 1.1 of the
+benches record); 16 cycles leave a margin over both, which is not derived
+for every phase. A frame that starts too early is discarded whole and no
+reply comes back, so software can also repeat the write until a reply with
+status bit 0 set returns.
+
+The pin register takes the written value at the next ``clk`` edge that
+lowers ``conv_clk``, so ``en`` rises one or two ``clk`` cycles after the
+write commits, and the converter then presents one pair every eight
+``conv_clk`` periods. The sample path starts 640 cycles after the west
+column leaves reset whatever ``en`` is. The first pair that ``conv_if``
+takes after the later of the start delay and the enable is pair 0 with its
+frame mark. A write that
+clears bit 0 turns the converter off again, and a later enable continues the
+pair numbering. Until pairs arrive no lane frame starts, so no canceller
+frame, line or range word follows, while the ring and ``ping_ready`` work as
+usual.
+
+The converter draws 8 mA from ``AVDD`` while enabled. From reset and in
+scan it is disabled, and what it then draws is the macro's own figure. The
+macro is a black box here, so that current is not modelled or measured by
+the project.
+
 Power
 -----
 
@@ -547,6 +591,11 @@ longest chain takes 4,021 cycles (160.8 us). The scan shift simulation
 passed on all five chains of the routed top (run 18, own checks). No test
 patterns or fault coverage figure are part of the block.
 
+The converter's ``en`` pin is held low while ``scan_mode`` is high, by a
+gate between the pin register and the macro, so the converter stays off in
+shift and capture whatever the chains hold. The pin register stays on its
+chain, and the chain lengths are those of release 1.0.
+
 The SRAM wrappers (``rtl/sram_sp_512x64.sv``, ``rtl/sram_sp_512x32.sv`` and
 ``rtl/sram_dp_256x32.sv``) tie every BIST input of the 17 SRAMs low
 (``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
@@ -642,13 +691,40 @@ Open items
 - The converter's views are written by the project until the analog team
   delivers its abstract, timing model and layout.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Layers touched
+   * - 1.0
+     - first release
+     - all
+   * - 1.1
+     - the converter is off from reset and in scan (section Converter
+       enable, and Scan and memory test): ``CONV_CTRL.en`` resets to 0, and
+       ``en`` is held low while ``scan_mode`` is high
+     - top only, made on the routed 1.0 top: two gates swapped in place,
+       one gate added beside the converter's ``en`` pin on the sites of one
+       fill cell, ten nets rerouted; pins, outline, clock
+       tree and every other cell unchanged, lane unchanged
+
+Release 1.1 keeps the abstract of 1.0 byte for byte, and the lane's files
+and the converter's views are those of 1.0. The top's GDS, netlist, timing
+models, parasitics and constraints are new.
+
 Hand-off set
 ------------
 
-``make handoff`` collects the set in ``build/handoff``, in one folder for
-each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``. In the names
-below, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``, and MODE is ``func`` or ``shift``.
+``make handoff`` collects the set of release 1.1 in ``build/handoff``, in
+one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``,
+and ``make handoff-1.0`` that of release 1.0 in ``build/handoff_1.0``, with
+the same names. In the names below, CORNER is ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is ``func`` or
+``shift``.
 
 .. list-table:: ``build/handoff/aphid_ssp``
    :header-rows: 1
@@ -730,8 +806,8 @@ below, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 
 The converter's views are written by the project from the figures of the
 requirements. Its layout is not in the set and is delivered by the analog
-team. ``build/handoff/SHA256SUMS`` lists a SHA-256 checksum of every file of
-the set, and the README gives them for release 1.0.
+team. ``SHA256SUMS`` in each set lists a SHA-256 checksum of every file of
+the set, and the README gives them for both releases.
 
 The parasitics of both levels come from one nominal extraction, with the
 capacitance scaled by 1.12 at slow and 0.88 at fast, as in sign-off. Each

@@ -484,14 +484,16 @@ it on. Release 1.0 enabled it from reset and let the scan chains drive
   the pin register takes its reset value at the second. With ``clk``
   running, as the minimum reset length requires, ``en`` is therefore low from
   the second ``clk`` edge after ``rst_n`` falls. While ``clk`` is stopped
-  ``en`` keeps its value.
+  ``en`` keeps its value. At power-up with ``rst_n`` already low there is no
+  falling edge, and ``en`` is low from the third ``clk`` edge at the latest.
 * ``en`` stays low after the release until a ring write sets
   ``CONV_CTRL.en``. The pin register loads ``ctrl_en`` on the next ``clk``
   edge that lowers ``conv_clk``, so ``en`` rises one or two ``clk`` cycles
   after the write commits.
 * ``en`` is the pin register ANDed with the inverse of ``scan_mode``. It is
   low for as long as ``scan_mode`` is high, in shift and capture, whatever
-  the chains hold.
+  the chains hold. ``scan_mode`` is constant in each mode and changes only
+  on entry to and exit from test, so its path to ``en`` is not timed.
 * ``ring_rst_n`` alone changes no ``clk``-domain register, so it leaves
   ``CONV_CTRL`` and ``en`` as they are, and pair numbering goes on without a
   gap.

@@ -235,3 +235,91 @@ lane's own run, added as the macro power of each lane.
 The top counts each lane with the lane's own run, so its next sign-off will
 take 35.74 mW a lane, about 101 mW more than the 74.90 mW of its last run.
 The top's power and static drop have not been run with that figure.
+
+Release 1.1
+-----------
+
+Release 1.1 holds the converter off from reset and in scan. Its tests are
+patches to the frozen benches (``eco/eco1/tb.patch``, ``model.patch`` and
+``checks.patch``), written from the specification, section Converter
+enable, and applied with the RTL patch to a copy under ``build/``.
+
+The top bench now watches the converter's ``en`` pin in every run, through
+the macro model. ``en`` must be low from the second ``clk`` edge after each
+fall of ``rst_n`` until a whole frame that sets ``CONV_CTRL.en`` has been
+sent after that fall (from the third edge at power-up, where ``rst_n`` is
+low from time zero and RTL simulation clears the synchronizer only at the
+first edge). Every existing test enables the converter first, at ring cycle
+12 after the release, and only the expected reset value of ``CONV_CTRL``
+changed. ``stall`` enables late instead, about 1,520 cycles after the
+release, and checks before it that ``FRAME`` reads 0 and no pair was
+taken, and after it that pair 0 with its frame mark comes first.
+
+``reset_clk`` and ``reset_both`` assert ``rst_n`` (with ``ring_rst_n`` in
+the second) at the minimum length at a random point and ``clk`` phase, with
+the converter on and pairs flowing. After each release the enabling frame
+starts one ring cycle later than after the last, until the ring takes it.
+A dropped enable must leave ``CONV_CTRL`` at 0, ``en`` low and no pair
+taken up to 64 cycles past the start delay. The first enable that is taken
+must return with status bit 0 set and raise ``en``, and the full case
+``base`` then runs and is checked against the model. Enables that started
+in ring cycles 1 to 9 after the ``rst_n`` release were dropped and the one
+in cycle 10 was taken, for both resets. ``reset_ring`` asserts
+``ring_rst_n`` alone in mid-traffic with the converter on: ``en`` stays high,
+``CONV_CTRL`` reads 1 after every attempt, and every one of the 6,078 pairs
+comes 16 cycles after the last, so pair numbering goes on without a gap.
+The first enable after ``ring_rst_n`` alone was taken in ring cycle 8.
+``workload`` enables first and still gives 1,797.0 M complex MAC/s.
+
+The Python model resets ``CONV_CTRL`` to 0, and its self-test has a case
+for the converter off from reset. The generated cases come out byte for
+byte as before, so they are not patched. The four-state reset check of the
+top requires ``en`` to be exactly 0 from the third edge until the enable,
+and pulses ``scan_mode`` for eight cycles with the converter on, in which
+``en`` must be 0, and 1 again after it. The scan shift simulation of the
+top requires ``en`` at the macro pin to be 0 at every change and clock edge
+while ``scan_mode`` is high.
+
+Each new check was seen to fail on the release it replaces. The patched
+bench on the release 1.0 RTL (``make eco1-bench-on-base``, run
+``reset_clk``, which passes only when the bench fails) gave 52 failed
+checks, the first of them::
+
+    [26000] MISMATCH en is 1 at clk cycle 3, 3 edges after rst_n fell, with rst_n low
+    [488816000] MISMATCH en is 1 at clk cycle 56218, 2 edges after rst_n fell, with rst_n low
+    [524023000] MISMATCH after rst_n: FRAME: ring frame 0000050000000000 returned 0000050400000001, expected 0000050000000001
+    [534423000] MISMATCH after rst_n: CONV_CTRL: ring frame 0100000000000000 returned 0100000100000001, expected 0100000000000001
+    reset_clk: 41237 checks, 52 failed
+
+The scan shift check on the release 1.0 netlist (``make
+eco1-scan-shift-en-on-base``) failed on ``en`` alone, with every chain
+clean::
+
+    [346.0 ns] scan-shift aphid_ssp en: u_conv.en = 1 with scan_mode high
+    scan-shift aphid_ssp en: 30156 samples not low with scan_mode high, 30143 of them high
+    scan-shift aphid_ssp chain 0: length 4017, flush 0 mismatches, hold 0 mismatches
+
+The four-state check of the top failed on the release 1.0 synthesized
+netlist with ``en`` high 272 times before the enable, and on a copy of the
+patched RTL whose gate ignores ``scan_mode`` with ``en = 1 with scan_mode
+high``.
+
+Mutants of the patched configuration: 28 of 30 and 17 of 20 in control
+logic (26 and 14 needed), coverage 100% of lines and branches. The five
+survivors are the ones of release 1.0's own run (``centre_node`` delay bit,
+``motion`` table and lane lengths, ``lane_corr`` bank read); no draw fell on
+the changed lines. Of three mutants of the changed lines made by hand, the
+pin register's and ``ctrl_en``'s reset value 1 were caught by
+``reset_clk``. ``scan_mode`` stuck at 0 in the new gate passed the top
+bench, which ties ``scan_mode`` low as the release did and whose netlist
+runs hold it at 0, so the ``scan_mode`` pulse was added to the four-state
+check, which then failed on it as above.
+
+Weaknesses that remain: the first ring cycle that takes a frame after a
+reset was found by stepping the start over successive resets at random
+phases, which does not prove it the earliest at every phase, and the
+specification's six ``ring_clk`` cycles count from the ring side's own
+reset, not from the pins (the integration notes give the software wait).
+That ``en`` rises one or two cycles after the commit is checked only as
+high before the reply returns, since the commit is not visible at the
+ports.
