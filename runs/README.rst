@@ -216,6 +216,27 @@ check made outside the project; it has no row.
      - 0
      - same GDS as run 18
 
+   * - 21
+     - ``abf0360``
+     - ``aphid_ssp_eco1``
+     - release 1.1 change on the routed top of run 18, first whole sign-off before the benches were patched: SIGNOFF FAIL on the release 1.0 bench's reset-value check alone (bench, gatesim, mutants, coverage, power, ir, goals, record); every layout, timing, frozen and equivalence check passed
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after the incremental route
+     - 0
+     - 703,006 of 8,456,207 core
+   * - 22
+     - ``1696eb0``
+     - ``aphid_ssp_eco1``
+     - ``signoff run`` with ``--record``, release 1.1 top: SIGNOFF PASS; the own checks of the changed top passed after it
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after the incremental route
+     - 0
+     - 703,006 of 8,456,207 core
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
 the verdict lines of whole sign-off runs.

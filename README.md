@@ -12,7 +12,8 @@ design holds 17 SRAMs.
 ![aphid_ssp routed, the layout of runs 17 and 18: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
 The routed top of runs 17 and 18 (`make pictures` draws it and the other
-pictures in `doc/pictures` from the build).
+pictures in `doc/pictures` from the build). Release 1.1 differs from it in
+three cells beside the converter.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -20,6 +21,109 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
+
+## Release 1.1
+
+Release 1.1 holds the receive converter off from reset and in scan. The
+converter draws its 8 mA from AVDD, which the SoC brings up after the
+digital supply, so every analog block must stay off until software turns
+it on. `CONV_CTRL.en` now resets to 0 (1.0: 1), and the converter's `en`
+pin is held low while `scan_mode` is high (1.0: the pin register's chain
+drove it in test). The specification (section Converter enable) and the
+integration notes give the behaviour and the software sequence.
+
+The change is made the way a late change to a signed-off block is made:
+the frozen RTL, benches and flow scripts still rebuild release 1.0, the RTL
+and test changes are patches in [eco/eco1](eco/eco1), and a script on the
+routed 1.0 top swaps two gates in place, adds one gate on the sites of one
+fill cell and reroutes ten nets. No cell moved, and pins, outline and clock
+tree are unchanged, so the abstract is 1.0's byte for byte. The lane is
+untouched. The run record [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst)
+gives the cells, nets and timing before and after, and why a metal-only
+version was not possible.
+
+Release 1.1 is the commit of the release run below. `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of it
+rebuild both levels of 1.0 to the GDS bytes of release 1.0, apply the
+change, and run the sign-off command on all three:
+
+| Level | Verdict | Run |
+|---|---|---|
+| `aphid_lane` | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, 35.9 mW | run 17; release run below |
+| `aphid_ssp` (release 1.0) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW | run 18; release run below |
+| `aphid_ssp_eco1` (release 1.1) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW, 1,797.0 M complex MAC/s with the converter enabled first; frozen check with the base layers held and 1 cell added, 0 removed, 2 resized, 0 moved, 10 nets rerouted | run 22, `1696eb0`; release run below |
+
+Every own check passed on the changed top in run 22: flat timing at slow
+and fast with the lane budgets in all four instances, the converter
+interface at the macro pins, keep-out and AVDD drop, clock measurement,
+hand-off view read-back, the resolved constraints against sign-off, the
+four-state reset check with `en` (and a `scan_mode` pulse), the scan shift
+through every chain with `en` low throughout, and the patched benches'
+failing runs on release 1.0.
+
+The hand-off set of release 1.1, as `make handoff` writes it into
+`build/handoff`, with the SHA-256 of each file (the list is
+`build/handoff/SHA256SUMS`), from the build of run 22. Against release 1.0
+the top's GDS, netlist, timing models, parasitics and flat timing reports
+are new. Its abstract, resolved constraints and pin tables, and every lane
+and converter file, are 1.0's.
+
+```
+b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+9212c9077e6c212e2829dbdbe3fb843c569bc78cd17991d9f1f46f5e0d102d2c  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+42e344334e506f1af1a65db45e225862bf0c8ac1b8186eb7c99f52d877da28ec  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+ef1f1648498d2ffe43a80afe895b3c4aa4a065dce815dff428b2eceb40fc7e92  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+521934ffed8fb04215b92ed868ee885fa84492a2d04f6b790c411624b16626e4  ./aphid_lane/aphid_lane.gds
+925f2b2d6d585a6f08375c56094275b99ec014397e19a1bb14d793d200e7bb49  ./aphid_lane/aphid_lane.lef
+d2ec5bcc3cefcf8cb4b89d8324177fda626eb062a2c616517e24c7b5a56a3887  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+e99a83b3d39c96278f005172780d4ece2f11800ce4f34fb30759d30c26d8fe08  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+6c3a3554f992e8978135d57711db0a4215bc105f48ec0ea381de1a99d3338a9a  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+3565aa0d067b41d13113175ae3ac5e855267e9f4e072c61b53e46e00cf3b6d44  ./aphid_lane/aphid_lane.v
+1a90d0f3e01008d55c9f8e20251b751e1e26149cf02c8c6fbc9723cb91d7eccb  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+ed50ceec13f5b5f848c896c6e9fa5defc112218564ee215ea8a44081d641e8bc  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+8150630b5b53e6d35203d8985e191ca7e17d01f6877689cd834512846c71a7cf  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+3410173bf4eb8f319c26d33e60753d3f66ec7e8930173a11abb251dc4de9dae2  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+3009e5607c6c3aa2df85208600fce48acbb209649d56874eb974259589be0be7  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+f4e938fb2d36c49777826735869c636360a1e26a73d07aaf21579ffca1f383e6  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+12a0c67b34ed8e75b3aa48d3280c7140790de54fabfb4af1eb891f60f4415ef0  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+9f9bd551c22026ecfe86c1224f1f102be04c36925308923238f06361a58247c2  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+67548a15b0a24fd84e6b87073a7208ef52c63e1e1b509943200c28a1e4df2b43  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+481b5fd6009210311d3d5671d636019f14a6e7d56753a71b145d5d10315375fa  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+24e3caf0bd78b5e6ec547c46218e2f182ba5d989e279905a92fbd02318b318ae  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+e5d225a80a815bafd1950ca0f255e8609dd512650eab9bb21e51886768916862  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+e2c6f7f68a97bd9e62e64efc69107b04812580e7cecbd752668749a7d2cadd9e  ./aphid_ssp/aphid_ssp.gds
+9375b9a87413a2a0a513c82300e51422f74a00690f7bb212c05a1d61d553cda9  ./aphid_ssp/aphid_ssp.lef
+c065857b782e2c410aadb3fc20b6706cb5b5a3224f4049c1dbd80408960bfc21  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+a1713397d57db6d48c66b1fe12b052da476f8591612aaeb1b9c1e76c5ce95e25  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+f3b3fecc175a113d780bb2e440284401ab7077508c025b2ea692f7788ed361b8  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+43db1b6a242cf975136d15fff9c44376315a2004a59fde0ea9538a9689730c5d  ./aphid_ssp/aphid_ssp.v
+5ac805713597c8f27315e08afe45c2dd77e940cb13c1bdaef3a253ef5f6daef9  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+e196c544c7d846b6762a52ed5800003dc2aa0c5f059d15373ccb9a61604f1594  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+4ba4d2cc01068031bd13c8fdbf2c9541a41c0b5383748c903ee3f4b8dd1f0df6  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+e9cf162ad62e0ef9c56b896c5fd122e6abbcda30dd84a7b20589a556321eb53e  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+b8095e14e1cda57a063037aadd0d2202767a079f0902ffd12193661dc36f9ac0  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+2d825da70168571d429a52318984e48aa9ff84be5156b40e73a31b6b830e5a41  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+f83b3a5a8e2d3c8abff9abda7f3d7d3ed2e803416b66d6ae8e90fe5a74b10a53  ./aphid_ssp/flat_timing/budgets.rpt
+01386d172469473c0ff2a53595e52810fa2b58075d7af3c556d1edeedb4f1f52  ./aphid_ssp/flat_timing/fast.rpt
+d262f155f1868dcce1a6f8b5125d1fb0073c18e415dc4891f7b12eb0bb96a902  ./aphid_ssp/flat_timing/fast_budgets.rpt
+80716dca10e0917866ba2f02f6724fcc1b4d52b520e163d49f08d13727ee8de9  ./aphid_ssp/flat_timing/fast_converter.rpt
+a1b940dd210e06e6e5835c0ecfa4f7a517b1555979a31fedb0adcca2e18ca59b  ./aphid_ssp/flat_timing/fast_groups.rpt
+0276b3433d16029ebe6f310cf10e1da94ad0647e60f6d4d57dd0a39752d32669  ./aphid_ssp/flat_timing/fast_paths.rpt
+0b1f3fd15f3bc4339203b12bfb73cfe8cfbbfc085bbb17594558a760cca4f813  ./aphid_ssp/flat_timing/fast_samples.rpt
+7cff342f342e9876d2f5820cd687b1e7be880cbdb2921059122753c9e93dd966  ./aphid_ssp/flat_timing/slow.rpt
+eadd3460b65c0b556557d6e15a96bb5b5ae66f68c281368412621f8b0c944802  ./aphid_ssp/flat_timing/slow_budgets.rpt
+b5a681e447eddc2d482b21f7212995b71624dc9120e34c9b6c21c488e86fcd31  ./aphid_ssp/flat_timing/slow_converter.rpt
+8d934dc4c671c2477bae231aec216cd04cb7c1a3da60ac84ad38100c2572a9ac  ./aphid_ssp/flat_timing/slow_groups.rpt
+8ab6db87bee91decceb9cb714a7848c73c8219d34534eb681937bc8e1b9f96b6  ./aphid_ssp/flat_timing/slow_paths.rpt
+f26bd61a2ee49c0e8aa3d6ba017e8c91cac44becee082a47bba5464d2b79a8e0  ./aphid_ssp/flat_timing/slow_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
 
 ## Release 1.0
 
@@ -32,8 +136,9 @@ checks, gave the flat timing reports no run time, and moved the shared tie
 cells into one procedure, after which both levels streamed to the same GDS
 bytes and the hand-off set to the same checksums.
 
-The hand-off set, as `make handoff` writes it into `build/handoff`, with the
-SHA-256 of each file (the list is `build/handoff/SHA256SUMS`), from the
+Release 1.0 stays rebuildable: `make handoff-1.0` writes its set into
+`build/handoff_1.0`, with the SHA-256 of each file (the list is
+`build/handoff_1.0/SHA256SUMS`), from the
 build of runs 17 and 18; the release run's rebuild from a clean checkout
 matched every one. The integration notes describe each file.
 
@@ -123,10 +228,21 @@ command on extracted parasitics.
 | lane views true to the lanes in the top | within 0.02 ns | +0.006 / +0.007 ns (slow), +0.006 ns (fast) | own check after run 18 |
 | clock balance across both levels | lanes within the tree's 0.1 ns | lanes' register means 0.052 ns apart (slow), 0.011 ns (fast); registers of both levels within 2.885 to 3.215 ns (slow), 1.213 to 1.343 ns (fast) | own check after run 18 |
 | hand-off views and constraints | model and resolved constraints agree with the routed top and sign-off | model's port slacks within 0.075 ns at each corner; resolved constraints within their stated tolerance | own checks after run 18 |
+| release 1.1 top sign-off | SIGNOFF PASS with the same limits, the frozen table and the change's bounds | SIGNOFF PASS; timing, power and drop as release 1.0; 1 added, 0 removed, 2 resized, 0 moved (fill not counted by the command; 3, 1, 2, 0 with fill), 10 nets rerouted, bounds 3, 1, 2, 0, 10 | run 22, `1696eb0` |
+| converter off from reset and in scan | `en` low from the second edge after `rst_n` falls, `CONV_CTRL` 0, low in scan | top bench 12 of 12 on the patched RTL and both netlists; four-state check and scan shift on the changed netlist; the patched bench and scan check fail on release 1.0 | run 22 and its own checks |
+| release 1.1 abstract | equal to release 1.0's | equal byte for byte | own check after run 22 |
+| release 1.1 converter controls at the macro pins | 2.0 ns setup, 0.5 ns hold | `en` +4.182 / +5.483 ns setup, +1.227 / +0.230 ns hold (slow / fast; 1.0: +4.290 / +5.529, +1.073 / +0.170) | own check after run 22 |
 
 ## What is closed and what is open
 
-Closed: both levels are signed off at the locked outline (runs 17 and 18,
+Closed in release 1.1: the converter enable change is specified, reviewed
+(review rows E1 to E5), patched, tested and made on the routed 1.0 top; the
+changed top is signed off (run 22) and passes every own check, and `make
+handoff` writes its set with the abstract of 1.0. The closure of release
+1.1 rests on the release run from a clean checkout that the run records
+name.
+
+Closed in release 1.0: both levels are signed off at the locked outline (runs 17 and 18,
 and under the release bars from a clean checkout in runs 19 and 20),
 and the project's own checks pass on the routed levels: flat timing at slow
 and fast with the lane budgets in all four instances, the clock measurement
@@ -166,6 +282,16 @@ Open, with their records:
 - The converter is a black box: its power, its layout and its analog
   behaviour are outside this sign-off, and fill and density are left to the
   chip (integration notes).
+- The converter's current while disabled, from reset and in scan, is the
+  macro's own figure and is not modelled or measured here.
+- The first ring cycle that takes a frame after a reset was measured by the
+  bench (tenth `ring_clk` cycle after an `rst_n` release, eighth after
+  `ring_rst_n`), not derived for every phase; the integration notes ask
+  software to wait 16 (benches record, section Release 1.1).
+- A few short same-shape duplicates remain between scripts: the change's
+  layout script repeats the routing set-up of the frozen route script, and
+  its synthesis rule the exports of the top's, since the frozen scripts
+  stay as they are.
 
 ## Building and testing
 
@@ -179,7 +305,10 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-tests, the four-state reset check on the RTL,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels,
+the patches of release 1.1 applied to a copy with the patched model's
+self-tests and `signoff run --only lock,design,bench` of the release 1.1
+configuration, the lane's flow through global placement with the
 equivalence of its netlist and the floorplan and scan check (and that check
 on a damaged layout, which must fail), the top's flow through global
 placement on the lane's views, and `signoff run --early` on both placed
@@ -190,12 +319,17 @@ Sign-off and hand-off, outside CI:
     make signoff
     make handoff
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the lane and then on the top (whose levels check reads the
-lane's run), and then the project's own checks (`make own-checks`);
-`SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews
-`runs/signoff.csv`. `make handoff`, after it, writes the hand-off set into
-`build/handoff` with a `SHA256SUMS` list.
+`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS,
+applies the change of release 1.1 to the routed top, runs the sign-off
+command on the lane, the release 1.0 top and the release 1.1 top (the
+tops' levels checks read the lane's run), and then the project's own checks
+on both tops (`make own-checks eco1-own-checks`); `SIGNOFF_FLAGS=--release`
+applies the release bars, `--record` renews `runs/signoff.csv`. `make
+handoff`, after it, writes the release 1.1 set into `build/handoff` and the
+release 1.0 set into `build/handoff_1.0`, each with a `SHA256SUMS` list.
+The change's own targets are `make eco1-sources` (the patched copy),
+`eco1-layout`, `eco1-gds`, `eco1-views` and the checks that
+`eco1-own-checks` runs.
 
 Other targets: `make place-lane`, `make lane-views`, `make gds-lane`,
 `make place-top`, `make gds-top`, `make equiv-lane`, `make check-floorplan`,
