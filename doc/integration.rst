@@ -608,8 +608,15 @@ read over the ring while their units are stopped.
 Sign-off
 --------
 
-Both levels passed the whole sign-off with SIGNOFF PASS, the lane in run 17
-and the top in run 18, at the frozen RTL. The project's own checks passed on
+The top of release 1.1 passed the whole sign-off with SIGNOFF PASS in run
+22, with the limits of release 1.0, a frozen table that holds placement,
+clock tree, pins, pin order, outline and base layers to the routed 1.0 top
+apart from the six cells that the change lists, and its own bounds on the
+change. Its slacks, power and drop equal the table's figures for the top
+below, its own checks passed after run 22, and its converter ``en`` pin has
++4.182 ns setup (slow) and +0.230 ns hold (fast). The table gives release
+1.0, whose levels passed the whole sign-off with SIGNOFF PASS, the lane in
+run 17 and the top in run 18, at the frozen RTL. The project's own checks passed on
 the same layouts, and the checks of the hand-off views and of the hand-off
 constraints passed right after them on the same build: the model's port
 slacks agree with the routed top's within 0.075 ns at each corner, and the
