@@ -257,7 +257,8 @@ by reading, before it was made, from the requirements, the released
 specification, interface and integration notes, the converter interface's
 RTL and model, and the planned change. Each row below is a fault of the
 plan that the review showed. The covers ran in the sign-off of the changed
-top and in its own checks (run 22).
+top and in its own checks (run 22), and again in the release run from a
+clean checkout of ``52a75dc`` (run 25), where every one passed.
 
 .. list-table::
    :header-rows: 1

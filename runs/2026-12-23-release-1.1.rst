@@ -237,3 +237,25 @@ Power at the workload, which now enables the converter first, is
 175.578 mW against 175.578 mW in run 18 (static drop 0.700% in both), so
 the change is not visible in power. The converter's own current is outside
 the power figure, since the macro is a black box.
+
+Release run
+-----------
+
+Runs 23 to 25 are ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+handoff`` from a clean checkout of ``52a75dc``, with ``build/`` empty, in
+78 minutes. Both levels of release 1.0 streamed to the GDS bytes of
+release 1.0 and the changed top to those of run 22. The lane, the release
+1.0 top and the release 1.1 top gave SIGNOFF PASS under the release bars,
+with nothing pending and the record check passing against runs 17, 18 and
+22. Every own check passed on both tops, and ``make handoff`` wrote the
+release 1.1 set and the release 1.0 set with the checksums that the README
+lists (54 files each).
+
+.. code-block:: text
+
+   SIGNOFF PASS aphid_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS aphid_ssp: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS aphid_ssp_eco1: 32 passed; not applicable: rebuilt, faults
+
+The verdict lines of the three runs are in ``runs/reports``, named with
+the commit and ``release``.

@@ -237,6 +237,37 @@ check made outside the project; it has no row.
      - 0
      - 703,006 of 8,456,207 core
 
+   * - 23
+     - ``52a75dc``
+     - ``aphid_lane``
+     - release run of 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS, record check passed
+     - +0.198
+     - 0
+     - +0.041 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 17
+   * - 24
+     - ``52a75dc``
+     - ``aphid_ssp``
+     - release run of 1.1, release 1.0 top: SIGNOFF PASS, record check passed
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 18
+   * - 25
+     - ``52a75dc``
+     - ``aphid_ssp_eco1``
+     - release run of 1.1, release 1.1 top: SIGNOFF PASS, frozen and record checks passed; every own check on both tops passed; ``make handoff`` wrote both sets with the checksums of the README
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 22
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
 the verdict lines of whole sign-off runs.

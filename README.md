@@ -42,18 +42,21 @@ untouched. The run record [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-rele
 gives the cells, nets and timing before and after, and why a metal-only
 version was not possible.
 
-Release 1.1 is the commit of the release run below. `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of it
-rebuild both levels of 1.0 to the GDS bytes of release 1.0, apply the
-change, and run the sign-off command on all three:
+Release 1.1 is commit `52a75dc`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` from a clean checkout of it (runs 23 to 25, 78 minutes)
+rebuilt both levels of 1.0 to the GDS bytes of release 1.0 and the changed
+top to the GDS bytes of run 22, gave SIGNOFF PASS on all three levels with
+nothing pending and the record check passing, passed every own check on
+both tops, and wrote both hand-off sets below with the same checksums:
 
 | Level | Verdict | Run |
 |---|---|---|
-| `aphid_lane` | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, 35.9 mW | run 17; release run below |
-| `aphid_ssp` (release 1.0) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW | run 18; release run below |
-| `aphid_ssp_eco1` (release 1.1) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW, 1,797.0 M complex MAC/s with the converter enabled first; frozen check with the base layers held and 1 cell added, 0 removed, 2 resized, 0 moved, 10 nets rerouted | run 22, `1696eb0`; release run below |
+| `aphid_lane` | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, 35.9 mW | run 17; release run 23, `52a75dc` |
+| `aphid_ssp` (release 1.0) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW | run 18; release run 24, `52a75dc` |
+| `aphid_ssp_eco1` (release 1.1) | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, 175.6 mW, 1,797.0 M complex MAC/s with the converter enabled first; frozen check with the base layers held and 1 cell added, 0 removed, 2 resized, 0 moved, 10 nets rerouted | run 22, `1696eb0`; release run 25, `52a75dc` |
 
-Every own check passed on the changed top in run 22: flat timing at slow
+Every own check passed on the changed top after run 22 and again in the
+release run: flat timing at slow
 and fast with the lane budgets in all four instances, the converter
 interface at the macro pins, keep-out and AVDD drop, clock measurement,
 hand-off view read-back, the resolved constraints against sign-off, the
@@ -63,7 +66,8 @@ failing runs on release 1.0.
 
 The hand-off set of release 1.1, as `make handoff` writes it into
 `build/handoff`, with the SHA-256 of each file (the list is
-`build/handoff/SHA256SUMS`), from the build of run 22. Against release 1.0
+`build/handoff/SHA256SUMS`), from the build of run 22; the release run's
+rebuild from a clean checkout matched every one. Against release 1.0
 the top's GDS, netlist, timing models, parasitics and flat timing reports
 are new. Its abstract, resolved constraints and pin tables, and every lane
 and converter file, are 1.0's.
@@ -237,10 +241,9 @@ command on extracted parasitics.
 
 Closed in release 1.1: the converter enable change is specified, reviewed
 (review rows E1 to E5), patched, tested and made on the routed 1.0 top; the
-changed top is signed off (run 22) and passes every own check, and `make
-handoff` writes its set with the abstract of 1.0. The closure of release
-1.1 rests on the release run from a clean checkout that the run records
-name.
+changed top is signed off (run 22, and under the release bars from a
+clean checkout of `52a75dc` in run 25) and passes every own check, and
+`make handoff` writes its set with the abstract of 1.0.
 
 Closed in release 1.0: both levels are signed off at the locked outline (runs 17 and 18,
 and under the release bars from a clean checkout in runs 19 and 20),
