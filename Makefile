@@ -199,10 +199,6 @@ include scripts/cell_classes.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
 
-# release 1.1, a change on the routed release 1.0 top
-include eco/eco1/eco1.mk
-include eco/eco1/checks.mk
-
 # The test command of CI: model self-tests, benches and mutants of both
 # levels, the lane's flow through global placement with its equivalence and
 # floorplan checks, the top placed on the lane's views, and the early
@@ -218,9 +214,6 @@ ci-function:
 	$(MAKE) reset-x-rtl
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
 	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
-	$(MAKE) eco1-sources
-	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
-	signoff run signoff/aphid_ssp_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_eco1_function
 
 ci-lane: $(LANE)/5_place.def
 	$(MAKE) lane-views equiv-lane check-floorplan check-floorplan-fault
@@ -231,14 +224,12 @@ ci-top: ci-lane $(TOP)/5_place.def
 	$(MAKE) reset-x-netlist count-sample-registers check-top-placement
 	signoff run signoff/aphid_ssp.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_early
 
-# Full rebuild and sign-off: both levels of release 1.0 from the RTL to
-# GDS, the change of release 1.1 on the routed top, the sign-off command on
-# the lane, the release 1.0 top and the changed top (lane first, since the
-# tops' levels checks read the lane's run), and the project's own checks on
-# both tops. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top signoff-eco1 own-checks eco1-own-checks handoff handoff-1.0
+# Full rebuild and sign-off: both levels from the RTL to GDS, the sign-off
+# command on the lane and then the top (whose levels check reads the lane's
+# run), and the project's own checks. Failures here are the next work.
+.PHONY: signoff signoff-lane signoff-top own-checks handoff
 
-signoff: signoff-lane signoff-top signoff-eco1 own-checks eco1-own-checks
+signoff: signoff-lane signoff-top own-checks
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases
@@ -250,17 +241,6 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 signoff-top: signoff-lane $(TOP)/final.gds
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco1: signoff-top $(ECO1_SRC)/applied $(ECO1)/1_synth.v $(ECO1)/final.gds
-	signoff run signoff/aphid_ssp_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# the own checks on the changed top: its netlist benches, the patched
-# benches' failing runs on release 1.0, and the layout, timing and hand-off
-# checks of the release
-eco1-own-checks: $(ECO1)/final.gds
-	$(MAKE) -k eco1-checks eco1-flat-timing eco1-check-top-layout eco1-measure-clocks \
-	    eco1-check-handoff-views eco1-check-handoff-sdc eco1-count-sample-registers eco1-compare-slacks \
-	    $(ECO1)/eco_nets.rpt
-
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
@@ -270,11 +250,9 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 # corner and constraints resolved to numbers, of both levels; the lane's
 # budgets; the flat timing reports; the converter's views. The resolved
 # constraints are written from the sign-off run's parasitics, so the set
-# follows make signoff. `make handoff` writes the set of the current
-# release, 1.1, and `make handoff-1.0` that of release 1.0, which differs
-# in the top's files alone.
+# follows make signoff. Earlier releases are rebuilt from their own
+# commits (README).
 HANDOFF := $(BUILD)/handoff
-HANDOFF_1_0 := $(BUILD)/handoff_1.0
 
 # $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR)
 define write_handoff
@@ -296,13 +274,9 @@ define write_handoff
 	cat $(1)/SHA256SUMS
 endef
 
-handoff-1.0: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
+handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
 	$(MAKE) flat-timing pin-table
-	$(call write_handoff,$(HANDOFF_1_0),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
-
-handoff: handoff-1.0 $(ECO1)/final.gds $(ECO1_VIEWS) $(ECO1_SDC_FILES)
-	$(MAKE) eco1-flat-timing eco1-pin-table
-	$(call write_handoff,$(HANDOFF),$(ECO1),$(ECO1_SDC_FILES),$(ECO1_FLAT_OUT))
+	$(call write_handoff,$(HANDOFF),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
 # display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)

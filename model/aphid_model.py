@@ -686,10 +686,13 @@ class MotionModel:
 
 
 class ConverterNode:
-    """Converter node: ``CONV_CTRL`` with ``en`` in bit 0 and ``gain`` in bits 2:1."""
+    """Converter node: ``CONV_CTRL`` with ``en`` in bit 0 and ``gain`` in bits 2:1.
+
+    ``CONV_CTRL`` resets to 0, so the converter is off until software sets ``en``.
+    """
 
     def __init__(self):
-        self.conv_ctrl = 1
+        self.conv_ctrl = 0
 
     def write_register(self, address, value):
         if address != 0x0000:

@@ -544,7 +544,7 @@ def test_ring_tap_clamp_and_decode():
     single.write(4, 0x0001, 501)
     assert single.read(4, 0x0001)["data"] == 500
 
-    assert top.read(1, 0x0000)["data"] == 1
+    assert top.read(1, 0x0000)["data"] == 0
     frame = encode_frame(True, 2, 0x0000, 0xFFFFFFFF)
     assert top.ring(frame) == frame
     answer = top.read(0, 0x0003)
@@ -563,6 +563,20 @@ def test_ring_tap_clamp_and_decode():
     assert decode_frame(encode_frame(False, 7, 0x11FF, 0x01020304)) == {
         "write": False, "node": 7, "address": 0x11FF, "data": 0x01020304,
         "status": 0, "acted": False, "refused": False}
+
+
+def test_ring_converter_off_from_reset():
+    top = TopModel()
+    answer = top.read(1, 0x0000)
+    assert answer["acted"] and answer["data"] == 0
+    assert top.write(1, 0x0000, 0xFFFFFFF9)["acted"]
+    assert top.read(1, 0x0000)["data"] == 0x1
+    assert top.write(1, 0x0000, 0x6)["acted"]
+    assert top.read(1, 0x0000)["data"] == 0x6
+    answer = top.write(1, 0x0001, 0x1)
+    assert answer["status"] == 0
+    assert top.read(1, 0x0000)["data"] == 0x6
+    assert TopModel().converter.conv_ctrl == 0
 
 
 def test_ring_kernel_refused_while_canceller_runs():

@@ -5,8 +5,9 @@ module conv_if (
   input  logic [15:0] dout_port,
   input  logic [15:0] dout_stbd,
   input  logic        dvalid,
+  input  logic        scan_mode,
   output logic        conv_clk,
-  output logic        conv_en,
+  output logic        conv_en_pin,
   output logic [1:0]  conv_gain,
   output logic [31:0] smp_data,
   output logic        smp_valid,
@@ -22,6 +23,7 @@ module conv_if (
   localparam logic [9:0] START_DELAY = 10'd640;
 
   logic       rst_sync_n;
+  logic       conv_en;
   logic       conv_phase;
   logic [9:0] start_count;
   logic       started;
@@ -72,13 +74,17 @@ module conv_if (
   // converter period away from either rising edge, for the macro's 0.5 ns hold
   always_ff @(posedge clk) begin
     if (!rst_out_n) begin
-      conv_en   <= 1'b1;
+      conv_en   <= 1'b0;
       conv_gain <= 2'd0;
     end else if (conv_phase) begin
       conv_en   <= ctrl_en;
       conv_gain <= ctrl_gain;
     end
   end
+
+  // The pin register is on a scan chain, so the converter would follow
+  // pattern data in test. scan_mode holds it off instead.
+  assign conv_en_pin = conv_en & !scan_mode;
 
   // start delay
   always_ff @(posedge clk) begin
@@ -158,7 +164,7 @@ module conv_if (
 
   always_ff @(posedge clk) begin
     if (!rst_out_n) begin
-      ctrl_en   <= 1'b1;
+      ctrl_en   <= 1'b0;
       ctrl_gain <= 2'd0;
     end else if (commit) begin
       ctrl_en   <= write_bits[0];

@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "die_area_um2"
 max = 1321000
+
+# power at the workload: the sustained run, 1,000 taps with noise on both sides
+[power]
+workload = "test=full,lane_id=1"

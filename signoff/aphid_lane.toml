@@ -87,8 +87,3 @@ hold = { scan_en_in = 0, scan_mode_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
-
-# The lane's power comes from its sustained run: 1,000 taps on both sides for
-# about 1,000 frames, rather than the short first run.
-[power]
-workload = "test=full,lane_id=1"

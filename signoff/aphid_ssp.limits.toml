@@ -105,3 +105,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 3.999
 max = 4.001
+
+# power at the workload: the steady state over which the throughput is measured
+[power]
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

@@ -15,6 +15,10 @@ package rx_converter_feed_pkg;
   // time of the latest pair taken from the feed
   realtime pair_time = 0.0;
 
+  // the macro's en pin as the model sees it, and the time of its last rise
+  logic    en_pin;
+  realtime en_rise_time = 0.0;
+
   // control pin changes too close to a rising clock edge, counted once the bench sets checking
   bit          checking = 1'b0;
   int unsigned control_faults = 0;

@@ -48,6 +48,12 @@ module rx_converter (
     end
   end
 
+  always_comb en_pin = en;
+
+  always @(posedge en) begin
+    en_rise_time = $realtime;
+  end
+
   // The analog inputs carry no samples here. The bench drives them with a
   // count, so a pin that is cut or swapped on its way to the macro is seen.
   always @(posedge clk) begin

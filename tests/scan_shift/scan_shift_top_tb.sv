@@ -9,6 +9,8 @@ module scan_shift_top_tb;
   logic [3:0]  scan_in;
   logic        scan_in_ring;
   logic        stir;
+  int unsigned en_faults = 0;
+  int unsigned en_high = 0;
 
   // resets stay released
   logic        rst_n = 1'b1;
@@ -30,8 +32,28 @@ module scan_shift_top_tb;
     .scan_in      ({scan_in_ring, scan_in}),
     .scan_out     ({scan_out_ring, scan_out}),
     .stir         (stir),
-    .bench_faults (0)
+    .bench_faults (en_faults)
   );
+
+  // The converter's en pin must stay low while scan_mode is high, whatever
+  // the chains hold.
+  always @(dut.u_conv.en or posedge clk or negedge clk) begin
+    if (scan_mode === 1'b1 && dut.u_conv.en !== 1'b0) begin
+      en_faults++;
+      if (dut.u_conv.en === 1'b1) begin
+        en_high++;
+      end
+      if (en_faults <= 4 || (dut.u_conv.en === 1'b1 && en_high <= 4)) begin
+        $display("[%t] scan-shift aphid_ssp en: u_conv.en = %b with scan_mode high", $realtime,
+                 dut.u_conv.en);
+      end
+    end
+  end
+
+  final begin
+    $display("scan-shift aphid_ssp en: %0d samples not low with scan_mode high, %0d of them high",
+             en_faults, en_high);
+  end
 
   // functional inputs, stirred while shifting
   always @(stir) begin
