@@ -219,6 +219,10 @@ passes through registered. Each lane registers its chain input at the pin
 and its chain output at the pin. The output register takes the lane's own
 result when it is ready and the registered input otherwise, so a lane's own
 result leaves at lane cycle 509 and its outer neighbour's two cycles later.
+Both data registers load only with a valid word (the input register when
+the input's valid is high, the output register with the lane's own result
+or a registered valid input) and hold the last word otherwise. The data of
+a chain is defined only in a cycle in which its valid is high.
 The centre therefore receives the inner lane's result first (lane 1 on the
 east chain, lane 2 on the west chain) and the outer lane's two cycles later,
 and tells them apart by that order.
@@ -529,7 +533,13 @@ feedthroughs with no register.
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
 ``scan_en`` on the test enable. They gate the down-converter's sample
 stages, the MAC units outside their read window, the register banks, and the
-idle canceller and motion stage.
+idle canceller and motion stage. A register that holds between loads is
+gated by its load condition as well: the result chain's data registers, the
+lane's ring decode, configuration registers and counters, the correlator's
+per-frame working copies and delay-line write data, the centre node's
+access registers and the canceller's kernel answer. Every SRAM's output
+register loads only in the cycle after a read of its macro, whose output
+changes only on a read, so the register holds the same word as before.
 
 Floorplan and clocking
 ----------------------

@@ -140,6 +140,7 @@ module aphid_lane #(
   ) u_cfg (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en_in),
     .lane_id           (lane_id_strap),
     .cfgw_in_data      (cfgw_in_data),
     .cfgw_in_valid     (cfgw_in_valid),

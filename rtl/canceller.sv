@@ -336,6 +336,8 @@ module canceller (
 
   sram_sp_512x32 u_kernel_memory (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (kernel_enable),
     .write      (kernel_write_enable),
     .read       (kernel_read_enable),
@@ -362,7 +364,18 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The answer register is cleared in the cycle after an answer, so it
+  // needs a clock only then and with the answer.
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (ring_valid[2] | kern_done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (ring_valid[2] && !ring_refused[2] && ring_read[2]) begin
       kern_read_data <= kernel_read_value;
     end else begin
@@ -420,6 +433,8 @@ module canceller (
 
   sram_dp_256x32 u_residual_i (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (residual_read_enable),
     .read_address  (residual_read_address),
     .read_data     (residual_read_i),
@@ -431,6 +446,8 @@ module canceller (
 
   sram_dp_256x32 u_residual_q (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (residual_read_enable),
     .read_address  (residual_read_address),
     .read_data     (residual_read_q),

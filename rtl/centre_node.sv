@@ -33,6 +33,7 @@ module centre_node (
 );
 
   logic        bank_clk;
+  logic        access_clk;
   logic        node_active;
   logic [2:0]  node_index;
   logic [2:0]  byte_index;
@@ -179,8 +180,17 @@ module centre_node (
     end
   end
 
+  // The access registers load only on a frame's bytes and the canceller's
+  // reply.
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (byte_in_frame | kern_done | !rst_out_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // one decoded enable per byte, not a part-select write at a variable offset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     for (int position = 0; position < 4; position++) begin
       if (byte_in_frame && byte_index == 3'(position + 3)) begin
         write_word[8*position +: 8] <= cfgw_in_data;
@@ -219,7 +229,7 @@ module centre_node (
   assign kern_address    = {address_high[0], address_low};
   assign kern_write_data = write_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_out_n) begin
       refused       <= 1'b0;
       refused_count <= '0;
@@ -231,7 +241,7 @@ module centre_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_out_n) begin
       read_word <= '0;
     end else if (kern_done) begin
@@ -251,7 +261,7 @@ module centre_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (byte_held) begin
       hold_data  <= cfgw_in_data;
       hold_index <= byte_index;

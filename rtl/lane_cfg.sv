@@ -3,6 +3,7 @@ module lane_cfg #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  lane_id,
   input  logic [7:0]  cfgw_in_data,
   input  logic        cfgw_in_valid,
@@ -50,6 +51,12 @@ module lane_cfg #(
     end
   end
 
+  // register clocks: the frame decode runs only on ring bytes, the
+  // registers and counters only on a frame's status byte
+  logic frame_clk;
+  logic register_clk;
+  logic count_clk;
+
   // frame position
   logic       in_frame;
   logic [2:0] next_index;
@@ -59,7 +66,7 @@ module lane_cfg #(
   assign byte_index = byte_sof ? 3'd0 : next_index;
   assign framed     = byte_valid && (byte_sof || in_frame);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       in_frame   <= 1'b0;
       next_index <= '0;
@@ -80,7 +87,7 @@ module lane_cfg #(
   logic        at_data;
   logic        at_status;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       frame_write  <= 1'b0;
       frame_mine   <= 1'b0;
@@ -138,6 +145,27 @@ module lane_cfg #(
   assign ring_write   = at_status;
   assign ring_address = at_status ? address[8:0] : request_address[8:0];
 
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (framed || capture_stage[3] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      ((at_status && frame_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (at_status || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // register values
   logic        shift_high;
   logic [15:0] refused_count;
@@ -165,7 +193,7 @@ module lane_cfg #(
   // data bytes shift through the word, read data replaces them
   logic [31:0] word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n)
       word <= '0;
     else if (capture_stage[3])
@@ -203,7 +231,7 @@ module lane_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       ctrl_run   <= 1'b0;
       taps       <= '0;
@@ -229,7 +257,7 @@ module lane_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       refused_count <= '0;
       clamp_count   <= '0;

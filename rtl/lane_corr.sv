@@ -48,10 +48,33 @@ module lane_corr #(
   logic [14:0] bias_work;
   logic        frame_runs;
 
+  // The working copies and the delay line's write data load only with a
+  // sample or while the memories clear.
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid || clearing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      framing      <= 1'b0;
-      lane_cycle   <= '0;
+      framing    <= 1'b0;
+      lane_cycle <= '0;
+    end else if (sample_valid) begin
+      framing    <= 1'b1;
+      lane_cycle <= '0;
+    end else if (framing) begin
+      lane_cycle <= lane_cycle + 9'd1;
+      if (lane_cycle == 9'd509)
+        framing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sample_clk) begin
+    if (!rst_n) begin
       sample_count <= '0;
       frame_sample <= '0;
       run_work     <= 1'b0;
@@ -59,18 +82,12 @@ module lane_corr #(
       shift_work   <= '0;
       bias_work    <= '0;
     end else if (sample_valid) begin
-      framing      <= 1'b1;
-      lane_cycle   <= '0;
       sample_count <= sample_count + 10'd1;
       frame_sample <= sample_count;
       run_work     <= ctrl_run;
       taps_work    <= taps;
       shift_work   <= shift_corr;
       bias_work    <= shift_corr == 4'd0 ? 15'd0 : 15'd1 << (shift_corr - 4'd1);
-    end else if (framing) begin
-      lane_cycle <= lane_cycle + 9'd1;
-      if (lane_cycle == 9'd509)
-        framing <= 1'b0;
     end
   end
 
@@ -177,7 +194,7 @@ module lane_corr #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (clearing)
       bank_data <= '0;
     else if (sample_valid)
@@ -186,6 +203,8 @@ module lane_corr #(
 
   sram_sp_512x64 u_even_bank (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write),
     .read       (bank_read),
@@ -197,6 +216,8 @@ module lane_corr #(
 
   sram_sp_512x64 u_odd_bank (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write),
     .read       (bank_read),
@@ -241,7 +262,16 @@ module lane_corr #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic replica_data_clk;
+
+  clock_gate u_replica_data_gate (
+    .clk         (clk),
+    .enable      (clearing || (ring_request && ring_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (replica_data_clk)
+  );
+
+  always_ff @(posedge replica_data_clk) begin
     if (clearing)
       replica_data <= '0;
     else if (ring_request && ring_write)
@@ -250,6 +280,8 @@ module lane_corr #(
 
   sram_sp_512x32 u_replica (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (replica_enable),
     .write      (replica_write),
     .read       (replica_read),

@@ -100,10 +100,54 @@ module lane_link (
   assign own_east = own_valid && !lane_id_strap[1];
   assign own_west = own_valid && lane_id_strap[1];
 
-  always_ff @(posedge clk) begin
-    rese_data     <= rese_in_data;
-    resw_data     <= resw_in_data;
+  // The data registers load only with a word and hold between words, so
+  // their clocks stop while a chain is idle. Data is read only with valid.
+  logic rese_in_clk;
+  logic resw_in_clk;
+  logic rese_out_clk;
+  logic resw_out_clk;
+
+  clock_gate u_rese_in_gate (
+    .clk         (clk),
+    .enable      (rese_in_valid || !rst_n),
+    .test_enable (scan_en_in),
+    .gated_clk   (rese_in_clk)
+  );
+
+  clock_gate u_resw_in_gate (
+    .clk         (clk),
+    .enable      (resw_in_valid || !rst_n),
+    .test_enable (scan_en_in),
+    .gated_clk   (resw_in_clk)
+  );
+
+  clock_gate u_rese_out_gate (
+    .clk         (clk),
+    .enable      (own_east || rese_valid || !rst_n),
+    .test_enable (scan_en_in),
+    .gated_clk   (rese_out_clk)
+  );
+
+  clock_gate u_resw_out_gate (
+    .clk         (clk),
+    .enable      (own_west || resw_valid || !rst_n),
+    .test_enable (scan_en_in),
+    .gated_clk   (resw_out_clk)
+  );
+
+  always_ff @(posedge rese_in_clk) begin
+    rese_data <= rese_in_data;
+  end
+
+  always_ff @(posedge resw_in_clk) begin
+    resw_data <= resw_in_data;
+  end
+
+  always_ff @(posedge rese_out_clk) begin
     rese_out_data <= own_east ? own_result : rese_data;
+  end
+
+  always_ff @(posedge resw_out_clk) begin
     resw_out_data <= own_west ? own_result : resw_data;
   end
 

@@ -442,6 +442,8 @@ module motion (
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     sram_sp_512x64 u_ram (
       .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .enable     (ram_enable[buffer]),
       .write      (ram_write[buffer]),
       .read       (ram_read[buffer]),

@@ -1,5 +1,7 @@
 module sram_sp_512x32 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic         read,
@@ -11,7 +13,26 @@ module sram_sp_512x32 (
 
   logic [31:0] dout;
 
+  // The macro's output changes only on a read, so the output register
+  // loads only in the cycle after one and holds the same word otherwise.
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_done <= 1'b0;
+    else
+      read_done <= enable && read;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= dout;
   end
 
