@@ -22,3 +22,8 @@ time_flat = { timeout $(3) $(FLAT_TIMER) -log $(2) $(1) > /dev/null; status=$$?;
 # $(call run_layout_script,SCRIPT,LOG)
 LAYOUT_SCRIPT_RUNNER := laypnr -no_init -no_splash -threads 4 -exit
 run_layout_script = $(LAYOUT_SCRIPT_RUNNER) -log $(2) $(1)
+
+# comparison of two RTL releases in one four-state run, on one thread each:
+# $(call simulate_compare,TOP,FILES,PLUSARGS)
+COMPARE_THREADS ?= 1
+simulate_compare = $(call simulate_four_state,$(1),--threads $(COMPARE_THREADS) --build-threads $(COMPARE_THREADS) $(2),$(3))

@@ -23,6 +23,8 @@ def parse_arguments():
                         help="give the first instance of FROM the cell TO, for a negative test")
     parser.add_argument("--wall", type=int, default=300, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--setting", action="append", default=[], metavar="KEY=VALUE",
+                        help="a further key of the job, such as registers=paired")
     return parser.parse_args()
 
 
@@ -110,6 +112,7 @@ def main():
     ]
     if constants:
         lines.append("constants: {%s}" % constants)
+    lines += ["%s: %s" % tuple(item.split("=", 1)) for item in arguments.setting]
     lines += [
         "threads: %d" % arguments.threads,
         "budget_wall_s: %d" % arguments.wall,
