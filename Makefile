@@ -192,6 +192,8 @@ include tools/own_checks.mk
 include tests/reset_x/reset_x.mk
 include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
+include tests/compare/compare.mk
+include tools/equiv_release.mk
 include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk

@@ -1,0 +1,132 @@
+`timescale 1ns/1ps
+
+module aphid_ssp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ain_port_p,
+  input  logic        ain_port_n,
+  input  logic        ain_stbd_p,
+  input  logic        ain_stbd_n,
+  input  logic [31:0] ping_data,
+  input  logic        ping_valid,
+  output logic        ping_ready,
+  output logic [63:0] range_data,
+  output logic        range_valid,
+  input  logic        range_ready,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic        scan_in_ring,
+  output logic        scan_out_ring
+);
+
+  // outputs of release 1.1
+  logic        reference_ping_ready;
+  logic [63:0] reference_range_data;
+  logic        reference_range_valid;
+  logic [7:0]  reference_ring_out_data;
+  logic        reference_ring_out_valid;
+  logic [3:0]  reference_scan_out;
+  logic        reference_scan_out_ring;
+
+  r20_aphid_ssp u_design (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ain_port_p     (ain_port_p),
+    .ain_port_n     (ain_port_n),
+    .ain_stbd_p     (ain_stbd_p),
+    .ain_stbd_n     (ain_stbd_n),
+    .ping_data      (ping_data),
+    .ping_valid     (ping_valid),
+    .ping_ready     (ping_ready),
+    .range_data     (range_data),
+    .range_valid    (range_valid),
+    .range_ready    (range_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_in_ring   (scan_in_ring),
+    .scan_out_ring  (scan_out_ring)
+  );
+
+  r11_aphid_ssp u_reference (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ain_port_p     (ain_port_p),
+    .ain_port_n     (ain_port_n),
+    .ain_stbd_p     (ain_stbd_p),
+    .ain_stbd_n     (ain_stbd_n),
+    .ping_data      (ping_data),
+    .ping_valid     (ping_valid),
+    .ping_ready     (reference_ping_ready),
+    .range_data     (reference_range_data),
+    .range_valid    (reference_range_valid),
+    .range_ready    (range_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (reference_ring_out_data),
+    .ring_out_valid (reference_ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (reference_scan_out),
+    .scan_in_ring   (scan_in_ring),
+    .scan_out_ring  (reference_scan_out_ring)
+  );
+
+  // Outputs and the converter's pins at both edges of their clock, as they
+  // stood before the edge, so that a value that changes with the edge itself
+  // compares without a race.
+  int unsigned clk_cycles = 0;
+
+  always @(posedge clk or negedge clk) begin
+    if (clk === 1'b1) begin
+      clk_cycles++;
+    end
+    compare_pkg::compare("ping_ready", $sampled(ping_ready), $sampled(reference_ping_ready));
+    compare_pkg::compare("range_data", $sampled(range_data), $sampled(reference_range_data));
+    compare_pkg::compare("range_valid", $sampled(range_valid), $sampled(reference_range_valid));
+    compare_pkg::compare("scan_out", $sampled(scan_out), $sampled(reference_scan_out));
+    compare_pkg::compare("u_conv.clk", $sampled(compare_pkg::design_conv_clk),
+                         $sampled(compare_pkg::reference_conv_clk));
+    compare_pkg::compare("u_conv.en", $sampled(compare_pkg::design_conv_en),
+                         $sampled(compare_pkg::reference_conv_en));
+    compare_pkg::compare("u_conv.gain", $sampled(compare_pkg::design_conv_gain),
+                         $sampled(compare_pkg::reference_conv_gain));
+    compare_pkg::compare("u_conv.ain", $sampled(compare_pkg::design_analog),
+                         $sampled(compare_pkg::reference_analog));
+  end
+
+  int unsigned ring_cycles = 0;
+
+  always @(posedge ring_clk or negedge ring_clk) begin
+    if (ring_clk === 1'b1) begin
+      ring_cycles++;
+    end
+    compare_pkg::compare("ring_out_data", $sampled(ring_out_data), $sampled(reference_ring_out_data));
+    compare_pkg::compare("ring_out_valid", $sampled(ring_out_valid), $sampled(reference_ring_out_valid));
+    compare_pkg::compare("scan_out_ring", $sampled(scan_out_ring), $sampled(reference_scan_out_ring));
+  end
+
+  final begin
+    $display("COMPARE aphid_ssp: %0d clk cycles, %0d ring_clk cycles, %0d mismatches", clk_cycles,
+             ring_cycles, compare_pkg::mismatches);
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+`timescale 1ns/1ps
+
+module r20_rx_converter (
+  input  logic        ain_port_p,
+  input  logic        ain_port_n,
+  input  logic        ain_stbd_p,
+  input  logic        ain_stbd_n,
+  input  logic        clk,
+  input  logic        en,
+  input  logic [1:0]  gain,
+  output logic [15:0] dout_port,
+  output logic [15:0] dout_stbd,
+  output logic        dvalid
+);
+
+  rx_converter u_model (
+    .ain_port_p (ain_port_p),
+    .ain_port_n (ain_port_n),
+    .ain_stbd_p (ain_stbd_p),
+    .ain_stbd_n (ain_stbd_n),
+    .clk        (clk),
+    .en         (en),
+    .gain       (gain),
+    .dout_port  (dout_port),
+    .dout_stbd  (dout_stbd),
+    .dvalid     (dvalid)
+  );
+
+  always_comb begin
+    compare_pkg::design_dout_port = dout_port;
+    compare_pkg::design_dout_stbd = dout_stbd;
+    compare_pkg::design_dvalid    = dvalid;
+    compare_pkg::design_analog    = {ain_port_p, ain_port_n, ain_stbd_p, ain_stbd_n};
+    compare_pkg::design_conv_clk  = clk;
+    compare_pkg::design_conv_en   = en;
+    compare_pkg::design_conv_gain = gain;
+  end
+
+endmodule
