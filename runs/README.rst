@@ -589,3 +589,6 @@ Records
 - ``2026-12-23-closure.rst``: closure at the locked outline, lane views true
   to the lanes in the top, the budgets in all four instances, and both
   levels' sign-off and the release run (runs 15 to 20)
+- ``2026-12-23-compare-1.1.rst``: the RTL against release 1.1, cycle by
+  cycle in every bench case and a sweep of ring writes over the frame, the
+  equivalence of both levels, and the planted late enable

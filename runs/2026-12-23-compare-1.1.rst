@@ -1,0 +1,158 @@
+Comparison of the RTL with release 1.1
+======================================
+
+Release 2.0 must keep the function of release 1.1 cycle for cycle at every
+output port. The RTL in ``rtl/`` is therefore compared with release 1.1's
+RTL at both levels, by simulation of both RTLs side by side and by an
+equivalence proof. Release 1.1's RTL is taken from git at build time: the
+``rtl/`` of commit ``52a75dc`` with the converter-enable patch of its ECO
+applied. It equals the ``rtl/`` of ``eca76ef`` file for file
+(``make compare-reference``). The runs below were made at ``eca76ef``, where
+``rtl/`` is still release 1.1, so every register corresponds.
+
+Cycle-by-cycle comparison
+-------------------------
+
+Both RTLs are copied with every module renamed (``r20_`` for ``rtl/``,
+``r11_`` for release 1.1). A wrapper named ``aphid_lane`` or ``aphid_ssp``
+takes the place of the design in the locked benches. It drives both copies
+from the same inputs, passes on the outputs of ``rtl/``, and compares every
+output port at both edges of its clock, ``clk`` or ``ring_clk``, with four
+states (``x`` must match ``x``). The first 20 mismatches are reported with
+time, port and both values, and any mismatch fails the run. At the top the
+converter macro's bench model stays in the design's copy only, because two
+models would both take pairs from the bench's feed. The reference's
+converter is a mirror that returns the model's outputs, and the pins that
+each copy drives into its converter (``clk``, ``en``, ``gain`` and the
+analog inputs) are compared as outputs.
+
+Every bench case of both design files runs through the wrappers, and so does
+a new case, ``sweep``, at each level. The lane's sweep drives the
+configuration ring in ``clk`` and writes ``NCO_FREQ``, ``SHIFT``, ``TAPS`` and
+``CTRL`` 512 times each, one write every 33 cycles, so that byte 7 of the
+writes to each register falls in every cycle of the 512-cycle frame counted
+from the frame-marked pair. The top's sweep writes over the ring at 25 MHz,
+one frame every ten ring cycles, which steps byte 7 by 46.0035 ``clk``
+periods a write. It continues until byte 7 has fallen in all 512 cycles
+after the frame-marked pair at the converter pins, for each of the four lane
+registers of each lane, the centre's ``CTRL``, ``ENV_SHIFT``, ``TH``, ``LEAK``,
+``LINE_LEN`` and ``DELAY``, and the converter's gain, with pings on every lane
+so that every frame reaches the range lines. Each value differs from the one
+before, so a write taken in another frame changes an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - clk cycles compared
+     - ring_clk cycles compared
+     - Mismatches
+   * - 8 lane bench cases
+     - 738,153
+     - 0
+     - 0
+   * - 12 top bench cases
+     - 1,311,577
+     - 285,105
+     - 0
+   * - lane sweep, ``lane_id`` 0 and 3
+     - 2 x 71,967
+     - 0
+     - 0
+   * - top sweep
+     - 660,667
+     - 143,613
+     - 0
+
+Every sweep reached all 512 cycles for every register: 512 writes each in the
+lane, and 534 to 601 writes each for the 23 registers of the top (13,707
+writes). The top's
+sweep took 1,240 range words, 901 of them nonzero. The runs are in four
+states on one thread each. ``make -j2 compare-1.1`` took 1 minute 37
+seconds, the top's sweep alone 37 seconds.
+
+Equivalence
+-----------
+
+For each level a reference is written from each RTL, their register bits are
+paired by name, and the bits that do not pair must be listed, with their
+reasons, in ``tests/compare/registers_by_design.txt``. Release 1.1 is then
+synthesized as the Makefile synthesizes each level, and the checker proves
+that netlist equal to the reference of ``rtl/``. The top is proved with its
+lanes and the converter as boxes, since the lane level covers the lane, and
+release 1.1's top is synthesized without the lane's timing view, which no
+equivalence needs. While both RTLs hold the same registers the proof pairs
+them one to one. Where that proof gives no answer, or registers differ by
+design, the checker pairs the registers itself and takes library clock
+gates as enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Register bits, rtl/ and 1.1
+     - Paired by name
+     - Proof
+   * - ``aphid_lane``
+     - 2,723 and 2,723
+     - 2,723
+     - equivalent, register by register
+   * - ``aphid_ssp``, lanes and converter as boxes
+     - 5,479 and 5,479
+     - 5,479
+     - equivalent, register by register
+
+No register differs by design at this commit, so the list holds no entry.
+``make equiv-1.1`` took 35 seconds. The proof is made against the synthesized
+netlist rather than release 1.1's RTL, and synthesis drops the 16 unused bits
+of each delay-line read register, so the register lists are compared
+between the two references instead. A trial copy of ``rtl/`` with the lane's
+register bank behind a clock gate gave no answer when registers were paired
+one to one, and was proved equivalent with the registers paired by the
+checker, so the second proof is kept for the clock gates of release 2.0.
+
+Planted late enable
+-------------------
+
+``tests/compare/late_enable.patch`` makes the down-converter load
+``NCO_FREQ`` at the frame mark from a copy one cycle old. A write that
+commits in the cycle before the frame-marked pair's load is then taken one
+frame mark later than in release 1.1, and every other write is taken as
+before. ``make -j2 compare-fault`` runs every comparison and every locked
+bench case alone on the mutant (2 minutes 8 seconds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the mutant
+     - Result
+   * - comparison, lane sweep, ``lane_id`` 0 and 3
+     - caught, 178 mismatches each, the first on the result chain 162.753 us
+       into the run
+   * - comparison, top sweep
+     - caught, 491,284 mismatches, the first on ``range_data`` at 628.292 us
+   * - comparison, all 20 bench cases
+     - missed
+   * - locked benches alone, all 20 cases
+     - all pass
+
+The locked benches thus pass on a design that takes a write one frame mark
+late, as the design review's row P3 expected, because no case writes a
+frame-loaded register in the cycle before its load. The sweep catches it.
+The same copy fails ``make equiv-1.1-fault`` as it must: its added register
+``u_ddc.freq_written`` is reported as not listed, and the checker finds the
+difference at a delay-line write (not equivalent, 68 seconds).
+
+What the runs do not show
+-------------------------
+
+The comparison is made in the four-state simulator only, not in the two-state
+build that the sign-off command uses for the benches. The sweeps write
+registers only, so replica and kernel writes, which are accepted only while
+their unit is stopped, are compared in the bench cases alone. A
+one-cycle-late load of ``ENV_SHIFT``, tried on a
+scratch copy, was caught by the top's sweep with only 8 mismatches, because a
+changed envelope shift alters a range byte only where the envelope is large
+enough. The top's equivalence leaves glitches on clocks and resets unchecked,
+as every check with two clocks does, and the lanes' equivalence is
+inside the lane only.
