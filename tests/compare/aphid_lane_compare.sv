@@ -168,9 +168,11 @@ module aphid_lane #(
     compare_pkg::compare("cfge_out_data", $sampled(cfge_out_data), $sampled(reference_cfge_out_data));
     compare_pkg::compare("cfge_out_valid", $sampled(cfge_out_valid), $sampled(reference_cfge_out_valid));
     compare_pkg::compare("cfge_out_sof", $sampled(cfge_out_sof), $sampled(reference_cfge_out_sof));
-    compare_pkg::compare("rese_out_data", $sampled(rese_out_data), $sampled(reference_rese_out_data));
+    compare_pkg::compare_with_valid("rese_out_data", $sampled(rese_out_valid), $sampled(reference_rese_out_valid),
+                                    $sampled(rese_out_data), $sampled(reference_rese_out_data));
     compare_pkg::compare("rese_out_valid", $sampled(rese_out_valid), $sampled(reference_rese_out_valid));
-    compare_pkg::compare("resw_out_data", $sampled(resw_out_data), $sampled(reference_resw_out_data));
+    compare_pkg::compare_with_valid("resw_out_data", $sampled(resw_out_valid), $sampled(reference_resw_out_valid),
+                                    $sampled(resw_out_data), $sampled(reference_resw_out_data));
     compare_pkg::compare("resw_out_valid", $sampled(resw_out_valid), $sampled(reference_resw_out_valid));
     compare_pkg::compare("scan_out", $sampled(scan_out), $sampled(reference_scan_out));
     compare_pkg::compare("scan_en_out", $sampled(scan_en_out), $sampled(reference_scan_en_out));

@@ -32,4 +32,14 @@ package compare_pkg;
     end
   endfunction
 
+  // A result chain's data is defined only with its valid (specification,
+  // section Result chains), and release 2.0 holds the last word between
+  // words where release 1.1 passed on whatever the chain carried.
+  function automatic void compare_with_valid(string port, logic valid, logic reference_valid,
+                                             logic [127:0] value, logic [127:0] reference_value);
+    if (valid !== 1'b0 || reference_valid !== 1'b0) begin
+      compare(port, value, reference_value);
+    end
+  endfunction
+
 endpackage
