@@ -201,11 +201,15 @@ foreach net $tops {
     }
 }
 set_dont_touch [get_cells clk_*]
+set_dont_use $tree_dont_use
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
     clock_tree_synthesis -clk_nets [lmap net [dict get $levels $depth] { get_nets [$net getName] }] \
-        -sink_clustering_size $tree_cluster_size
+        -sink_clustering_size $tree_cluster_size -buf_list $tree_buffers \
+        -sink_clustering_buffer $tree_leaf_buffer -tree_buf $tree_branch_buffer
 }
-clock_tree_synthesis -clk_nets [lmap net $tops { get_nets [$net getName] }] -sink_clustering_size $tree_cluster_size
+clock_tree_synthesis -clk_nets [lmap net $tops { get_nets [$net getName] }] -sink_clustering_size $tree_cluster_size \
+    -buf_list $tree_buffers -sink_clustering_buffer $tree_leaf_buffer -tree_buf $tree_branch_buffer
+unset_dont_use $tree_dont_use
 detailed_placement
 estimate_parasitics -placement
 
@@ -333,7 +337,9 @@ foreach pin $sram_pins {
         error "cts: [pin_name $pin] misses its aim by over $clock_balance_limit ns"
     }
 }
-set_dont_touch [get_cells {clk_* sram_clock_*}]
+# The tree keeps the cells it was built with. Left free, the repair below
+# sized most of its buffers up to sg13g2_buf_16.
+set_dont_touch [get_cells {clk_* sram_clock_* clkbuf_*}]
 
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

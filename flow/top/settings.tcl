@@ -94,6 +94,13 @@ set lane_feed_buffer sg13g2_buf_8
 set lane_feed_offset 4.0
 set tree_cluster_size 8
 
+# The tree builder chose sg13g2_buf_16 for most leaves, whose internal
+# power is three times that of sg13g2_buf_4 at eight registers a leaf.
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set tree_leaf_buffer sg13g2_buf_4
+set tree_branch_buffer sg13g2_buf_8
+set tree_dont_use {sg13g2_buf_16 sg13g2_inv_16}
+
 # clock tree: balance at the slow corner, to within half a pad's delay
 set clock_pad_buffer sg13g2_buf_2
 set clock_pad_rounds 40
