@@ -74,7 +74,7 @@ $(LANE)/%: export BUILD_DIR = $(LANE)
 $(eval $(call layout_stage,$(LANE),2_floorplan,1_synth.v,flow/lane/floorplan.tcl,$(LANE_FLOW)))
 $(eval $(call layout_stage,$(LANE),3_pdn,2_floorplan.def,flow/lane/pdn.tcl,$(LANE_FLOW)))
 $(eval $(call layout_stage,$(LANE),4_scan,3_pdn.def,flow/lane/scan.tcl,$(LANE_FLOW)))
-$(eval $(call layout_stage,$(LANE),5_place,4_scan.def,flow/lane/place.tcl,$(LANE_FLOW) $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),5_place,4_scan.def,flow/lane/place.tcl,$(LANE_FLOW) $(LANE_SDC) flow/spares.tcl))
 
 # The sizing choice compares the lane at both legal MACS_PER_SIDE; this
 # synthesis at 1 is only counted.
@@ -175,7 +175,7 @@ $(TOP)/%: export BUILD_DIR = $(TOP)
 $(eval $(call layout_stage,$(TOP),2_floorplan,1_synth.v,flow/top/floorplan.tcl,$(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),3_pdn,2_floorplan.def,flow/top/pdn.tcl,$(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),4_scan,3_pdn.def,flow/top/scan.tcl,$(TOP_FLOW)))
-$(eval $(call layout_stage,$(TOP),5_place,4_scan.def,flow/top/place.tcl,$(TOP_FLOW) $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),5_place,4_scan.def,flow/top/place.tcl,$(TOP_FLOW) $(TOP_SDC) flow/spares.tcl))
 
 # back end of the lane: scan chains, clock tree, routing, GDS
 include flow/lane/backend.mk
@@ -198,6 +198,7 @@ include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk
 include scripts/cell_classes.mk
+include scripts/spares.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
 
@@ -246,7 +247,7 @@ signoff-top: signoff-lane $(TOP)/final.gds
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
-	    check-handoff-views check-handoff-sdc
+	    check-handoff-views check-handoff-sdc check-spares
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's

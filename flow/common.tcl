@@ -89,6 +89,10 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Spare cells are named spare_g<group>_<member>. They are added after the
+# scan step and stay off the scan chains and the clock trees.
+set spare_pattern spare_g*
+
 # Every flop becomes its scan twin, with the scan enable of its region on
 # SCE. The first stage of a synchronizer stays plain, because a chain
 # through it would end on a metastable flop. Scan data pins stay open until

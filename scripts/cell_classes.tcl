@@ -11,6 +11,10 @@ if {![llength $argv]} {
     exit 2
 }
 
+# masters of the spare groups
+source [file join [file dirname [info script]] .. flow spares.tcl]
+set spare_masters [lsort -unique [dict values $spare_members]]
+
 # stages as the flow names their files
 set stages {
     synthesis 1_synth.v
@@ -33,6 +37,7 @@ set classes {
     setup            {label "repair buffers, setup" kind placed}
     hold             {label "hold buffers" kind placed}
     tie              {label "tie cells" kind placed}
+    spare            {label "spare cells" kind placed}
     antenna          {label "antenna diodes" kind placed}
     tap              {label "tap cells" kind placed}
     fill             {label "fill" kind apart}
@@ -41,8 +46,13 @@ set classes {
     converter        {label "converter" kind apart}
 }
 
-# master first, then the names that the flow's steps give their cells
+# Spare groups first, by the name that the placement gives them and with
+# their own ties, then the master, then the names that the flow's steps
+# give their cells. A spare name on any other master is refused.
 proc classify {name master} {
+    if {[string match spare_g* $name]} {
+        return [expr {$master in $::spare_masters ? "spare" : "unknown"}]
+    }
     switch -glob -- $master {
         RM_IHPSG13_*       { return sram }
         aphid_lane         { return lane }
@@ -136,7 +146,9 @@ proc count_level {build} {
         set count($level,$stage,total) 0
         foreach {name master} $cells {
             set class [classify $name $master]
-            if {$class eq "unknown"} {
+            if {$class eq "unknown" && [string match spare_g* $name]} {
+                error "$name in $path is a $master, which no spare group holds"
+            } elseif {$class eq "unknown"} {
                 error "$name in $path is a $master, which is neither a kit cell nor a known macro"
             }
             incr count($level,$stage,$class)

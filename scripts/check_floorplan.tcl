@@ -246,14 +246,17 @@ foreach layer [list $top_layer $pin_layer {*}[dict keys $wire_layers]] {
 result [expr {![llength $above] && [lsearch $layer_order $top_layer] >= 0}] "signal layers" \
     "$signal_layers, routed on [lsort [dict keys $wire_layers]]; above Metal5: [lsort -unique $above]"
 
-# scan flops
+# scan flops, the spare flops apart
 set plain {}
 set scan 0
+set spare_flops 0
 set open_enable {}
 set twins [dict values $scan_twins]
 dict for {name component} $components {
     set master [lindex $component 0]
-    if {[dict exists $scan_twins $master] && ![string match $synchronizer_first_stage $name]} {
+    if {[string match $spare_pattern $name]} {
+        incr spare_flops [expr {$master in $twins}]
+    } elseif {[dict exists $scan_twins $master] && ![string match $synchronizer_first_stage $name]} {
         lappend plain $name
     } elseif {$master in $twins} {
         incr scan
@@ -263,7 +266,7 @@ dict for {name component} $components {
     }
 }
 result [expr {$scan > 0 && ![llength $plain] && ![llength $open_enable]}] "scan flops" \
-    "$scan scan flops; plain: [lrange $plain 0 5]; scan enable open: [lrange $open_enable 0 5]"
+    "$scan scan flops and $spare_flops spare flops; plain: [lrange $plain 0 5]; scan enable open: [lrange $open_enable 0 5]"
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -60,9 +60,11 @@ insert_buffer -buffer_cell $sram_clock_branch -load_pins [lmap pin $sram_clocks 
 detailed_placement
 estimate_parasitics -placement
 
-# mean register latency at the slow corner, and the aim of the SRAM clocks
+# mean register latency at the slow corner, and the aim of the SRAM clocks;
+# the spare flops have their clock pins tied
 set register_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
-    expr {[string match */A_CLK [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+    set name [get_full_name $pin]
+    expr {[string match */A_CLK $name] || [string match $spare_pattern $name] ? [continue] : $name}
 }]
 set register_latency [mean [lmap pin $register_pins { rise_arrival $pin slow }]]
 set sram_target [expr {$register_latency - $sram_clock_lead}]

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/lane/settings.tcl
+source flow/spares.tcl
 
 read_kit slow $macros
 read_db $build/4_scan.odb
@@ -51,6 +52,12 @@ global_placement -timing_driven -density $place_density
 foreach register $read_registers {
     $register setPlacementStatus PLACED
 }
+
+# Spare groups go in after global placement, so that they find the logic
+# they serve, and are held in place while the repairs and legalization
+# move the other cells around them.
+place_spare_groups $block {}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

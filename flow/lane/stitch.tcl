@@ -10,10 +10,10 @@ set_routing_layers -signal [join $signal_layers -]
 
 set block [ord::get_db_block]
 
-# scan flops
+# scan flops, the spares aside
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match $spare_pattern [$inst getName]]} {
         lappend flops $inst
     }
 }
@@ -111,7 +111,7 @@ check_placement -verbose
 # and to the scan_en_out feedthrough, with no inversion left at the end
 set enable_pins 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
         incr enable_pins
     }
 }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/settings.tcl
+source flow/spares.tcl
 
 read_kit slow $macros
 read_lef $converter_lef
@@ -151,6 +152,14 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
+# Spare groups go in once the fences are gone, one of them at the
+# converter's control pins.
+set converter_pins [converter_control_pins $block]
+if {![llength $converter_pins]} {
+    error "place: the converter has no control pins driven by logic"
+}
+place_spare_groups $block [list $converter_pins]
 
 # repair and legalize
 estimate_parasitics -placement

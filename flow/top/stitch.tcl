@@ -110,11 +110,11 @@ proc pin_place {kind name} {
     center [[$::block findBTerm $name] getBBox]
 }
 
-# scan flops and their clocks
+# scan flops and their clocks, the spares aside
 set flops {}
 set clock_of {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match $spare_pattern [$inst getName]]} {
         if {[[$inst findITerm SCD] getNet] ne "NULL"} {
             error "stitch: [$inst getName] already has a scan input"
         }
@@ -291,7 +291,7 @@ read_sdc $sdc_func
 # pin and to the next lane's scan_en_in, with no inversion left at the end
 set enable_pins {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
         lappend enable_pins [$inst getName]
     }
 }
