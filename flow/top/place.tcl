@@ -26,6 +26,38 @@ set_dont_touch [get_nets -of_objects [get_ports ain_*]]
 # ports
 buffer_ports
 
+# The SRAM outputs may drive only 64 fF, so the register behind each read
+# data pin is placed at that pin, on the pin side beyond the halo, and held
+# there through global placement. Left to the placer, some went to the far
+# side of their memory, 150 um and more from the pin.
+set halo [expr {round($sram_halo * $dbu)}]
+set row [expr {round($row_height * $dbu)}]
+set read_registers {}
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set outline [$macro getBBox]
+    foreach pin [$macro getITerms] {
+        if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} continue
+        set shape [$pin getBBox]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        if {[$shape yMin] - [$outline yMin] < [$outline yMax] - [$shape yMax]} {
+            set y [expr {[$outline yMin] - $halo - $row}]
+        } else {
+            set y [expr {[$outline yMax] + $halo}]
+        }
+        foreach sink [[$pin getNet] getITerms] {
+            set register [$sink getInst]
+            if {[dict exists $scan_twins [[$register getMaster] getName]]
+                || [[$register getMaster] getName] in [dict values $scan_twins]} {
+                $register setLocation $x $y
+                $register setPlacementStatus FIRM
+                lappend read_registers $register
+            }
+        }
+    }
+}
+puts "place: [llength $read_registers] read registers at their SRAM pins"
+
 # columns and channels, west to east
 set lanes {}
 foreach inst [$block getInsts] {
@@ -151,6 +183,9 @@ foreach region [$block getRegions] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
+}
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
 }
 
 # Spare groups go in once the fences are gone, one of them at the
