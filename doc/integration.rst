@@ -553,6 +553,35 @@ levels (runs 17 and 18).
 The block holds filler cells but no metal fill, and the sign-off's DRC did
 not check density. Fill and density are therefore checked with the chip.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare gates and a spare flop for metal-only
+changes, with the mix, ties and placement rules of the specification
+(section Spare cells). The lane's 34 groups sit at the same place in each
+of its four instances, 136 groups in all, and the top holds 95 of its own,
+one of them (``spare_g0``) beside the converter's control pins. The run
+record Spare cells in both levels gives the figures of the layouts that
+these notes describe.
+
+``make check-spares`` writes the list of each level's groups, with the
+outline of each group in the level's own coordinates, to
+``build/aphid_lane/spares.rst`` and ``build/aphid_ssp/spares.rst``. A lane
+group lies in the top at the lane's origin plus its place in the lane, with
+the origins of section Outline and placement (``u_lane0`` at x 560.16 um,
+``u_lane1`` at 1,510.08, ``u_lane2`` at 3,855.84 and ``u_lane3`` at
+4,805.76, all at y 3.78 um).
+
+A change that uses a spare takes its inputs off the group's tie nets and
+connects them and its output to the nets of the change. The tie nets and
+the combinational spares are dont_touch, and the change must lift that flag
+on the cells and nets that it rewires. The inputs that stay unused remain
+on their ties. A spare flop needs a clock from a leaf buffer of its clock
+tree that has room below the fanout limit of 8, and its arrival must be
+checked against the tree's balance. Its reset pin may stay tied high or be
+wired to the local reset. Its scan pins stay tied, and the flop stays off
+the chains, so the scan chains of the released block hold unchanged.
+
 Scan and memory test
 --------------------
 

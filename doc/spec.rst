@@ -613,6 +613,128 @@ the 0.5 ns that the port registers may differ. SRAM clocks arrive about 0.6 ns b
 kit's SRAM input hold at the slow corner exceeds a register's
 clock-to-output.
 
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only changes. Every group
+has the same twelve cells and ties their inputs with five tie cells of its
+own. Its cells are named ``spare_g<group>_<member>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Members
+     - Cell
+     - Count
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_2``
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_2``
+     - 2
+   * - ``and2``
+     - ``sg13g2_and2_2``
+     - 1
+   * - ``or2``
+     - ``sg13g2_or2_2``
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 1
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - 2
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+   * - ``tielo_0`` to ``tielo_3``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5
+
+A spare that a change takes into use may have to drive a few hundred
+micrometres of wire. 300 um at the 0.17 fF/um of the kit's wire estimate and
+two inputs make about 60 fF, into which the kit's size-1 gates give 0.39 to
+0.78 ns of output slew at the slow corner and their size-2 versions 0.20 to
+0.41 ns. Each gate is therefore the size 2 of its function, but the XOR,
+which the kit has in size 1 only (0.80 ns). The flop is the scan flop that
+every register of the design uses, with 0.39 ns into that load, so that it
+can stand in for any of them.
+
+Every input is tied low, but the flop's reset, which is tied high so that
+the flop is out of reset. The flop's clock, data, scan data and scan enable
+are therefore all low. A tie drives at most 8 pins within 10 um, the limits
+of the shared macro ties. The outputs are open. The combinational spares,
+the ties and the tie nets are dont_touch, so that no repair resizes,
+buffers or rejoins them. The flop is not, because the clock tree builder
+stops on a dont_touch flop.
+
+The spare flops are on no scan chain and no clock tree. The stitching
+leaves them out, and their tied clock pins are no sink of any tree. A spare
+flop that a metal-only change takes into use stays off the chains, so that
+the chain lengths and the scan shift check of the released block hold. Its
+register is then not scan tested.
+
+Every logic cell of a level lies within 150 um of a group, as the Manhattan
+distance from the cell's centre to the outline of the group's cells. Fill,
+antenna diodes and the macros are not logic cells. In the top one group
+lies within 100 um of each control pin of the converter (``en``,
+``gain[1:0]``), which the converter interface drives.
+
+The groups are placed right after global placement, so that they find the
+logic they serve, and are held in place while the repairs and legalization
+move the other cells around them. A group takes two rows, 30.72 um wide and
+7.56 um high. Groups are kept 20 um from every signal pin of a port or
+macro. This keeps them off the port buffers, the lane pins in the channels
+and the rows in front of the SRAM pins, but it still lets a group into the
+40 um gap between two stacked SRAMs beside the lower one's pinless edge,
+where the logic can reach no other group. The placement covers every place
+where a cell can go near the logic, and not only the cells of the moment,
+because the scan ports, the clock trees and the repairs add cells later.
+It samples the centre lines of the rows every 10 um, within 40 um of a
+cell, of a signal pin of a port or macro, or of the line from a port to the
+nearest pin of its net, and brings every sample within 140 um of a group.
+The centre of any cell there is then within 145 um, 5 um inside the rule.
+
+The groups are first put on a checkerboard of 140 um pitch. On a whole
+checkerboard every point lies within one pitch of a group's centre, which is
+140 - (30.72 + 7.56) / 2 = 121 um from its outline. Points over a macro or
+a placement blockage are skipped, and so are points with no sample within
+reach. The macros break the board, so the samples still out of reach are
+taken west to east, and each gets the group that brings the most of the
+samples around it within reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare area (um2)
+     - Farthest logic cell, routed (um)
+   * - ``aphid_lane``
+     - 34
+     - 578
+     - 7,526
+     - 140.8
+   * - ``aphid_ssp``
+     - 95
+     - 1,615
+     - 21,029
+     - 139.4
+
+In the lane the spares raise the placed utilization from 54.0% to 54.5%,
+within the 2% that the floorplan allows, so the outline is unchanged. The
+top's group at the converter lies 33.3 um from its farthest control pin.
+The four lanes and the top hold 231 groups. ``make check-spares`` holds both
+routed levels to these rules and writes each level's groups with their
+outlines into its build folder (``spares.rst``).
+
 Size
 ----
 
