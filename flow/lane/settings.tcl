@@ -33,6 +33,11 @@ set synchronizer_first_stage {*.stage1\[*}
 set scan_chain_count 4
 set scan_port_buffer sg13g2_buf_1
 
+# The clock feedthroughs of the four lanes lie in series ahead of the last
+# lane, so their port buffer keeps one size. Left free, a later sizing pass
+# took it down to sg13g2_buf_2, which added 0.11 ns a lane to the top's tree.
+set feedthrough_buffer sg13g2_buf_8
+
 # Timing views are characterized at the clock pin slew that the top's lane
 # feed buffer delivers, so that their data arcs hold at the top. The top's
 # clock tree checks each lane pin against these figures.
