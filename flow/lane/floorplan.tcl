@@ -37,7 +37,11 @@ set placed_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
 set rows [expr {round(($die_height_target - 2 * $core_margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
+set core_width_sized [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
+if {$core_width_sized > $core_width_frozen} {
+    error [format "floorplan: the cells need a core %.2f um wide, over the frozen %.2f" $core_width_sized $core_width_frozen]
+}
+set core_width $core_width_frozen
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2, plus %.0f um2 for %d scan flops" $cell_area $scan_growth $flops]
@@ -45,8 +49,8 @@ puts [format "floorplan: macros %.0f um2" $macro_area]
 puts [format "floorplan: placed cells (%.0f + %.0f) x %.2f = %.0f um2" \
     $cell_area $scan_growth [expr {1 + $repair_growth}] $placed_area]
 puts [format "floorplan: core (%.0f + %.0f) / %.2f = %.0f um2" $placed_area $macro_area $utilization $core_area]
-puts [format "floorplan: core height %d rows of %.2f = %.2f um, width %.0f / %.2f = %.2f um" \
-    $rows $row_height $core_height $core_area $core_height $core_width]
+puts [format "floorplan: core height %d rows of %.2f = %.2f um, width %.0f / %.2f = %.2f um, frozen at %.2f um" \
+    $rows $row_height $core_height $core_area $core_height $core_width_sized $core_width]
 puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site $site \

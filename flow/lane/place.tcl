@@ -50,12 +50,15 @@ puts "place: [llength $read_registers] read registers at their SRAM pins"
 # global placement, then repair and legalize
 global_placement -timing_driven -density $place_density
 
-# The feedthrough's port buffer, now straight behind its input, keeps its size.
+# The feedthrough's port buffer, now straight behind its input, keeps its
+# size, and no repair buffers its input.
 set feed_net [[[ord::get_db_block] findBTerm clk_thru_out] getNet]
 foreach pin [$feed_net getITerms] {
     if {[$pin isOutputSignal]} {
-        replace_cell [[$pin getInst] getName] $feedthrough_buffer
-        set_dont_touch [[$pin getInst] getName]
+        set feed [$pin getInst]
+        replace_cell [$feed getName] $feedthrough_buffer
+        set_dont_touch [$feed getName]
+        set_dont_touch [get_nets [[[$feed findITerm A] getNet] getName]]
     }
 }
 foreach register $read_registers {

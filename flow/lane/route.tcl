@@ -28,7 +28,11 @@ foreach port [$block getBTerms] {
     set diode [odb::dbInst_create $block $antenna_master "port_antenna_$diodes"]
     $diode setLocation $x $pin_y
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$port getNet]
+    set net [$port getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     incr diodes
 }
 puts "route: $diodes diodes at the input pins"

@@ -11,6 +11,9 @@ set utilization_tolerance 0.02
 # first placements, so the core is sized for the cells after that growth.
 set repair_growth 0.05
 set die_height_target 1450.0
+# The outline was fixed at RTL freeze and every later release keeps it, so
+# the sizing below only has to fit within this core width.
+set core_width_frozen 899.52
 set core_margin_x 5.28
 set core_margin_y 7.56
 set macro_halo 10.0
