@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """List the register bits of two references written from the RTL, one of the
-design and one of release 1.1, pair them by name, and hold the bits that do
-not pair to the list of registers that differ by design. References are
-compared rather than netlists, since synthesis drops register bits that
-nothing reads (the unused bits of the delay-line read registers)."""
+design and one of release 1.1, and pair them by name. A bit that does not
+pair, or that pairs but lies in no proof of its level (inside a box or
+behind an output that the proof leaves out), must be on the list of
+registers that differ by design. References are compared rather than
+netlists, since synthesis drops register bits that nothing reads (the unused
+bits of the delay-line read registers)."""
 
 import argparse
 import fnmatch
@@ -20,13 +22,21 @@ BIT = re.compile(r"^(.*)\[(\d+)\]$")
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", required=True, help="reference of the RTL under check")
-    parser.add_argument("--release", required=True, help="reference of release 1.1's RTL")
-    parser.add_argument("--by-design", required=True, help="registers that differ by design, with reasons")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--pairing", required=True,
-                        help="gets 'paired' when both RTLs hold the same registers, else 'free'")
-    parser.add_argument("--level", required=True)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    pairing = commands.add_parser("pairing", help="whether one proof's two references hold the same registers")
+    pairing.add_argument("--design", required=True, help="reference of the RTL's unit")
+    pairing.add_argument("--release", required=True, help="reference of release 1.1's unit")
+    pairing.add_argument("--out", required=True, help="gets 'paired' when both hold the same registers, else 'free'")
+
+    check = commands.add_parser("check", help="hold a level's registers to its proofs and to the list")
+    check.add_argument("--design", required=True, help="reference of the RTL's level")
+    check.add_argument("--release", required=True, help="reference of release 1.1's level")
+    check.add_argument("--proof", action="append", default=[], metavar="NAME=INSTANCE=REFERENCE",
+                       help="a proof of the level: its reference of the RTL and the unit's instance, . for the level")
+    check.add_argument("--by-design", required=True, help="registers that differ by design, with reasons")
+    check.add_argument("--level", required=True)
+    check.add_argument("--out", required=True)
     return parser.parse_args()
 
 
@@ -98,21 +108,54 @@ def read_listed(path, level):
     return listed
 
 
-def main():
-    arguments = parse_arguments()
-    with open(arguments.pairing, "w") as pairing:
-        pairing.write("free\n")
+def write_pairing(arguments):
+    design = reference_bits(arguments.design)
+    release = reference_bits(arguments.release)
+    with open(arguments.out, "w") as pairing:
+        pairing.write("paired\n" if design == release else "free\n")
+    return 0
+
+
+def proof_bits(proofs, design):
+    covered = {}
+    problems = []
+    for proof in proofs:
+        parts = proof.split("=", 2)
+        if len(parts) != 3:
+            sys.exit("registers.py: --proof %s is not NAME=INSTANCE=REFERENCE" % proof)
+        name, instance, path = parts
+        bits = reference_bits(path)
+        if not bits:
+            sys.exit("registers.py: no register read from the reference of proof %s" % name)
+        if instance != ".":
+            bits = set("%s.%s" % (instance, bit) for bit in bits)
+        stray = bits - design
+        if stray:
+            problems.append("proof %s holds %d bits that the level lacks, such as %s" %
+                            (name, len(stray), sorted(stray)[0]))
+        covered[name] = bits & design
+    return covered, problems
+
+
+def check(arguments):
     design = reference_bits(arguments.design)
     release = reference_bits(arguments.release)
     if not design or not release:
         sys.exit("registers.py: no register read from the %s" % ("design" if not design else "release"))
+    covered, problems = proof_bits(arguments.proof, design)
+    proven = set().union(*covered.values()) if covered else set()
     listed = read_listed(arguments.by_design, arguments.level)
     used = set()
     unlisted = []
 
     lines = ["%s: %d register bits of the RTL and %d of release 1.1, %d paired by name" %
              (arguments.level, len(design), len(release), len(design & release))]
-    for title, bits in (("only in the RTL", design - release), ("only in release 1.1", release - design)):
+    for name in sorted(covered):
+        lines.append("proof %s: %d bits of the RTL" % (name, len(covered[name])))
+    groups = (("only in the RTL", design - release),
+              ("only in release 1.1", release - design),
+              ("paired by name, outside every proof", (design & release) - proven))
+    for title, bits in groups:
         registers = grouped(bits)
         lines.append("%s: %d registers, %d bits" % (title, len(registers), len(bits)))
         for register in sorted(registers):
@@ -126,23 +169,38 @@ def main():
                 unlisted.append(register)
                 reason = "NOT LISTED"
             lines.append("  %s (%d bits): %s" % (register, len(registers[register]), reason))
-    stale = [pattern for pattern, text in listed if pattern not in used]
+
+    # a listed register that a proof holds and that pairs by name is proven to correspond
+    proven_registers = grouped((design & release) & proven)
+    contradicted = []
+    for pattern, text in listed:
+        matches = [register for register in proven_registers if fnmatch.fnmatchcase(register, pattern)]
+        if matches:
+            contradicted.append(pattern)
+            lines.append("listed, but a proof holds %s and %d more" % (sorted(matches)[0], len(matches) - 1))
+    stale = [pattern for pattern, text in listed if pattern not in used and pattern not in contradicted]
     for pattern in stale:
         lines.append("listed, but no register of that name differs: %s" % pattern)
+    lines += problems
 
-    if unlisted or stale:
-        lines.append("registers: FAIL, %d registers differ without a listed reason, %d listed entries match nothing" %
-                     (len(unlisted), len(stale)))
+    if unlisted or stale or contradicted or problems:
+        lines.append("registers: FAIL, %d registers differ without a listed reason, %d listed entries match nothing, "
+                     "%d listed entries name proven registers, %d proofs do not fit the level" %
+                     (len(unlisted), len(stale), len(contradicted), len(problems)))
     else:
         lines.append("registers: PASS")
-    if design == release:
-        with open(arguments.pairing, "w") as pairing:
-            pairing.write("paired\n")
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as out:
         out.write(text)
     sys.stdout.write(text)
-    return 1 if unlisted or stale else 0
+    return 1 if unlisted or stale or contradicted or problems else 0
+
+
+def main():
+    arguments = parse_arguments()
+    if arguments.command == "pairing":
+        return write_pairing(arguments)
+    return check(arguments)
 
 
 if __name__ == "__main__":
