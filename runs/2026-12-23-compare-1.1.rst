@@ -156,3 +156,163 @@ changed envelope shift alters a range byte only where the envelope is large
 enough. The top's equivalence leaves glitches on clocks and resets unchecked,
 as every check with two clocks does, and the lanes' equivalence is
 inside the lane only.
+
+At the gated RTL
+----------------
+
+Commit ``173e126`` puts clock gates on registers that hold between loads,
+and ``d878992`` compares a result chain's data only in cycles with valid. The
+runs below were made at ``c9fb73b`` on that RTL.
+
+The proofs of both whole levels, as made at ``eca76ef``, then failed. The
+lane's register list found
+three ``read_done`` registers that release 1.1 lacks, and with the registers
+paired by the checker the lane was not equivalent at ``rese_out_data[15]``,
+which is expected because a chain data register now holds its word while
+valid is low. The top gave no answer within 748 seconds. A trial with the
+SRAM wrappers as boxes still gave none (689 seconds), and its open points
+were the 32 bits of the canceller's ``kern_read_data``. An SRAM's output
+register differs as well once its macro is a box, because only the macro
+guarantees that its output changes on a read alone.
+
+Units
+~~~~~
+
+Equivalence is now proved unit by unit. A unit is a level, or one module of
+it, with the same modules as black boxes in both RTLs. An output that differs
+by design is left out of the unit in both RTLs, which also removes every
+register that only that output reads. Each unit is proved in both directions
+(the reference of ``rtl/`` against a synthesis of release 1.1, and the
+reference of release 1.1 against a synthesis of ``rtl/``). The checker first
+pairs registers one to one where both references hold the same registers,
+and pairs them itself when that gives no answer. A proof with registers
+paired by the checker shows that every power-up state of the synthesized
+design acts as some power-up state of the reference at every compared output
+and box pin, so the two directions together make the claim symmetric. A box is compared at its pins. The SRAM
+wrappers of ``rtl/`` have two inputs more than release 1.1's (``rst_n`` and
+``scan_en``), and these are taken off the ``rtl/`` side before the proof, so
+both designs hold one box with release 1.1's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Boxes in both RTLs
+     - Left out
+     - Register bits proved
+     - Proof, both directions
+   * - ``aphid_lane``
+     - ``lane_link``, ``lane_ddc``, two ``sram_sp_512x64``, ``sram_sp_512x32``
+     - none
+     - 1,102
+     - equivalent with registers paired by the checker, clock gates as enables
+   * - ``lane_ddc`` (``u_ddc``)
+     - none
+     - none
+     - 1,114
+     - equivalent register by register
+   * - ``lane_link`` (``u_link``)
+     - none
+     - ``rese_out_data``, ``resw_out_data``
+     - 27
+     - equivalent register by register
+   * - ``aphid_ssp``
+     - four ``aphid_lane``, ``rx_converter``, ``canceller``, two ``sram_sp_512x64``
+     - none
+     - 1,885
+     - equivalent with registers paired by the checker, clock gates as enables
+   * - ``canceller`` (``u_canceller``)
+     - ``sram_sp_512x32``, two ``sram_dp_256x32``
+     - ``kern_read_data``
+     - 3,335
+     - equivalent register by register
+
+The checker names in each pass what it assumes. Every pass assumes that the
+reference's controls need not be checked for their form or for logic that
+cancels, except the top's, which instead leaves glitches on clocks and
+resets unchecked, as a check with two clocks must. The proofs with registers
+paired by the checker also assume that the reference may power up in
+whatever state serves, and let a library clock gate stand for the enable of
+its flip-flops. The register-by-register proofs hold from the first cycle and
+assume nothing more. The checker's own pass lines are kept with the log
+excerpts in ``tools/``.
+
+Registers outside the proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register bit of each level's whole reference must lie in a proof, or be
+listed with its reason in ``tests/compare/registers_by_design.txt``. A bit
+whose name only one RTL has must be listed in any case. The check also fails
+on an entry that names a proven register or matches nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bits, ``rtl/`` and 1.1
+     - In a proof
+     - Listed
+   * - ``aphid_lane``
+     - 2,726 and 2,723
+     - 2,243
+     - 3 ``read_done``, 160 SRAM ``read_data``, 320 chain data
+   * - ``aphid_ssp``, lanes and converter as boxes
+     - 5,484 and 5,479
+     - 5,220
+     - 5 ``read_done``, 224 SRAM ``read_data``, 32 ``kern_read_data``, 3 ``ring_read``
+
+The check found two entries beyond those expected. ``kern_read_data`` loads
+only with an answer and in the cycle after it, while release 1.1 clears it in
+every other cycle. After a reset of one cycle during an answer it therefore
+keeps the answer, and a trial proof of the canceller that named the reset
+found the two RTLs not equivalent at ``kern_read_data[16]`` (688 seconds).
+The centre node takes the word only with ``kern_done``, when both RTLs have
+just loaded it, so the ring sees no difference, and the specification's
+reset is 32 cycles long. ``ring_read`` is unchanged, but it feeds only ``kern_read_data``
+and leaves the canceller's proof with it.
+
+``make equiv-1.1`` passes both levels in 2 minutes 15 seconds on two threads,
+most of it in references and syntheses. The longest proof is the lane's, 20
+seconds with release 1.1 synthesized and 12 with ``rtl/`` synthesized, after
+7 seconds each in which registers paired one to one gave no answer.
+
+Planted late enable
+~~~~~~~~~~~~~~~~~~~
+
+With only the SRAM wrappers and the link as boxes, the lane proof of the
+mutant gave no answer (649 seconds with release 1.1 synthesized, 82 with the
+mutant synthesized), because the difference lies many frames deep behind a
+ring write. The down-converter is therefore its own unit. ``make
+equiv-1.1-fault`` (20 seconds) now requires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - register list of the mutant's lane
+     - fails, ``u_ddc.freq_written (32 bits): NOT LISTED``
+   * - proof of the mutant's ``lane_ddc``, both directions
+     - not equivalent (exit 1), at ``sample_word[36]`` in frame 30, in 5 and
+       4 seconds
+   * - register list of the unchanged lane without the entry of
+       ``u_link.rese_out_data``
+     - fails, ``u_link.rese_out_data (80 bits): NOT LISTED``
+
+``make -j2 compare-1.1 compare-fault`` took 5 minutes 21 seconds. All 23
+comparison runs pass with no mismatch, with the same cycle counts as at
+``eca76ef``. On the mutant the sweeps catch the late enable as before (178
+mismatches in each lane sweep, 491,284 in the top's), and every bench case
+and every locked bench alone still miss it.
+
+What the proofs do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The listed registers are covered only by the cycle-by-cycle comparison: the
+chain data where valid is high, the SRAM output registers through the
+macro's model, and the kernel answer through the centre node. The top's
+proof takes the lanes' chain data and the canceller's kernel answer as free
+box outputs, so it does not show that the canceller ignores chain data while
+valid is low. Each SRAM wrapper's connection to its macro lies inside a box
+and is not proved, and neither are the ``rst_n`` and ``scan_en`` pins of the
+wrappers, which release 1.1 lacks.

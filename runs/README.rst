@@ -591,4 +591,5 @@ Records
   levels' sign-off and the release run (runs 15 to 20)
 - ``2026-12-23-compare-1.1.rst``: the RTL against release 1.1, cycle by
   cycle in every bench case and a sweep of ring writes over the frame, the
-  equivalence of both levels, and the planted late enable
+  equivalence of both levels, and the planted late enable; at the gated RTL,
+  the equivalence unit by unit and the registers outside the proofs
