@@ -27,3 +27,23 @@ run_layout_script = $(LAYOUT_SCRIPT_RUNNER) -log $(2) $(1)
 # $(call simulate_compare,TOP,FILES,PLUSARGS)
 COMPARE_THREADS ?= 1
 simulate_compare = $(call simulate_four_state,$(1),--threads $(COMPARE_THREADS) --build-threads $(COMPARE_THREADS) $(2),$(3))
+
+# RTL run of a bench on at most four threads: $(call simulate_rtl,TOP,FILES,PLUSARGS)
+simulate_rtl = $(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify +define+FUNCTIONAL $(2) $(3)
+
+# Netlist bench built with a harness of the Verilator interface, which opens and closes the
+# activity trace at the window's times: $(call build_window_run,TOP,DIR,FILES)
+# The sim command's own activity file can only start at a time and runs to the end of the run,
+# and a VPI counter on every net kept the netlist run from ending within 18 minutes, so this
+# build runs the window. It runs on one thread. Nets that start with an underscore are traced
+# too, because most of the netlist's nets are named so.
+build_window_run = $(SIM) verilate --exe --build --timing --trace-saif --trace-underscore -j 4 --prefix Vbench \
+    -Mdir $(2) --top $(1) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style $(3)
+
+# power of both levels in one timer session, on at most four threads:
+# $(call measure_power,SCRIPT,LOG,TIMEOUT_S)
+# As in time_flat, a SPEF that names what the netlist lacks or that was written for another
+# design fails the session, which the tool only warns of.
+POWER_TIMER := laypnr -no_init -no_splash -threads 4 -exit
+measure_power = { timeout $(3) $(POWER_TIMER) -log $(2) $(1) > /dev/null; status=$$?; \
+    ! grep -H -m 5 -E 'STA-(03(49|51|54|61|63|66)|16(47|50|54)|9785)' $(2) && test $$status -eq 0; }
