@@ -342,5 +342,8 @@ simulation), `make count-sample-registers` (two registers from every
 converter pin to every lane's down-converter input), `make scan-shift-lane
 scan-shift-top` (scan shift through every chain), `make check-top-layout`,
 `make flat-timing`, `make measure-clocks`, `make check-lane-antenna`,
-`make check-handoff-views`, `make check-handoff-sdc`, `make cell-classes`
-and `make pin-table`.
+`make check-handoff-views`, `make check-handoff-sdc`, `make cell-classes`,
+`make pin-table`, and `make flat-power` (the whole block's power at the
+top's workload, from one netlist run with the lanes' cells in, by group and
+by unit; `make flat-power-fault` shows it refusing a lane without
+parasitics or activity).
