@@ -90,16 +90,17 @@ flat_power_session = (mkdir -p $(1) && export FLAT_POWER_OUT=$(1) FLAT_POWER_TOP
 
 figure_of = $$(awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 }' $(FLAT_POWER_FIGURES))
 
-define flat_power_inputs_present
-	@for file in $(FLAT_POWER_TOP_NETLIST) $(FLAT_POWER_LANE_NETLIST) $(FLAT_POWER_TOP_SPEF) $(FLAT_POWER_LANE_SPEFS) $(FLAT_POWER_FIGURES); do \
+# the inputs are looked for before the netlist run, which takes minutes
+.PHONY: flat-power-inputs
+flat-power-inputs:
+	@for file in $(FLAT_POWER_TOP_NETLIST) $(FLAT_POWER_LANE_NETLIST) $(FLAT_POWER_TOP_SPEF) \
+	        $(filter-out none,$(FLAT_POWER_LANE_SPEFS)) $(FLAT_POWER_FIGURES); do \
 	    test -f $$file || { echo "flat-power: $$file is missing"; exit 1; }; \
 	done
-endef
 
-flat-power: $(FLAT_POWER_OUT)/activity.saif
-	$(flat_power_inputs_present)
+flat-power: flat-power-inputs $(FLAT_POWER_OUT)/activity.saif
 	@rm -f $(FLAT_POWER_OUT)/power.rpt $(FLAT_POWER_OUT)/flat_power.rpt
-	@$(call flat_power_session,$(FLAT_POWER_OUT),$(FLAT_POWER_LANE_SPEFS),$<) || \
+	@$(call flat_power_session,$(FLAT_POWER_OUT),$(FLAT_POWER_LANE_SPEFS),$(FLAT_POWER_OUT)/activity.saif) || \
 	    { cat $(FLAT_POWER_OUT)/power.rpt 2>/dev/null || tail -n 5 $(FLAT_POWER_OUT)/session.log; \
 	      echo "flat-power: the measurement refused its inputs"; exit 1; }
 	@{ cat $(FLAT_POWER_OUT)/window.txt; sed -n 's/^window activity: the run ended at \([0-9.]*\) ns$$/run_end_ns \1/p' \
@@ -113,20 +114,19 @@ flat-power: $(FLAT_POWER_OUT)/activity.saif
 # without its parasitics, and when the activity of u_lane1 is left out, and
 # name that lane each time.
 FLAT_POWER_FAULT_OUT := $(FLAT_POWER_OUT)/fault
-flat-power-fault: $(FLAT_POWER_OUT)/activity.saif
-	$(flat_power_inputs_present)
+flat-power-fault: flat-power-inputs $(FLAT_POWER_OUT)/activity.saif
 	@mkdir -p $(FLAT_POWER_FAULT_OUT)
 	@rm -f $(FLAT_POWER_FAULT_OUT)/*/power.rpt
 	@lane_spef=$(word 1,$(FLAT_POWER_LANE_SPEFS)); \
-	if $(call flat_power_session,$(FLAT_POWER_FAULT_OUT)/parasitics,$$lane_spef $$lane_spef none $$lane_spef,$<); then \
+	if $(call flat_power_session,$(FLAT_POWER_FAULT_OUT)/parasitics,$$lane_spef $$lane_spef none $$lane_spef,$(FLAT_POWER_OUT)/activity.saif); then \
 	    echo "flat-power-fault: u_lane2 without parasitics was measured"; exit 1; \
 	fi
 	@tail -n 1 $(FLAT_POWER_FAULT_OUT)/parasitics/power.rpt
 	@grep -q '^fails:.*u_lane2: [0-9.]*% of its drivers lack parasitics' $(FLAT_POWER_FAULT_OUT)/parasitics/power.rpt || \
 	    { echo "flat-power-fault: the run failed, but not on the parasitics of u_lane2"; exit 1; }
-	awk '/^\(INSTANCE u_lane1$$/ { skip = 1; next } skip && /^\)$$/ { skip = 0; next } !skip' $< \
+	awk '/^\(INSTANCE u_lane1$$/ { skip = 1; next } skip && /^\)$$/ { skip = 0; next } !skip' $(FLAT_POWER_OUT)/activity.saif \
 	    > $(FLAT_POWER_FAULT_OUT)/without_u_lane1.saif
-	@test $$(wc -l < $(FLAT_POWER_FAULT_OUT)/without_u_lane1.saif) -lt $$(wc -l < $<) || \
+	@test $$(wc -l < $(FLAT_POWER_FAULT_OUT)/without_u_lane1.saif) -lt $$(wc -l < $(FLAT_POWER_OUT)/activity.saif) || \
 	    { echo "flat-power-fault: the activity of u_lane1 was not taken out"; exit 1; }
 	@if $(call flat_power_session,$(FLAT_POWER_FAULT_OUT)/activity,$(FLAT_POWER_LANE_SPEFS),$(FLAT_POWER_FAULT_OUT)/without_u_lane1.saif); then \
 	    echo "flat-power-fault: u_lane1 without activity was measured"; exit 1; \
