@@ -593,3 +593,5 @@ Records
   cycle in every bench case and a sweep of ring writes over the frame, the
   equivalence of both levels, and the planted late enable; at the gated RTL,
   the equivalence unit by unit and the registers outside the proofs
+- ``2026-12-24-flat-power.rst``: the whole block's power at the top's
+  workload on release 1.1, by group and by unit, against sign-off
