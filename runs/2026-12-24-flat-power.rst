@@ -375,7 +375,9 @@ On the machine of this run, with other work beside it, the whole target
 took 9 minutes 3 seconds: the cell models and the netlist build 25 s, the
 RTL run 7 s, the netlist run 8 minutes 6 s on one thread, the SAIF 10 s,
 the timer session 30 s (15 s of it after reading) and the report 13 s.
-``make flat-power-fault`` took 50 s.
+``make flat-power-fault`` took 50 s. A second run of both targets from an
+empty output folder took 9 minutes 40 seconds and wrote the same report
+byte for byte.
 
 Open
 ----

@@ -57,8 +57,8 @@ $(FLAT_POWER_OUT)/gate/Vbench: $(FLAT_POWER_GATE) scripts/window_activity.cpp
 	$(call build_window_run,aphid_ssp_tb,$(@D),$^) > $(FLAT_POWER_OUT)/gate_build.log 2>&1 || \
 	    { tail -n 20 $(FLAT_POWER_OUT)/gate_build.log; exit 1; }
 
-# one netlist run of the workload, with the nets' activity over the window
-# alone; its own figures must equal the RTL run's
+# one netlist run of the workload with the nets' activity over the window
+# alone, whose own figures must equal the RTL run's
 $(FLAT_POWER_OUT)/window_nets.saif: $(FLAT_POWER_OUT)/gate/Vbench $(FLAT_POWER_OUT)/window.txt
 	timeout $(FLAT_POWER_RUN_TIMEOUT_S) $< +test=workload \
 	    +activity_from_ns=$$(awk '$$1 == "measure_start_ns" { print $$2 }' $(@D)/window.txt) \
