@@ -278,9 +278,11 @@ until the end of the frame, and decides index ``m = n - 16`` of every stream.
    lag ``L`` from -16 to +16, for both sides: ``r_t[m+L] = sat(r_t[m+L] -
    sum over s != t of kp(K(s -> t, L), a_s), 20)``, where ``r_t[m+16]`` is the
    input register and the others are memory words. Each product is rounded
-   on its own and the sum is exact. The pass reads every kernel word of the
-   frame once (396 reads) and makes 264 read-modify-writes, whatever the
-   number of detections. While the canceller is stopped the pass reads no
+   on its own and the sum is exact. The pass reads the kernel word of a source lane
+   only when that lane has a nonzero amplitude on either side (at most 396
+   reads), since the product of a zero amplitude is zero whatever the
+   kernel, and makes 264 read-modify-writes, whatever the number of
+   detections. While the canceller is stopped the pass reads no
    kernel and writes every word back unchanged.
 5. **Output.** Index ``n - 32`` (slot ``n mod 32``) is now final. Its envelope
    ``e`` gives the byte ``min(255, e >> S_env)`` of each stream for the

@@ -16,7 +16,8 @@ module canc_decide (
   input  logic [1:0]  commit_lane,
   input  logic [87:0] threshold,
   input  logic [2:0]  operand_select,
-  output logic [39:0] operand
+  output logic [39:0] operand,
+  output logic [3:0]  amplitude_set
 );
 
   // correction slots: 0-2 C(0->1..3), 3-4 C(1->2), C(1->3) with lane 0 clear,
@@ -119,6 +120,7 @@ module canc_decide (
     end
 
     assign residual[lane] = stored;
+    assign amplitude_set[lane] = |stored;
   end
 
   always_ff @(posedge clk) begin

@@ -116,6 +116,9 @@ module canceller (
   logic [43:0]  product_starboard;
 
   logic         pass_active;
+  logic         source_detected;
+  logic [3:0]   amplitude_set_port;
+  logic [3:0]   amplitude_set_starboard;
   logic [1:0]   pass_index;
   logic [5:0]   pass_lag;
   logic [1:0]   pass_target;
@@ -273,7 +276,10 @@ module canceller (
 
   // kernel memory port
   assign ring_accept = kern_request & ~clearing & ~cfg_run & ~run_copy;
-  assign engine_kernel_read = busy & run_copy & (((step >= 9'd3) & (step <= 9'd13)) | pass_active);
+  // A pass product with a source amplitude of zero on both sides is zero
+  // whatever the kernel, so that kernel word is not read.
+  assign source_detected = amplitude_set_port[pass_source] | amplitude_set_starboard[pass_source];
+  assign engine_kernel_read = busy & run_copy & (((step >= 9'd3) & (step <= 9'd13)) | (pass_active & source_detected));
 
   // lag-0 kernels of the candidates, then the pass
   always_comb begin
@@ -616,7 +622,8 @@ module canceller (
     .commit_lane      (commit_lane),
     .threshold        (threshold_port),
     .operand_select   (operand_select),
-    .operand          (operand_port)
+    .operand          (operand_port),
+    .amplitude_set    (amplitude_set_port)
   );
 
   canc_decide u_decide_starboard (
@@ -637,7 +644,8 @@ module canceller (
     .commit_lane      (commit_lane),
     .threshold        (threshold_starboard),
     .operand_select   (operand_select),
-    .operand          (operand_starboard)
+    .operand          (operand_starboard),
+    .amplitude_set    (amplitude_set_starboard)
   );
 
   canc_cmul u_cmul_port (
