@@ -235,18 +235,19 @@ foreach segments $chains {
 foreach name [list $scan_ring_in scan_en scan_mode] {
     set net [port_net $name]
     set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set_dont_touch [[[lindex $loads 0] getInst] getName]
-        continue
-    }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     lassign [center [[$block findBTerm $name] getBBox]] pin_x pin_y
     set x [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] + 2 * $dbu : [$core xMax] - 4 * $dbu}]
     insert_buffer -buffer_cell $scan_port_buffer -net $name -buffer_name scan_port -net_name scan_port \
         -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
 }
 
-# A later repair removed the ring chain's port buffer once, so they are held.
-set_dont_touch [get_cells scan_port*]
+# A later repair removed the ring chain's port buffer once, so it is held.
+foreach pin [[port_net $scan_ring_in] getITerms] {
+    if {[$pin isInputSignal]} {
+        set_dont_touch [get_cells [[$pin getInst] getName]]
+    }
+}
 
 # Scan enable and mode reach registers in the lanes, which the clock can
 # reach up to 0.06 ns after the top's mean at the fast corner, so a control
