@@ -198,6 +198,7 @@ include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
 include scripts/flat_timing.mk
 include scripts/flat_power.mk
+include scripts/release_checks.mk
 include scripts/cell_classes.mk
 include scripts/spares.mk
 include scripts/pin_table.mk

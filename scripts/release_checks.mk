@@ -1,0 +1,50 @@
+# drop-in and power checks of release 2.0 against release 1.1
+
+.PHONY: check-abstract check-abstract-fault check-flat-power check-flat-power-fault
+
+# The abstract of release 1.1 is kept in views/release_1.1, and the check
+# refuses it unless it carries that release's SHA-256.
+RELEASE_ABSTRACT := views/release_1.1/aphid_ssp.lef
+
+check-abstract: $(TOP_ABSTRACT)
+	python3 scripts/check_abstract.py --abstract $(TOP_ABSTRACT) --release $(RELEASE_ABSTRACT)
+
+# one pin moved by a track, and two pins swapped, must each fail
+check-abstract-fault: $(TOP_ABSTRACT)
+	@mkdir -p $(BUILD)/abstract_fault
+	awk '/^  PIN clk$$/ { moved = 1 } moved && /RECT/ && !done { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1 } 1' \
+	    $(TOP_ABSTRACT) > $(BUILD)/abstract_fault/moved.lef
+	@if python3 scripts/check_abstract.py --abstract $(BUILD)/abstract_fault/moved.lef --release $(RELEASE_ABSTRACT); then \
+	    echo "check-abstract-fault: a moved pin passed"; exit 1; fi
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    names = re.findall(r"^  PIN (\S+)$$", text, re.M); a, b = names[0], names[1]; \
+	    text = text.replace("PIN " + a + "\n", "PIN @@\n").replace("PIN " + b + "\n", "PIN " + a + "\n").replace("PIN @@\n", "PIN " + b + "\n"); \
+	    open(sys.argv[2], "w").write(text)' $(TOP_ABSTRACT) $(BUILD)/abstract_fault/swapped.lef
+	@if python3 scripts/check_abstract.py --abstract $(BUILD)/abstract_fault/swapped.lef --release $(RELEASE_ABSTRACT); then \
+	    echo "check-abstract-fault: two swapped pins passed"; exit 1; fi
+	@echo "check-abstract-fault: the moved and the swapped pin were both refused"
+
+# Release 2.0 must take at most 90% of release 1.1's flat power at the
+# workload. Release 1.1 measured 150.334 mW (flat power record, at 52a75dc).
+FLAT_POWER_BASELINE_MW ?= 150.334
+FLAT_POWER_SHARE ?= 0.90
+
+flat_power_verdict = awk -v base=$(2) -v share=$(FLAT_POWER_SHARE) \
+    '$$1 == "block" && $$2 ~ /^[0-9.]+$$/ { found = 1; measured = $$2 } \
+     END { if (!found) { print "check-flat-power: no block figure in $(1)"; exit 1 } \
+           limit = base * share; \
+           printf "check-flat-power: %.3f mW against %.3f mW (%.1f%% of %.3f)\n", measured, limit, 100 * measured / base, base; \
+           exit !(measured <= limit) }' $(1)
+
+check-flat-power: flat-power
+	$(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power.rpt,$(FLAT_POWER_BASELINE_MW))
+
+# the same report against a baseline equal to itself must fail, and so must a report without its figure
+check-flat-power-fault: flat-power
+	@measured=$$(awk '$$1 == "block" { print $$2 }' $(FLAT_POWER_OUT)/flat_power.rpt); \
+	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power.rpt,$$measured); then \
+	    echo "check-flat-power-fault: a figure at 100% of its baseline passed"; exit 1; fi
+	@grep -v '^block' $(FLAT_POWER_OUT)/flat_power.rpt > $(FLAT_POWER_OUT)/flat_power_cut.rpt; \
+	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power_cut.rpt,$(FLAT_POWER_BASELINE_MW)); then \
+	    echo "check-flat-power-fault: a report without its figure passed"; exit 1; fi
+	@echo "check-flat-power-fault: both bad inputs were refused"
