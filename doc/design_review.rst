@@ -328,3 +328,104 @@ clean checkout of ``52a75dc`` (run 25), where every one passed.
      - The change's run record works through the metal-only option and its
        scan and timing consequences.
      - run record of release 1.1, section Metal-only option
+
+Release 2.0 change
+------------------
+
+The respin that cuts power at the workload and adds spare cells was
+reviewed by reading, before the change was made, from the requirements, the
+released specification, integration notes, run records, benches, test cases
+and sign-off configurations, and the planned change. Each row below is a
+fault of the plan that the review showed, with the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The top's sign-off power counts each lane at the power of the lane's
+       own sustained run (4 x 35.91 of 175.6 mW). That run drives new random
+       words onto both result chains, the configuration input and the
+       sample bus nearly every cycle, which the lanes in the top never see,
+       so gating the chain relays would cut the top's figure four times
+       over while the chip saves far less.
+     - serious
+     - The target is the whole block's flat power at the top's workload over
+       the throughput window, with every lane's cells and parasitics in and
+       activity from one netlist run of the top. A change is credited only
+       with its saving on that figure. Sign-off's figures of both levels are
+       reported beside it.
+     - ``make check-flat-power`` on 1.1 and 2.0 (flat power record); the
+       sign-off figures of both levels in the power record
+   * - P2
+     - Both power runs read generated case files that were not locked, so
+       regenerating them with less noise or fewer frames would lower the
+       power with no design change while the bench still passes.
+     - serious
+     - The test cases are locked with the bench, byte-equal to release
+       1.1's.
+     - sign-off ``lock`` of both levels
+   * - P3
+     - Nothing compared 2.0's function with 1.1's. The cases place every
+       ring write away from the load points and the mutant draw is sampled,
+       so an enable that takes a write one frame mark late would pass every
+       check.
+     - serious
+     - The RTL is compared with release 1.1's cycle by cycle at every
+       output port over every bench case and a sweep of ring writes over
+       all 512 cycles of the frame, and proved equivalent unit by unit where
+       the registers correspond. The registers that differ by design are
+       listed with their reasons. A planted late enable fails both.
+     - ``make compare-1.1 equiv-1.1`` and their failing runs
+       ``compare-fault`` and ``equiv-1.1-fault`` (comparison record)
+   * - P4
+     - A clean checkout of 1.0 or 1.1 beside the new lock fails its lock
+       check, so its ``make signoff`` stops before the top and ``make
+       handoff`` finds no parasitics.
+     - serious
+     - Old releases are rebuilt from their own commits in a clone with no
+       lock beside it, where the lock check is not applicable. The baseline
+       was measured on such a build of ``52a75dc``.
+     - the rebuild of release 1.1 (power record), which gave SIGNOFF PASS
+       on all three levels and both hand-off sets at the README's checksums
+   * - P5
+     - A check of spare placement and tie-offs does not show that a spare
+       can be used. A spare flop needs a clock leaf, whose fanout and
+       arrival are tight, and a used spare flop is on no scan chain.
+     - minor
+     - A trial metal-only change on a scratch copy of the routed 2.0 top
+       uses one spare gate and one spare flop on a clock leaf. The
+       specification states the scan rule for spare flops.
+     - ``make check-spares`` and its failing runs; the trial change's run
+       record
+   * - P6
+     - Synthesis is flat, so most cells carry generated names and a flop's
+       clock-pin power sits inside its internal power. A breakdown by unit
+       and group cannot be read straight from the power report.
+     - minor
+     - The attribution rule is stated, split figures are marked as
+       estimates, and each breakdown must sum to its total within 1%.
+     - the sum checks of ``make flat-power`` (flat power record)
+   * - P7
+     - If the lane's timing views carried internal power, the top's
+       sign-off would count each lane at that figure instead of the lane's
+       own run, which would change the top's figure silently.
+     - minor
+     - The lane's Liberty views carry no power (only the unit line). The
+       SoC's power figure is the flat one, given in the integration notes.
+     - the lane views of the build; integration notes, section Power at
+       the workload
+   * - P8
+     - A clock gate in an SRAM's clock branch delays that clock, and the
+       lane's SRAM input hold at fast depends on the SRAM clock arriving
+       early.
+     - minor
+     - No SRAM clock is gated. The new gates sit on the SRAM output
+       registers and other flops, and the SRAMs keep their enable pins.
+     - the lane's sign-off hold at both corners and the flat timing of both
+       levels

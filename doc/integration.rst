@@ -748,9 +748,26 @@ Releases
        fill cell, ten nets rerouted; pins, outline, clock
        tree and every other cell unchanged, lane unchanged
 
+   * - 2.0
+     - power at the workload and spare cells (sections Power at the
+       workload and Spare cells); the function is release 1.1's
+     - all, at both levels: new RTL, new placement, clock trees and routing
+       of the lane and the top, with the outlines, pins and pin order of
+       1.1
+
 Release 1.1 keeps the abstract of 1.0 byte for byte, and the lane's files
 and the converter's views are those of 1.0. The top's GDS, netlist, timing
 models, parasitics and constraints are new.
+
+Release 2.0 is a drop-in replacement for 1.1. Its outline, pins, pin order,
+supply pins and keep-out equal 1.1's, and its abstract differs from 1.1's
+only in the pins' antenna figures, which follow the routing inside
+(``make check-abstract``). The port budgets and the converter interface
+figures are unchanged. An integrator must take the new GDS, netlist,
+abstract, timing models, parasitics and resolved constraints, and time and
+check the SoC again with them, since every path inside the block and its
+clock latency are new. The floorplan, the pin connections, the supply
+connections and the software sequence stay as they are.
 
 Hand-off set
 ------------

@@ -109,6 +109,16 @@ proc figure {name value {note ""}} {
     puts "flat power: $text"
 }
 
+# An output with no load has no wire to annotate, such as a spare cell's or
+# an unused SRAM output, so only loaded drivers count.
+proc loaded {pin} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}
+}
+
 # parasitics by region, counted over the drivers that the report lists
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
@@ -119,6 +129,7 @@ set channel [open $out/unannotated_drivers.txt w]
 puts $channel $text
 close $channel
 set listed {}
+set unloaded {}
 foreach line [split $text \n] {
     set line [string trim $line]
     if {[regexp {^\S+/\S+$} $line] || [regexp {^[A-Za-z_]\S*$} $line]} {
@@ -126,12 +137,14 @@ foreach line [split $text \n] {
         if {![llength $pin]} {
             set pin [get_ports -quiet $line]
         }
-        if {[llength $pin]} {
+        if {[llength $pin] && ([get_ports -quiet $line] ne "" || [loaded $pin])} {
             dict incr listed [region $line]
+        } elseif {[llength $pin]} {
+            dict incr unloaded [region $line]
         }
     }
 }
-if {[tcl::mathop::+ 0 {*}[dict values $listed]] != $unannotated + $partial} {
+if {[tcl::mathop::+ 0 {*}[dict values $listed] {*}[dict values $unloaded]] != $unannotated + $partial} {
     error "flat power: [expr {$unannotated + $partial}] drivers lack parasitics, but the report names [tcl::mathop::+ 0 {*}[dict values $listed]]"
 }
 
@@ -150,7 +163,7 @@ foreach instance [sta::network_leaf_instances] {
         if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
         incr connected
         dict incr pins $where
-        if {[get_property $pin direction] eq "output"} {
+        if {[get_property $pin direction] eq "output" && [loaded $pin]} {
             dict incr drivers $where
         }
         if {[lindex [get_property $pin activity] 2] eq "saif"} {
