@@ -22,6 +22,45 @@ are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
 
+## Release 2.0 (in progress)
+
+Release 2.0 makes new base layers for both levels with two aims: the whole
+block's power at the workload falls by at least 10%, and both levels hold
+spare cells for later metal-only changes. The function stays release
+1.1's, and the block stays a drop-in replacement for it: outlines, pins,
+pin order, port budgets and the converter interface are unchanged.
+
+What changed and why:
+
+- Clock gates on every register that holds between loads, and on every
+  SRAM output register, which loads only after a read (specification,
+  section Clock gates). The flat measure showed the clock network at 27% of
+  the block and free-running flops at about 5 uW each.
+- The canceller reads a source lane's kernel word only when that lane has
+  a detection; the kernel memory took 2.9 mW for reads whose products were
+  zero.
+- The top's clock tree is built from `sg13g2_buf_4` and `sg13g2_buf_8`
+  (the tree builder had chosen `sg13g2_buf_16` leaves), and the lane's
+  clock feedthrough keeps its `sg13g2_buf_8`.
+- Spare groups in both levels, 34 in the lane and 95 in the top, with an
+  own check of their placement and ties (specification, section Spare
+  cells; integration notes).
+
+| Figure | Release 1.1 | Release 2.0 | Run |
+|---|---|---|---|
+| flat power at the workload window (own measure, `make check-flat-power`) | 150.334 mW | 134.093 mW, 89.2% (target at most 90%) | runs 30 and 37 |
+| lane sign-off power, sustained run | 35.914 mW | 30.801 mW | runs 29 and 36 |
+| lane sign-off | SIGNOFF PASS, setup +0.198, hold +0.041 ns | SIGNOFF PASS, setup +0.180, hold +0.062 ns | run 36, `d788af2` |
+| top sign-off | SIGNOFF PASS, 179.408 mW over the window | run 38 (runs table) | run 38 |
+| function against 1.1 | | no mismatch in 23 cycle-by-cycle runs, five units equivalent both ways, late enable caught | comparison record |
+| abstract against 1.1 | | equal but for the pins' antenna figures | `make check-abstract` |
+
+The power record [runs/2026-12-24-release-2.0-power.rst](runs/2026-12-24-release-2.0-power.rst)
+gives the baseline, the breakdown by group and unit, and each change's
+saving with its run. Release 2.0 is not released yet: its release run
+(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean
+checkout) has not been made, so no hand-off checksums are given here.
+
 ## Release 1.1
 
 Release 1.1 holds the receive converter off from reset and in scan. The
@@ -32,9 +71,9 @@ pin is held low while `scan_mode` is high (1.0: the pin register's chain
 drove it in test). The specification (section Converter enable) and the
 integration notes give the behaviour and the software sequence.
 
-The change is made the way a late change to a signed-off block is made:
-the frozen RTL, benches and flow scripts still rebuild release 1.0, the RTL
-and test changes are patches in [eco/eco1](eco/eco1), and a script on the
+The change was made the way a late change to a signed-off block is made:
+at `52a75dc` the frozen RTL, benches and flow scripts still rebuild release
+1.0, the RTL and test changes are patches in `eco/eco1`, and a script on the
 routed 1.0 top swaps two gates in place, adds one gate on the sites of one
 fill cell and reroutes ten nets. No cell moved, and pins, outline and clock
 tree are unchanged, so the abstract is 1.0's byte for byte. The lane is
@@ -42,12 +81,20 @@ untouched. The run record [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-rele
 gives the cells, nets and timing before and after, and why a metal-only
 version was not possible.
 
-Release 1.1 is commit `52a75dc`. `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from a clean checkout of it (runs 23 to 25, 78 minutes)
-rebuilt both levels of 1.0 to the GDS bytes of release 1.0 and the changed
-top to the GDS bytes of run 22, gave SIGNOFF PASS on all three levels with
-nothing pending and the record check passing, passed every own check on
-both tops, and wrote both hand-off sets below with the same checksums:
+Release 1.1 is commit `52a75dc`. It is rebuilt from that commit in a clone
+with no lock beside it, because the lock now holds release 2.0's tables
+and that release's lock check would fail (review row P4); the lock check is
+then not applicable, and the verdicts are those of its own runs:
+
+    git clone REPOSITORY aphid-ssp-1.1 && cd aphid-ssp-1.1 && git checkout 52a75dc
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+Runs 23 to 25 made this from a clean checkout when 1.1 was released, and
+runs 26 to 28 again from such a clone: SIGNOFF PASS on the lane, the 1.0
+top and the 1.1 top with nothing pending, every own check passed, and
+`make handoff` wrote the 1.1 set (`build/handoff`) and the 1.0 set
+(`build/handoff_1.0`) with the checksums below.
 
 | Level | Verdict | Run |
 |---|---|---|
@@ -140,11 +187,10 @@ checks, gave the flat timing reports no run time, and moved the shared tie
 cells into one procedure, after which both levels streamed to the same GDS
 bytes and the hand-off set to the same checksums.
 
-Release 1.0 stays rebuildable: `make handoff-1.0` writes its set into
-`build/handoff_1.0`, with the SHA-256 of each file (the list is
-`build/handoff_1.0/SHA256SUMS`), from the
-build of runs 17 and 18; the release run's rebuild from a clean checkout
-matched every one. The integration notes describe each file.
+Release 1.0 is rebuilt from commit `c5f7fa8` the same way, or, with
+release 1.1's rebuild above, by `make handoff-1.0` at `52a75dc`, which
+writes its set into `build/handoff_1.0` (runs 26 to 28 matched every
+checksum below). The integration notes describe each file.
 
 ```
 b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
@@ -239,6 +285,34 @@ command on extracted parasitics.
 
 ## What is closed and what is open
 
+Release 2.0, landed so far: the lock with its power tables and test cases;
+release 1.1 folded into the RTL, model and own-check benches, with the ECO
+configuration retired; the rebuild of release 1.1 from `52a75dc` in a
+clone without a lock (runs 26 to 28) and its baseline (runs 29 and 30);
+the flat power measure and its failing runs on a lane without parasitics
+or activity; the RTL power changes and the top clock tree change, with the
+flat figure at 89.2% of release 1.1's (run 37); spare cells in both levels
+with their check and its failing runs; the comparison and equivalence with
+release 1.1 and their failing runs on a planted late enable; the drop-in
+check of the abstract; review rows P1 to P8; the lane's sign-off (run 36).
+
+Open in release 2.0:
+
+- The top's whole sign-off of the final layout (run 38 in the runs table
+  says how it ended) and the release run from a clean checkout with `make
+  handoff`, so no hand-off checksums of 2.0 are given yet.
+- The clock measurement fails on the 2.0 top: the lanes' register means lie
+  0.112 ns apart at the slow corner, over the tree's 0.1 ns limit (own
+  checks after run 38). The lanes' balance was already 1.1's thinnest
+  clock figure; the tree built from smaller buffers moved it over.
+- The trial metal-only change with a spare gate and a spare flop (review
+  row P5) ran on an earlier 2.0 layout, not the final one; its record says
+  what ran.
+- The own checks of 2.0 ran once, before run 38 ended; flat timing, the
+  hand-off constraints and the margins against 1.1 per mode and corner are
+  not yet written into the records.
+- The typical corner is not timed flat, as in 1.1.
+
 Closed in release 1.1: the converter enable change is specified, reviewed
 (review rows E1 to E5), patched, tested and made on the routed 1.0 top; the
 changed top is signed off (run 22, and under the release bars from a
@@ -291,10 +365,6 @@ Open, with their records:
   bench (tenth `ring_clk` cycle after an `rst_n` release, eighth after
   `ring_rst_n`), not derived for every phase; the integration notes ask
   software to wait 16 (benches record, section Release 1.1).
-- A few short same-shape duplicates remain between scripts: the change's
-  layout script repeats the routing set-up of the frozen route script, and
-  its synthesis rule the exports of the top's, since the frozen scripts
-  stay as they are.
 
 ## Building and testing
 
@@ -309,30 +379,23 @@ The test command, which CI runs:
 
 It runs the model's self-tests, the four-state reset check on the RTL,
 `signoff run --only lock,design,bench,mutants,coverage` at both levels,
-the patches of release 1.1 applied to a copy with the patched model's
-self-tests and `signoff run --only lock,design,bench` of the release 1.1
-configuration, the lane's flow through global placement with the
-equivalence of its netlist and the floorplan and scan check (and that check
-on a damaged layout, which must fail), the top's flow through global
-placement on the lane's views, and `signoff run --early` on both placed
-levels.
+the lane's flow through global placement with the equivalence of its
+netlist and the floorplan and scan check (and that check on a damaged
+layout, which must fail), the top's flow through global placement on the
+lane's views, and `signoff run --early` on both placed levels.
 
 Sign-off and hand-off, outside CI:
 
     make signoff
     make handoff
 
-`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS,
-applies the change of release 1.1 to the routed top, runs the sign-off
-command on the lane, the release 1.0 top and the release 1.1 top (the
-tops' levels checks read the lane's run), and then the project's own checks
-on both tops (`make own-checks eco1-own-checks`); `SIGNOFF_FLAGS=--release`
-applies the release bars, `--record` renews `runs/signoff.csv`. `make
-handoff`, after it, writes the release 1.1 set into `build/handoff` and the
-release 1.0 set into `build/handoff_1.0`, each with a `SHA256SUMS` list.
-The change's own targets are `make eco1-sources` (the patched copy),
-`eco1-layout`, `eco1-gds`, `eco1-views` and the checks that
-`eco1-own-checks` runs.
+`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
+command on the lane and then the top (whose levels check reads the lane's
+run), and then the project's own checks (`make own-checks`);
+`SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews
+`runs/signoff.csv`. `make handoff`, after it, writes the hand-off set into
+`build/handoff` with a `SHA256SUMS` list. Earlier releases are rebuilt from
+their own commits (sections Release 1.1 and Release 1.0).
 
 Other targets: `make place-lane`, `make lane-views`, `make gds-lane`,
 `make place-top`, `make gds-top`, `make equiv-lane`, `make check-floorplan`,
@@ -346,4 +409,8 @@ scan-shift-top` (scan shift through every chain), `make check-top-layout`,
 `make pin-table`, and `make flat-power` (the whole block's power at the
 top's workload, from one netlist run with the lanes' cells in, by group and
 by unit; `make flat-power-fault` shows it refusing a lane without
-parasitics or activity).
+parasitics or activity), `make check-flat-power` (at most 90% of release
+1.1's flat power), `make check-spares`, `make check-abstract` (outline,
+pins and pin order of release 1.1), `make compare-1.1` and `make
+equiv-1.1` (the function against release 1.1), each with a `-fault`
+target that must see it fail on a bad input.
