@@ -267,6 +267,136 @@ check made outside the project; it has no row.
      - none after detailed routing
      - 0
      - same GDS as run 22
+   * - 26
+     - ``52a75dc``
+     - ``aphid_lane``
+     - rebuild of release 1.1 in a clone with no lock beside it: ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, lock not applicable
+     - +0.198
+     - 0
+     - +0.041 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 17
+   * - 27
+     - ``52a75dc``
+     - ``aphid_ssp``
+     - the same rebuild, release 1.0 top: SIGNOFF PASS, lock not applicable
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 18
+   * - 28
+     - ``52a75dc``
+     - ``aphid_ssp_eco1``
+     - the same rebuild, release 1.1 top: SIGNOFF PASS, lock not applicable; own checks passed; ``make handoff`` wrote both sets with the README's checksums
+     - +0.558
+     - 0
+     - +0.058 (fast)
+     - none after detailed routing
+     - 0
+     - same GDS as run 22
+   * - 29
+     - ``52a75dc``
+     - both
+     - ``signoff run --only power,ir`` on the rebuild with a scratch copy of the locked limits: lane 35.914 mW, drop 0.048%; top 179.408 mW over the window, drop 0.716%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 30
+     - ``52a75dc``
+     - both
+     - flat power of release 1.1 with sign-off's parasitics: 150.334 mW (flat power record)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 31
+     - ``52a75dc``
+     - both
+     - flat power of release 1.1 with the flow's extraction: 150.769 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 32
+     - ``173e126``
+     - both
+     - flat power after the RTL clock gates, flow's extraction: 140.243 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 33
+     - ``4a6a678``
+     - both
+     - flat power after the top tree change, flow's extraction: 138.307 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 34
+     - ``d788af2``
+     - both
+     - flat power with spares, feedthrough and outline held, flow's extraction: 137.248 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 35
+     - ``6704ab0``
+     - both
+     - flat power after the kernel read change, top's flow extraction, lane's sign-off parasitics: 134.221 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 36
+     - ``d788af2``
+     - ``aphid_lane``
+     - ``signoff run`` with ``--record``, release 2.0 lane with spares: SIGNOFF PASS, 30.801 mW, drop within the lane's 1%
+     - +0.180
+     - 0
+     - +0.062 (fast)
+     - none after detailed routing
+     - 0
+     - 337,301 in 1,292,070 core
+   * - 37
+     - ``fb3bc0f``
+     - both
+     - ``make check-flat-power`` with sign-off's parasitics: 134.093 mW, 89.2% of run 30 (target at most 90%)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 38
+     - see ``signoff.csv``
+     - ``aphid_ssp``
+     - ``signoff run`` with ``--record``, release 2.0 top: verdict in ``reports/`` if it ended before this commit
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -593,5 +723,8 @@ Records
   cycle in every bench case and a sweep of ring writes over the frame, the
   equivalence of both levels, and the planted late enable; at the gated RTL,
   the equivalence unit by unit and the registers outside the proofs
+- ``2026-12-24-release-2.0-power.rst``: release 2.0's power at the workload
+  against release 1.1, the baseline, the breakdown and each change's saving
+  (runs 26 to 37)
 - ``2026-12-24-flat-power.rst``: the whole block's power at the top's
   workload on release 1.1, by group and by unit, against sign-off
