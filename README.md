@@ -312,6 +312,10 @@ Open in release 2.0:
   hand-off constraints and the margins against 1.1 per mode and corner are
   not yet written into the records.
 - The typical corner is not timed flat, as in 1.1.
+- Same-shape duplicates that the change added: the comparison wrappers
+  and sweep benches repeat the port lists of the RTL and the benches'
+  instances, and the flat power session repeats the design read of the
+  flat timing session. They were left, not merged into shared code.
 
 Closed in release 1.1: the converter enable change is specified, reviewed
 (review rows E1 to E5), patched, tested and made on the routed 1.0 top; the
