@@ -388,9 +388,9 @@ check made outside the project; it has no row.
      -
      -
    * - 38
-     - see ``signoff.csv``
+     - ``a569024``
      - ``aphid_ssp``
-     - ``signoff run`` with ``--record``, release 2.0 top: verdict in ``reports/`` if it ended before this commit
+     - ``signoff run`` with ``--record``, release 2.0 top: every check but DRC passed (LVS, IR, slack, electrical, power and the rest); DRC had not ended at this commit, so there is no verdict
      -
      -
      -

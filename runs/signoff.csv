@@ -1,17 +1,17 @@
 name,figure,value
-aphid_lane,cell_area_um2,333862
+aphid_lane,cell_area_um2,337301
 aphid_lane,core_area_um2,1.29207e+06
 aphid_lane,die_area_um2,1.321e+06
 aphid_lane,excepted_endpoints,2
 aphid_lane,exceptions,4
-aphid_lane,hold_slack_ns,0.041469
+aphid_lane,hold_slack_ns,0.062257
 aphid_lane,max_delays_ns,0.8
 aphid_lane,period_ns,8.695
-aphid_lane,power_mw,35.9142
-aphid_lane,setup_slack_ns,0.198007
-aphid_lane,synth_cells,16586
-aphid_lane,timed_endpoints,14274
-aphid_lane,wire_length_um,994585
+aphid_lane,power_mw,30.8011
+aphid_lane,setup_slack_ns,0.179676
+aphid_lane,synth_cells,16442
+aphid_lane,timed_endpoints,14325
+aphid_lane,wire_length_um,1.02855e+06
 aphid_ssp,bench_correlator_mmac_per_s,1797
 aphid_ssp,bench_measure_end_ns,1.20431e+06
 aphid_ssp,bench_measure_start_ns,919388

@@ -51,7 +51,7 @@ What changed and why:
 | flat power at the workload window (own measure, `make check-flat-power`) | 150.334 mW | 134.093 mW, 89.2% (target at most 90%) | runs 30 and 37 |
 | lane sign-off power, sustained run | 35.914 mW | 30.801 mW | runs 29 and 36 |
 | lane sign-off | SIGNOFF PASS, setup +0.198, hold +0.041 ns | SIGNOFF PASS, setup +0.180, hold +0.062 ns | run 36, `d788af2` |
-| top sign-off | SIGNOFF PASS, 179.408 mW over the window | run 38 (runs table) | run 38 |
+| top sign-off | SIGNOFF PASS, 179.408 mW over the window | no verdict yet: run 38 passed every check but DRC, which had not ended | run 38 |
 | function against 1.1 | | no mismatch in 23 cycle-by-cycle runs, five units equivalent both ways, late enable caught | comparison record |
 | abstract against 1.1 | | equal but for the pins' antenna figures | `make check-abstract` |
 
@@ -298,8 +298,10 @@ check of the abstract; review rows P1 to P8; the lane's sign-off (run 36).
 
 Open in release 2.0:
 
-- The top's whole sign-off of the final layout (run 38 in the runs table
-  says how it ended) and the release run from a clean checkout with `make
+- The top's whole sign-off of the final layout: run 38 had passed every
+  check but DRC (LVS, IR, slack, electrical, power and the rest) and was
+  still running DRC when this landed, so the top has no verdict yet; then
+  the release run from a clean checkout with `make
   handoff`, so no hand-off checksums of 2.0 are given yet.
 - The clock measurement fails on the 2.0 top: the lanes' register means lie
   0.112 ns apart at the slow corner, over the tree's 0.1 ns limit (own
