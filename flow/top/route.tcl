@@ -165,3 +165,109 @@ proc prepare_global_routes {summary} {
 }
 
 route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $electrical_margin] prepare_global_routes
+
+# The rebalance above reads the global routes, which overstate the spine's
+# long segments: on the routed wires the lanes behind the centre's spine
+# came out up to 0.085 ns earlier than those ahead of it, and the lanes'
+# register means lay 0.112 ns apart at the slow corner. So the lanes are
+# measured again on the parasitics extracted from the detailed routes, at
+# both corners, and each lane takes the count of further pads ahead of its
+# feed that brings it nearest the latest lane; the new pads are placed and
+# routed incrementally.
+proc trim_lanes_on_routes {build} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    write_spef $build/8_route_trim.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner [corner_spef $build/8_route_trim.spef $corner $build/trim_parasitics]
+    }
+    set summary [open $build/8_route.rpt a]
+    set arrivals {}
+    foreach lane [lanes_west_to_east] {
+        foreach corner {slow fast} {
+            dict set arrivals [$lane getName] $corner [lane_register_arrival $lane $corner]
+        }
+    }
+    set reference [lindex [lsort -real -decreasing -stride 2 -index {1 1} $arrivals] 0]
+    foreach corner {slow fast} {
+        set delays {}
+        foreach pad [get_cells clk_pad*] {
+            set name [get_full_name $pad]
+            lappend delays [expr {[rise_arrival $name/X $corner] - [rise_arrival $name/A $corner]}]
+        }
+        dict set pad_delay $corner [mean $delays]
+    }
+    set plan {}
+    dict for {name figures} $arrivals {
+        set best 0
+        set best_error inf
+        for {set count 0} {$count <= 3} {incr count} {
+            set error 0.0
+            foreach corner {slow fast} {
+                set offset [expr {[dict get $figures $corner] + $count * [dict get $pad_delay $corner]
+                    - [dict get $arrivals $reference $corner]}]
+                set error [expr {max($error, abs($offset))}]
+            }
+            if {$error < $best_error} {
+                set best $count
+                set best_error $error
+            }
+        }
+        dict set plan $name $best
+        puts $summary [format "trim %-8s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
+            $name [dict get $figures slow] [dict get $figures fast] $best [dict get $pad_delay slow] [dict get $pad_delay fast]]
+    }
+    if {[tcl::mathop::+ {*}[dict values $plan]] == 0} {
+        close $summary
+        return 0
+    }
+
+    global_route -start_incremental
+    set added {}
+    dict for {name count} $plan {
+        if {!$count} continue
+        set feed [$::block findInst [get_full_name [get_cells clk_${name}_feed*]]]
+        lassign [microns [center [$feed getBBox]]] x y
+        unset_dont_touch [get_cells [$feed getName]]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set inst [add_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
+                -location [list [expr {$x - $::lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad]
+            lappend added $inst
+        }
+        set_dont_touch [get_cells [$feed getName]]
+    }
+    set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
+    # only the new pads move: every other cell keeps its place
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # the pads' nets and those that they split are routed again
+    foreach inst $added {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build/8_route_trim_drc.rpt -verbose 1
+    puts $summary "trim_pads [llength $added]"
+    puts $summary "trim_route_violations [drt::detailed_route_num_drvs]"
+    close $summary
+    return [llength $added]
+}
+
+if {[trim_lanes_on_routes $build]} {
+    write_db $build/8_route.odb
+    write_def $build/8_route.def
+}
