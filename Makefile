@@ -251,7 +251,7 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
 	    check-handoff-views check-handoff-sdc check-spares check-abstract check-flat-power \
 	    compare-1.1 equiv-1.1 check-spares-fault check-abstract-fault check-flat-power-fault \
-	    flat-power-fault compare-fault equiv-1.1-fault
+	    flat-power-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's

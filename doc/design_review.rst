@@ -418,8 +418,9 @@ fault of the plan that the review showed, with the check that covers it.
      - minor
      - The lane's Liberty views carry no power (only the unit line). The
        SoC's power figure is the flat one, given in the integration notes.
-     - the lane views of the build; integration notes, section Power at
-       the workload
+     - ``make check-lane-views-power`` and its failing run
+       ``check-lane-views-power-fault``; integration notes, section Power
+       at the workload
    * - P8
      - A clock gate in an SRAM's clock branch delays that clock, and the
        lane's SRAM input hold at fast depends on the SRAM clock arriving

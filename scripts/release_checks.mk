@@ -48,3 +48,24 @@ check-flat-power-fault: flat-power
 	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power_cut.rpt,$(FLAT_POWER_BASELINE_MW)); then \
 	    echo "check-flat-power-fault: a report without its figure passed"; exit 1; fi
 	@echo "check-flat-power-fault: both bad inputs were refused"
+
+.PHONY: check-lane-views-power check-lane-views-power-fault
+
+# The top's sign-off counts each lane at its own run's power only while the
+# lane's timing views carry none, so a view with a power group fails.
+lane_views_without_power = awk '/^[ \t]*(cell_)?leakage_power[ \t]*(\(|:)|^[ \t]*internal_power[ \t]*\(/ \
+        { printf "check-lane-views-power: %s:%d holds power: %s\n", FILENAME, FNR, $$0; bad = 1 } \
+    END { if (NR == 0) { print "check-lane-views-power: no view read"; exit 1 } exit bad }' $(1)
+
+check-lane-views-power: $(LANE_VIEWS)
+	@$(call lane_views_without_power,$(filter %.lib,$(LANE_VIEWS)))
+	@echo "check-lane-views-power: $(words $(filter %.lib,$(LANE_VIEWS))) lane views without power"
+
+# a copy of the slow view with a leakage figure must fail
+check-lane-views-power-fault: $(LANE_VIEWS)
+	@mkdir -p $(BUILD)/lane_views_fault
+	awk '{ print } /^[ \t]*cell[ \t]*\(/ && !done { print "    cell_leakage_power : 1000.0;"; done = 1 }' \
+	    $(firstword $(filter %slow_1p08V_125C.lib,$(LANE_VIEWS))) > $(BUILD)/lane_views_fault/aphid_lane.lib
+	@if $(call lane_views_without_power,$(BUILD)/lane_views_fault/aphid_lane.lib); then \
+	    echo "check-lane-views-power-fault: a view with power passed"; exit 1; fi
+	@echo "check-lane-views-power-fault: the view with power was refused"
