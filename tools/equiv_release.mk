@@ -19,7 +19,8 @@ EQUIV_RELEASE_LIBS_aphid_ssp = $(STDCELL_SLOW) $(call SRAM_SLOW,$(TOP_MACROS)) v
 EQUIV_RELEASE_BOXES_aphid_ssp := aphid_lane rx_converter
 
 # units: level, top module, its instance in the level, boxes, outputs left
-# out, clocks and further settings
+# out, clocks and further settings; box inputs that differ by design are
+# taken off both designs
 equiv_lane_level := aphid_lane
 equiv_lane_top := aphid_lane
 equiv_lane_instance := .
@@ -61,6 +62,9 @@ equiv_canceller_top := canceller
 equiv_canceller_instance := u_canceller
 equiv_canceller_boxes := sram_sp_512x32 sram_dp_256x32
 equiv_canceller_removed := kern_read_data
+# release 2.0 reads a kernel word only for a source lane with a nonzero
+# amplitude, so the kernel memory's enable differs by design
+equiv_canceller_dropped := u_kernel_memory.enable u_kernel_memory.read u_kernel_memory.address
 equiv_canceller_clocks := clk
 equiv_canceller_settings :=
 equiv_canceller_sdc := constraints/compare_unit.sdc
@@ -136,6 +140,13 @@ define release_jobs
 	$(call release_job,$(1),$(2),$(3),$(4),free,--setting registers=free --setting clock_gates=as_enables)
 endef
 
+dropped_inputs = $(addprefix --drop-input ,$(equiv_$(1)_dropped))
+
+# release 1.1's side of a proof, with the inputs that differ by design taken
+# off: $(call release_side_boxes,UNIT,IN,OUT,REPORT)
+release_side_boxes = python3 tools/equiv/box_pins.py --netlist $(2) --boxes $(EQUIV_RELEASE)/units/$(1)/release/$(equiv_$(1)_top).v.boxes \
+    --release-boxes $(EQUIV_RELEASE)/units/$(1)/release/$(equiv_$(1)_top).v.boxes --out $(3) --report $(4) $(call dropped_inputs,$(1))
+
 # Both proofs of a unit. The boxes of both designs take release 1.1's pins:
 # a box input that only the RTL has is taken off the RTL's side and listed
 # in box_pins.txt. Each direction's exit status goes to its status file.
@@ -148,14 +159,15 @@ define release_prove
 	cp $(1)/release_candidate/pairing $(1)/design_candidate/pairing
 	python3 tools/equiv/box_pins.py --netlist $(1)/design/$(equiv_$(2)_top).v --boxes $(1)/design/$(equiv_$(2)_top).v.boxes \
 	    --release-boxes $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v.boxes \
-	    --out $(1)/release_candidate/golden/$(equiv_$(2)_top).v --report $(1)/box_pins.txt
+	    --out $(1)/release_candidate/golden/$(equiv_$(2)_top).v --report $(1)/box_pins.txt $(call dropped_inputs,$(2))
 	cp $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v.boxes $(1)/release_candidate/golden/
-	cp $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v.boxes \
-	    $(1)/design_candidate/golden/
+	cp $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v.boxes $(1)/design_candidate/golden/
+	$(call release_side_boxes,$(2),$(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v,$(1)/design_candidate/golden/$(equiv_$(2)_top).v,$(1)/release_box_pins.txt)
+	$(call release_side_boxes,$(2),$(EQUIV_RELEASE)/units/$(2)/release_netlist/1_synth.v,$(1)/release_candidate/release_netlist.v,$(1)/release_netlist_box_pins.txt)
 	python3 tools/equiv/box_pins.py --netlist $(1)/design_netlist/1_synth.v --boxes $(1)/design/$(equiv_$(2)_top).v.boxes \
 	    --release-boxes $(EQUIV_RELEASE)/units/$(2)/release/$(equiv_$(2)_top).v.boxes \
-	    --out $(1)/design_netlist/boxed.v --report $(1)/design_netlist/box_pins.txt
-	$(call release_jobs,$(1)/release_candidate,$(2),$(1)/release_candidate/golden/$(equiv_$(2)_top).v,$(EQUIV_RELEASE)/units/$(2)/release_netlist/1_synth.v)
+	    --out $(1)/design_netlist/boxed.v --report $(1)/design_netlist/box_pins.txt $(call dropped_inputs,$(2))
+	$(call release_jobs,$(1)/release_candidate,$(2),$(1)/release_candidate/golden/$(equiv_$(2)_top).v,$(1)/release_candidate/release_netlist.v)
 	$(call release_jobs,$(1)/design_candidate,$(2),$(1)/design_candidate/golden/$(equiv_$(2)_top).v,$(1)/design_netlist/boxed.v)
 	tools/equiv/prove.sh $(1)/release_candidate; echo $$? > $(1)/release_candidate/status
 	tools/equiv/prove.sh $(1)/design_candidate; echo $$? > $(1)/design_candidate/status

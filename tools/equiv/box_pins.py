@@ -3,7 +3,8 @@
 same boxes in release 1.1. A box input that only the RTL has is taken off
 every instance of that box, so that both designs of a proof hold one box
 with one set of pins. Any other difference of the boxes' pins stops the
-script."""
+script. A box input named with --drop-input (INSTANCE.PIN) differs by design
+and is taken off that instance in every design of the proof."""
 
 import argparse
 import re
@@ -21,6 +22,8 @@ def parse_arguments():
     parser.add_argument("--release-boxes", required=True, help="the same boxes in release 1.1")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True, help="gets one line for each pin taken off")
+    parser.add_argument("--drop-input", action="append", default=[], metavar="INSTANCE.PIN",
+                        help="a box input that differs by design, taken off that instance")
     return parser.parse_args()
 
 
@@ -107,13 +110,15 @@ def split_connections(body):
     return parts
 
 
-def drop_pins(text, box, pins):
+def drop_pins(text, box, pins, instance=None):
     pattern = re.compile(r"^(\s*)%s\s+(\\\S+|\w+)\s*\(" % re.escape(box), re.M)
     pieces = []
     position = 0
     count = 0
     for match in pattern.finditer(text):
         if match.start() < position:
+            continue
+        if instance is not None and match.group(2).strip() != instance:
             continue
         opening = match.end() - 1
         closing = instance_end(text, opening)
@@ -146,6 +151,19 @@ def main():
         if count == 0:
             sys.exit("box_pins.py: the netlist has no instance of box %s" % box)
         lines.append("%s: %s taken off, since release 1.1 lacks them (instances: %d)" % (box, " ".join(pins), count))
+    for name in arguments.drop_input:
+        instance, _, pin = name.rpartition(".")
+        found = 0
+        for box, pins in sorted(design.items()):
+            if pin not in pins:
+                continue
+            if pins[pin][0] != "input":
+                sys.exit("box_pins.py: %s is not a box input" % name)
+            text, count = drop_pins(text, box, [pin], instance)
+            found += count
+        if found != 1:
+            sys.exit("box_pins.py: %d box instances named %s have the input %s" % (found, instance, pin))
+        lines.append("%s: taken off, since it differs by design" % name)
     with open(arguments.out, "w") as out:
         out.write(text)
     with open(arguments.report, "w") as report:
