@@ -223,9 +223,11 @@ both designs hold one box with release 1.1's pins.
      - equivalent with registers paired by the checker, clock gates as enables
    * - ``canceller`` (``u_canceller``)
      - ``sram_sp_512x32``, two ``sram_dp_256x32``
-     - ``kern_read_data``
+     - ``kern_read_data``; the kernel memory's ``enable``, ``read`` and
+       ``address``
      - 3,335
-     - equivalent register by register
+     - equivalent with registers paired by the checker, clock gates as
+       enables (register by register before the kernel read change)
 
 The checker names in each pass what it assumes. Every pass assumes that the
 reference's controls need not be checked for their form or for logic that
@@ -304,6 +306,27 @@ comparison runs pass with no mismatch, with the same cycle counts as at
 ``eca76ef``. On the mutant the sweeps catch the late enable as before (178
 mismatches in each lane sweep, 491,284 in the top's), and every bench case
 and every locked bench alone still miss it.
+
+Kernel reads skipped by design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel read change (``6704ab0``) reads a source lane's kernel word only
+when that lane has a nonzero amplitude on either side. The canceller's proof
+was not run again after it, and the own checks of 24 December found both
+directions not equivalent at the kernel memory's ``enable`` pin, and then at
+its ``read`` pin, with ``kernel_address`` differing behind them. These three
+inputs of the memory's box differ by design, so they are taken off both
+designs of the canceller's proof (``box_pins.txt`` of the unit lists them),
+and with them the registers ``kernel_enable``, ``kernel_read_enable`` and
+``kernel_address``, which drive nothing else, leave the proof in effect. The
+register-by-register pass then gives no answer, and the pass with registers
+paired by the checker proves both directions equivalent (``make
+equiv-1.1-top``, 2 minutes 55 seconds).
+
+With the memory as a box, both designs read the same word from it in every
+cycle, so the proof does not see the word that a skipped read leaves in the
+memory's output register. That word meets only a zero amplitude, which the
+23 comparison runs show at the ports and which the proof does not.
 
 What the proofs do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
