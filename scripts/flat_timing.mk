@@ -6,7 +6,7 @@ FLAT_LANE_SPEF ?= build/aphid_lane/final.spef
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
 FLAT_BUDGETS ?= signoff/aphid_lane.toml
 FLAT_OUT ?= build/flat_timing
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typ fast
 FLAT_TIMEOUT_S ?= 600
 
 .PHONY: flat-timing flat-timing-fault flat-timing-budget-fault
@@ -22,9 +22,9 @@ define flat_inputs_present
 	done
 endef
 
-# Both corners are timed even when the first fails, and the target fails
-# when either does. The budget table then takes the worst of both corners
-# for every lane instance.
+# Every corner is timed even when an earlier one fails, and the target
+# fails when any does. The budget table then takes the worst corner for
+# every lane instance.
 flat-timing:
 	$(flat_inputs_present)
 	@failed=""; \

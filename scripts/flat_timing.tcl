@@ -47,7 +47,7 @@ file mkdir $out $out/parasitics
 # other corner. As in sign-off, the capacitance unit of each file is scaled
 # 12% up at the slow corner and 12% down at the fast one, the spread of the
 # kit's other rule sets.
-set capacitance_scale {slow 1.12 fast 0.88}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 if {![dict exists $capacitance_scale $corner]} {
     error "flat timing: no capacitance scale for the corner $corner"
 }
