@@ -87,3 +87,8 @@ hold = { scan_en_in = 0, scan_mode_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[coverage.exclude]]
+module = "lane_cfg"
+text = ["end else if (at_status && frame_write) begin"]
+reason = "register_clk pulses only in reset or for a frame write at the status cycle (u_register_gate), so on every edge outside reset the write arm is taken and the registers never hold through it. The other arm is taken only when scan_en opens the gate in shift."

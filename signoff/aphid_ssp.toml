@@ -65,6 +65,11 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 
 [[coverage.exclude]]
+module = "lane_cfg"
+text = ["end else if (at_status && frame_write) begin"]
+reason = "register_clk pulses only in reset or for a frame write at the status cycle (u_register_gate), so on every edge outside reset the write arm is taken and the registers never hold through it. The other arm is taken only when scan_en opens the gate in shift."
+
+[[coverage.exclude]]
 module = "centre_node"
 text = ["end else if (commit && address_high == 8'h00) begin"]
 reason = "bank_clk pulses only in reset or for a commit, and a commit needs register_known, which byte 2 sets only for a zero address_high. The other arm is taken only when scan_en opens the gate in shift."
