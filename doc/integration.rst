@@ -13,11 +13,16 @@ lane. The function, registers and port protocols are in the specification
 and the interface specification.
 
 Each figure below names the run that gave it, as numbered in the table of
-runs in the project's run records. Run 17 is the lane's whole sign-off and
-run 18 the top's, both at commit ``5bc69a1`` and the frozen RTL. The
-project's own checks ran on the same layouts straight after run 18, and
-their figures are cited as run 18, own checks. Positions are taken from the
-routed top of run 18.
+runs in the project's run records. Run 39 is the lane's whole sign-off of
+release 2.0 and run 40 the top's, at commits ``576136d`` and ``12a94d0``.
+The project's own checks ran on the same layouts after run 40, and their
+figures are cited as run 40, own checks. Sections Clocks, Power, Power at
+the workload, Spare cells, Sign-off and Releases give release 2.0's figures.
+Elsewhere the figures are release 1.0's (run 17 the lane, run 18 the top, at
+commit ``5bc69a1``). Release 2.0 keeps the outline, pins, budgets and
+converter interface that they describe, and its hand-off set gives its own
+timing. Positions are taken from the routed top of run 18, and release 2.0
+keeps every pin in place.
 
 Outline and placement
 ---------------------
@@ -328,25 +333,28 @@ delay.
      - ``clk``, registers of both levels (ns)
      - ``ring_clk``, mean at the port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 2.973 (run 18)
-     - 2.885 to 3.215 (run 18, own checks)
-     - 0.456 (run 18)
+     - 3.262 (run 40)
+     - 3.222 to 3.526 (run 40, own checks)
+     - 0.526 (run 40)
    * - typical, 1.20 V, 25 C
-     - 1.921 (run 18)
+     - 2.086 (run 40)
      - not measured
-     - 0.290 (run 18)
+     - 0.323 (run 40)
    * - fast, 1.32 V, -40 C
-     - 1.321 (run 18)
-     - 1.213 to 1.343 (run 18, own checks)
-     - 0.194 (run 18)
+     - 1.423 (run 40)
+     - 1.349 to 1.458 (run 40, own checks)
+     - 0.206 (run 40)
 
 Each lane's clock pin is driven by a feed buffer of its own. The lane's
 timing views were made at the slew of that feed (0.09, 0.06 and 0.04 ns at
 slow, typical and fast), and the routed top delivers 0.103 to 0.104 ns at
-slow and 0.048 ns at fast. At these slews the views' latency to the latest
-register lies within 0.007 ns of the lanes as the top clocks them, and the
-four lanes' mean register arrivals lie 0.052 ns apart at slow and 0.011 ns
-apart at fast (run 18, own checks).
+slow. At these slews the views' latency to the latest register lies within
+0.006 ns of the lanes as the top clocks them, and the four lanes' mean
+register arrivals lie 0.014 ns apart at slow and 0.022 ns apart at fast
+(run 40, own checks). The routing step sets that balance on the extracted
+wires with pads ahead of the lanes' feeds. Release 2.0's clock arrives
+0.29 ns later than release 1.0's at slow, so an SoC that balanced its
+neighbours against 1.0's latency must do so again.
 
 ``clk`` runs at 115 MHz (8.695 ns) in ``func`` and at 25 MHz (40 ns) in
 ``shift``. The converter clock ``conv_clk`` is made inside by dividing
@@ -498,24 +506,69 @@ be budgeted by the SoC.
      - Run
    * - ``VDD`` and ``VSS``, top
      - 2%
-     - 0.70% on ``VSS`` (8.40 mV) and 0.68% on ``VDD`` (8.17 mV)
-     - run 18
+     - 0.61% on ``VSS`` (7.30 mV) and 0.59% on ``VDD`` (7.09 mV)
+     - run 40
    * - ``VDD`` and ``VSS``, inside a lane
      - 1%
-     - 0.048% on ``VDD`` (0.58 mV) and 0.039% on ``VSS``
-     - run 17
+     - 0.064% on ``VDD`` (0.76 mV) and 0.060% on ``VSS`` (0.72 mV)
+     - run 39
    * - ``AVDD`` and ``AVSS`` at 8 mA
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
-     - run 18, own checks
+     - run 40, own checks
 
-The top's drop counts each lane at the 35.91 mW of the lane's own
-sustained run (run 17), and its worst point lies over ``u_lane1``. The
+The top's drop counts each lane at the 30.80 mW of the lane's own
+sustained run (run 39), and its worst point lies over ``u_lane1``. The
 digital drops are estimates, because the converter's power is not modelled
 and the activity leaves out glitches (section Sign-off). The sign-off's
 drop analysis sees only the converter current that the converter's views
-state (0.008 mV on ``AVDD`` in run 18), so the analog figure comes from the
+state (0.008 mV on ``AVDD`` in run 40), so the analog figure comes from the
 project's layout check at the 8 mA that the requirements give.
+
+Power at the workload
+---------------------
+
+The SoC's power figure for the block is its flat power at the top's
+workload (``test=workload``) over the throughput window, at the typical
+corner: 134.1 mW in release 2.0 (run 41) against 150.3 mW in release 1.1
+(run 30). It comes from one netlist run of the top with the lanes' cells
+in, both levels' routed netlists and extracted parasitics, and the corner
+and settings of the sign-off's power check (``make check-flat-power``, flat
+power record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.1
+     - Release 2.0
+   * - the block, flat, over the window
+     - 150.33 (run 30)
+     - 134.10 (run 41)
+   * - each lane in the block, flat
+     - 29.7
+     - 27.0
+   * - the top's own cells, flat, of which the converter's view states 9.60
+     - 31.60
+     - 26.12
+   * - sign-off of the top over the window, each lane at its own run
+     - 179.41 (run 29)
+     - 152.76 (run 40)
+   * - sign-off of the lane, its sustained run
+     - 35.91 (run 29)
+     - 30.80 (run 39)
+
+The sign-off's figure of the top lies above the flat one because it counts
+each lane at its own bench's sustained run, which drives new random words
+onto both result chains, the configuration input and the sample bus almost
+every cycle. The lanes in the top see none of that traffic. Use the flat
+figure for the SoC's budget, and the sign-off's as a bound.
+
+The lane's timing views carry no power, only the unit line (``make
+check-lane-views-power``). An SoC tool that counts power from the views
+therefore counts nothing inside the lanes and must take the lanes' share
+from the table above. The converter's own power is only what its timing
+view states.
 
 Routing, keep-out and antennas
 ------------------------------
@@ -560,14 +613,16 @@ Both levels hold groups of spare gates and a spare flop for metal-only
 changes, with the mix, ties and placement rules of the specification
 (section Spare cells). The lane's 34 groups sit at the same place in each
 of its four instances, 136 groups in all, and the top holds 95 of its own,
-one of them (``spare_g0``) beside the converter's control pins. The run
-record Spare cells in both levels gives the figures of the layouts that
-these notes describe.
+one of them (``spare_g0``) beside the converter's control pins. Each group
+holds 17 cells, 3,927 spare cells in the block. Every logic cell lies within
+139.9 um of a group in the lane and 138.9 um in the top (run 40, own
+checks).
 
-``make check-spares`` writes the list of each level's groups, with the
-outline of each group in the level's own coordinates, to
-``build/aphid_lane/spares.rst`` and ``build/aphid_ssp/spares.rst``. A lane
-group lies in the top at the lane's origin plus its place in the lane, with
+The groups and their outlines, in each level's own coordinates, are listed
+in Spare groups of aphid_lane and Spare groups of aphid_ssp
+(``doc/spare_groups_aphid_lane.rst`` and ``doc/spare_groups_aphid_ssp.rst``,
+written by ``make spare-lists`` from the routed levels of runs 39 and 40).
+A lane group lies in the top at the lane's origin plus its place in the lane, with
 the origins of section Outline and placement (``u_lane0`` at x 560.16 um,
 ``u_lane1`` at 1,510.08, ``u_lane2`` at 3,855.84 and ``u_lane3`` at
 4,805.76, all at y 3.78 um).
@@ -580,7 +635,9 @@ on their ties. A spare flop needs a clock from a leaf buffer of its clock
 tree that has room below the fanout limit of 8, and its arrival must be
 checked against the tree's balance. Its reset pin may stay tied high or be
 wired to the local reset. Its scan pins stay tied, and the flop stays off
-the chains, so the scan chains of the released block hold unchanged.
+the chains, so the scan chains of the released block hold unchanged. The
+run record Trial metal-only change gives one such change made on a copy of
+the routed top, with what it cost in timing.
 
 Scan and memory test
 --------------------
@@ -637,19 +694,11 @@ read over the ring while their units are stopped.
 Sign-off
 --------
 
-The top of release 1.1 passed the whole sign-off with SIGNOFF PASS in run
-22, with the limits of release 1.0, a frozen table that holds placement,
-clock tree, pins, pin order, outline and base layers to the routed 1.0 top
-apart from the six cells that the change lists, and its own bounds on the
-change. Its slacks, power and drop equal the table's figures for the top
-below, its own checks passed after run 22, and its converter ``en`` pin has
-+4.182 ns setup (slow) and +0.230 ns hold (fast). The table gives release
-1.0, whose levels passed the whole sign-off with SIGNOFF PASS, the lane in
-run 17 and the top in run 18, at the frozen RTL. The project's own checks passed on
-the same layouts, and the checks of the hand-off views and of the hand-off
-constraints passed right after them on the same build: the model's port
-slacks agree with the routed top's within 0.075 ns at each corner, and the
-resolved constraints give sign-off's slacks within their stated tolerance.
+Both levels of release 2.0 passed the whole sign-off with SIGNOFF PASS, the
+lane in run 39 and the top in run 40, and the project's own checks passed
+on the same layouts after run 40. The table gives their figures. Releases
+1.0 and 1.1 passed with the figures of their own runs (runs 17, 18 and 22),
+which the run records keep.
 
 .. list-table::
    :header-rows: 1
@@ -659,34 +708,37 @@ resolved constraints give sign-off's slacks within their stated tolerance.
      - Runs
    * - benches on the RTL, the synthesized and the routed netlists, from
        random and all-ones starts; coverage; mutants
-     - pass; benches 8 of 8 (lane) and 12 of 12 (top), coverage 100% at
-       both levels, mutants 29 of 30 and 18 of 20 (lane), 28 of 30 and 17
-       of 20 (top)
-     - 17, 18
+     - pass; coverage 100% of lines and branches at both levels, with the
+       hold arm of the lane's registers, which their clock gate never
+       reaches, excluded with its reason; mutants 29 of 30 and 18 of 20
+       (lane), 26 of 30 and 16 of 20 (top)
+     - 39, 40
    * - setup and hold in ``func`` and ``shift`` at three corners with
        extracted parasitics and 5% derates
-     - top setup +0.558 ns (slow), hold +0.058 ns (fast); lane +0.198 and
-       +0.041 ns
-     - 17, 18
+     - top setup +0.816 ns (slow), hold +0.060 ns (fast, ``shift``); lane
+       +0.180 and +0.062 ns
+     - 39, 40
    * - flat timing of both levels, by the project's script
-     - setup +0.362 / +3.115 ns, hold +0.185 / +0.032 ns (slow / fast);
-       every lane port group within its budget in all four instances
-     - 18, own checks
+     - setup +0.336 / +2.406 / +3.132 ns, hold +0.215 / +0.120 / +0.042 ns
+       (slow / typical / fast); every lane port group within its budget in
+       all four instances
+     - 40, own checks
    * - converter interface at the macro pins
-     - data +1.622 ns setup (slow), +1.213 ns hold (fast); controls +4.140
-       ns setup (slow), +0.157 ns hold (fast)
-     - 18, own checks
+     - data +2.112 ns setup (slow), +1.130 ns hold (fast); controls +4.043
+       ns setup (slow), +0.179 ns hold (fast)
+     - 40, own checks
    * - clock measurement across both levels
-     - lane views within 0.007 ns of the lanes in the top, lanes' mean
-       arrivals 0.052 ns apart at slow against a limit of 0.1 ns
-     - 18, own checks
+     - lane views within 0.006 ns of the lanes in the top, lanes' mean
+       arrivals 0.014 ns apart at slow against a limit of 0.1 ns
+     - 40, own checks
    * - placement, macros, grid, routing, antennas, DRC, LVS
      - clean at both levels
-     - 17, 18
+     - 39, 40
    * - keep-out, wiring over the converter, channels, ``AVDD`` drop,
-       scan shift, four-state reset, sample-path registers
+       scan shift, four-state reset, sample-path registers, spare cells,
+       the abstract against release 1.1's
      - pass, the project's own checks
-     - 18, own checks
+     - 40, own checks
 
 The sign-off left these out:
 
@@ -696,9 +748,9 @@ The sign-off left these out:
 - The kit's SRAMs are black boxes to DRC and LVS, and the lane is checked
   in its own run and seen by the top as an abstract.
 - The converter's power is only what its timing view states, so the block's
-  power (175.6 mW in the workload run at the typical corner, run 18, with
-  each lane counted at the 35.91 mW of its own sustained run, run 17) and
-  its static drops are estimates.
+  power (152.8 mW over the workload window at the typical corner, run 40,
+  with each lane counted at the 30.80 mW of its own sustained run, run 39)
+  and its static drops are estimates.
 - The activity for power comes from a simulation without cell delays, so
   glitch power is left out.
 - Density was not checked, and the block holds no metal fill.
@@ -706,22 +758,25 @@ The sign-off left these out:
   the figures of the requirements, so the converter interface slacks are
   estimates until the analog team's views replace them.
 - The top's sign-off timing sees each lane through its timing view, so the
-  top's slacks rest on that view. Flat timing of both levels (run 18, own
+  top's slacks rest on that view. Flat timing of both levels (run 40, own
   checks) covers the paths across the lane edges.
 - The extraction rules are nominal only, and the sign-off takes the slow and
   fast corners as their capacitance times 1.12 and 0.88.
 - The comparison of the routed netlist with the RTL is not a full proof. At
-  the top 212 of 18,693 compare points (run 18), and in the lane 153 of
-  9,017 (run 17), rest on random runs of 20,000 cycles.
+  the top 370 of 18,708 compare points (run 40), and in the lane 154 of
+  9,026 (run 39), rest on random runs of 20,000 cycles.
 
 Open items
 ----------
 
-- The block places 120,093 cells (4 x 19,745 + 41,113, runs 17 and 18),
-  above the 79,500 that the requirements plan. The specification gives the
-  reason and a corrected plan of about 119,500 (section Size).
-- The top's mutant check passes with two mutants to spare (28 of 30, 26
-  needed, run 18).
+- The block places 123,875 cells (4 x 20,251 + 42,871, runs 39 and 40),
+  3,927 of them spares, above the 79,500 that the requirements plan. The
+  specification gives the reason and a corrected plan of about 119,500
+  (section Size).
+- The top's mutant check passes with no mutant to spare (26 of 30, 26
+  needed, run 40). The three new survivors hold an SRAM output register's
+  clock gate open, which changes only power (run record Release 2.0:
+  sign-off, margins and cells).
 - The SRAMs have no BIST access and the block has no scan patterns (section
   Scan and memory test).
 - The converter's views are written by the project until the analog team
@@ -772,10 +827,10 @@ connections and the software sequence stay as they are.
 Hand-off set
 ------------
 
-``make handoff`` collects the set of release 1.1 in ``build/handoff``, in
-one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``,
-and ``make handoff-1.0`` that of release 1.0 in ``build/handoff_1.0``, with
-the same names. In the names below, CORNER is ``slow_1p08V_125C``,
+``make handoff`` collects the set of release 2.0 in ``build/handoff``, in
+one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``.
+The sets of releases 1.0 and 1.1 are rebuilt from their own commits, as the
+README says, with the same names. In the names below, CORNER is ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is ``func`` or
 ``shift``.
 
@@ -805,21 +860,21 @@ the same names. In the names below, CORNER is ``slow_1p08V_125C``,
        position
    * - ``flat_timing/budgets.rpt``
      - every lane port group in each of the four instances against its
-       budget, worst of the slow and fast corners
-   * - ``flat_timing/slow.rpt``, ``flat_timing/fast.rpt``
-     - summary of the flat timing of both levels at each corner
-   * - ``flat_timing/slow_budgets.rpt``, ``flat_timing/fast_budgets.rpt``
+       budget, worst of the three corners
+   * - ``flat_timing/FLAT.rpt``
+     - summary of the flat timing of both levels at each corner, where FLAT
+       is ``slow``, ``typ`` or ``fast``
+   * - ``flat_timing/FLAT_budgets.rpt``
      - the lane port groups against their budgets at each corner
-   * - ``flat_timing/slow_paths.rpt``, ``flat_timing/fast_paths.rpt``
+   * - ``flat_timing/FLAT_paths.rpt``
      - worst setup and hold path inside each lane, between lanes, between
        each lane and the top, of the sample bus and of the converter
        interface
-   * - ``flat_timing/slow_groups.rpt``, ``flat_timing/fast_groups.rpt``
+   * - ``flat_timing/FLAT_groups.rpt``
      - worst endpoints and paths of each path group
-   * - ``flat_timing/slow_converter.rpt``,
-       ``flat_timing/fast_converter.rpt``
+   * - ``flat_timing/FLAT_converter.rpt``
      - the converter interface at the macro pins
-   * - ``flat_timing/slow_samples.rpt``, ``flat_timing/fast_samples.rpt``
+   * - ``flat_timing/FLAT_samples.rpt``
      - the sample bus through the lanes into ``u_lane3``
 
 .. list-table:: ``build/handoff/aphid_lane``
@@ -860,7 +915,7 @@ the same names. In the names below, CORNER is ``slow_1p08V_125C``,
 The converter's views are written by the project from the figures of the
 requirements. Its layout is not in the set and is delivered by the analog
 team. ``SHA256SUMS`` in each set lists a SHA-256 checksum of every file of
-the set, and the README gives them for both releases.
+the set, and the README gives them for each release.
 
 The parasitics of both levels come from one nominal extraction, with the
 capacitance scaled by 1.12 at slow and 0.88 at fast, as in sign-off. Each
