@@ -390,7 +390,37 @@ check made outside the project; it has no row.
    * - 38
      - ``a569024``
      - ``aphid_ssp``
-     - ``signoff run`` with ``--record``, release 2.0 top: every check but DRC passed (LVS, IR, slack, electrical, power and the rest); DRC had not ended at this commit, so there is no verdict
+     - ``signoff run`` with ``--record``, release 2.0 top: every check but DRC passed (LVS, IR, slack, electrical, power and the rest); the machine was shut down before it ended and its report was lost, so there is no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 39
+     - ``576136d``
+     - ``aphid_lane``
+     - ``signoff run`` with ``--record`` on a rebuild from the RTL on a new machine: SIGNOFF PASS, 30.801 mW, drop 0.064% (figures equal to run 36)
+     - +0.180
+     - 0
+     - +0.062 (fast)
+     - none after detailed routing
+     - 0
+     - 337,301 in 1,292,070 core
+   * - 40
+     - ``12a94d0``
+     - ``aphid_ssp``
+     - ``signoff run`` with ``--record``, release 2.0 top with the lanes trimmed on the routed wires: SIGNOFF PASS, 152.761 mW over the workload window, drop 0.61%
+     - +0.816
+     - 0
+     - +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - 721,892 in 8,456,207 core
+   * - 41
+     - ``12a94d0``
+     - both
+     - own checks after run 40: every check passed but ``equiv-1.1`` (canceller, the kernel memory's enable), which passed at ``fbd1b9d``; ``make check-flat-power`` 134.096 mW, 89.2% of run 30
      -
      -
      -
@@ -690,6 +720,21 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_lane``
      - design, bench, gatesim, coverage, mutants with the lane bench's shift gating
      - PARTIAL
+   * - 2026-12-24 06:18
+     - ``52a75dc``, rebuild clone
+     - ``aphid_lane``
+     - slack, for the margins of release 1.1 by mode and corner
+     - PARTIAL
+   * - 2026-12-24 06:27
+     - ``52a75dc``, rebuild clone
+     - ``aphid_ssp_eco1``
+     - slack, for the margins of release 1.1 by mode and corner
+     - PARTIAL
+   * - 2026-12-24 07:12
+     - ``a9cec29`` with the coverage exclusion of ``874f7ea``
+     - both
+     - coverage: 100% of lines and branches at both levels
+     - PARTIAL
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
@@ -726,5 +771,9 @@ Records
 - ``2026-12-24-release-2.0-power.rst``: release 2.0's power at the workload
   against release 1.1, the baseline, the breakdown and each change's saving
   (runs 26 to 37)
+- ``2026-12-24-release-2.0-signoff.rst``: release 2.0's sign-off (runs 39
+  to 41), the clock trim on the routed wires, margins against release 1.1 by
+  level, mode and corner, release 1.1's open items, mutants and cells by
+  class
 - ``2026-12-24-flat-power.rst``: the whole block's power at the top's
   workload on release 1.1, by group and by unit, against sign-off

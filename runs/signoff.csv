@@ -15,20 +15,20 @@ aphid_lane,wire_length_um,1.02855e+06
 aphid_ssp,bench_correlator_mmac_per_s,1797
 aphid_ssp,bench_measure_end_ns,1.20431e+06
 aphid_ssp,bench_measure_start_ns,919388
-aphid_ssp,cell_area_um2,702997
+aphid_ssp,cell_area_um2,721892
 aphid_ssp,core_area_um2,8.45621e+06
 aphid_ssp,die_area_um2,8.51566e+06
 aphid_ssp,die_aspect_ratio,4
 aphid_ssp,excepted_endpoints,445
 aphid_ssp,exceptions,22
-aphid_ssp,hold_slack_ns,0.058477
+aphid_ssp,hold_slack_ns,0.060015
 aphid_ssp,max_delays_ns,8.695
 aphid_ssp,period_ns,8.695
-aphid_ssp,power_mw,175.578
-aphid_ssp,setup_slack_ns,0.55782
-aphid_ssp,synth_cells,33787
-aphid_ssp,timed_endpoints,23571
-aphid_ssp,wire_length_um,3.04585e+06
+aphid_ssp,power_mw,152.761
+aphid_ssp,setup_slack_ns,0.81583
+aphid_ssp,synth_cells,34128
+aphid_ssp,timed_endpoints,23604
+aphid_ssp,wire_length_um,3.12629e+06
 aphid_ssp_eco1,bench_correlator_mmac_per_s,1797
 aphid_ssp_eco1,bench_measure_end_ns,1.20431e+06
 aphid_ssp_eco1,bench_measure_start_ns,919388
