@@ -47,14 +47,10 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# The lanes were balanced at the slow corner on placement estimates. Their
-# pads sit in chains of differing length, so on the global routes the
-# lanes' registers drift apart, and at the fast corner a pad's delay falls
-# further than the spine's. Each lane takes the count of further pads ahead
-# of its feed that brings it nearest the latest lane at both corners. The
-# lanes with short chains read up to 0.04 ns later on the global routes
-# than routed, so a tie within 5 ps goes to the larger count.
-proc rebalance_lanes {summary} {
+# Each lane takes the count of further pads ahead of its feed, up to three,
+# that brings it nearest the latest lane at both corners. With prefer_more,
+# a count within 5 ps of the best wins if it is larger.
+proc plan_lane_pads {prefer_more} {
     set arrivals {}
     foreach lane [lanes_west_to_east] {
         foreach corner {slow fast} {
@@ -70,7 +66,7 @@ proc rebalance_lanes {summary} {
         }
         dict set pad_delay $corner [mean $delays]
     }
-    set added {}
+    set plan {}
     dict for {name figures} $arrivals {
         set best 0
         set best_error inf
@@ -81,21 +77,43 @@ proc rebalance_lanes {summary} {
                     - [dict get $arrivals $reference $corner]}]
                 set error [expr {max($error, abs($offset))}]
             }
-            if {$error <= $best_error + 0.005} {
+            if {$prefer_more ? $error <= $best_error + 0.005 : $error < $best_error} {
                 set best $count
                 set best_error $error
             }
         }
-        set feed [$::block findInst [get_full_name [get_cells clk_${name}_feed*]]]
-        lassign [microns [center [$feed getBBox]]] x y
-        unset_dont_touch [get_cells [$feed getName]]
-        for {set pad 0} {$pad < $best} {incr pad} {
-            lappend added [add_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
-                -location [list [expr {$x - $::lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad]
-        }
-        set_dont_touch [get_cells [$feed getName]]
+        dict set plan $name $best
+    }
+    list $plan $pad_delay $arrivals
+}
+
+proc add_lane_pads {name count} {
+    set feed [$::block findInst [get_full_name [get_cells clk_${name}_feed*]]]
+    lassign [microns [center [$feed getBBox]]] x y
+    unset_dont_touch [get_cells [$feed getName]]
+    set added {}
+    for {set pad 0} {$pad < $count} {incr pad} {
+        lappend added [add_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
+            -location [list [expr {$x - $::lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad]
+    }
+    set_dont_touch [get_cells [$feed getName]]
+    return $added
+}
+
+# The lanes were balanced at the slow corner on placement estimates. Their
+# pads sit in chains of differing length, so on the global routes the
+# lanes' registers drift apart, and at the fast corner a pad's delay falls
+# further than the spine's. The lanes with short chains read up to 0.04 ns
+# later on the global routes than routed, so a tie within 5 ps goes to the
+# larger count.
+proc rebalance_lanes {summary} {
+    lassign [plan_lane_pads 1] plan pad_delay arrivals
+    set added {}
+    dict for {name count} $plan {
+        lappend added {*}[add_lane_pads $name $count]
         puts $summary [format "rebalance %-8s %.3f / %.3f ns at slow / fast on the global routes, %d pads of %.3f / %.3f ns added" \
-            $name [dict get $figures slow] [dict get $figures fast] $best [dict get $pad_delay slow] [dict get $pad_delay fast]]
+            $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] $count \
+            [dict get $pad_delay slow] [dict get $pad_delay fast]]
     }
     if {[llength $added]} {
         set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
@@ -182,40 +200,11 @@ proc trim_lanes_on_routes {build} {
         read_spef -corner $corner [corner_spef $build/8_route_trim.spef $corner $build/trim_parasitics]
     }
     set summary [open $build/8_route.rpt a]
-    set arrivals {}
-    foreach lane [lanes_west_to_east] {
-        foreach corner {slow fast} {
-            dict set arrivals [$lane getName] $corner [lane_register_arrival $lane $corner]
-        }
-    }
-    set reference [lindex [lsort -real -decreasing -stride 2 -index {1 1} $arrivals] 0]
-    foreach corner {slow fast} {
-        set delays {}
-        foreach pad [get_cells clk_pad*] {
-            set name [get_full_name $pad]
-            lappend delays [expr {[rise_arrival $name/X $corner] - [rise_arrival $name/A $corner]}]
-        }
-        dict set pad_delay $corner [mean $delays]
-    }
-    set plan {}
-    dict for {name figures} $arrivals {
-        set best 0
-        set best_error inf
-        for {set count 0} {$count <= 3} {incr count} {
-            set error 0.0
-            foreach corner {slow fast} {
-                set offset [expr {[dict get $figures $corner] + $count * [dict get $pad_delay $corner]
-                    - [dict get $arrivals $reference $corner]}]
-                set error [expr {max($error, abs($offset))}]
-            }
-            if {$error < $best_error} {
-                set best $count
-                set best_error $error
-            }
-        }
-        dict set plan $name $best
+    lassign [plan_lane_pads 0] plan pad_delay arrivals
+    dict for {name count} $plan {
         puts $summary [format "trim %-8s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
-            $name [dict get $figures slow] [dict get $figures fast] $best [dict get $pad_delay slow] [dict get $pad_delay fast]]
+            $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] $count \
+            [dict get $pad_delay slow] [dict get $pad_delay fast]]
     }
     if {[tcl::mathop::+ {*}[dict values $plan]] == 0} {
         close $summary
@@ -225,16 +214,9 @@ proc trim_lanes_on_routes {build} {
     global_route -start_incremental
     set added {}
     dict for {name count} $plan {
-        if {!$count} continue
-        set feed [$::block findInst [get_full_name [get_cells clk_${name}_feed*]]]
-        lassign [microns [center [$feed getBBox]]] x y
-        unset_dont_touch [get_cells [$feed getName]]
-        for {set pad 0} {$pad < $count} {incr pad} {
-            set inst [add_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$feed getName]/A] \
-                -location [list [expr {$x - $::lane_feed_offset}] $y] -buffer_name clk_pad -net_name clk_pad]
-            lappend added $inst
+        if {$count} {
+            lappend added {*}[add_lane_pads $name $count]
         }
-        set_dont_touch [get_cells [$feed getName]]
     }
     set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
     # only the new pads move: every other cell keeps its place
