@@ -3,7 +3,8 @@ Release 2.0: power at the workload
 
 Release 2.0 cuts the whole block's flat power at the top's workload, over
 the throughput window, from 150.334 mW (release 1.1) to 134.093 mW, or
-89.2%, against a target of at most 90%. The measure is the project's own
+89.2%, against a target of at most 90% (run 37). The final layout, with the
+lanes' clock trim of the sign-off record, measures 134.096 mW (run 41). The measure is the project's own
 (``make check-flat-power``, flat power record): one netlist run of the top's
 ``test=workload`` with the lanes' cells in, both levels' sign-off
 parasitics at the typical corner, and the loads and drivers of the
@@ -159,6 +160,11 @@ sign-off's parasitics.
      - 150.334
      - 134.093
      - 30, 37
+   * - the lanes trimmed on the routed wires (``12a94d0``), one pad more
+     - the clock measurement's lane balance, not power
+     - 134.093
+     - 134.096
+     - 37, 41
 
 Release 2.0 by group (run 37): SRAM macros 80.33, clock network 27.23,
 combinational logic 10.61, converter 9.60, registers 3.87, repair, hold and
@@ -180,7 +186,7 @@ Sign-off power
      - 30.801 mW (run 36)
    * - ``aphid_ssp``, the workload window, lanes at their own run
      - 179.408 mW
-     - see the runs table, run 38
+     - 152.761 mW (run 40)
 
 Neither rose. The lane's sign-off figure falls by more than its flat share,
 because its bench drives the chains and the configuration input almost
