@@ -188,7 +188,50 @@ Sign-off power
      - 179.408 mW
      - 152.761 mW (run 40)
 
-Neither rose. The lane's sign-off figure falls by more than its flat share,
+By the sign-off's own groups (its power report's clock, sequential,
+combinational and macro figures). Release 1.1's come from ``signoff run
+--only power`` on its rebuild from ``52a75dc`` with the locked tables (the
+lane, and the top's own cells, whose run counted the lanes at nothing, so
+the lanes' 4 x 35.914 mW are added as run 29 added them). Release 2.0's top
+figures leave out the lanes' 4 x 30.801 mW, which the sign-off counts in
+its macro figure. Leakage lies inside the groups. The sign-off's report
+gives no figure by unit, so units are split on the flat measure alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Lane, 1.1
+     - Lane, 2.0
+     - Top's own cells, 1.1
+     - Top's own cells, 2.0
+   * - clock network
+     - 3.383
+     - 2.235
+     - 7.662
+     - 5.733
+   * - sequential
+     - 9.833
+     - 6.474
+     - 9.493
+     - 8.026
+   * - combinational
+     - 4.789
+     - 4.183
+     - 2.457
+     - 2.291
+   * - macros (SRAMs; the converter at the top)
+     - 17.910
+     - 17.909
+     - 16.138
+     - 13.507
+   * - total
+     - 35.914
+     - 30.801
+     - 35.751
+     - 29.557
+
+Neither level's figure rose. The lane's sign-off figure falls by more than its flat share,
 because its bench drives the chains and the configuration input almost
 every cycle (review row P1).
 
