@@ -730,12 +730,12 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp_eco1``
      - slack, for the margins of release 1.1 by mode and corner
      - PARTIAL
-   * - 2026-12-24 06:58 and 07:05
+   * - 2026-12-24 06:53 to 07:03
      - ``52a75dc``, rebuild clone with a scratch copy of the locked power tables
      - ``aphid_lane``, ``aphid_ssp_eco1``
      - power, for release 1.1's sign-off power by group (the top's run counted the lanes at nothing; an earlier try stopped on the lane's GDS, not yet streamed)
      - PARTIAL; FAIL (power: no lane GDS) on the first try of the top
-   * - 2026-12-24 07:12
+   * - 2026-12-24 06:55
      - ``a9cec29`` with the coverage exclusion of ``874f7ea``
      - both
      - coverage: 100% of lines and branches at both levels
