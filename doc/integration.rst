@@ -696,7 +696,9 @@ Sign-off
 
 Both levels of release 2.0 passed the whole sign-off with SIGNOFF PASS, the
 lane in run 39 and the top in run 40, and the project's own checks passed
-on the same layouts after run 40. The table gives their figures. Releases
+on the same layouts after run 40. Under the release bars, from a clean
+clone of ``67c40ba``, both passed again with the same GDS bytes and every
+own check (runs 42 and 43). The table gives their figures. Releases
 1.0 and 1.1 passed with the figures of their own runs (runs 17, 18 and 22),
 which the run records keep.
 

@@ -10,6 +10,15 @@ check found the lane's run passing on the same GDS and RTL. The verdict
 lines are in ``reports/aphid_lane-signoff-576136d.txt`` and
 ``reports/aphid_ssp-signoff-12a94d0.txt``.
 
+``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` then ran from
+a clean clone of ``67c40ba`` with an empty build folder (runs 42 and 43, 87
+minutes in all). Both levels gave SIGNOFF PASS under the release bars, with
+the record check passing against runs 39 and 40, both levels streamed to
+the same GDS bytes, every own check passed, and the hand-off set was
+written with the checksums that the README lists. The verdict lines are in
+``reports/aphid_lane-signoff-67c40ba-release.txt`` and
+``reports/aphid_ssp-signoff-67c40ba-release.txt``.
+
 Run 38, the top's earlier whole run, ended when its machine was shut down
 during DRC. Its report was lost with the machine, so it has no verdict.
 

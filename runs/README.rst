@@ -427,6 +427,26 @@ check made outside the project; it has no row.
      -
      -
      -
+   * - 42
+     - ``67c40ba``
+     - ``aphid_lane``
+     - release run from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 39, same GDS bytes
+     - +0.180
+     - 0
+     - +0.062 (fast)
+     - none after detailed routing
+     - 0
+     - 337,301 in 1,292,070 core
+   * - 43
+     - ``67c40ba``
+     - ``aphid_ssp``
+     - release run, same clone: SIGNOFF PASS under the release bars, record check against run 40, same GDS bytes; every own check passed (flat power 134.096 mW, 89.2%); ``make handoff`` wrote the set whose checksums the README lists (87 minutes in all)
+     - +0.816
+     - 0
+     - +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - 721,892 in 8,456,207 core
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
@@ -744,7 +764,7 @@ the logs of the stage that replaced them, and have no row.
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
 seconds), and passed both times, and again at ``c5f7fa8`` (7 minutes
-9 seconds).
+9 seconds) and at ``67c40ba`` (11 minutes 32 seconds).
 
 Records
 -------

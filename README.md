@@ -9,11 +9,10 @@ in IHP SG13G2 at 115 MHz in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of runs 17 and 18: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of release 2.0 (run 40): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of runs 17 and 18 (`make pictures` draws it and the other
-pictures in `doc/pictures` from the build). Release 1.1 differs from it in
-three cells beside the converter.
+The routed top of release 2.0, run 40 (`make pictures` draws it and the
+other pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -22,44 +21,147 @@ are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
 
-## Release 2.0 (in progress)
+## Release 2.0
 
-Release 2.0 makes new base layers for both levels with two aims: the whole
-block's power at the workload falls by at least 10%, and both levels hold
-spare cells for later metal-only changes. The function stays release
-1.1's, and the block stays a drop-in replacement for it: outlines, pins,
-pin order, port budgets and the converter interface are unchanged.
+Release 2.0 makes new base layers for both levels with three aims: the
+function stays release 1.1's, the whole block's power at the workload
+falls by at least 10%, and both levels hold spare cells for later
+metal-only changes. It is a drop-in replacement for release 1.1: outlines,
+pins, pin order, port budgets and the converter interface are unchanged.
 
 What changed and why:
 
 - Clock gates on every register that holds between loads, and on every
   SRAM output register, which loads only after a read (specification,
-  section Clock gates). The flat measure showed the clock network at 27% of
-  the block and free-running flops at about 5 uW each.
+  section Clock gates). The flat measure of release 1.1 showed the clock
+  network at 27% of the block and free-running flops at about 5 uW each.
 - The canceller reads a source lane's kernel word only when that lane has
   a detection; the kernel memory took 2.9 mW for reads whose products were
   zero.
 - The top's clock tree is built from `sg13g2_buf_4` and `sg13g2_buf_8`
   (the tree builder had chosen `sg13g2_buf_16` leaves), and the lane's
-  clock feedthrough keeps its `sg13g2_buf_8`.
+  clock feedthrough keeps its `sg13g2_buf_8`. After detailed routing the
+  lanes are trimmed on the extracted wires, which the global routes had
+  misjudged by up to 0.085 ns.
 - Spare groups in both levels, 34 in the lane and 95 in the top, with an
   own check of their placement and ties (specification, section Spare
-  cells; integration notes).
+  cells; integration notes), and a trial metal-only change that uses one
+  spare gate and one spare flop on a copy of the routed top.
 
-| Figure | Release 1.1 | Release 2.0 | Run |
+| Figure | Release 1.1 | Release 2.0 | Runs |
 |---|---|---|---|
-| flat power at the workload window (own measure, `make check-flat-power`) | 150.334 mW | 134.093 mW, 89.2% (target at most 90%) | runs 30 and 37 |
-| lane sign-off power, sustained run | 35.914 mW | 30.801 mW | runs 29 and 36 |
-| lane sign-off | SIGNOFF PASS, setup +0.198, hold +0.041 ns | SIGNOFF PASS, setup +0.180, hold +0.062 ns | run 36, `d788af2` |
-| top sign-off | SIGNOFF PASS, 179.408 mW over the window | no verdict yet: run 38 passed every check but DRC, which had not ended | run 38 |
-| function against 1.1 | | no mismatch in 23 cycle-by-cycle runs, five units equivalent both ways, late enable caught | comparison record |
-| abstract against 1.1 | | equal but for the pins' antenna figures | `make check-abstract` |
+| flat power at the workload window (own measure, `make check-flat-power`) | 150.334 mW | 134.096 mW, 89.2% (target at most 90%) | 30, 41 |
+| top sign-off power over the window, lanes at their own run | 179.408 mW | 152.761 mW | 29, 40 |
+| lane sign-off power, sustained run | 35.914 mW | 30.801 mW | 29, 39 |
+| lane sign-off | SIGNOFF PASS, setup +0.198, hold +0.041 ns | SIGNOFF PASS, setup +0.180, hold +0.062 ns | 17, 39 |
+| top sign-off | SIGNOFF PASS, setup +0.558, hold +0.058 ns | SIGNOFF PASS, setup +0.816, hold +0.060 ns | 22, 40 |
+| flat timing, setup slow / typical / fast (ns) | +0.362 / not timed / +3.115 | +0.336 / +2.406 / +3.132 | 22, 41 |
+| flat timing, hold slow / typical / fast (ns) | +0.185 / not timed / +0.032 | +0.215 / +0.120 / +0.042 | 22, 41 |
+| lanes' clock balance (slow) | 0.052 ns apart | 0.014 ns apart | 18, 41 |
+| placed cells, block | 120,094 | 123,875, of which 3,927 spares | cell classes, 2.0 sign-off record |
+| function against 1.1 | | no mismatch in 23 cycle-by-cycle runs; five units equivalent both ways; late enable caught | 41, comparison record |
+| abstract against 1.1 | | equal but for the pins' antenna figures | 41, `make check-abstract` |
 
-The power record [runs/2026-12-24-release-2.0-power.rst](runs/2026-12-24-release-2.0-power.rst)
-gives the baseline, the breakdown by group and unit, and each change's
-saving with its run. Release 2.0 is not released yet: its release run
-(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean
-checkout) has not been made, so no hand-off checksums are given here.
+The records: [power](runs/2026-12-24-release-2.0-power.rst) (baseline,
+breakdown by group and unit, each change's saving),
+[flat power](runs/2026-12-24-flat-power.rst) (the measure),
+[sign-off](runs/2026-12-24-release-2.0-signoff.rst) (the clock trim,
+margins against 1.1 by level, mode and corner, cells by class),
+[spare cells](runs/2026-12-23-spare-cells.rst),
+[trial metal-only change](runs/2026-12-24-trial-metal-change.rst) and
+[comparison with 1.1](runs/2026-12-23-compare-1.1.rst). The review rows
+P1 to P8 are in [doc/design_review.rst](doc/design_review.rst).
+
+Release 2.0 is commit `67c40ba`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` ran from a clean clone of it with an empty build folder
+(runs 42 and 43, 87 minutes in all): SIGNOFF PASS at both levels under the
+release bars, with the lock check passing, nothing pending and the record
+check passing against runs 39 and 40; every own check passed, among them
+the flat power target (134.096 mW, 89.2%), the comparison and equivalence
+with release 1.1, the spare check, the abstract against 1.1's and the clock
+measurement (lanes 0.014 ns apart). Both levels streamed to the same GDS
+bytes as runs 39 and 40. Rebuild it the same way:
+
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 67c40ba
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+| Level | Verdict | Run |
+|---|---|---|
+| `aphid_lane` | SIGNOFF PASS: setup +0.180 ns, hold +0.062 ns, 30.8 mW, drop 0.064% | run 39, `576136d`; release run 42, `67c40ba` |
+| `aphid_ssp` | SIGNOFF PASS: setup +0.816 ns, hold +0.060 ns, 152.8 mW over the workload window, drop 0.61%, 1,797.0 M complex MAC/s | run 40, `12a94d0`; release run 43, `67c40ba` |
+
+The hand-off set of release 2.0, as `make handoff` wrote it into
+`build/handoff` in release run 43, with the SHA-256 of each file (the list
+is `build/handoff/SHA256SUMS`). Against release 1.1, the converter's views,
+the lane's budget constraints and the top's pin tables are unchanged byte
+for byte, and every other file is new. The top's abstract differs
+from 1.1's only in the pins' antenna figures. The flat timing reports now
+include the typical corner (`typ*.rpt`). The integration notes describe
+each file.
+
+```
+b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+3d550fcbd87082bc7ff9af5c08c41aef359af9a75b548be29cedbf336bfe2958  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+2c171d779c311b7fdac163b9cb70941d9d070aaa37ea334d269aee81178c3779  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+c128a3eb3b087c5988c5cb81d3672851ee3de94f3161e8b76ae5a10e2d4aebe7  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+97849b97cc4ae1812125106f13c76f70e419bf5e05226d95857b5d42fdcbbca5  ./aphid_lane/aphid_lane.gds
+379cc7065c27bc770e1fac5bb8796493e5f5439770a8f9116a12bb6b1dc6130d  ./aphid_lane/aphid_lane.lef
+32baab96fed1d4ef627b08f1a10c6a6cfcc08218ee233829fde9eaaa1ae6ba35  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+8cd6049d23ee40d1e12de3703164ab63c4af17d9c82791c429e3d98782e09a1d  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+23245a32f338103dfe2e4c9b07add95aa35607fe37c004b0ced0c7940c10455b  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+82aec570932f976b7560aa7e1cb986dcd6f7cceecf8752f5c8480a51eeb80986  ./aphid_lane/aphid_lane.v
+e200d0c591b77974a6da24dd84eed2a652ca9b04077d34653cdaae283f75b646  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+bc6ad1b79c4db0276d8290dd1b2b3da8e610ecd9c737bd28a789ada3ea8d5681  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+0bec1e04e815e5918fa7b9f794db94727f6a186ad8553167fd00c86e2c5b4d08  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+4ccc8bee4662f390031e3d9fd9ba1939ed6e3ba17139616249b3f44a06835e43  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+40267dc2239c444f047ae346ecd9a491b4a1db4bb6a03ce2b4452cd58eb37715  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+a299a5d51110f70dbf8e753fbe782017608f17ea8d0b78665bad2a5f0c943304  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+a9f7483e37df57603c11daa272a70576c7c42de1bc7c7fb4f35b125463c092a0  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+84b125694031ee99ed318ae6d600da984662c234d6f73c0064d61d777f074e31  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+208dfc67b983c325eae07c931ffc3103d21416d53dd12684d900ba2d251f3265  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+3ffb1bdf991ee6e63120a076f11060b46238eec0e48ffc6cf241320d866a4e65  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+03bfca60a11455d9758c29e0324c7816df280753d9830497ae44588ddad7ac39  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+39d98378d0449c817ed60c4fb8da0d500bede0d78da46b2e69cbef44e323230a  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+018f1113c86149ef687f8a6670fdcc8771d7158f9fbe6606e8e2642406f11b4b  ./aphid_ssp/aphid_ssp.gds
+2fab8ead1db2c346d451c290bbc862dc3bfa7347cdfbc76ecbc28e0625c0051f  ./aphid_ssp/aphid_ssp.lef
+dc5afe5717e477ba50722cf9be1adfeb6561cbde16daaffcee5fe16a721db861  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+3a76114bd5c501a30cab06138f6c54aec2bfa8b47e24b11720b602f32af2d49e  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+9f75252cb0b1844cb9117f63a7660147a72f3fa46ca413929cdcb0c8482b1972  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+ab97d25e7e9b80434e48914d42591adddc9440822a5c7289d195ff08867cdfab  ./aphid_ssp/aphid_ssp.v
+dde5fe1edff676d1b6573cd962932e8d8022c37b53d2e5013846f413cf86a183  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+a55ac7dc762b7dcc9fcc1aa8af33b8f3fb3a5760afddc2662c8f9906980ecdbe  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+a59c896a9ff3cb24d9bd5007378a625dba716353f8559e987255f4f52a9a475e  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+cf4eba17eec6c5078cb293415b6e1f28c33239af6dc25cec26e961cc99a873df  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+c4e9b0ab675b10d0b0171b6b77907f7f01b708ece920672ac15fffd23c66fc45  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+02a20a5fe9f1721fd65e0e1b89669dbbe1808277807737d4d869b905041d4ba8  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+86b4610f41734374ed2ed2c0b91a5f79564fd432401e6673d82d92130a27d374  ./aphid_ssp/flat_timing/budgets.rpt
+398e6d63a5f8f1fdd704d2a36deb086b48187ab8a068fffab0e10696ac4aac84  ./aphid_ssp/flat_timing/fast.rpt
+015ec984497eb8a853d73dc9ec499fb25262bf6f6b37dcff07bcd662e41f2acc  ./aphid_ssp/flat_timing/fast_budgets.rpt
+b1dba3998ae3d225da73d325f0b6c6bf1072e81fce712d22b34c7a2114847905  ./aphid_ssp/flat_timing/fast_converter.rpt
+e2afbe1a392cf242888bdfbbe2801cbb7e14e024193d85487eae6e9436928fcb  ./aphid_ssp/flat_timing/fast_groups.rpt
+477419f44d65bde1b0352630c1278c43e427b3f4e7f8c1b311d8a0ddacd5d083  ./aphid_ssp/flat_timing/fast_paths.rpt
+92652fd5591bd5d5dc1f30b24466f4ab4005e135009b51c4a13f0de57bed7ee3  ./aphid_ssp/flat_timing/fast_samples.rpt
+9278098b96b28b61582c3495bcf5588056fe16c6402a3779157d4cae9bd667dd  ./aphid_ssp/flat_timing/slow.rpt
+99fa1fff1841bbab101e8c7f3563c6d38a4b9932e339945f5de58ec50a85abc2  ./aphid_ssp/flat_timing/slow_budgets.rpt
+ccbbabee62d3c62af5944130ce26dcd9b31f4beb8dfca2aa8ba94ab87d5304e4  ./aphid_ssp/flat_timing/slow_converter.rpt
+c1b00cccb59d5ef9c54bd9225c3722fad2fa22d81eb2b96fcc54c1b733778cde  ./aphid_ssp/flat_timing/slow_groups.rpt
+11877b03381dcce299328b2129e4f03151ccd49ccf78a2f039b0f5fceade90df  ./aphid_ssp/flat_timing/slow_paths.rpt
+0414229bf55f36fb8cd73315a9ce140860b97f16767b2f8754eb1d6e7806ca7b  ./aphid_ssp/flat_timing/slow_samples.rpt
+3bfc10e6b19012ae39f9ba188c20c10cc9e5155bf0bdb8cb24a2c9a342d67765  ./aphid_ssp/flat_timing/typ.rpt
+c29b0a418bd15ec19b13452469976b5bb21506cd0597bb22d53ba01d576228f8  ./aphid_ssp/flat_timing/typ_budgets.rpt
+8cf979f45996fa9b3ac443d2fbd2837f0d136a0ae84bf9f9ff34510bc1a1a991  ./aphid_ssp/flat_timing/typ_converter.rpt
+c0123684639f4c20d0975c91a6a847ea5c0d022cda9cebb454a9bd3829c6646f  ./aphid_ssp/flat_timing/typ_groups.rpt
+0a6846992a3521996a7229bc9bf410cffa06081ca08083e0341e6a6fcc54593d  ./aphid_ssp/flat_timing/typ_paths.rpt
+821896aecd9e9c9d21e4cc606e73c8a7bc96a65e614713dde8afb8c74502233f  ./aphid_ssp/flat_timing/typ_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
 
 ## Release 1.1
 
@@ -256,64 +358,81 @@ them. Slacks are at the slow corner with 5% derates and the specification's
 uncertainty, hold at the fast corner; routed figures come from the sign-off
 command on extracted parasitics.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured (release 2.0) | Run, commit |
 |---|---|---|---|
-| clock | 8.695 ns | synthesized, placed and routed at 8.695 ns | runs 1, 2, 17, 18 |
-| correlator throughput | 1,797.0 M complex MAC/s (1,796 locked) | 1,797.0 in the workload run | run 18, `5bc69a1` |
-| placed cells | about 119,500 in the corrected plan (specification, section Size; the requirements' 79,500 left out the canceller's worst-case pass) | 120,093 placed (4 x 19,745 + 41,113); 100,131 at synthesis | runs 17, 18, `5bc69a1`; cell-classes record |
-| lane utilization | 54% | 54.0% placed, 55.2% routed with the clock tree and repairs | run 17, `5bc69a1` |
-| outline | 4:1 strip from 54% utilization, fixed at RTL freeze | 5,836.32 x 1,459.08 um (8,515,658 um2, at most 8,515,660), lane 910.08 x 1,451.52 um (1,320,999 um2, at most 1,321,000); goals of the locked limits | runs 17, 18, `5bc69a1` |
+| clock | 8.695 ns | synthesized, placed and routed at 8.695 ns | runs 39, 40 |
+| correlator throughput | 1,797.0 M complex MAC/s (1,796 locked) | 1,797.0 in the workload run | run 40, `12a94d0` |
+| power at the workload | at most 90% of release 1.1's flat figure (150.334 mW) | 134.096 mW, 89.2%; sign-off 152.761 mW (1.1: 179.408) and lane 30.801 mW (1.1: 35.914), neither rose | runs 30, 39 to 41 |
+| placed cells | about 119,500 in the corrected plan (specification, section Size; the requirements' 79,500 left out the canceller's worst-case pass) | 123,875 placed (4 x 20,251 + 42,871), 3,927 of them spares; 99,896 at synthesis | runs 39, 40; sign-off record of 2.0 |
+| spare cells | groups of the fixed mix; every logic cell within 150 um of a group; a group within 100 um of the converter's control pins | 34 groups in the lane, 95 in the top; farthest logic cell 139.9 um (lane), 138.9 um (top); `spare_g0` beside the control pins | own checks after run 40 |
+| outline | 4:1 strip from 54% utilization, fixed at RTL freeze; equal to release 1.1's | 5,836.32 x 1,459.08 um (8,515,658 um2, at most 8,515,660), lane 910.08 x 1,451.52 um (1,320,999 um2, at most 1,321,000); goals of the locked limits; the abstract equal to 1.1's but for the pins' antenna figures | runs 39, 40; `make check-abstract` |
 | channel width | at most 40 um | 39.84 um | run 2, `bde7d39` |
-| benches | pass at both levels | lane 8 of 8, top 12 of 12, also on both netlists from four starts | runs 17, 18 |
-| coverage | 90% of lines and branches | lane 100%, top 100% (four branches excluded with reasons) | runs 17, 18 |
-| mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 28 of 30 and 17 of 20 | runs 17, 18 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.198 ns, hold +0.041 ns, DRC and LVS clean, drop 0.048% (limit 1%), 35.9 mW in its sustained run | run 17, `5bc69a1`; release run 19, `c5f7fa8` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.558 ns, hold +0.058 ns, DRC and LVS clean, drop 0.70% (limit 2%), 175.6 mW, levels and outline goals passed | run 18, `5bc69a1`; release run 20, `c5f7fa8` |
-| sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | own check after run 18 |
-| AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | own check after run 18 |
-| flat timing of both levels | met at slow and fast | setup +0.362 / +3.115 ns, hold +0.185 / +0.032 ns (slow / fast), own script | own check after run 18 |
-| one budget set in all four lanes | every lane port group within its budget in every instance | held; least margin 0.536 ns (sample bus into `u_lane3`), least hold 0.115 ns | own check after run 18 |
-| converter interface at the macro pins | met at both corners | data +1.62 ns setup, +1.21 ns hold; controls +4.14 ns setup, +0.16 ns hold | own check after run 18 |
-| keep-out, no signal over the converter | clean | clean, own check on the routed top | own check after run 18 |
-| lane views true to the lanes in the top | within 0.02 ns | +0.006 / +0.007 ns (slow), +0.006 ns (fast) | own check after run 18 |
-| clock balance across both levels | lanes within the tree's 0.1 ns | lanes' register means 0.052 ns apart (slow), 0.011 ns (fast); registers of both levels within 2.885 to 3.215 ns (slow), 1.213 to 1.343 ns (fast) | own check after run 18 |
-| hand-off views and constraints | model and resolved constraints agree with the routed top and sign-off | model's port slacks within 0.075 ns at each corner; resolved constraints within their stated tolerance | own checks after run 18 |
-| release 1.1 top sign-off | SIGNOFF PASS with the same limits, the frozen table and the change's bounds | SIGNOFF PASS; timing, power and drop as release 1.0; 1 added, 0 removed, 2 resized, 0 moved (fill not counted by the command; 3, 1, 2, 0 with fill), 10 nets rerouted, bounds 3, 1, 2, 0, 10 | run 22, `1696eb0` |
-| converter off from reset and in scan | `en` low from the second edge after `rst_n` falls, `CONV_CTRL` 0, low in scan | top bench 12 of 12 on the patched RTL and both netlists; four-state check and scan shift on the changed netlist; the patched bench and scan check fail on release 1.0 | run 22 and its own checks |
-| release 1.1 abstract | equal to release 1.0's | equal byte for byte | own check after run 22 |
-| release 1.1 converter controls at the macro pins | 2.0 ns setup, 0.5 ns hold | `en` +4.182 / +5.483 ns setup, +1.227 / +0.230 ns hold (slow / fast; 1.0: +4.290 / +5.529, +1.073 / +0.170) | own check after run 22 |
+| benches | pass at both levels | every case at both levels, also on both netlists from four starts | runs 39, 40 |
+| coverage | 100% of lines and branches | lane 100%, top 100%, with the arms that no legal input reaches excluded with their reasons | partial runs after `874f7ea` |
+| mutants | 85% and 70% caught | lane 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20 | runs 39, 40 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.180 ns, hold +0.062 ns, DRC and LVS clean, drop 0.064% (limit 1%), 30.8 mW in its sustained run | run 39, `576136d` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +0.816 ns, hold +0.060 ns, DRC and LVS clean, drop 0.61% (limit 2%), 152.8 mW, levels and outline goals passed | run 40, `12a94d0` |
+| sample path | equal in all lanes, at most 5 registers | 2 registers in every lane | own checks after run 40 |
+| AVDD drop at 8 mA | at most 2% | 0.011% (0.135 mV), own check on the routed top | own checks after run 40 |
+| flat timing of both levels | met at every corner | setup +0.336 / +2.406 / +3.132 ns, hold +0.215 / +0.120 / +0.042 ns (slow / typical / fast), own script | run 41 |
+| one budget set in all four lanes | every lane port group within its budget in every instance | held; least setup margin 0.061 ns (`u_lane2`'s sample bus feedthrough, 0.739 of 0.8 ns), least hold 0.035 ns (`u_lane0`'s scan control input) | run 41 |
+| converter interface at the macro pins | met at both corners | data +2.11 ns setup, +1.13 ns hold; controls +4.04 ns setup, +0.18 ns hold | run 41 |
+| keep-out, no signal over the converter | clean | clean, own check on the routed top | run 41 |
+| lane views true to the lanes in the top | within 0.02 ns | +0.006 ns at slow and fast | run 41 |
+| clock balance across both levels | lanes within the tree's 0.1 ns | lanes' register means 0.014 ns apart (slow), 0.022 ns (fast); registers of both levels within 3.222 to 3.526 ns (slow), 1.349 to 1.458 ns (fast) | run 41 |
+| hand-off views and constraints | model and resolved constraints agree with the routed top and sign-off | model's port slacks within 0.075 ns at each corner; resolved constraints within their stated tolerance | run 41 |
+| function against release 1.1 | unchanged | 23 cycle-by-cycle runs with no mismatch; both levels' units equivalent both ways; the planted late enable fails both | run 41, comparison record |
 
 ## What is closed and what is open
 
-Release 2.0, landed so far: the lock with its power tables and test cases;
+Closed in release 2.0: the lock with its power tables and test cases;
 release 1.1 folded into the RTL, model and own-check benches, with the ECO
 configuration retired; the rebuild of release 1.1 from `52a75dc` in a
-clone without a lock (runs 26 to 28) and its baseline (runs 29 and 30);
-the flat power measure and its failing runs on a lane without parasitics
-or activity; the RTL power changes and the top clock tree change, with the
-flat figure at 89.2% of release 1.1's (run 37); spare cells in both levels
-with their check and its failing runs; the comparison and equivalence with
-release 1.1 and their failing runs on a planted late enable; the drop-in
-check of the abstract; review rows P1 to P8; the lane's sign-off (run 36).
+clone without a lock and its baseline; the flat power measure, with its
+failing runs on a lane without parasitics or activity; the RTL power
+changes and the top clock tree change, with the flat figure at 89.2% of
+release 1.1's; spare cells in both levels with their check, its failing
+runs and the group lists; the trial metal-only change; the comparison and
+equivalence with release 1.1 and their failing runs on a planted late
+enable; the drop-in check of the abstract; the check that the lane's views
+carry no power; the lanes' clock trim on the routed wires; flat timing at
+the typical corner; both levels' sign-off (runs 39 and 40) and every own
+check (run 41); margins against 1.1 by level, mode and corner; review rows
+P1 to P8; the release run from a clean clone of `67c40ba` (runs 42 and
+43) and the hand-off set with its checksums.
 
 Open in release 2.0:
 
-- The top's whole sign-off of the final layout: run 38 had passed every
-  check but DRC (LVS, IR, slack, electrical, power and the rest) and was
-  still running DRC when this landed, so the top has no verdict yet; then
-  the release run from a clean checkout with `make
-  handoff`, so no hand-off checksums of 2.0 are given yet.
-- The clock measurement fails on the 2.0 top: the lanes' register means lie
-  0.112 ns apart at the slow corner, over the tree's 0.1 ns limit (own
-  checks after run 38). The lanes' balance was already 1.1's thinnest
-  clock figure; the tree built from smaller buffers moved it over.
-- The trial metal-only change with a spare gate and a spare flop (review
-  row P5) ran on an earlier 2.0 layout, not the final one; its record says
-  what ran.
-- The own checks of 2.0 ran once, before run 38 ended; flat timing, the
-  hand-off constraints and the margins against 1.1 per mode and corner are
-  not yet written into the records.
-- The typical corner is not timed flat, as in 1.1.
+- The thinnest margins stay under 0.1 ns: fast hold in the top's `shift`
+  mode (+0.060 ns, `scan_in[1]` into the converter interface), in the lane
+  (+0.062 ns, an SRAM address) and flat (+0.042 ns); the least lane budget
+  margin is `u_lane2`'s sample bus feedthrough (0.061 ns of 0.8 ns at slow).
+  Nothing was done to raise them further (sign-off record of 2.0).
+- The top's clock tree step still balances the taps on placement estimates
+  and came within 0.058 ns of its 0.1 ns limit; only the lanes are trimmed
+  on the routed wires, not the top's own regions.
+- The top's mutant check passes with no mutant to spare (26 of 30, 26
+  needed). Three new survivors hold an SRAM output register's clock gate
+  open, which changes only power; no test was written for them, and the
+  locked benches cannot catch them (sign-off record of 2.0).
+- The canceller's proof against release 1.1 leaves out the kernel memory's
+  enable, read and address, which release 2.0 changes by design; with the
+  memory as a box it does not see the word that a skipped read leaves
+  behind, which only the cycle-by-cycle comparison covers (comparison
+  record).
+- Candidates of the power breakdown that were not taken: the canceller's
+  engine registers by step, the ring FIFO's storage, the residual memories'
+  updates for targets without a detected source, and the lanes' clock
+  trees (power record).
+- The converter is a black box: its power, its layout and its analog
+  behaviour are outside this sign-off, and fill and density are left to the
+  chip (integration notes).
+- The converter's current while disabled, from reset and in scan, is the
+  macro's own figure and is not modelled or measured here.
+- The first ring cycle that takes a frame after a reset was measured by the
+  bench (tenth `ring_clk` cycle after an `rst_n` release, eighth after
+  `ring_rst_n`), not derived for every phase; the integration notes ask
+  software to wait 16 (benches record, section Release 1.1).
 - Same-shape duplicates that the change added: the comparison wrappers
   and sweep benches repeat the port lists of the RTL and the benches'
   instances, and the flat power session repeats the design read of the
@@ -350,27 +469,18 @@ top's abstract and timing model; the equivalence of the placed lane with
 its RTL; the floorplan and scan check; `signoff run --early` on both placed
 levels; coverage in CI.
 
-Open, with their records:
+Release 1.1's open items, and where release 2.0 left them (sign-off record
+of 2.0):
 
-- The lanes are balanced within the clock tree's limit of 0.1 ns, not
-  within half a balancing pad, and the pads track the clock spine only
-  roughly across corners (closure record).
-- The typical corner is not timed flat (closure record).
-- The top's thinnest margins are fast-corner hold (+0.058 ns, a scan chain
-  link into the canceller's gated clock branch) and the lane's SRAM input
-  hold at fast (+0.041 ns); what would be tried next is in the closure
-  record.
-- The top's mutant check leaves three survivors, and the lane's one; the
-  reasons why no legal input reaches them are in the benches record.
-- The converter is a black box: its power, its layout and its analog
-  behaviour are outside this sign-off, and fill and density are left to the
-  chip (integration notes).
-- The converter's current while disabled, from reset and in scan, is the
-  macro's own figure and is not modelled or measured here.
-- The first ring cycle that takes a frame after a reset was measured by the
-  bench (tenth `ring_clk` cycle after an `rst_n` release, eighth after
-  `ring_rst_n`), not derived for every phase; the integration notes ask
-  software to wait 16 (benches record, section Release 1.1).
+- The lanes' balance within the tree's 0.1 ns limit: the lanes are now
+  trimmed on the routed wires, 0.014 ns apart at slow.
+- The typical corner not timed flat: timed since release 2.0.
+- The thin hold margins at fast: raised at both levels and flat, still
+  under 0.1 ns (open above).
+- The mutant survivors of the benches record: still there, with three new
+  ones (open above).
+- The converter as a black box, its current while disabled, and the first
+  ring cycle after a reset: unchanged (open above).
 
 ## Building and testing
 
@@ -418,5 +528,7 @@ by unit; `make flat-power-fault` shows it refusing a lane without
 parasitics or activity), `make check-flat-power` (at most 90% of release
 1.1's flat power), `make check-spares`, `make check-abstract` (outline,
 pins and pin order of release 1.1), `make compare-1.1` and `make
-equiv-1.1` (the function against release 1.1), each with a `-fault`
-target that must see it fail on a bad input.
+equiv-1.1` (the function against release 1.1), `make
+check-lane-views-power` (no power in the lane's timing views), each with a
+`-fault` target that must see it fail on a bad input, and `make
+spare-lists` (the spare group lists of the integration notes).
