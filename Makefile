@@ -181,6 +181,10 @@ $(eval $(call layout_stage,$(TOP),5_place,4_scan.def,flow/top/place.tcl,$(TOP_FL
 include flow/lane/backend.mk
 include flow/top/backend.mk
 
+# trial metal-only change on a copy of the routed top, outside sign-off and
+# hand-off
+include flow/top/trial.mk
+
 # hand-off constraints and the lane's budget set
 include scripts/handoff_sdc.mk
 
