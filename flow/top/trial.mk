@@ -4,9 +4,9 @@
 
 TRIAL := $(BUILD)/trial
 
-.PHONY: trial
+.PHONY: trial trial-nets
 
-trial: $(TRIAL)/final.gds
+trial: $(TRIAL)/final.gds $(TRIAL)/nets_base.rpt $(TRIAL)/nets_trial.rpt
 
 $(TRIAL)/%: export BUILD_DIR = $(TRIAL)
 $(TRIAL)/%: export TRIAL_START = $(TOP)
@@ -18,6 +18,7 @@ $(TRIAL)/8_route.odb: $(TRIAL)/8_route.md5
 	$(call place_and_route,flow/top/trial.tcl,$(TRIAL)/8_route.log)
 	cat $(TRIAL)/trial.rpt
 $(TRIAL)/8_route.def: $(TRIAL)/8_route.odb
+$(TRIAL)/trial_objects.tcl: $(TRIAL)/8_route.odb
 
 # the top's own finishing step: fill, routing checks, extraction, timing
 $(TRIAL)/final.md5: $(TRIAL)/8_route.def FORCE
@@ -32,3 +33,16 @@ $(TRIAL)/9_gds.md5: $(TRIAL)/final.def $(LANE)/final.gds FORCE
 $(TRIAL)/final.gds: $(TRIAL)/9_gds.md5
 	$(PYTHON_EXE) flow/gds.py --def $(TRIAL)/final.def --out $@ --lyt $(KIT_LAYERS) --lef $(TOP_LEFS) \
 	    --gds $(TOP_CELL_GDS) --blocks $(LANE)/final.gds --black-box rx_converter > $(TRIAL)/9_gds.log 2>&1
+
+# timing and wiring of the touched nets, on the base top and on the trial
+trial-nets: $(TRIAL)/nets_base.rpt $(TRIAL)/nets_trial.rpt
+
+$(TRIAL)/nets_base.rpt: $(TOP)/final.odb $(TRIAL)/trial_objects.tcl flow/top/trial_nets.tcl
+	NETS_DB=$(TOP)/final.odb NETS_SPEF=$(TOP)/final.spef NETS_REPORT=$@ \
+	    $(call place_and_route,flow/top/trial_nets.tcl,$(TRIAL)/nets_base.log)
+	cat $@
+
+$(TRIAL)/nets_trial.rpt: $(TRIAL)/final.odb $(TRIAL)/trial_objects.tcl flow/top/trial_nets.tcl
+	NETS_DB=$(TRIAL)/final.odb NETS_SPEF=$(TRIAL)/final.spef NETS_REPORT=$@ \
+	    $(call place_and_route,flow/top/trial_nets.tcl,$(TRIAL)/nets_trial.log)
+	cat $@

@@ -163,6 +163,14 @@ foreach net $changed {
     puts $summary "rerouted [$net getName]"
 }
 
+# names for the report of the touched nets
+set objects [open $build/trial_objects.tcl w]
+puts $objects [list set trial_flop [$flop getName]]
+puts $objects [list set trial_gate [$gate getName]]
+puts $objects [list set trial_leaf [$leaf getName]]
+puts $objects [list set trial_taps [lmap tap $taps { [lindex $tap 1] getName }]]
+puts $objects [list set trial_nets [lmap net $changed { $net getName }]]
+close $objects
 close $summary
 
 write_db $build/8_route.odb

@@ -1,0 +1,69 @@
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/backend.tcl
+source flow/top/clocks.tcl
+source $build/trial_objects.tcl
+
+read_top_views
+read_db $::env(NETS_DB)
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef $::env(NETS_SPEF)
+
+set block [ord::get_db_block]
+set report [open $::env(NETS_REPORT) w]
+
+proc slack_through {net side corner} {
+    set paths [find_timing_paths -through [get_nets $net] -path_delay $side -scenes $corner]
+    if {![llength $paths]} {
+        return untimed
+    }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+proc slack_to {pin side corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $corner]
+    if {![llength $paths]} {
+        return untimed
+    }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+# clock arrival at every sink of the leaf, the spare flop among them once
+# it is joined
+set leaf [$block findNet $trial_leaf]
+foreach corner {slow fast} {
+    set arrivals {}
+    foreach pin [$leaf getITerms] {
+        if {![$pin isInputSignal]} continue
+        lappend arrivals [rise_arrival [pin_name $pin] $corner]
+    }
+    puts $report [format "%s_leaf_arrival_ns %.3f to %.3f, %d sinks" $corner \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    puts $report [format "%s_leaf_slew_ns %.3f" $corner \
+        [tcl::mathfunc::max {*}[lmap pin [$leaf getITerms] { expr {[$pin isInputSignal] ? [rise_slew [pin_name $pin] $corner] : [continue]} }]]]
+}
+
+# worst setup and hold through each tapped net, and into the flop
+foreach corner {slow fast} {
+    foreach net $trial_taps {
+        puts $report [format "%s_%s setup %s hold %s" $corner $net [slack_through $net max $corner] [slack_through $net min $corner]]
+    }
+    puts $report [format "%s_%s/D setup %s hold %s" $corner $trial_flop \
+        [slack_to $trial_flop/D max $corner] [slack_to $trial_flop/D min $corner]]
+}
+
+# wiring of the nets that the change routes again, by layer
+foreach name $trial_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        puts $report "wire $name none"
+        continue
+    }
+    with_output_to_variable text { report_wire_length -net [list $name] -detailed_route -verbose }
+    set layers [regexp -all -inline -line {Layer (\S+):\s+([0-9.]+)um} $text]
+    puts $report [format "wire %s %.2f um, %s" $name [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}] \
+        [join [lmap {-> layer microns} $layers { string cat $layer " " $microns }] ", "]]
+}
+close $report
