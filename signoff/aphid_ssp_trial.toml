@@ -134,4 +134,4 @@ start = "build/aphid_ssp/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "netlist", "logic", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_g27_flop", "spare_g27_nand2_0"]
-reason = "a metal-only change: every cell, fill included, keeps its master and place, so the base layers are the release's. The spare flop takes a clock from its leaf and its data from the spare NAND, whose inputs tap two register outputs on that leaf; those two cells are the only ones whose connections change. The rerouted nets lie on Metal1 to Metal5, so the TopMetal masks and their vias stay the release's"
+reason = "a metal-only change: every cell, fill included, keeps its master and place, so the base layers are the release's. The spare flop takes a clock from its leaf and its data from the spare NAND, whose inputs tap two register outputs on that leaf; those two cells are the only ones whose connections change. The change reroutes nets on Metal1 to Metal4 and takes one wire off Metal5, so the TopMetal masks and their vias stay the release's"
