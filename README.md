@@ -435,8 +435,10 @@ Open in release 2.0:
   software to wait 16 (benches record, section Release 1.1).
 - Same-shape duplicates that the change added: the comparison wrappers
   and sweep benches repeat the port lists of the RTL and the benches'
-  instances, and the flat power session repeats the design read of the
-  flat timing session. They were left, not merged into shared code.
+  instances, the flat power session repeats the design read of the flat
+  timing session, and the trial change's script opens its session with the
+  same set-up lines as the other stage scripts. They were left, not merged
+  into shared code.
 
 Closed in release 1.1: the converter enable change is specified, reviewed
 (review rows E1 to E5), patched, tested and made on the routed 1.0 top; the
