@@ -755,6 +755,16 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_lane``, ``aphid_ssp_eco1``
      - power, for release 1.1's sign-off power by group (the top's run counted the lanes at nothing; an earlier try stopped on the lane's GDS, not yet streamed)
      - PARTIAL; FAIL (power: no lane GDS) on the first try of the top
+   * - 2026-12-24 06:31 to 10:50
+     - ``6664d0b`` to ``d0710a3``, the trial change's own clone (``d9123dd`` to ``426679a`` here)
+     - ``aphid_ssp_trial``
+     - frozen, routing, drc, electrical, slack, then drc alone, without the lane's sign-off report in the build
+     - FAIL (drc: a deck part stopped for want of memory; the second run stopped without a verdict); the other four passed
+   * - 2026-12-24 10:43
+     - ``9dedfdf``
+     - ``aphid_ssp_trial``
+     - frozen, routing, drc, electrical, slack on the trial metal-only change
+     - PARTIAL, all five passed
    * - 2026-12-24 06:55
      - ``a9cec29`` with the coverage exclusion of ``874f7ea``
      - both
@@ -800,5 +810,8 @@ Records
   to 41), the clock trim on the routed wires, margins against release 1.1 by
   level, mode and corner, release 1.1's open items, mutants and cells by
   class
+- ``2026-12-24-trial-metal-change.rst``: the trial metal-only change with a
+  spare gate and a spare flop on a copy of the routed top, its timing cost
+  and its sign-off checks
 - ``2026-12-24-flat-power.rst``: the whole block's power at the top's
   workload on release 1.1, by group and by unit, against sign-off

@@ -532,5 +532,8 @@ parasitics or activity), `make check-flat-power` (at most 90% of release
 pins and pin order of release 1.1), `make compare-1.1` and `make
 equiv-1.1` (the function against release 1.1), `make
 check-lane-views-power` (no power in the lane's timing views), each with a
-`-fault` target that must see it fail on a bad input, and `make
-spare-lists` (the spare group lists of the integration notes).
+`-fault` target that must see it fail on a bad input, `make
+spare-lists` (the spare group lists of the integration notes), and `make
+trial` with `make trial-nets` (the trial metal-only change on a copy of the
+routed top, outside sign-off and hand-off; its record says how it is
+checked).
