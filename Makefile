@@ -185,6 +185,9 @@ include flow/top/backend.mk
 # hand-off
 include flow/top/trial.mk
 
+# release 2.1, a metal-only change on the routed release 2.0 top
+include eco/eco2/eco2.mk
+
 # hand-off constraints and the lane's budget set
 include scripts/handoff_sdc.mk
 

@@ -1,0 +1,45 @@
+# Release 2.1: the converter's first pair after each rise of en discarded,
+# as a metal-only change on the routed release 2.0 top. rtl/, tb/ and
+# tests/ stay release 2.0's; the patches here are applied to a copy, which
+# the change's synthesis, benches, equivalence and sign-off read.
+
+ECO2 := $(BUILD)/aphid_ssp_eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_BASE_FILES := $(shell find rtl tb model tests -type f ! -path '*__pycache__*' | sort)
+
+.PHONY: eco2-sources
+
+eco2-sources: $(ECO2_SRC)/applied
+
+$(ECO2)/sources.md5: FORCE
+	$(call stamp,$(ECO2_PATCHES) $(ECO2_BASE_FILES),)
+
+$(ECO2_SRC)/applied: $(ECO2)/sources.md5
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	tar cf - --exclude=__pycache__ rtl tb model tests | tar xf - -C $(ECO2_SRC)
+	for patch in $(ECO2_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# synthesis of the patched RTL, as the top's, for the equivalence checks
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(call design_files,aphid_ssp))
+
+$(ECO2)/1_synth.md5: $(ECO2_SRC)/applied $(LANE_VIEWS) FORCE
+	$(call stamp,$(ECO2_RTL) constraints/aphid_ssp.func.sdc tools/synth.tcl $(TOP_LIBS) $(TECH_LEF),$(DONT_USE) $(THREADS))
+
+$(ECO2)/1_synth.v: export SYNTH_TOP := aphid_ssp
+$(ECO2)/1_synth.v: export SYNTH_RTL = $(ECO2_RTL)
+$(ECO2)/1_synth.v: export SYNTH_LIBS = $(TOP_LIBS)
+$(ECO2)/1_synth.v: export SYNTH_TECH_LEF = $(TECH_LEF)
+$(ECO2)/1_synth.v: export SYNTH_DONT_USE = $(DONT_USE)
+$(ECO2)/1_synth.v: export SYNTH_BLACKBOXES := aphid_lane rx_converter
+$(ECO2)/1_synth.v: export SYNTH_SDC := constraints/aphid_ssp.func.sdc
+$(ECO2)/1_synth.v: export SYNTH_SDC_DIR = $(SDC_HELPER_DIR)
+$(ECO2)/1_synth.v: export SYNTH_NETLIST := $(ECO2)/1_synth.v
+$(ECO2)/1_synth.v: export SYNTH_THREADS = $(THREADS)
+$(ECO2)/1_synth.v: $(ECO2)/1_synth.md5
+	$(call synthesize,$(ECO2)/1_synth.log)
+	cat $(ECO2)/synth_counts.rpt
