@@ -130,3 +130,39 @@ hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched through the lanes after placement; the RTL declares the scan ports and ties the chains low"
+
+# The change starts from the routed release 2.0 top and changes only the
+# connections of spare cells, so every start cell keeps its master and its
+# place, fill included. Netlist and logic stay in keep, so that the check
+# proves that nothing but the names below changed; equiv and rtl prove
+# their function against the patched RTL.
+[frozen]
+start = "build/aphid_ssp/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree", "netlist", "logic"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_g0_flop", "spare_g0_and2", "spare_g0_or2", "spare_g0_nand2_0", "_31905_", "u_conv_if.smp_valid", "u_conv_if.smp_frame", "u_conv_if.pair_count", "u_conv_if.smp_data"]
+reason = "spare_g0_flop, spare_g0_and2, spare_g0_or2 and spare_g0_nand2_0 are the spares that the change takes into use: the flop marks the settling pair, the OR and NAND form its next state from en and dvalid, and the AND passes dvalid only when the flop is clear. _31905_ is the gate that took dvalid from the converter and now takes it from the AND. The next state of the capture register (u_conv_if.smp_data), smp_valid, smp_frame and the pair count changes by design, since none of them takes the settling pair. The change reroutes nets on Metal1 to Metal5 only, so the TopMetal masks and their vias stay release 2.0's"
+
+# Bounds of the change: no cell added, removed, resized or moved, and the
+# ten nets whose pins the edit list changes (en, dvalid, the clock leaf,
+# the four new nets and three tie nets of the group) with an allowance of
+# four for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14

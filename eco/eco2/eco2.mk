@@ -43,3 +43,29 @@ $(ECO2)/1_synth.v: export SYNTH_THREADS = $(THREADS)
 $(ECO2)/1_synth.v: $(ECO2)/1_synth.md5
 	$(call synthesize,$(ECO2)/1_synth.log)
 	cat $(ECO2)/synth_counts.rpt
+
+# The change on the routed release 2.0 top: the spare cells' connections
+# and the routing of the changed nets as 8_route, then the top's own
+# finishing step and GDS.
+.PHONY: eco2-layout eco2-gds
+
+eco2-layout: $(ECO2)/final.odb
+eco2-gds: $(ECO2)/final.gds
+
+$(eval $(call metal_change,$(ECO2),eco/eco2/layout.tcl,eco.rpt))
+$(ECO2)/change_objects.tcl: $(ECO2)/8_route.odb
+
+# timing and wiring of the touched nets, on release 2.0 and on the change
+.PHONY: eco2-nets
+
+eco2-nets: $(ECO2)/nets_base.rpt $(ECO2)/nets_eco.rpt
+
+$(ECO2)/nets_base.rpt: $(TOP)/final.odb $(ECO2)/change_objects.tcl flow/top/change_nets.tcl
+	NETS_OBJECTS=$(ECO2)/change_objects.tcl NETS_DB=$(TOP)/final.odb NETS_SPEF=$(TOP)/final.spef NETS_REPORT=$@ \
+	    $(call place_and_route,flow/top/change_nets.tcl,$(ECO2)/nets_base.log)
+	cat $@
+
+$(ECO2)/nets_eco.rpt: $(ECO2)/final.odb $(ECO2)/change_objects.tcl flow/top/change_nets.tcl
+	NETS_OBJECTS=$(ECO2)/change_objects.tcl NETS_DB=$(ECO2)/final.odb NETS_SPEF=$(ECO2)/final.spef NETS_REPORT=$@ \
+	    $(call place_and_route,flow/top/change_nets.tcl,$(ECO2)/nets_eco.log)
+	cat $@

@@ -1,81 +1,22 @@
-source flow/common.tcl
-source flow/top/settings.tcl
-source flow/backend.tcl
-source flow/top/clocks.tcl
+source flow/top/metal_change.tcl
 
-set start $::env(TRIAL_START)
 set summary [open $build/trial.rpt w]
-
-read_top_views
-read_db $start/final.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-set_wire_values
-set_routing_layers -signal [join $signal_layers -]
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routed_top $::env(CHANGE_START)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc loads_of {net} {
-    lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }
-}
-
-proc distance_to_net {point net} {
-    lassign $point x y
-    set best Inf
-    foreach pin [$net getITerms] {
-        lassign [center [$pin getBBox]] pin_x pin_y
-        set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
-    }
-    return $best
-}
-
-# clock leaves of clk: nets below the region roots, through repeaters and
-# clock gates, whose loads are all register clock pins
-set leaves {}
-foreach region $tap_regions {
-    foreach root [get_cells -quiet clk_${region}_root*] {
-        set front [list [output_of [$block findInst [get_full_name $root]]]]
-        while {[llength $front]} {
-            set front [lassign $front net]
-            set sinks 0
-            set loads [loads_of $net]
-            foreach pin $loads {
-                set inst [$pin getInst]
-                if {[is_flop $inst] && [[$pin getMTerm] getName] eq "CLK"} {
-                    incr sinks
-                } elseif {[is_clock_gate $inst] || [is_repeater $inst]} {
-                    lappend front [output_of $inst]
-                }
-            }
-            if {$sinks && $sinks == [llength $loads]} {
-                lappend leaves $net
-            }
-        }
-    }
-}
-
-# Liberty's fanout limit of 8 holds on the clock nets too, so only a leaf
-# with seven sinks or fewer can take the spare flop.
-set leaf_fanout_limit 8
+set leaves [clock_leaves]
 
 # the group whose flop lies nearest a leaf with room
 set choice {}
 set choice_distance Inf
 foreach flop [$block getInsts] {
     if {![string match $spare_pattern [$flop getName]] || ![string match *_flop [$flop getName]]} continue
-    set place [center [$flop getBBox]]
-    foreach net $leaves {
-        if {[llength [loads_of $net]] >= $leaf_fanout_limit} continue
-        set distance [distance_to_net $place $net]
-        if {$distance < $choice_distance} {
-            set choice_distance $distance
-            set choice [list $flop $net]
-        }
+    lassign [nearest_leaf [center [$flop getBBox]] $leaves] net distance
+    if {$distance < $choice_distance} {
+        set choice_distance $distance
+        set choice [list $flop $net]
     }
 }
 if {![llength $choice]} {
@@ -114,21 +55,8 @@ foreach tap $taps {
         [[[driver_pin $net] getInst] getName] [expr {$distance / double($dbu)}]]
 }
 
-# A dont_touch cell or net refuses new connections, so the flag is lifted
-# for the edit and set again after it.
-global_route -start_incremental
 set changed [list $leaf]
-set lifted {}
-$gate setDoNotTouch 0
-foreach pin [list [$flop findITerm CLK] [$flop findITerm D] [$gate findITerm A] [$gate findITerm B]] {
-    set tie [$pin getNet]
-    lappend changed $tie
-    if {[$tie isDoNotTouch]} {
-        $tie setDoNotTouch 0
-        lappend lifted $tie
-    }
-    $pin disconnect
-}
+lappend changed {*}[take_spare_pins [list [$flop findITerm CLK] [$flop findITerm D] [$gate findITerm A] [$gate findITerm B]]]
 
 [$flop findITerm CLK] connect $leaf
 set data [odb::dbNet_create $block ${group}_trial_d]
@@ -137,11 +65,7 @@ set data [odb::dbNet_create $block ${group}_trial_d]
 [$gate findITerm A] connect [lindex $taps 0 1]
 [$gate findITerm B] connect [lindex $taps 1 1]
 lappend changed $data [lindex $taps 0 1] [lindex $taps 1 1]
-
-$gate setDoNotTouch 1
-foreach tie $lifted {
-    $tie setDoNotTouch 1
-}
+restore_ties
 
 # The reset stays tied high and the scan pins tied low. The flop's Q is
 # unloaded, so no state of it needs a known start, and the local reset comes
@@ -149,15 +73,7 @@ foreach tie $lifted {
 # removal checks and a reset that shift data can pulse.
 puts $summary "reset [[[$flop findITerm RESET_B] getNet] getName], scan data [[[$flop findITerm SCD] getNet] getName], scan enable [[[$flop findITerm SCE] getNet] getName], Q open"
 
-# only the nets whose pins changed are routed again
-set changed [lmap name [lsort -unique [lmap net $changed { $net getName }]] { $block findNet $name }]
-foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -output_drc $build/trial_drc.rpt -verbose 1
+set changed [route_changed_nets $changed $build/trial_drc.rpt]
 puts $summary "route_violations [drt::detailed_route_num_drvs]"
 foreach net $changed {
     puts $summary "rerouted [$net getName]"
@@ -165,11 +81,12 @@ foreach net $changed {
 
 # names for the report of the touched nets
 set objects [open $build/trial_objects.tcl w]
-puts $objects [list set trial_flop [$flop getName]]
-puts $objects [list set trial_gate [$gate getName]]
-puts $objects [list set trial_leaf [$leaf getName]]
-puts $objects [list set trial_taps [lmap tap $taps { [lindex $tap 1] getName }]]
-puts $objects [list set trial_nets [lmap net $changed { $net getName }]]
+puts $objects [list set change_flop [$flop getName]]
+puts $objects [list set change_cells [list [$flop getName] [$gate getName]]]
+puts $objects [list set change_leaf [$leaf getName]]
+puts $objects [list set change_taps [lmap tap $taps { [lindex $tap 1] getName }]]
+puts $objects [list set change_loads {}]
+puts $objects [list set change_nets [lmap net $changed { $net getName }]]
 close $objects
 close $summary
 

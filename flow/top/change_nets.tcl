@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/top/settings.tcl
 source flow/backend.tcl
 source flow/top/clocks.tcl
-source $build/trial_objects.tcl
+source $::env(NETS_OBJECTS)
 
 read_top_views
 read_db $::env(NETS_DB)
@@ -22,6 +22,14 @@ proc slack_through {net side corner} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
+proc slack_through_pin {pin side corner} {
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -scenes $corner]
+    if {![llength $paths]} {
+        return untimed
+    }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
 proc slack_to {pin side corner} {
     set paths [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $corner]
     if {![llength $paths]} {
@@ -32,7 +40,7 @@ proc slack_to {pin side corner} {
 
 # clock arrival at every sink of the leaf, the spare flop among them once
 # it is joined
-set leaf [$block findNet $trial_leaf]
+set leaf [$block findNet $change_leaf]
 foreach corner {slow fast} {
     set arrivals {}
     foreach pin [$leaf getITerms] {
@@ -47,15 +55,18 @@ foreach corner {slow fast} {
 
 # worst setup and hold through each tapped net, and into the flop
 foreach corner {slow fast} {
-    foreach net $trial_taps {
+    foreach net $change_taps {
         puts $report [format "%s_%s setup %s hold %s" $corner $net [slack_through $net max $corner] [slack_through $net min $corner]]
     }
-    puts $report [format "%s_%s/D setup %s hold %s" $corner $trial_flop \
-        [slack_to $trial_flop/D max $corner] [slack_to $trial_flop/D min $corner]]
+    puts $report [format "%s_%s/D setup %s hold %s" $corner $change_flop \
+        [slack_to $change_flop/D max $corner] [slack_to $change_flop/D min $corner]]
+    foreach pin $change_loads {
+        puts $report [format "%s_%s setup %s hold %s" $corner $pin [slack_through_pin $pin max $corner] [slack_through_pin $pin min $corner]]
+    }
 }
 
 # wiring of the nets that the change routes again, by layer
-foreach name $trial_nets {
+foreach name $change_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         puts $report "wire $name none"
