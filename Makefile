@@ -183,6 +183,7 @@ include flow/top/backend.mk
 
 # trial metal-only change on a copy of the routed top, outside sign-off and
 # hand-off
+include flow/top/metal_change.mk
 include flow/top/trial.mk
 
 # release 2.1, a metal-only change on the routed release 2.0 top
