@@ -28,6 +28,9 @@ run_layout_script = $(LAYOUT_SCRIPT_RUNNER) -log $(2) $(1)
 COMPARE_THREADS ?= 1
 simulate_compare = $(call simulate_four_state,$(1),--threads $(COMPARE_THREADS) --build-threads $(COMPARE_THREADS) $(2),$(3))
 
+# small four-state bench of a few modules, on two threads: $(call simulate_small,TOP,FILES,PLUSARGS)
+simulate_small = $(call simulate_four_state,$(1),--threads 2 --build-threads 2 $(2),$(3))
+
 # RTL run of a bench on at most four threads: $(call simulate_rtl,TOP,FILES,PLUSARGS)
 simulate_rtl = $(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify +define+FUNCTIONAL $(2) $(3)
 
