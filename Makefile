@@ -201,6 +201,7 @@ include tests/reset_x/reset_x.mk
 include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
 include tests/compare/compare.mk
+include tests/sram_gate/sram_gate.mk
 include tools/equiv_release.mk
 include scripts/layout_checks.mk
 include tests/lane_antenna/lane_antenna.mk
@@ -259,7 +260,8 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
 	    check-handoff-views check-handoff-sdc check-spares check-abstract check-flat-power \
 	    compare-1.1 equiv-1.1 check-spares-fault check-abstract-fault check-flat-power-fault \
-	    flat-power-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault
+	    flat-power-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault \
+	    check-sram-gate check-sram-gate-mutants
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's

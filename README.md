@@ -533,6 +533,9 @@ pins and pin order of release 1.1), `make compare-1.1` and `make
 equiv-1.1` (the function against release 1.1), `make
 check-lane-views-power` (no power in the lane's timing views), each with a
 `-fault` target that must see it fail on a bad input, `make
+check-sram-gate` (each SRAM output register loads only in the cycle after a
+read of its macro, and in reset) with `make check-sram-gate-mutants` (it
+fails on each of release 2.0's three surviving mutants of the wrappers), `make
 spare-lists` (the spare group lists of the integration notes), and `make
 trial` with `make trial-nets` (the trial metal-only change on a copy of the
 routed top, outside sign-off and hand-off; its record says how it is
