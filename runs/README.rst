@@ -815,3 +815,5 @@ Records
   and its sign-off checks
 - ``2026-12-24-flat-power.rst``: the whole block's power at the top's
   workload on release 1.1, by group and by unit, against sign-off
+- ``2026-12-24-sram-gate.rst``: the own bench of the SRAM output register
+  gates and its kill of release 2.0's three surviving mutants of the wrappers
