@@ -77,6 +77,20 @@ a converter period away from the rising edges that sample them, so the
 macro's 2.0 ns setup and 0.5 ns hold hold with the default relationship of
 the divided clock.
 
+The first pair that the converter delivers after each rise of its ``en``
+pin comes from a sample-and-hold that is still settling, and is not a
+conversion. From release 2.1 ``conv_if`` discards it: the pair is not taken,
+not numbered, carries no frame mark, is never sent on the sample bus and
+starts no lane frame, whether it arrives inside the start delay or after
+it. Every rise counts, after a reset, after a disable by ``CONV_CTRL.en``
+and after ``scan_mode`` has held ``en`` low. The register ``settling`` marks
+the pair. It is set in every ``clk`` cycle in which ``en`` is low, and
+cleared by the first cycle with ``dvalid`` high after ``en`` has risen, so
+the pair that it marks is the first that arrives. ``settling`` has no
+reset: ``en`` is low from the second ``clk`` edge of a reset, and ``clk``
+runs through reset, so it is set before the release. From the second pair
+on, pairs are taken as in release 2.0.
+
 Pairs are numbered from the first pair taken after the start delay
 (see Resets). Pair ``p`` carries the frame mark when ``p mod 32 = 0``.
 ``conv_if`` sends each pair on the sample bus (``smp_*``) for one ``clk``
@@ -500,9 +514,17 @@ it on. Release 1.0 enabled it from reset and let the scan chains drive
   low for as long as ``scan_mode`` is high, in shift and capture, whatever
   the chains hold. ``scan_mode`` is constant in each mode and changes only
   on entry to and exit from test, so its path to ``en`` is not timed.
+* From release 2.1 a pulse of ``scan_mode`` must last at least four ``clk``
+  cycles (two ``conv_clk`` periods), so that the converter sees ``en`` low at
+  a rising ``conv_clk`` edge whenever ``conv_if`` does. After a shorter pulse
+  the converter may deliver no settling pair while ``conv_if`` still
+  discards the next pair, which is then a good one. Neither edge of the
+  pulse may fall within 2.0 ns before or 0.5 ns after a rising ``conv_clk``
+  edge, the macro's control window. With these bounds the block needs no
+  ``rst_n`` after test.
 * ``ring_rst_n`` alone changes no ``clk``-domain register, so it leaves
-  ``CONV_CTRL`` and ``en`` as they are, and pair numbering goes on without a
-  gap.
+  ``CONV_CTRL`` and ``en`` as they are, no pair is discarded, and pair
+  numbering goes on without a gap.
 
 The pin register still changes only on the ``clk`` edge that lowers
 ``conv_clk``, apart from its reset. That edge comes while ``conv_clk`` is
@@ -514,7 +536,10 @@ from the release of ``rst_out_n`` whatever ``en`` is, and ``conv_if`` takes
 no pair before it ends. The first pair taken after reset is pair 0 with its
 frame mark, whether the enable comes before the start delay ends or long
 after it. A disable does not reset the pair count, so after a later enable
-the numbering goes on from the last pair taken. While no pair arrives, no
+the numbering goes on from the last pair taken. In every case the pair
+that the converter delivers first after ``en`` rises is the settling pair,
+which is discarded (see Converter interface), so the first pair taken after
+an enable is the converter's second. While no pair arrives, no
 lane frame starts: the down-converters, delay lines and correlators hold,
 no result enters the result chains, the canceller starts no frame, and the
 motion stage's frame index stays where it is. The ring, the registers and
@@ -526,7 +551,12 @@ Modes and test
 
 ``func`` is the normal mode. ``shift`` is scan shift at 25 MHz with
 ``scan_mode`` and ``scan_en`` high. Every register is scanned except the
-synchronizers' first stages, which never end a chain. Four chains run on
+synchronizers' first stages, which never end a chain, and, from release
+2.1, the converter interface's ``settling`` register. That register is the
+spare flop ``spare_g0_flop``, which the metal-only change of release 2.1
+took into use off the chains, so that the chain lengths of release 2.0
+hold. In shift and capture ``scan_mode`` holds ``en`` low, which sets it in
+every cycle. Four chains run on
 ``clk`` and one on ``ring_clk``, so no chain mixes clocks. Top chain ``k``
 runs west to east through the west column, chain ``k`` of each lane and the
 centre. ``scan_en`` and ``scan_mode`` pass through each lane as buffered
