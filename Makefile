@@ -213,10 +213,13 @@ include scripts/spares.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
 
-# The test command of CI: model self-tests, benches and mutants of both
-# levels, the lane's flow through global placement with its equivalence and
-# floorplan checks, the top placed on the lane's views, and the early
-# sign-off of both placed levels.
+# The test command of CI: model self-tests, the benches of the lane, the
+# release 2.0 top and the release 2.1 change, mutants and coverage of the
+# lane and the change, the lane's flow through global placement with its
+# equivalence and floorplan checks, the top placed on the lane's views, and
+# the early sign-off of both placed levels. The 2.0 top's RTL, bench and
+# cases are locked, and a second top mutant run would take CI past 20
+# minutes, so its mutants and coverage run in make signoff.
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-lane ci-top
@@ -227,7 +230,9 @@ ci-function:
 	python3 -m pytest -q model
 	$(MAKE) reset-x-rtl
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
-	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
+	signoff run signoff/aphid_ssp.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
+	$(MAKE) eco2-sources
+	signoff run signoff/aphid_ssp_eco2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_eco2_function
 
 ci-lane: $(LANE)/5_place.def
 	$(MAKE) lane-views equiv-lane check-floorplan check-floorplan-fault
@@ -238,12 +243,13 @@ ci-top: ci-lane $(TOP)/5_place.def
 	$(MAKE) reset-x-netlist count-sample-registers check-top-placement
 	signoff run signoff/aphid_ssp.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_early
 
-# Full rebuild and sign-off: both levels from the RTL to GDS, the sign-off
-# command on the lane and then the top (whose levels check reads the lane's
+# Full rebuild and sign-off: both levels of release 2.0 from the RTL to GDS,
+# the change of release 2.1 on its routed top, the sign-off command on the
+# lane, the 2.0 top and the 2.1 top (whose levels checks read the lane's
 # run), and the project's own checks. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top own-checks handoff
+.PHONY: signoff signoff-lane signoff-top signoff-eco2 own-checks handoff
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top signoff-eco2 own-checks
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases
@@ -254,6 +260,10 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 
 signoff-top: signoff-lane $(TOP)/final.gds
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# release 2.1, on the routed 2.0 top changed in metal
+signoff-eco2: signoff-lane $(ECO2)/final.gds $(ECO2)/1_synth.v eco2-sources
+	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
 	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
