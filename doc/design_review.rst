@@ -430,3 +430,115 @@ fault of the plan that the review showed, with the check that covers it.
        registers and other flops, and the SRAMs keep their enable pins.
      - the lane's sign-off hold at both corners and the flat timing of both
        levels
+
+Release 2.1 change
+------------------
+
+The metal-only change that discards the converter's first pair after each
+rise of ``en`` was reviewed by reading, before the change was made, from the
+requirements, the released specification and interface, the converter
+interface's RTL, the bench's converter model, the trial metal-only change
+and the release 1.1 change records, and the sign-off command's rules on
+frozen designs and equivalence. Each row below is a fault of the plan that
+the review showed, with the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A ``[frozen]`` table that excepts only the used spares fails its
+       netlist and logic items, since the change moves an existing cell's
+       input onto a spare's output (the load of ``dvalid``) and changes the
+       next state of ``smp_valid``, ``smp_frame``, the pair count and the
+       capture register. Dropping netlist or logic from keep would lose the
+       proof that nothing else changed.
+     - serious
+     - ``except`` names the four used spares, the gate whose input moved
+       (``_31905_``) and the registers changed by design, with their
+       reason. Netlist and logic stay in keep, and ``equiv`` and ``rtl``
+       prove the function against the patched RTL. The bound on rerouted
+       nets is the edit list's ten nets plus an allowance of four, fixed
+       before routing.
+     - ``frozen``, ``goals``, ``equiv`` and ``rtl`` of the 2.1 sign-off
+       configuration
+   * - M2
+     - A bench assertion that the settling word never reaches the sample
+       bus would reach inside the design and not elaborate on the flat
+       netlist, so the failing run on 2.0 would rest on a test that cannot
+       be built.
+     - serious
+     - The bench sees a taken settling pair at the ports: every later pair
+       moves by one, so frame marks move and range lines differ from the
+       reference model. The settling word is full scale, and the late-enable
+       and disable-enable cases have live targets.
+     - ``make eco2-bench-on-base``: the patched bench on the 2.0 RTL fails
+       on a range-line mismatch
+   * - M3
+     - A reference model that discards the same pair would drop a feed word:
+       a correct RTL then fails, and an RTL that discards two pairs passes
+       where both fall inside the start delay.
+     - serious
+     - The reference model stays as it is. The settling pair exists only in
+       the converter model and takes no feed word.
+     - ``make eco2-bench-discard-two``: the patched bench on an RTL that
+       discards two pairs fails the mid-traffic disable-enable case
+   * - M4
+     - Lock, design and bench alone on the change in CI would leave the new
+       RTL without mutants or coverage in CI, and a second top mutant run
+       would take CI past 20 minutes.
+     - serious
+     - CI runs lock, design, bench, mutants and coverage on the lane and the
+       2.1 change, and lock, design and bench on the locked 2.0 top. ``make
+       signoff`` runs every check on all three.
+     - the timed CI run on a clean clone (release 2.1 sign-off record)
+   * - M5
+     - The enabling write moves the pin register only on the edge that
+       lowers ``conv_clk``, so enable cases written as writes alone repeat
+       one phase. Only a ``scan_mode`` fall raises ``en`` in the other
+       phase, and its edge must clear the macro's control window.
+     - minor
+     - The bench commits the enabling write in both phases and places the
+       ``scan_mode`` edges explicitly.
+     - top bench cases of release 2.1 (bench record of release 2.1)
+   * - M6
+     - A ``scan_mode`` pulse shorter than a ``conv_clk`` period can set the
+       settling register while the converter never sees ``en`` fall, so the
+       next good pair is discarded.
+     - minor
+     - The specification bounds the pulse to at least four ``clk`` cycles,
+       with both edges clear of the control window (section Converter
+       enable). No ``rst_n`` is needed after test.
+     - top bench: a ``scan_mode`` pulse of the minimum length
+   * - M7
+     - A flop on a gated leaf, whose gate opens only when a pair can arrive,
+       misses a disable and keeps its old state across it.
+     - minor
+     - The settling flop takes a leaf of an ungated branch of ``clk``
+       (``clock_leaves`` stops at clock gates for the change).
+     - release 2.1 run record, four-state reset check of the 2.1 top
+   * - M8
+     - The used spare flop is a register that scan does not test, while the
+       specification and integration notes said that every register but
+       the synchronizers' first stages is scanned.
+     - minor
+     - The specification (section Modes and test), the integration notes
+       and the hand-off's test notes name it as the one exception.
+     - specification, integration notes
+   * - M9
+     - The three power-only mutant survivors of release 2.0 only make an
+       SRAM output register reload the word that it holds (or, for 107,
+       keep it through a reset), so no port-level bench kills them, and
+       sign-off counts only the locked bench at a release.
+     - minor
+     - An own bench asserts that each output register's gated clock pulses
+       exactly in the cycle after a read, in reset and with ``scan_en``.
+       ``make signoff`` runs it, and the record says that sign-off's figure
+       still shows these survivors.
+     - ``make check-sram-gate-mutants``: each of mutants 17, 18 and 107
+       fails the own bench (SRAM gate record)
