@@ -449,7 +449,10 @@ check made outside the project; it has no row.
      - 721,892 in 8,456,207 core
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each level; ``signoff run CONFIG --record`` writes it. ``reports/`` keeps
+each configuration that the tree builds (the lane, the 2.0 top and the 2.1
+change); ``signoff run CONFIG --record`` writes it. The rows of release
+1.1's configuration left with that configuration; its figures stay in its
+run records. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
 
 Partial sign-off runs

@@ -29,20 +29,3 @@ aphid_ssp,setup_slack_ns,0.81583
 aphid_ssp,synth_cells,34128
 aphid_ssp,timed_endpoints,23604
 aphid_ssp,wire_length_um,3.12629e+06
-aphid_ssp_eco1,bench_correlator_mmac_per_s,1797
-aphid_ssp_eco1,bench_measure_end_ns,1.20431e+06
-aphid_ssp_eco1,bench_measure_start_ns,919388
-aphid_ssp_eco1,cell_area_um2,703006
-aphid_ssp_eco1,core_area_um2,8.45621e+06
-aphid_ssp_eco1,die_area_um2,8.51566e+06
-aphid_ssp_eco1,die_aspect_ratio,4
-aphid_ssp_eco1,excepted_endpoints,445
-aphid_ssp_eco1,exceptions,22
-aphid_ssp_eco1,hold_slack_ns,0.058477
-aphid_ssp_eco1,max_delays_ns,8.695
-aphid_ssp_eco1,period_ns,8.695
-aphid_ssp_eco1,power_mw,175.578
-aphid_ssp_eco1,setup_slack_ns,0.557821
-aphid_ssp_eco1,synth_cells,33723
-aphid_ssp_eco1,timed_endpoints,23570
-aphid_ssp_eco1,wire_length_um,3.04662e+06
