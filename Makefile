@@ -212,6 +212,7 @@ include scripts/cell_classes.mk
 include scripts/spares.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
+include scripts/masks.mk
 
 # The test command of CI: model self-tests, the benches of the lane, the
 # release 2.0 top and the release 2.1 change, mutants and coverage of the
