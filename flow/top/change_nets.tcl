@@ -15,19 +15,19 @@ set block [ord::get_db_block]
 set report [open $::env(NETS_REPORT) w]
 
 proc slack_through {net side corner} {
-    set paths [find_timing_paths -through [get_nets $net] -path_delay $side -scenes $corner]
+    set paths [find_timing_paths -through [get_nets $net] -path_delay $side -scenes $corner -group_path_count 1000]
     if {![llength $paths]} {
         return untimed
     }
-    format %.3f [get_property [lindex $paths 0] slack]
+    format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 proc slack_through_pin {pin side corner} {
-    set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -scenes $corner]
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -scenes $corner -group_path_count 1000]
     if {![llength $paths]} {
         return untimed
     }
-    format %.3f [get_property [lindex $paths 0] slack]
+    format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 proc slack_to {pin side corner} {
