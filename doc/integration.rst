@@ -425,14 +425,27 @@ status bit 0 set returns.
 The pin register takes the written value at the next ``clk`` edge that
 lowers ``conv_clk``, so ``en`` rises one or two ``clk`` cycles after the
 write commits, and the converter then presents one pair every eight
-``conv_clk`` periods. The sample path starts 640 cycles after the west
-column leaves reset whatever ``en`` is. The first pair that ``conv_if``
-takes after the later of the start delay and the enable is pair 0 with its
-frame mark. A write that
-clears bit 0 turns the converter off again, and a later enable continues the
-pair numbering. Until pairs arrive no lane frame starts, so no canceller
-frame, line or range word follows, while the ring and ``ping_ready`` work as
-usual.
+``conv_clk`` periods. The first of these comes from a sample-and-hold that
+is still settling, and from release 2.1 the block discards it after every
+rise of ``en``: after a reset, after a disable by ``CONV_CTRL.en`` and after
+``scan_mode`` has held ``en`` low. The sample path starts 640 cycles after
+the west column leaves reset whatever ``en`` is. The first pair that
+``conv_if`` takes after the later of the start delay and the enable is
+pair 0 with its frame mark, and it is never the converter's first pair
+after the enable. A write that clears bit 0 turns the converter off again, and a
+later enable continues the pair numbering after one more discarded pair.
+
+Until pairs arrive no lane frame starts, so no canceller frame, line or
+range word follows, while the ring and ``ping_ready`` work as usual.
+
+The software sequence above stays as it is, and software needs no new step
+for the discarded pair. After each enable the first pair is
+taken one pair period (16 ``clk`` cycles) later than in release 2.0, so
+frames, lines and range words start that much later. A ``scan_mode`` pulse
+while the converter is enabled must last at least four ``clk`` cycles, and
+neither of its edges may fall within 2.0 ns before or 0.5 ns after a rising
+``conv_clk`` edge (specification, section Converter enable). A shorter
+pulse can discard one good pair.
 
 The converter draws 8 mA from ``AVDD`` while enabled. From reset and in
 scan it is disabled, and what it then draws is the macro's own figure. The
