@@ -820,3 +820,6 @@ Records
   workload on release 1.1, by group and by unit, against sign-off
 - ``2026-12-24-sram-gate.rst``: the own bench of the SRAM output register
   gates and its kill of release 2.0's three surviving mutants of the wrappers
+- ``2026-12-24-release-2.1-bench.rst``: the converter model's settling pair,
+  the cases of release 2.1 in the top bench, and the bench's failing runs on
+  release 2.0's RTL and on a fault that discards two pairs
