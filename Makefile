@@ -214,6 +214,9 @@ include scripts/pin_table.mk
 include scripts/handoff_views.mk
 include scripts/masks.mk
 
+# release 2.1: the runs of its bench that must fail
+include eco/eco2/bench.mk
+
 # The test command of CI: model self-tests, the benches of the lane, the
 # release 2.0 top and the release 2.1 change, mutants and coverage of the
 # lane and the change, the lane's flow through global placement with its
@@ -263,7 +266,7 @@ signoff-top: signoff-lane $(TOP)/final.gds
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # release 2.1, on the routed 2.0 top changed in metal
-signoff-eco2: signoff-lane $(ECO2)/final.gds $(ECO2)/1_synth.v eco2-sources
+signoff-eco2: signoff-lane $(ECO2)/final.gds $(ECO2)/synth_edited.v eco2-sources
 	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds

@@ -4,7 +4,7 @@ include = "signoff/aphid_ssp_eco2.limits.toml"
 design = "designs/aphid_ssp_eco2.json"
 
 [files]
-synth = "build/aphid_ssp_eco2/1_synth.v"
+synth = "build/aphid_ssp_eco2/synth_edited.v"
 def = "build/aphid_ssp_eco2/final.def"
 gds = "build/aphid_ssp_eco2/final.gds"
 

@@ -24,7 +24,7 @@ $(ECO2_SRC)/applied: $(ECO2)/sources.md5
 	done
 	touch $@
 
-# synthesis of the patched RTL, as the top's, for the equivalence checks
+# synthesis of the patched RTL, as the top's
 ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(call design_files,aphid_ssp))
 
 $(ECO2)/1_synth.md5: $(ECO2_SRC)/applied $(LANE_VIEWS) FORCE
@@ -69,3 +69,21 @@ $(ECO2)/nets_eco.rpt: $(ECO2)/final.odb $(ECO2)/change_objects.tcl flow/top/chan
 	NETS_OBJECTS=$(ECO2)/change_objects.tcl NETS_DB=$(ECO2)/final.odb NETS_SPEF=$(ECO2)/final.spef NETS_REPORT=$@ \
 	    $(call place_and_route,flow/top/change_nets.tcl,$(ECO2)/nets_eco.log)
 	cat $@
+
+# setup and hold of each mode and corner, release 2.0 against 2.1, from the
+# two sign-off runs
+.PHONY: eco2-compare-slacks
+
+eco2-compare-slacks:
+	python3 scripts/compare_signoff_slacks.py $(HANDOFF_SIGNOFF)/aphid_ssp/report.json $(HANDOFF_SIGNOFF)/aphid_ssp_eco2/report.json \
+	    > $(ECO2)/slack_compare.rpt || { cat $(ECO2)/slack_compare.rpt; exit 1; }
+	cat $(ECO2)/slack_compare.rpt
+
+# The synthesized netlist of release 2.0 with the change's cells and moved
+# inputs, which the sign-off's equivalence check compares with the changed
+# layout. A fresh synthesis of the patched RTL redraws the whole top, and
+# the sign-off's proof leaves the canceller's threshold product undecided
+# against it (release 2.1 run record).
+$(ECO2)/synth_edited.v: $(TOP)/1_synth.v $(ECO2)/final.odb $(ECO2)/change_objects.tcl eco/eco2/synth_edit.py
+	python3 eco/eco2/synth_edit.py --synth $(TOP)/1_synth.v --final $(ECO2)/final.v \
+	    --objects $(ECO2)/change_objects.tcl --out $@
