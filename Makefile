@@ -216,6 +216,7 @@ include scripts/masks.mk
 
 # release 2.1: the runs of its bench that must fail
 include eco/eco2/bench.mk
+include tools/equiv_eco2.mk
 
 # The test command of CI: model self-tests, the benches of the lane, the
 # release 2.0 top and the release 2.1 change, mutants and coverage of the
