@@ -32,7 +32,7 @@ five of them. The other runs enable the converter early, as before (172
 cycles after the release of ``rst_n`` in the runs of a single case), so
 their settling pair falls inside the start delay.
 
-.. list-table:: Cases added (run 2 below)
+.. list-table:: Cases added (step 2 below)
    :header-rows: 1
 
    * - Run
@@ -90,7 +90,7 @@ on release 2.0's RTL, and ``make eco2-bench-discard-two`` runs it on a copy
 of the patched RTL with ``eco/eco2/faults/discard_two.patch``, which drops
 the pair after the settling pair as well. Each passes only when its runs end
 in BENCH FAIL with the first mismatch on a range word after the note that
-opens the case. Both passed at ``0b552eb``. The first failing lines of each
+opens the case. Both passed at ``5f1d354``, and again through the Makefile's include at ``cc6e292``. The first failing lines of each
 run follow, and every mismatch printed was a range word.
 
 .. code-block:: text
@@ -121,29 +121,29 @@ Sign-off of the function groups
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Step
      - Commit
      - Command
      - Result
    * - 1
-     - ``0b552eb``
+     - ``5f1d354``
      - ``make eco2-bench-on-base eco2-bench-discard-two``, with
        ``eco/eco2/bench.mk`` given to make by hand
      - both pass, as above
    * - 2
-     - ``0b552eb``
+     - ``5f1d354``
      - ``signoff run signoff/aphid_ssp_eco2.toml --only
        lock,design,bench,mutants,coverage -j 4 --out
        build/signoff/eco2_function``
      - the five groups pass (SIGNOFF PARTIAL), details below
    * - 3
-     - ``0b552eb``
+     - ``5f1d354``
      - the bench group alone, ``--out build/signoff/eco2_bench_alone``, and
        the 2.0 top's beside it (``rel20_bench_alone``)
      - 12 runs pass in 20.8 s, against 24.4 s for release 2.0's bench on the
        same machine
    * - 4
-     - ``0b552eb``
+     - ``5f1d354``
      - ``signoff run signoff/aphid_lane.toml --only bench --out
        build/signoff/eco2_lane_bench``
      - the lane bench passes, unchanged
