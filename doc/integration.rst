@@ -652,11 +652,24 @@ the chains, so the scan chains of the released block hold unchanged. The
 run record Trial metal-only change gives one such change made on a copy of
 the routed top, with what it cost in timing.
 
+Release 2.1 took four cells of ``spare_g0``, beside the converter's control
+pins, into use: ``spare_g0_flop``, ``spare_g0_and2``, ``spare_g0_or2`` and
+``spare_g0_nand2_0`` (release 2.1 run record). The flop is clocked from the
+ungated leaf ``clknet_leaf_9_clk_west46143``, which has eight sinks now.
+Every other spare is unused and tied as before: ``spare_g0`` keeps its two
+NORs, ``nand2_1``, XOR, MUX, two inverters and buffer, the top's other 94
+groups and the lane's 136 are whole, and 3,923 of the block's 3,927 spare
+cells remain (``make eco2-check-spares`` lists them on the 2.1 top).
+
 Scan and memory test
 --------------------
 
 The block has full scan with five chains. Every register is scanned except
-the first stages of the synchronizers. Shift runs at 25 MHz with
+the first stages of the synchronizers and, from release 2.1, the converter
+interface's ``settling`` register (``spare_g0_flop``), which the metal-only
+change took into use off the chains. The hand-off's test notes
+(``test_notes.rst``) list these registers for the SoC's test model, with
+what scan cannot test of the change. Shift runs at 25 MHz with
 ``scan_mode`` and ``scan_en`` high, and the chains do not mix clocks. In
 ``func`` the SoC must hold ``scan_en`` and ``scan_mode`` low.
 
