@@ -837,6 +837,14 @@ Releases
      - all, at both levels: new RTL, new placement, clock trees and routing
        of the lane and the top, with the outlines, pins and pin order of
        1.1
+   * - 2.1
+     - the converter's first pair after each rise of ``en`` is discarded
+       (section Converter enable)
+     - top only, metal only, made on the routed 2.0 top: four spare cells
+       of ``spare_g0`` connected, ten nets rerouted; Metal1, Via1, Metal2,
+       Via2, Metal3, Via3 and Metal4 of the top change, every base layer,
+       Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are 2.0's;
+       no cell added, removed, resized or moved; lane unchanged
 
 Release 1.1 keeps the abstract of 1.0 byte for byte, and the lane's files
 and the converter's views are those of 1.0. The top's GDS, netlist, timing
@@ -851,6 +859,19 @@ abstract, timing models, parasitics and resolved constraints, and time and
 check the SoC again with them, since every path inside the block and its
 clock latency are new. The floorplan, the pin connections, the supply
 connections and the software sequence stay as they are.
+
+Release 2.1 is a metal-only change of release 2.0. Its outline, pins, pin
+order, supply pins, keep-out, clock tree and placement are 2.0's, and its
+abstract is 2.0's byte for byte, as are every lane file of the hand-off set
+and the converter's views (``make check-handoff-2.1-lane``). The top's GDS
+differs from 2.0's only in the masks of Metal1 to Metal4 and Via1 to Via3
+(``make check-masks``). The top's netlist, parasitics, timing models,
+resolved constraints and flat timing reports are new: the integrator takes
+them and times the SoC again, though the port budgets are unchanged and the
+touched paths lie inside the block. The block's test model must take the
+settling register off the chains' list of scanned cells (section Scan and
+memory test, and the test notes). Software and the pin connections stay as
+they are.
 
 Hand-off set
 ------------

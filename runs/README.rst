@@ -773,11 +773,48 @@ the logs of the stage that replaced them, and have no row.
      - both
      - coverage: 100% of lines and branches at both levels
      - PARTIAL
+   * - 2026-12-24 15:17
+     - ``e71ed20``, the change's layout not yet committed (``a10a623``)
+     - ``aphid_ssp_eco2``
+     - frozen, goals (``eco2_frozen``)
+     - FAIL (frozen: logic, 39 registers changed by design not yet in except; goals: figures that only other groups measure)
+   * - 2026-12-24 15:18
+     - ``e71ed20``, as above
+     - ``aphid_ssp_eco2``
+     - equiv, rtl, with a fresh synthesis of the patched RTL as ``files.synth`` (``eco2_equiv``)
+     - FAIL (equiv: 25 bits of ``u_canceller.u_threshold.product`` undecided, 642 s); rtl passed
+   * - 2026-12-24 15:19
+     - ``a10a623``
+     - ``aphid_ssp_eco2``
+     - frozen, with the registers changed by design excepted
+     - PARTIAL, passed
+   * - 2026-12-24 15:26
+     - ``0a86abb``
+     - ``aphid_ssp_eco2``
+     - structure, crossings, placement, macros, grid, routing, antenna, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, frozen (``eco2_layout``)
+     - PARTIAL, all 20 passed
+   * - 2026-12-24 15:29
+     - ``4a76fad``
+     - ``aphid_ssp_eco2``
+     - equiv with ``patience = 4`` (``eco2_equiv_p4``)
+     - FAIL (the same 25 bits undecided, 1,575 s)
+   * - 2026-12-24 15:30
+     - ``5f1d354``, the bench's own clone (``7c13af8`` to ``5f1d354`` here)
+     - ``aphid_ssp_eco2``
+     - lock, design, bench, mutants, coverage on the patched bench (``eco2_function``)
+     - PARTIAL, all five passed: 26 of 30 and 16 of 20 mutants, 100% coverage, 1,797 M complex MAC/s
+   * - 2026-12-24 15:58
+     - ``655ee3d``, the edited netlist not yet committed (``cc6e292``)
+     - ``aphid_ssp_eco2``
+     - equiv against release 2.0's synthesized netlist with the change (``eco2_equiv_edit``)
+     - PARTIAL, passed (30 s)
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
 seconds), and passed both times, and again at ``c5f7fa8`` (7 minutes
-9 seconds) and at ``67c40ba`` (11 minutes 32 seconds).
+9 seconds), at ``67c40ba`` (11 minutes 32 seconds) and, with release 2.1's
+configuration, at ``1b7f241`` (12 minutes 55 seconds, beside a whole
+sign-off run of the change on the same machine).
 
 Records
 -------
@@ -820,6 +857,9 @@ Records
   workload on release 1.1, by group and by unit, against sign-off
 - ``2026-12-24-sram-gate.rst``: the own bench of the SRAM output register
   gates and its kill of release 2.0's three surviving mutants of the wrappers
+- ``2026-12-24-release-2.1-change.rst``: release 2.1's metal-only change
+  on the routed 2.0 top, its spares, nets, masks, timing, frozen figures,
+  scan and equivalence
 - ``2026-12-24-release-2.1-bench.rst``: the converter model's settling pair,
   the cases of release 2.1 in the top bench, and the bench's failing runs on
   release 2.0's RTL and on a fault that discards two pairs
