@@ -29,3 +29,20 @@ aphid_ssp,setup_slack_ns,0.81583
 aphid_ssp,synth_cells,34128
 aphid_ssp,timed_endpoints,23604
 aphid_ssp,wire_length_um,3.12629e+06
+aphid_ssp_eco2,bench_correlator_mmac_per_s,1797
+aphid_ssp_eco2,bench_measure_end_ns,1.20431e+06
+aphid_ssp_eco2,bench_measure_start_ns,919388
+aphid_ssp_eco2,cell_area_um2,721892
+aphid_ssp_eco2,core_area_um2,8.45621e+06
+aphid_ssp_eco2,die_area_um2,8.51566e+06
+aphid_ssp_eco2,die_aspect_ratio,4
+aphid_ssp_eco2,excepted_endpoints,445
+aphid_ssp_eco2,exceptions,22
+aphid_ssp_eco2,hold_slack_ns,0.059931
+aphid_ssp_eco2,max_delays_ns,8.695
+aphid_ssp_eco2,period_ns,8.695
+aphid_ssp_eco2,power_mw,152.768
+aphid_ssp_eco2,setup_slack_ns,0.815831
+aphid_ssp_eco2,synth_cells,34132
+aphid_ssp_eco2,timed_endpoints,23605
+aphid_ssp_eco2,wire_length_um,3.1265e+06
