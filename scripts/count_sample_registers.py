@@ -448,6 +448,7 @@ def main():
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--converter", default="u_conv")
     parser.add_argument("--limit", type=int, default=5)
+    parser.add_argument("--expect", type=int, help="the count that every pin must give, as in an earlier release")
     arguments = parser.parse_args()
 
     cells = {}
@@ -501,6 +502,8 @@ def main():
                 failures.append(f"{label} has unequal counts {counts}")
             elif counts[0] > arguments.limit:
                 failures.append(f"{label} passes {counts[0]} registers, above {arguments.limit}")
+            elif arguments.expect is not None and counts[0] != arguments.expect:
+                failures.append(f"{label} passes {counts[0]} registers, not {arguments.expect}")
 
     width = max(len(label) for label, _ in group_rows(rows))
     print(f"{'pins':<{width}}  " + "  ".join(f"{lane:>8}" for lane in lanes))
@@ -515,8 +518,9 @@ def main():
         print(f"count-sample-registers: FAIL, {len(failures)} of {len(rows)} pins")
         return 1
     counts = sorted({counts[0] for _, counts in rows})
+    expected = "" if arguments.expect is None else f", {arguments.expect} expected"
     print(f"count-sample-registers: PASS, {' or '.join(map(str, counts))} registers from each pin, "
-          f"equal in every lane (limit {arguments.limit})")
+          f"equal in every lane (limit {arguments.limit}{expected})")
     return 0
 
 
