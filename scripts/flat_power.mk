@@ -24,12 +24,15 @@ FLAT_POWER_TIMEOUT_S ?= 900
 
 include tests/harness/harness.mk
 
-FLAT_POWER_BENCH := tb/aphid_bench_pkg.sv tb/aphid_ssp_tb.sv
-FLAT_POWER_RTL = $(HARNESS_MODELS) $(HARNESS_CONVERTER) \
-    $(filter-out rtl/rx_converter.sv,$(call design_files,aphid_ssp)) $(FLAT_POWER_BENCH)
+# bench, converter model and design file of the workload run
+FLAT_POWER_BENCH ?= tb/aphid_bench_pkg.sv tb/aphid_ssp_tb.sv
+FLAT_POWER_CONVERTER ?= $(HARNESS_CONVERTER)
+FLAT_POWER_DESIGN ?= aphid_ssp
+FLAT_POWER_RTL = $(HARNESS_MODELS) $(FLAT_POWER_CONVERTER) \
+    $(filter-out %/rx_converter.sv,$(call design_files,$(FLAT_POWER_DESIGN))) $(FLAT_POWER_BENCH)
 FLAT_POWER_SRAMS := $(filter-out %/sg13g2_udp.v %/sg13g2_stdcell.v,$(HARNESS_MODELS))
 FLAT_POWER_CELL_LIBERTY = $(call kit_file,lib/sg13g2_stdcell_typ_1p20V_25C.lib)
-FLAT_POWER_GATE = $(FLAT_POWER_OUT)/cell_models.sv $(FLAT_POWER_SRAMS) $(HARNESS_CONVERTER) \
+FLAT_POWER_GATE = $(FLAT_POWER_OUT)/cell_models.sv $(FLAT_POWER_SRAMS) $(FLAT_POWER_CONVERTER) \
     $(FLAT_POWER_LANE_NETLIST) $(FLAT_POWER_TOP_NETLIST) $(FLAT_POWER_BENCH)
 
 .PHONY: flat-power flat-power-fault
@@ -96,6 +99,10 @@ flat-power-inputs:
 	@for file in $(FLAT_POWER_TOP_NETLIST) $(FLAT_POWER_LANE_NETLIST) $(FLAT_POWER_TOP_SPEF) \
 	        $(filter-out none,$(FLAT_POWER_LANE_SPEFS)) $(FLAT_POWER_FIGURES); do \
 	    test -f $$file || { echo "flat-power: $$file is missing"; exit 1; }; \
+	done
+	@for name in aphid_lane $(FLAT_POWER_TOP_NAME); do \
+	    grep -q "^$$name,power_mw," $(FLAT_POWER_FIGURES) || \
+	        { echo "flat-power: $(FLAT_POWER_FIGURES) gives no sign-off power of $$name"; exit 1; }; \
 	done
 
 flat-power: flat-power-inputs $(FLAT_POWER_OUT)/activity.saif

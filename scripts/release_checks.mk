@@ -29,11 +29,17 @@ check-abstract-fault: $(TOP_ABSTRACT)
 FLAT_POWER_BASELINE_MW ?= 150.334
 FLAT_POWER_SHARE ?= 0.90
 
-flat_power_verdict = awk -v base=$(2) -v share=$(FLAT_POWER_SHARE) \
+# an earlier release's figure that the result is set beside, as NAME:MW
+FLAT_POWER_BESIDE ?=
+
+flat_power_verdict = awk -v base=$(2) -v share=$(FLAT_POWER_SHARE) -v beside="$(FLAT_POWER_BESIDE)" \
     '$$1 == "block" && $$2 ~ /^[0-9.]+$$/ { found = 1; measured = $$2 } \
      END { if (!found) { print "check-flat-power: no block figure in $(1)"; exit 1 } \
            limit = base * share; \
            printf "check-flat-power: %.3f mW against %.3f mW (%.1f%% of %.3f)\n", measured, limit, 100 * measured / base, base; \
+           if (split(beside, earlier, ":") == 2) \
+               printf "check-flat-power: %+.3f mW (%+.2f%%) against %s at %.3f mW\n", measured - earlier[2], \
+                   100 * (measured - earlier[2]) / earlier[2], earlier[1], earlier[2]; \
            exit !(measured <= limit) }' $(1)
 
 check-flat-power: flat-power
