@@ -11,6 +11,8 @@ module scan_shift_top_tb;
   logic        stir;
   int unsigned en_faults = 0;
   int unsigned en_high = 0;
+  int unsigned shift_cycles = 0;
+  int unsigned en_low_cycles = 0;
 
   // resets stay released
   logic        rst_n = 1'b1;
@@ -50,9 +52,20 @@ module scan_shift_top_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (scan_mode === 1'b1) begin
+      shift_cycles++;
+      if (dut.u_conv.en === 1'b0) begin
+        en_low_cycles++;
+      end
+    end
+  end
+
   final begin
     $display("scan-shift aphid_ssp en: %0d samples not low with scan_mode high, %0d of them high",
              en_faults, en_high);
+    $display("scan-shift aphid_ssp en: low in %0d of %0d clk cycles with scan_mode high",
+             en_low_cycles, shift_cycles);
   end
 
   // functional inputs, stirred while shifting
