@@ -28,6 +28,9 @@ foreach name {LEVEL SPARE_DB SCAN_CHAINS SPARE_TABLE} {
 }
 set level $::env(LEVEL)
 set database $::env(SPARE_DB)
+
+# spare cells that a metal-only change has taken into use
+set used [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : {}}]
 if {$level ni {lane top}} {
     give_up inputs "LEVEL is $level, not lane or top"
 }
@@ -137,9 +140,23 @@ dict for {group members} $groups {
 result [expr {![llength $unplaced] && ![llength $loose]}] placement \
     "every group placed in two rows, at most $outline_width_limit um wide[listed unplaced $unplaced][listed loose $loose]"
 
+# A pin of a used cell is taken when its net has a driver and no tie
+# drives it.
+proc is_taken {net} {
+    set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+    foreach driver $drivers {
+        if {[dict exists $::spare_tie_outputs [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    expr {[llength $drivers] > 0 || [llength [$net getBTerms]] > 0}
+}
+
 # ties: each input on a net driven by a tie of its own group with the
-# value it needs, and loaded by spare inputs of that group alone
+# value it needs, and loaded by spare inputs of that group alone; the pins
+# that a change has taken are left to the used item
 set tie_outputs [dict values $spare_tie_outputs]
+set taken {}
 set untied {}
 set crowded {}
 set spread {}
@@ -167,14 +184,19 @@ dict for {group members} $groups {
         }
         foreach pin [$inst getITerms] {
             if {![$pin isInputSignal]} continue
-            incr inputs
             set want [expr {[[$pin getMTerm] getName] in $spare_high_pins ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set net [$pin getNet]
             if {$net eq "NULL"} {
+                incr inputs
                 lappend untied "[pin_name $pin] open"
                 continue
             }
             set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+            if {[$inst getName] in $used && [is_taken $net]} {
+                dict lappend taken [$inst getName] [pin_name $pin]
+                continue
+            }
+            incr inputs
             set strangers [lmap other [$net getITerms] {
                 expr {[string match "spare_g${group}_*" [[$other getInst] getName]] ? [continue] : [pin_name $other]}
             }]
@@ -193,7 +215,7 @@ result [expr {![llength $untied] && ![llength $crowded] && ![llength $spread]}] 
 set loaded {}
 dict for {group members} $groups {
     dict for {member inst} $members {
-        if {[dict exists $spare_tie_outputs [[$inst getMaster] getName]]} continue
+        if {[dict exists $spare_tie_outputs [[$inst getMaster] getName]] || [$inst getName] in $used} continue
         foreach pin [$inst getITerms] {
             if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
             set net [$pin getNet]
@@ -203,7 +225,7 @@ dict for {group members} $groups {
         }
     }
 }
-result [expr {![llength $loaded]}] outputs "[llength [dict keys $groups]] groups, every output unloaded[listed loaded $loaded]"
+result [expr {![llength $loaded]}] outputs "[llength [dict keys $groups]] groups, every output unloaded but those of used cells[listed loaded $loaded]"
 
 # dont_touch: every cell and tie net but the flop
 set touchable {}
@@ -255,11 +277,16 @@ if {![file exists $chain_file]} {
 # clocks: a flop's clock pin on its tie is on no clock tree
 set clocked {}
 set flops 0
+set used_flops 0
 dict for {group members} $groups {
     dict for {member inst} $members {
         set pin [$inst findITerm CLK]
         if {$pin eq "NULL"} continue
         incr flops
+        if {[$inst getName] in $used} {
+            incr used_flops
+            continue
+        }
         set net [$pin getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]}]
         if {$driver eq "" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
@@ -268,7 +295,56 @@ dict for {group members} $groups {
     }
 }
 result [expr {$flops == [dict size $groups] && ![llength $clocked]}] clock \
-    "$flops flop clock pins on their ties[listed {not tied} $clocked]"
+    "[expr {$flops - $used_flops}] flop clock pins on their ties[listed {not tied} $clocked]"
+
+# used: each cell that a change took is a spare, reads logic on at least
+# one input and drives a load; a used flop is clocked by a leaf of the clock
+# tree and keeps its other inputs on their ties (the ties item)
+if {[llength $used]} {
+    set wrong {}
+    foreach name $used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_g(\d+)_(\w+)$} $name -> group member]
+            || ![dict exists $groups $group $member]} {
+            lappend wrong "$name is no spare"
+            continue
+        }
+        if {![dict exists $taken $name]} {
+            lappend wrong "$name reads no logic"
+        }
+        set driving 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"
+                && [llength [[$pin getNet] getITerms]] + [llength [[$pin getNet] getBTerms]] > 1} {
+                set driving 1
+            }
+        }
+        if {!$driving} {
+            lappend wrong "$name drives nothing"
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            set net [$clock_pin getNet]
+            set sinks [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+            set leaf [expr {[llength $sinks] > 1}]
+            foreach other $sinks {
+                if {[$other isOutputSignal]} {
+                    if {[dict exists $spare_tie_outputs [[[$other getInst] getMaster] getName]]} {
+                        set leaf 0
+                    }
+                } elseif {[[$other getMTerm] getName] ne "CLK"} {
+                    set leaf 0
+                }
+            }
+            if {!$leaf} {
+                lappend wrong "$name is not clocked by a leaf of the clock tree"
+            }
+        }
+    }
+    set pins [tcl::mathop::+ 0 {*}[lmap name [dict keys $taken] { llength [dict get $taken $name] }]]
+    result [expr {![llength $wrong]}] used \
+        "[llength $used] cells in use ([join $used {, }]), $pins pins on logic[listed wrong $wrong]"
+}
 
 # reach: every logic cell within spare_reach of a group
 set cells 0
@@ -343,6 +419,11 @@ puts $table [string repeat = [string length "Spare groups of $design"]]
 puts $table ""
 puts $table [format "%d groups of %d cells, %d spare cells, from %s. The farthest logic cell, %s, is %s from a group." \
     [dict size $groups] [dict size $spare_members] $spare_count [file tail $database] $worst_cell $worst_text]
+if {[llength $used]} {
+    puts $table ""
+    puts $table [format "%d of them are in use (%s), and %d spare cells remain." [llength $used] \
+        [join [lmap name $used { string cat "``" $name "``" }] ", "] [expr {$spare_count - [llength $used]}]]
+}
 puts $table ""
 puts $table ".. list-table::"
 puts $table "   :header-rows: 1"
@@ -353,6 +434,9 @@ puts $table "     - South (um)"
 puts $table "     - East (um)"
 puts $table "     - North (um)"
 puts $table "     - Flop"
+if {[llength $used]} {
+    puts $table "     - In use"
+}
 foreach group [lsort -integer [dict keys $outlines]] {
     lassign [dict get $outlines $group] x0 y0 x1 y1
     set label "``spare_g$group``"
@@ -363,7 +447,11 @@ foreach group [lsort -integer [dict keys $outlines]] {
     foreach value [list $x0 $y0 $x1 $y1] {
         puts $table [format "     - %.2f" [microns $value]]
     }
-    puts $table "     - ``spare_g${group}_flop``"
+    puts $table "     - ``spare_g${group}_flop``[expr {"spare_g${group}_flop" in $used ? " (in use)" : ""}]"
+    if {[llength $used]} {
+        set members [lmap name $used { expr {[string match spare_g${group}_* $name] ? [string range $name [string length spare_g${group}_] end] : [continue]} }]
+        puts $table "     - [expr {[llength $members] ? [join $members {, }] : {none}}]"
+    }
 }
 close $table
 puts "check_spares: table of the groups in $::env(SPARE_TABLE)"
