@@ -218,6 +218,9 @@ include scripts/masks.mk
 include eco/eco2/bench.mk
 include tools/equiv_eco2.mk
 
+# own checks of release 2.1, on the rules above
+include eco/eco2/checks.mk
+
 # The test command of CI: model self-tests, the benches of the lane, the
 # release 2.0 top and the release 2.1 change, mutants and coverage of the
 # lane and the change, the lane's flow through global placement with its
@@ -252,7 +255,7 @@ ci-top: ci-lane $(TOP)/5_place.def
 # the change of release 2.1 on its routed top, the sign-off command on the
 # lane, the 2.0 top and the 2.1 top (whose levels checks read the lane's
 # run), and the project's own checks. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top signoff-eco2 own-checks handoff
+.PHONY: signoff signoff-lane signoff-top signoff-eco2 own-checks handoff handoff-2.0
 
 signoff: signoff-lane signoff-top signoff-eco2 own-checks
 
@@ -281,10 +284,13 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's
 # budgets; the flat timing reports; the converter's views. The resolved
-# constraints are written from the sign-off run's parasitics, so the set
-# follows make signoff. Earlier releases are rebuilt from their own
-# commits (README).
+# constraints are written from the sign-off runs' parasitics, so the set
+# follows make signoff. `make handoff` writes the set of the current
+# release, 2.1, after that of release 2.0 (`make handoff-2.0`), which
+# differs in the top's files alone. Earlier releases are rebuilt from their
+# own commits (README).
 HANDOFF := $(BUILD)/handoff
+HANDOFF_2_0 := $(BUILD)/handoff_2.0
 
 # $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR)
 define write_handoff
@@ -306,9 +312,14 @@ define write_handoff
 	cat $(1)/SHA256SUMS
 endef
 
-handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
+handoff-2.0: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
 	$(MAKE) flat-timing pin-table
-	$(call write_handoff,$(HANDOFF),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
+	$(call write_handoff,$(HANDOFF_2_0),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
+
+handoff: handoff-2.0 $(ECO2)/final.gds $(ECO2_VIEWS) $(ECO2_SDC_FILES)
+	$(MAKE) eco2-flat-timing eco2-pin-table
+	$(call write_handoff,$(HANDOFF),$(ECO2),$(ECO2_SDC_FILES),$(ECO2_FLAT_OUT))
+	$(MAKE) check-handoff-2.1-lane
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
 # display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)
