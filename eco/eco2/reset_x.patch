@@ -67,15 +67,22 @@
      $display("reset-x aphid_ssp: %0d samples, %0d unknown, %0d range words, %0d ring bytes",
               samples, unknowns, range_words, ring_bytes);
      $display("reset-x aphid_ssp: u_conv.en sampled %0d times before the enable, %0d not low",
-@@ -194,11 +230,16 @@
-     if (mode_faults != 0 || mode_checks == 0) begin
-       $error("reset-x aphid_ssp: scan_mode did not hold u_conv.en low, or did not let it go");
+@@ -189,16 +225,21 @@
+     if (en_faults != 0 || en_checks == 0) begin
+       $error("reset-x aphid_ssp: u_conv.en was not low from the third clk edge of the reset");
      end
+-    $display("reset-x aphid_ssp: u_conv.en sampled %0d times around a scan_mode pulse, %0d wrong",
++    $display("reset-x aphid_ssp: u_conv.en sampled %0d times around a scan_mode pulse and in a second rst_n, %0d wrong",
+              mode_checks, mode_faults);
+     if (mode_faults != 0 || mode_checks == 0) begin
+-      $error("reset-x aphid_ssp: scan_mode did not hold u_conv.en low, or did not let it go");
++      $error("reset-x aphid_ssp: scan_mode or rst_n did not hold u_conv.en low, or scan_mode did not let it go");
++    end
 +    $display("reset-x aphid_ssp: settling register set at %0d of %0d checks after a reset or scan_mode",
 +             settling_checks - settling_faults, settling_checks);
 +    if (settling_faults != 0 || settling_checks < 3) begin
 +      $error("reset-x aphid_ssp: the settling register was not set after every reset and scan_mode");
-+    end
+     end
      if (range_words < 1 || ring_bytes < 16) begin
        $error("reset-x aphid_ssp: range_data or ring_out_data was never valid, so it went unchecked");
      end
