@@ -414,8 +414,9 @@ if {$level eq "top"} {
 
 # table of the groups for the integration notes
 set table [open $::env(SPARE_TABLE) w]
-puts $table "Spare groups of $design"
-puts $table [string repeat = [string length "Spare groups of $design"]]
+set title "Spare groups of [expr {[llength $used] ? [file tail [file dirname $database]] : $design}]"
+puts $table $title
+puts $table [string repeat = [string length $title]]
 puts $table ""
 puts $table [format "%d groups of %d cells, %d spare cells, from %s. The farthest logic cell, %s, is %s from a group." \
     [dict size $groups] [dict size $spare_members] $spare_count [file tail $database] $worst_cell $worst_text]
