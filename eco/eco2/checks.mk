@@ -192,8 +192,10 @@ eco2-check-spares-fault: $(ECO2)/final.odb $(TOP)/final.odb
 # must stay within the share of release 1.1's figure that release 2.0 met,
 # and is set beside release 2.0's (flat power record, run 41).
 ECO2_FLAT_POWER_OUT := $(ECO2)/flat_power
+# the runs table's row whose sign-off power the report sets beside the result
+ECO2_POWER_REFERENCE ?= aphid_ssp_eco2
 ECO2_FLAT_POWER_SETTINGS = FLAT_POWER_TOP_DIR=$(ECO2) FLAT_POWER_TOP_SPEF=$(ECO2_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
-    FLAT_POWER_OUT=$(ECO2_FLAT_POWER_OUT) FLAT_POWER_TOP_NAME=aphid_ssp_eco2 FLAT_POWER_DESIGN=aphid_ssp_eco2 \
+    FLAT_POWER_OUT=$(ECO2_FLAT_POWER_OUT) FLAT_POWER_TOP_NAME=$(ECO2_POWER_REFERENCE) FLAT_POWER_DESIGN=aphid_ssp_eco2 \
     FLAT_POWER_CONVERTER="$(ECO2_CONVERTER)" \
     FLAT_POWER_BENCH="$(ECO2_SRC)/tb/aphid_bench_pkg.sv $(ECO2_SRC)/tb/aphid_ssp_tb.sv"
 RELEASE_2_0_FLAT_POWER_MW := 134.096
