@@ -255,9 +255,33 @@ ci-top: ci-lane $(TOP)/5_place.def
 # the change of release 2.1 on its routed top, the sign-off command on the
 # lane, the 2.0 top and the 2.1 top (whose levels checks read the lane's
 # run), and the project's own checks. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top signoff-eco2 own-checks handoff handoff-2.0
+.PHONY: signoff signoff-lane signoff-top signoff-eco2 signoff-runs signoff-top-run signoff-eco2-run \
+        own-checks own-checks-layouts handoff handoff-2.0
 
-signoff: signoff-lane signoff-top signoff-eco2 own-checks
+# The levels' runs and the own checks that read only the layouts go side
+# by side; the checks that read a run's parasitics follow the runs. The
+# sub-makes that run beside each other name no built file, so that no stamp
+# is written twice at once.
+SIGNOFF_BUILDS = $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO2)/final.gds $(ECO2)/synth_edited.v \
+    $(ECO2)/1_synth.v eco2-sources
+
+signoff:
+	$(MAKE) $(SIGNOFF_BUILDS)
+	$(MAKE) -j2 signoff-runs own-checks-layouts
+	$(MAKE) -k $(OWN_CHECKS_AFTER_SIGNOFF) $(ECO2_CHECKS_AFTER_SIGNOFF)
+
+signoff-runs:
+	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) -j2 signoff-top-run signoff-eco2-run
+
+signoff-top-run:
+	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco2-run:
+	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+own-checks-layouts:
+	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(ECO2_CHECKS_LAYOUT)
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases
@@ -273,13 +297,17 @@ signoff-top: signoff-lane $(TOP)/final.gds
 signoff-eco2: signoff-lane $(ECO2)/final.gds $(ECO2)/synth_edited.v eco2-sources
 	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# own checks of release 2.0; those of the second list read the sign-off
+# runs' parasitics
+OWN_CHECKS_LAYOUT := check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
+    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
+    check-handoff-views check-spares check-abstract compare-1.1 equiv-1.1 check-spares-fault \
+    check-abstract-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault \
+    check-sram-gate check-sram-gate-mutants
+OWN_CHECKS_AFTER_SIGNOFF := check-handoff-sdc check-flat-power check-flat-power-fault flat-power-fault
+
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
-	$(MAKE) -k check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
-	    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
-	    check-handoff-views check-handoff-sdc check-spares check-abstract check-flat-power \
-	    compare-1.1 equiv-1.1 check-spares-fault check-abstract-fault check-flat-power-fault \
-	    flat-power-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault \
-	    check-sram-gate check-sram-gate-mutants
+	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_AFTER_SIGNOFF)
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's

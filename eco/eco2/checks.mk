@@ -22,12 +22,16 @@ ECO2_SPARES := spare_g0_flop spare_g0_and2 spare_g0_or2 spare_g0_nand2_0
 
 # every own check of the changed top, and the fault of each check that
 # release 2.1 added
+# release 2.1; those of the second list read the sign-off run's parasitics
+ECO2_CHECKS_LAYOUT := eco2-flat-timing eco2-check-top-layout eco2-measure-clocks eco2-count-sample-registers \
+    eco2-reset-x-rtl-top eco2-reset-x-netlist-top eco2-scan-shift-top eco2-check-handoff-views \
+    eco2-check-spares check-masks eco2-equiv-synthesis eco2-bench-on-base eco2-bench-discard-two \
+    eco2-count-sample-registers-fault eco2-reset-x-fault eco2-scan-shift-fault eco2-check-abstract-fault \
+    eco2-check-spares-fault check-masks-fault eco2-equiv-synthesis-fault
+ECO2_CHECKS_AFTER_SIGNOFF := eco2-check-handoff-sdc eco2-check-flat-power
+
 eco2-own-checks: $(ECO2)/final.gds $(ECO2)/1_synth.v eco2-sources
-	$(MAKE) -k eco2-flat-timing eco2-check-top-layout eco2-measure-clocks eco2-count-sample-registers \
-	    eco2-reset-x-rtl-top eco2-reset-x-netlist-top eco2-scan-shift-top eco2-check-handoff-views \
-	    eco2-check-handoff-sdc eco2-check-spares eco2-check-flat-power check-masks \
-	    eco2-count-sample-registers-fault eco2-reset-x-fault eco2-scan-shift-fault eco2-check-abstract-fault \
-	    eco2-check-spares-fault check-masks-fault
+	$(MAKE) -k $(ECO2_CHECKS_LAYOUT) $(ECO2_CHECKS_AFTER_SIGNOFF)
 
 # flat timing of both levels at every corner, with the converter interface
 # at the macro pins
