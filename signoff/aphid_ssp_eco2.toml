@@ -141,7 +141,7 @@ start = "build/aphid_ssp/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree", "netlist", "logic"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_g0_flop", "spare_g0_and2", "spare_g0_or2", "spare_g0_nand2_0", "_31905_", "u_conv_if.smp_valid", "u_conv_if.smp_frame", "u_conv_if.pair_count", "u_conv_if.smp_data"]
-reason = "spare_g0_flop, spare_g0_and2, spare_g0_or2 and spare_g0_nand2_0 are the spares that the change takes into use: the flop marks the settling pair, the OR and NAND form its next state from en and dvalid, and the AND passes dvalid only when the flop is clear. _31905_ is the gate that took dvalid from the converter and now takes it from the AND. The next state of the capture register (u_conv_if.smp_data), smp_valid, smp_frame and the pair count changes by design, since none of them takes the settling pair. The change reroutes nets on Metal1 to Metal5 only, so the TopMetal masks and their vias stay release 2.0's"
+reason = "spare_g0_flop, spare_g0_and2, spare_g0_or2 and spare_g0_nand2_0 are the spares that the change takes into use: the flop marks the settling pair, the OR and NAND form its next state from en and dvalid, and the AND passes dvalid only when the flop is clear. _31905_ is the gate that took dvalid from the converter and now takes it from the AND. The next state of the capture register (u_conv_if.smp_data), smp_valid, smp_frame and the pair count changes by design, since none of them takes the settling pair. The change reroutes nets on Metal1 to Metal4 only, so Metal5, the TopMetal masks and their vias stay release 2.0's"
 
 # Bounds of the change: no cell added, removed, resized or moved, and the
 # ten nets whose pins the edit list changes (en, dvalid, the clock leaf,
