@@ -320,7 +320,7 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 HANDOFF := $(BUILD)/handoff
 HANDOFF_2_0 := $(BUILD)/handoff_2.0
 
-# $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR)
+# $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR,TOP_EXTRA_FILES)
 define write_handoff
 	rm -rf $(1)
 	mkdir -p $(1)/aphid_lane $(1)/aphid_ssp/flat_timing $(1)/rx_converter
@@ -335,6 +335,7 @@ define write_handoff
 	cp $(3) $(1)/aphid_ssp/
 	cp $(2)/pin_groups.rst $(2)/pins.rst $(1)/aphid_ssp/
 	cp $(4)/*.rpt $(1)/aphid_ssp/flat_timing/
+	$(if $(5),cp $(5) $(1)/aphid_ssp/)
 	cp views/rx_converter.lef views/rx_converter_*.lib $(1)/rx_converter/
 	cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cat $(1)/SHA256SUMS
@@ -346,7 +347,7 @@ handoff-2.0: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $
 
 handoff: handoff-2.0 $(ECO2)/final.gds $(ECO2_VIEWS) $(ECO2_SDC_FILES)
 	$(MAKE) eco2-flat-timing eco2-pin-table
-	$(call write_handoff,$(HANDOFF),$(ECO2),$(ECO2_SDC_FILES),$(ECO2_FLAT_OUT))
+	$(call write_handoff,$(HANDOFF),$(ECO2),$(ECO2_SDC_FILES),$(ECO2_FLAT_OUT),doc/test_notes.rst)
 	$(MAKE) check-handoff-2.1-lane
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
