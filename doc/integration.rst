@@ -876,10 +876,12 @@ they are.
 Hand-off set
 ------------
 
-``make handoff`` collects the set of release 2.0 in ``build/handoff``, in
-one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``.
-The sets of releases 1.0 and 1.1 are rebuilt from their own commits, as the
-README says, with the same names. In the names below, CORNER is ``slow_1p08V_125C``,
+``make handoff`` collects the set of release 2.1 in ``build/handoff``, in
+one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``,
+after ``make handoff-2.0`` has written release 2.0's set in
+``build/handoff_2.0``. The two sets differ in the top's files alone, and
+2.1's adds the test notes. The sets of releases 1.0 and 1.1 are rebuilt
+from their own commits, as the README says, with the same names. In the names below, CORNER is ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is ``func`` or
 ``shift``.
 
@@ -907,6 +909,9 @@ README says, with the same names. In the names below, CORNER is ``slow_1p08V_125
    * - ``pin_groups.rst``, ``pins.rst``
      - pins by edge, group and layer, and every pin with its layer and
        position
+   * - ``test_notes.rst``
+     - from release 2.1: modes, chains and the registers off the chains
+       for the SoC's test model, with what scan cannot test of the change
    * - ``flat_timing/budgets.rpt``
      - every lane port group in each of the four instances against its
        budget, worst of the three corners
