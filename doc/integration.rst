@@ -685,12 +685,17 @@ what scan cannot test of the change. Shift runs at 25 MHz with
      - ``clk``
      - ``scan_in[0]``, west
      - ``scan_out[0]``, east
-     - 4,017 (1,329 in the top, 672 in each lane)
-   * - 1, 2, 3
+     - 4,023 (1,331 in the top, 673 in each lane)
+   * - 1, 3
      - ``clk``
      - ``scan_in[k]``, west
      - ``scan_out[k]``, east
-     - 4,021 each (1,329 in the top, 673 in each lane)
+     - 4,026 each (1,330 in the top, 674 in each lane)
+   * - 2
+     - ``clk``
+     - ``scan_in[2]``, west
+     - ``scan_out[2]``, east
+     - 4,022 (1,330 in the top, 673 in each lane)
    * - ring
      - ``ring_clk``
      - ``scan_in_ring``, east
@@ -699,8 +704,12 @@ what scan cannot test of the change. Shift runs at 25 MHz with
 
 A chain of ``clk`` runs from its input through the west column, chain k of
 each lane and the centre column to the east column. A full load of the
-longest chain takes 4,021 cycles (160.8 us). The scan shift simulation
-passed on all five chains of the routed top (run 18, own checks). No test
+longest chain takes 4,026 cycles (161.0 us at 25 MHz). The chain lengths
+are those of the routed 2.0 top, which 2.1 keeps; the table of releases
+1.0 and 1.1 was shorter by the clock-gated registers of 2.0. The scan
+shift simulation passed on all five chains of the routed 2.0 top and of
+the 2.1 top with ``en`` low in every shift cycle (own checks after runs 40
+and 44). No test
 patterns or fault coverage figure are part of the block.
 
 The converter's ``en`` pin is held low while ``scan_mode`` is high, by a

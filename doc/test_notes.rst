@@ -50,12 +50,17 @@ Chains
      - ``clk``
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 4,017
-   * - 1, 2, 3
+     - 4,023
+   * - 1, 3
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
-     - 4,021 each
+     - 4,026 each
+   * - 2
+     - ``clk``
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 4,022
    * - ring
      - ``ring_clk``
      - ``scan_in_ring``
