@@ -705,8 +705,8 @@ what scan cannot test of the change. Shift runs at 25 MHz with
 A chain of ``clk`` runs from its input through the west column, chain k of
 each lane and the centre column to the east column. A full load of the
 longest chain takes 4,026 cycles (161.0 us at 25 MHz). The chain lengths
-are those of the routed 2.0 top, which 2.1 keeps; the table of releases
-1.0 and 1.1 was shorter by the clock-gated registers of 2.0. The scan
+are those of the routed 2.0 top, which 2.1 keeps; releases 1.0 and 1.1
+had 4,017 and 4,021. The scan
 shift simulation passed on all five chains of the routed 2.0 top and of
 the 2.1 top with ``en`` low in every shift cycle (own checks after runs 40
 and 44). No test
