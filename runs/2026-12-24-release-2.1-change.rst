@@ -108,7 +108,7 @@ moved no other net, so ``nets_rerouted`` is 10 against the bound of 14 (the
 ten edited nets and an allowance of four for neighbours that the router may
 move), fixed in the sign-off configuration before the routing.
 
-.. list-table:: Rerouted nets (``build/aphid_ssp_eco2/nets_eco.rpt``)
+.. list-table:: Rerouted nets (``build/aphid_ssp_eco2/nets_change.rpt``)
    :header-rows: 1
 
    * - Net

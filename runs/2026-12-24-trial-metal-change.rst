@@ -80,7 +80,7 @@ rerouted nets lie on Metal1 to Metal4, and ``stored[16]`` left its
 Metal4 and Metal5 run, so the change touches the masks of Metal1 to Metal5
 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged,
 which the sign-off configuration holds. Lengths from ``make trial-nets``
-(``build/trial/nets_base.rpt`` against ``nets_trial.rpt``):
+(``build/trial/nets_base.rpt`` against ``nets_trial.rpt``, which ``make trial`` now writes as ``nets_change.rpt``):
 
 .. list-table::
    :header-rows: 1

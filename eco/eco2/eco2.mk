@@ -53,22 +53,11 @@ eco2-layout: $(ECO2)/final.odb
 eco2-gds: $(ECO2)/final.gds
 
 $(eval $(call metal_change,$(ECO2),eco/eco2/layout.tcl,eco.rpt))
-$(ECO2)/change_objects.tcl: $(ECO2)/8_route.odb
 
 # timing and wiring of the touched nets, on release 2.0 and on the change
 .PHONY: eco2-nets
 
-eco2-nets: $(ECO2)/nets_base.rpt $(ECO2)/nets_eco.rpt
-
-$(ECO2)/nets_base.rpt: $(TOP)/final.odb $(ECO2)/change_objects.tcl flow/top/change_nets.tcl
-	NETS_OBJECTS=$(ECO2)/change_objects.tcl NETS_DB=$(TOP)/final.odb NETS_SPEF=$(TOP)/final.spef NETS_REPORT=$@ \
-	    $(call place_and_route,flow/top/change_nets.tcl,$(ECO2)/nets_base.log)
-	cat $@
-
-$(ECO2)/nets_eco.rpt: $(ECO2)/final.odb $(ECO2)/change_objects.tcl flow/top/change_nets.tcl
-	NETS_OBJECTS=$(ECO2)/change_objects.tcl NETS_DB=$(ECO2)/final.odb NETS_SPEF=$(ECO2)/final.spef NETS_REPORT=$@ \
-	    $(call place_and_route,flow/top/change_nets.tcl,$(ECO2)/nets_eco.log)
-	cat $@
+eco2-nets: $(ECO2)/nets_base.rpt $(ECO2)/nets_change.rpt
 
 # setup and hold of each mode and corner, release 2.0 against 2.1, from the
 # two sign-off runs

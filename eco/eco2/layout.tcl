@@ -89,22 +89,10 @@ puts $summary "reset [[[$cell(flop) findITerm RESET_B] getNet] getName], scan da
 # The edit list fixes the bound on rerouted nets before routing.
 puts $summary "edited_nets [llength [lsort -unique [lmap net $changed { $net getName }]]]"
 
-set changed [route_changed_nets $changed $build/eco_drc.rpt]
-puts $summary "route_violations [drt::detailed_route_num_drvs]"
-foreach net $changed {
-    puts $summary "rerouted [$net getName]"
-}
-
-# names for the report of the touched nets
-set objects [open $build/change_objects.tcl w]
-puts $objects [list set change_flop [$cell(flop) getName]]
-puts $objects [list set change_cells [lmap member {flop and2 or2 nand2_0} { $cell($member) getName }]]
-puts $objects [list set change_leaf [$leaf getName]]
-puts $objects [list set change_taps [list [$en_net getName] [$dvalid_net getName]]]
-puts $objects [list set change_loads [lmap pin $dvalid_loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]]
-puts $objects [list set change_nets [lmap net $changed { $net getName }]]
-close $objects
+finish_change $changed $build/eco_drc.rpt $summary [dict create \
+    change_flop [$cell(flop) getName] \
+    change_cells [lmap member {flop and2 or2 nand2_0} { $cell($member) getName }] \
+    change_leaf [$leaf getName] \
+    change_taps [list [$en_net getName] [$dvalid_net getName]] \
+    change_loads [lmap pin $dvalid_loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]]
 close $summary
-
-write_db $build/8_route.odb
-write_def $build/8_route.def

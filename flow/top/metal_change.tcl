@@ -137,3 +137,22 @@ proc route_changed_nets {nets drc_report} {
     detailed_route -output_drc $drc_report -verbose 1
     return $changed
 }
+
+# Routes the changed nets, lists them in the summary, writes the names that
+# the touched-net report reads (a dict of variable and value) and saves the
+# database as 8_route.
+proc finish_change {nets drc_report summary objects} {
+    set changed [route_changed_nets $nets $drc_report]
+    puts $summary "route_violations [drt::detailed_route_num_drvs]"
+    foreach net $changed {
+        puts $summary "rerouted [$net getName]"
+    }
+    set file [open $::build/change_objects.tcl w]
+    dict for {name value} $objects {
+        puts $file [list set $name $value]
+    }
+    puts $file [list set change_nets [lmap net $changed { $net getName }]]
+    close $file
+    write_db $::build/8_route.odb
+    write_def $::build/8_route.def
+}

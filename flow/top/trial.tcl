@@ -73,22 +73,10 @@ restore_ties
 # removal checks and a reset that shift data can pulse.
 puts $summary "reset [[[$flop findITerm RESET_B] getNet] getName], scan data [[[$flop findITerm SCD] getNet] getName], scan enable [[[$flop findITerm SCE] getNet] getName], Q open"
 
-set changed [route_changed_nets $changed $build/trial_drc.rpt]
-puts $summary "route_violations [drt::detailed_route_num_drvs]"
-foreach net $changed {
-    puts $summary "rerouted [$net getName]"
-}
-
-# names for the report of the touched nets
-set objects [open $build/trial_objects.tcl w]
-puts $objects [list set change_flop [$flop getName]]
-puts $objects [list set change_cells [list [$flop getName] [$gate getName]]]
-puts $objects [list set change_leaf [$leaf getName]]
-puts $objects [list set change_taps [lmap tap $taps { [lindex $tap 1] getName }]]
-puts $objects [list set change_loads {}]
-puts $objects [list set change_nets [lmap net $changed { $net getName }]]
-close $objects
+finish_change $changed $build/trial_drc.rpt $summary [dict create \
+    change_flop [$flop getName] \
+    change_cells [list [$flop getName] [$gate getName]] \
+    change_leaf [$leaf getName] \
+    change_taps [lmap tap $taps { [lindex $tap 1] getName }] \
+    change_loads {}]
 close $summary
-
-write_db $build/8_route.odb
-write_def $build/8_route.def
