@@ -267,3 +267,72 @@ proves that edited netlist equal to the fresh synthesis of the patched RTL
 a failing run on one changed gate in ``make eco2-equiv-synthesis-fault``),
 so the changed layout is tied to the patched RTL by ``rtl`` and through the
 synthesis by ``equiv`` and that proof.
+
+Sign-off and margins
+--------------------
+
+The whole sign-off of the 2.1 configuration (``signoff/aphid_ssp_eco2.toml``
+with ``--record``, run 44 at ``75cabb6``) gave SIGNOFF PASS with 31 checks
+passed: setup +0.816 ns at the slow corner, hold +0.060 ns at the fast
+corner in ``shift``, 152.77 mW over the workload window (release 2.0:
+152.761 mW), 1,797.0 M complex MAC/s, DRC and LVS clean, frozen with the
+figures above, ``equiv`` against the edited netlist and ``rtl`` against the
+patched RTL, mutants 26 of 30 and 16 of 20, coverage 100%.
+``make eco2-compare-slacks`` sets each mode and corner against release
+2.0's run 40. No margin moved by a picosecond: the worst paths of the block
+lie elsewhere, and the touched paths keep the slacks of the table above.
+
+.. list-table:: Worst slack (ns), release 2.0 (run 40) and 2.1 (run 44)
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - setup
+     - ``func``
+     - +0.816, +0.816
+     - +2.445, +2.445
+     - +3.232, +3.232
+   * - hold
+     - ``func``
+     - +0.246, +0.246
+     - +0.158, +0.158
+     - +0.086, +0.086
+   * - setup
+     - ``shift``
+     - +6.550, +6.550
+     - +7.429, +7.429
+     - +7.915, +7.915
+   * - hold
+     - ``shift``
+     - +0.222, +0.222
+     - +0.142, +0.142
+     - +0.060, +0.060
+   * - output setup
+     - ``func``
+     - +1.692, +1.692
+     - +2.681, +2.681
+     - +3.230, +3.230
+   * - output hold
+     - ``func``
+     - +0.509, +0.509
+     - +0.292, +0.292
+     - +0.172, +0.172
+
+The project's own checks on the 2.1 top, after run 44: flat timing at
+slow, typical and fast with the one budget set in all four lanes (setup
++0.336 / +2.406 / +3.132 ns, hold +0.215 / +0.120 / +0.042 ns, as 2.0);
+the converter interface at the macro pins at both corners, where the data
+now pass the AND (data setup margin at the slow corner 1.888 ns against
+2.112, control hold at the fast corner 0.184 ns); keep-out (30.40 um) and
+the AVDD drop (0.011%); the lanes' clock balance (0.014 ns apart at slow,
+0.022 at fast); two registers on the sample path in every lane; the
+four-state reset check on the patched RTL and the changed netlist, with
+the settling register set after both releases of ``rst_n`` and after a
+``scan_mode`` pulse; scan shift through every chain with ``en`` low in
+every shift cycle; the views read back with the abstract equal to 2.0's;
+the spare check with the four used cells; and flat power at the workload,
+134.100 mW, 89.2% of release 1.1's 150.334 mW (2.0: 134.096 mW). Each new
+check fails on its fault target. The release run repeats them all.
