@@ -21,6 +21,69 @@ are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
 
+## Release 2.1
+
+Release 2.1 discards the receive converter's first pair after every rise of
+its `en` pin. That pair comes from a sample-and-hold that is still settling
+and is not a conversion. The block now neither numbers it, marks it, sends
+it on the sample bus nor starts a lane frame with it, whether it arrives
+inside the start delay or after it, and every rise of `en` counts: after a
+reset, after a disable by `CONV_CTRL.en` and after `scan_mode` has held
+`en` low. From the second pair on, pairs are taken as in release 2.0. The
+specification (sections Converter interface, Converter enable and Modes and
+test) and the integration notes give the rule, the bound on a `scan_mode`
+pulse (at least four `clk` cycles, its edges clear of the macro's control
+window) and the software sequence, which is unchanged.
+
+The change was made as a metal-only change of release 2.0, the way a block
+owner makes one after tape-out of the base layers. `make` still rebuilds
+release 2.0 from `rtl/`, `tb/` and `tests/` to the same GDS bytes and
+hand-off checksums; the RTL, bench, converter model and case changes of 2.1
+are patches in `eco/eco2`, applied to a copy under `build/`. A script on
+the routed 2.0 top (`eco/eco2/layout.tcl`, with the procedures and make
+rules that the trial change shares) connects four cells of the spare group
+`spare_g0` beside the converter's control pins: a flop on an ungated
+`clk` leaf that marks the settling pair, and an OR, a NAND and an AND that
+form its next state and hold back `dvalid` while it is set. No cell is
+added, removed, resized or moved, fill included; ten nets are rerouted on
+Metal1 to Metal4. The lane, the top's abstract, pins, outline and clock
+tree are release 2.0's.
+
+What it cost and what it kept:
+
+| Figure | Release 2.0 | Release 2.1 | Runs |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns | SIGNOFF PASS, setup +0.816, hold +0.060 ns; no margin of any mode or corner moved | 40, 44 |
+| frozen figures | | 0 cells added, removed, resized or moved; 10 nets rerouted (bound 14, set from the edit list before routing) | 44 |
+| masks | | Metal1 to Metal4 and Via1 to Via3 of the top; every base layer, Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are 2.0's (`make check-masks`) | own checks after 44 |
+| lane and abstract | | every lane file of the hand-off set and the top's abstract byte-equal to 2.0's (`make check-handoff-2.1-lane`) | own checks after 44 |
+| top sign-off power over the workload window | 152.761 mW | 152.77 mW | 40, 44 |
+| flat power at the workload (own measure) | 134.096 mW, 89.2% of 1.1 | 134.100 mW, 89.2% of 1.1 | 41, own checks after 44 |
+| converter interface at the macro pins (slow) | data setup +2.112 ns | data setup +1.888 ns, through the new AND; controls unchanged | 41, own checks after 44 |
+| touched paths, worst hold at fast | | +0.189 ns through `en`, +0.240 ns into the flop, +0.382 ns from the flop into the capture logic | `make eco2-nets` |
+| function | | the patched bench's new cases pass; it fails on release 2.0's RTL (late enable, disable and enable) and on an RTL that discards two pairs; mutants 26 of 30 and 16 of 20, coverage 100%; 1,797.0 M complex MAC/s | 44, bench record |
+| equivalence | | `rtl` against the patched RTL and `equiv` against 2.0's synthesized netlist with the change pass; the project's checker proves that netlist equal to a fresh synthesis of the patched RTL (`make eco2-equiv-synthesis`) | 44, change record |
+
+The flop is the one register off the scan chains besides the
+synchronizers' first stages. It is set whenever `scan_mode` holds `en` low,
+so scan cannot test the four cells of the change (test notes, in the
+hand-off set). The sign-off's `equiv` check left the canceller's threshold
+product undecided against a fresh synthesis of the patched RTL, which
+redraws the whole top, so it compares the changed layout with release 2.0's
+synthesized netlist carrying the change, and the project's equivalence
+checker ties that netlist to the fresh synthesis; the change record says
+how.
+
+The records: [the change](runs/2026-12-24-release-2.1-change.rst) (spares
+and places, nets cut and tapped, rerouted nets by layer, masks, timing of
+the touched paths at both corners, frozen figures, scan, equivalence,
+margins against 2.0), [the bench](runs/2026-12-24-release-2.1-bench.rst)
+(the converter model's settling pair, the new cases, the failing runs) and
+[the SRAM gate bench](runs/2026-12-24-sram-gate.rst). The review rows M1 to
+M9 are in [doc/design_review.rst](doc/design_review.rst).
+
+RELEASE21_RUN
+
 ## Release 2.0
 
 Release 2.0 makes new base layers for both levels with three aims: the
@@ -85,6 +148,11 @@ bytes as runs 39 and 40. Rebuild it the same way:
     git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 67c40ba
     make signoff SIGNOFF_FLAGS=--release
     make handoff
+
+At release 2.1's commit the tree still builds release 2.0 from `rtl/`,
+`tb/` and `tests/`: `make signoff` signs its top off too, and `make
+handoff-2.0` writes its set into `build/handoff_2.0` with the checksums
+below (`make handoff` writes it first, then 2.1's).
 
 | Level | Verdict | Run |
 |---|---|---|
@@ -358,6 +426,11 @@ them. Slacks are at the slow corner with 5% derates and the specification's
 uncertainty, hold at the fast corner; routed figures come from the sign-off
 command on extracted parasitics.
 
+Release 2.1 keeps every figure of this table (run 44 and the own checks
+after it), but for the converter interface's data setup at the slow
+corner, +1.888 ns through the new gate, and the top's sign-off power,
+152.77 mW.
+
 | Target | Required | Measured (release 2.0) | Run, commit |
 |---|---|---|---|
 | clock | 8.695 ns | synthesized, placed and routed at 8.695 ns | runs 39, 40 |
@@ -384,6 +457,45 @@ command on extracted parasitics.
 | function against release 1.1 | unchanged | 23 cycle-by-cycle runs with no mismatch; both levels' units equivalent both ways; the planted late enable fails both | run 41, comparison record |
 
 ## What is closed and what is open
+
+Closed in release 2.1: the rule and its bound on a `scan_mode` pulse in
+the specification, interface and integration notes; the RTL change, the
+converter model's settling pair, the new cases in the existing runs and
+the failing runs on release 2.0's RTL and on an RTL that discards two
+pairs; the metal-only change on the routed 2.0 top from shared procedures
+and make rules with the trial change; the frozen table and its bounds; the
+2.1 top's sign-off (run 44) with `equiv` and `rtl`, and the proof of the
+edited netlist against a fresh synthesis; the mask comparison and its
+failing run; every own check on the 2.1 top; the test notes; the own
+bench that kills release 2.0's three surviving mutants; `runs/signoff.csv`
+without the retired configuration; review rows M1 to M9; CI with mutants
+and coverage on the change; `make handoff` for 2.1 and `make handoff-2.0`;
+RELEASE21_CLOSED
+
+Open in release 2.1:
+
+- The sign-off's `equiv` check compares the changed layout with release
+  2.0's synthesized netlist carrying the change, not with a fresh
+  synthesis of the patched RTL, against which it left 25 product bits of
+  the canceller undecided (runs `eco2_equiv` and `eco2_equiv_p4`). The
+  link between the two netlists rests on the project's equivalence checker
+  (`make eco2-equiv-synthesis`), and `rtl` compares with the patched RTL
+  directly, with 374 of 18,711 points on random runs.
+- Scan cannot test the four cells of the change, and the settling flop is
+  off the chains (test notes).
+- A `scan_mode` pulse shorter than four `clk` cycles, or with an edge in
+  the macro's control window, can discard one good pair; the bench covers
+  the specified minimum only.
+- The sign-off's mutant figure at a release counts only the locked bench,
+  so it still shows release 2.0's three survivors (26 of 30); the own
+  bench kills each (`make check-sram-gate-mutants`).
+- Every item open in release 2.0 below stays open: the change touches none
+  of them.
+- Duplicates that the change left: the SRAM gate bench repeats its
+  drivers for the three wrappers, the change script's pin connections are
+  alike in shape, the change's synthesis rule repeats the exports of the
+  top's, and two fault targets of the change's own checks share their
+  shape.
 
 Closed in release 2.0: the lock with its power tables and test cases;
 release 1.1 folded into the RTL, model and own-check benches, with the ECO
@@ -412,9 +524,11 @@ Open in release 2.0:
   and came within 0.058 ns of its 0.1 ns limit; only the lanes are trimmed
   on the routed wires, not the top's own regions.
 - The top's mutant check passes with no mutant to spare (26 of 30, 26
-  needed). Three new survivors hold an SRAM output register's clock gate
-  open, which changes only power; no test was written for them, and the
-  locked benches cannot catch them (sign-off record of 2.0).
+  needed). Three new survivors change only an SRAM output register's clock
+  gate (two hold it open, one keeps it shut in reset), which no port shows,
+  so the locked benches cannot catch them (sign-off record of 2.0). Since
+  release 2.1 an own bench kills each of them (SRAM gate record), but the
+  sign-off's figure at a release still counts them.
 - The canceller's proof against release 1.1 leaves out the kernel memory's
   enable, read and address, which release 2.0 changes by design; with the
   memory as a box it does not see the word that a skipped read leaves
@@ -496,8 +610,11 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-tests, the four-state reset check on the RTL,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels,
-the lane's flow through global placement with the equivalence of its
+`signoff run --only lock,design,bench,mutants,coverage` on the lane and on
+release 2.1's configuration (after `make eco2-sources` writes the patched
+copy), `--only lock,design,bench` on the release 2.0 top, whose RTL, bench
+and cases are locked (a second top mutant run would take CI past 20
+minutes), the lane's flow through global placement with the equivalence of its
 netlist and the floorplan and scan check (and that check on a damaged
 layout, which must fail), the top's flow through global placement on the
 lane's views, and `signoff run --early` on both placed levels.
@@ -507,13 +624,18 @@ Sign-off and hand-off, outside CI:
     make signoff
     make handoff
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the lane and then the top (whose levels check reads the lane's
-run), and then the project's own checks (`make own-checks`);
-`SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews
-`runs/signoff.csv`. `make handoff`, after it, writes the hand-off set into
-`build/handoff` with a `SHA256SUMS` list. Earlier releases are rebuilt from
-their own commits (sections Release 1.1 and Release 1.0).
+`make signoff` rebuilds both levels of release 2.0 from the RTL to GDS and
+makes release 2.1's change on the routed 2.0 top. It then runs the sign-off
+command on the lane and, after it, on the 2.0 top and the 2.1 top side by
+side (their levels checks read the lane's run), while the project's own
+checks that read only the layouts run beside them; the own checks that read
+the runs' parasitics follow (`make own-checks` for 2.0, `make
+eco2-own-checks` for 2.1). `SIGNOFF_FLAGS=--release` applies the release
+bars, `--record` renews `runs/signoff.csv`. `make handoff`, after it,
+writes release 2.0's set into `build/handoff_2.0` and release 2.1's into
+`build/handoff`, each with a `SHA256SUMS` list, and checks that the lane's
+files and the top's abstract are alike in both. Earlier releases are
+rebuilt from their own commits (sections Release 1.1 and Release 1.0).
 
 Other targets: `make place-lane`, `make lane-views`, `make gds-lane`,
 `make place-top`, `make gds-top`, `make equiv-lane`, `make check-floorplan`,
@@ -540,3 +662,14 @@ spare-lists` (the spare group lists of the integration notes), and `make
 trial` with `make trial-nets` (the trial metal-only change on a copy of the
 routed top, outside sign-off and hand-off; its record says how it is
 checked).
+
+Release 2.1's targets: `make eco2-sources` (the patched copy under
+`build/aphid_ssp_eco2/src`), `make eco2-layout eco2-gds` (the change on the
+routed 2.0 top), `make eco2-nets` (the touched nets before and after),
+`make eco2-compare-slacks` (each mode and corner against 2.0's run), `make
+check-masks` (the GDS against 2.0's, layer by layer), `make
+eco2-equiv-synthesis` (the edited netlist against a fresh synthesis), `make
+eco2-bench-on-base eco2-bench-discard-two` (the patched bench must fail on
+release 2.0's RTL and on an RTL that discards two pairs), `make
+eco2-own-checks`, `make check-handoff-2.1-lane`, and the fault target of
+each new check.
