@@ -729,6 +729,13 @@ read over the ring while their units are stopped.
 Sign-off
 --------
 
+Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
+with every slack of every mode and corner as in release 2.0's run 40, the
+frozen check of the metal-only change, ``equiv`` against release 2.0's
+synthesized netlist with the change and ``rtl`` against the patched RTL;
+the project's own checks passed on it (release 2.1 run record). The
+release run is in the README.
+
 Both levels of release 2.0 passed the whole sign-off with SIGNOFF PASS, the
 lane in run 39 and the top in run 40, and the project's own checks passed
 on the same layouts after run 40. Under the release bars, from a clean
