@@ -76,3 +76,11 @@ eco2-compare-slacks:
 $(ECO2)/synth_edited.v: $(TOP)/1_synth.v $(ECO2)/final.odb $(ECO2)/change_objects.tcl eco/eco2/synth_edit.py
 	python3 eco/eco2/synth_edit.py --synth $(TOP)/1_synth.v --final $(ECO2)/final.v \
 	    --objects $(ECO2)/change_objects.tcl --out $@
+
+# picture of the change beside the converter: the top's own wiring on
+# Metal1 to Metal4, with what the change added (red) and removed (blue)
+.PHONY: eco2-picture
+
+eco2-picture: $(TOP)/final.gds $(ECO2)/final.gds
+	$(PYTHON_EXE) scripts/change_picture.py --base $(TOP)/final.gds --change $(ECO2)/final.gds \
+	    --window "410 680 550 830" --width 1120 --out doc/pictures/aphid_ssp_eco2_change.png
