@@ -175,6 +175,10 @@ inverter moved by one site, and a shape on the held TopMetal1).
    layers that differ: Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0)
    compare_masks: PASS, no base or held layer differs
 
+``doc/pictures/aphid_ssp_eco2_change.png`` (``make eco2-picture``) draws
+the top's wiring on Metal1 to Metal4 beside the converter, with what the
+change added in red and removed in blue.
+
 Timing of the touched paths
 ---------------------------
 

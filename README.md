@@ -49,6 +49,13 @@ added, removed, resized or moved, fill included; ten nets are rerouted on
 Metal1 to Metal4. The lane, the top's abstract, pins, outline and clock
 tree are release 2.0's.
 
+![release 2.1's change beside the converter: the top's wiring on Metal1 to Metal4 in grey, what the change added in red and removed in blue](doc/pictures/aphid_ssp_eco2_change.png)
+
+The change beside the converter (the empty area on the left), drawn by
+`make eco2-picture` from the GDS of release 2.0 and of run 44's layout:
+the top's wiring on Metal1 to Metal4 in grey, what the change added in red
+and what it removed in blue.
+
 What it cost and what it kept:
 
 | Figure | Release 2.0 | Release 2.1 | Runs |
