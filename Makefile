@@ -268,7 +268,7 @@ SIGNOFF_BUILDS = $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO2)/final.
 signoff:
 	$(MAKE) $(SIGNOFF_BUILDS)
 	$(MAKE) -j2 signoff-runs own-checks-layouts
-	$(MAKE) -k $(OWN_CHECKS_AFTER_SIGNOFF) $(ECO2_CHECKS_AFTER_SIGNOFF)
+	$(MAKE) -j1 -k $(OWN_CHECKS_AFTER_SIGNOFF) $(ECO2_CHECKS_AFTER_SIGNOFF)
 
 signoff-runs:
 	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -280,8 +280,10 @@ signoff-top-run:
 signoff-eco2-run:
 	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# One job at a time inside: several of these checks start sub-makes of
+# their own, which would otherwise write the same stamps at once.
 own-checks-layouts:
-	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(ECO2_CHECKS_LAYOUT)
+	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT) $(ECO2_CHECKS_LAYOUT)
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases

@@ -6,11 +6,13 @@
 # refuses it unless it carries that release's SHA-256.
 RELEASE_ABSTRACT := views/release_1.1/aphid_ssp.lef
 
-check-abstract: $(TOP_ABSTRACT)
+# The abstract's rule comes with the hand-off views, which are included
+# later, so the prerequisite names the file itself.
+check-abstract: $(TOP)/aphid_ssp.lef
 	python3 scripts/check_abstract.py --abstract $(TOP_ABSTRACT) --release $(RELEASE_ABSTRACT)
 
 # one pin moved by a track, and two pins swapped, must each fail
-check-abstract-fault: $(TOP_ABSTRACT)
+check-abstract-fault: $(TOP)/aphid_ssp.lef
 	@mkdir -p $(BUILD)/abstract_fault
 	awk '/^  PIN clk$$/ { moved = 1 } moved && /RECT/ && !done { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1 } 1' \
 	    $(TOP_ABSTRACT) > $(BUILD)/abstract_fault/moved.lef
