@@ -383,7 +383,8 @@ Converter node (node 1)
      - 0, 0
      - rw
      - converter ``en`` pin, held low while ``scan_mode`` is high; converter
-       ``gain`` pins
+       ``gain`` pins. From release 2.1 the first pair after each rise of
+       ``en`` is discarded
 
 A frame addressed to a node that has no register at that address acts as a
 read of zero, sets neither status bit on a read, and is ignored on a write.
@@ -423,6 +424,16 @@ Converter macro pins
      - out
      - east
      - data and valid, 0.8 to 3.0 ns after ``clk`` rises
+
+The first pair that the converter presents after each rise of ``en``
+comes from a settling sample-and-hold. From release 2.1 the block discards
+it, after a reset, after a disable by ``CONV_CTRL.en`` and after
+``scan_mode`` has held ``en`` low alike, and takes pairs from the second on
+(specification, section Converter interface). Software writes
+``CONV_CTRL`` as before. A pulse of ``scan_mode`` must last at least four
+``clk`` cycles, and neither of its edges may fall within 2.0 ns before or
+0.5 ns after a rising ``clk`` edge of the converter (specification, section
+Converter enable).
 
 Where requests meet
 -------------------
