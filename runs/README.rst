@@ -447,6 +447,26 @@ check made outside the project; it has no row.
      - none after detailed routing
      - 0
      - 721,892 in 8,456,207 core
+   * - 44
+     - ``75cabb6``
+     - ``aphid_ssp_eco2``
+     - ``signoff run`` with ``--record``, release 2.1's metal-only change on the routed 2.0 top: SIGNOFF PASS, frozen with 0 cells added, removed, resized or moved and 10 nets rerouted, 152.77 mW over the workload window
+     - +0.816
+     - 0
+     - +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - 721,892 in 8,456,207 core
+   * - 45
+     - ``b0d7394`` in the own checks' clone (``df70182`` here), and ``df70182`` here
+     - ``aphid_ssp_eco2``
+     - own checks on the 2.1 top after run 44 (``make eco2-own-checks`` and ``make handoff`` in the clone, the checks that read only the layouts again on this build): every check passed; flat power 134.100 mW, 89.2% of release 1.1; the 2.0 hand-off set rebuilt to its checksums
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane, the 2.0 top and the 2.1
