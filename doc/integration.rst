@@ -659,7 +659,9 @@ ungated leaf ``clknet_leaf_9_clk_west46143``, which has eight sinks now.
 Every other spare is unused and tied as before: ``spare_g0`` keeps its two
 NORs, ``nand2_1``, XOR, MUX, two inverters and buffer, the top's other 94
 groups and the lane's 136 are whole, and 3,923 of the block's 3,927 spare
-cells remain (``make eco2-check-spares`` lists them on the 2.1 top).
+cells remain (``make eco2-check-spares`` checks them on the 2.1 top, and
+``make spare-lists`` writes the top's groups with the used cells marked in
+``doc/spare_groups_aphid_ssp_eco2.rst``).
 
 Scan and memory test
 --------------------
