@@ -735,8 +735,10 @@ Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the
 frozen check of the metal-only change, ``equiv`` against release 2.0's
 synthesized netlist with the change and ``rtl`` against the patched RTL;
-the project's own checks passed on it (release 2.1 run record). The
-release run is in the README.
+the project's own checks passed on it (release 2.1 run record). Under the
+release bars, from a clean clone of ``9862629``, the lane, the 2.0 top and
+the 2.1 top passed again with the same GDS bytes and every own check (runs
+46 to 48).
 
 Both levels of release 2.0 passed the whole sign-off with SIGNOFF PASS, the
 lane in run 39 and the top in run 40, and the project's own checks passed
@@ -883,10 +885,11 @@ order, supply pins, keep-out, clock tree and placement are 2.0's, and its
 abstract is 2.0's byte for byte, as are every lane file of the hand-off set
 and the converter's views (``make check-handoff-2.1-lane``). The top's GDS
 differs from 2.0's only in the masks of Metal1 to Metal4 and Via1 to Via3
-(``make check-masks``). The top's netlist, parasitics, timing models,
-resolved constraints and flat timing reports are new: the integrator takes
-them and times the SoC again, though the port budgets are unchanged and the
-touched paths lie inside the block. The block's test model must take the
+(``make check-masks``). The top's netlist, parasitics, timing models and
+flat timing reports are new, while its resolved constraints and pin tables
+are 2.0's byte for byte (release run 48): the integrator takes the new
+files and times the SoC again, though the port budgets are unchanged and
+the touched paths lie inside the block. The block's test model must take the
 settling register off the chains' list of scanned cells (section Scan and
 memory test, and the test notes). Software and the pin connections stay as
 they are.

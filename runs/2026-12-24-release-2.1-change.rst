@@ -339,4 +339,6 @@ the settling register set after both releases of ``rst_n`` and after a
 every shift cycle; the views read back with the abstract equal to 2.0's;
 the spare check with the four used cells; and flat power at the workload,
 134.100 mW, 89.2% of release 1.1's 150.334 mW (2.0: 134.096 mW). Each new
-check fails on its fault target. The release run repeats them all.
+check fails on its fault target. The release run from a clean clone of
+``9862629`` (runs 46 to 48) repeated them all with the same figures, and
+every one passed.

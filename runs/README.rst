@@ -467,6 +467,36 @@ check made outside the project; it has no row.
      -
      -
      -
+   * - 46
+     - ``9862629``
+     - ``aphid_lane``
+     - release run of release 2.1 from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 39, same GDS bytes
+     - +0.180
+     - 0
+     - +0.062 (fast)
+     - none after detailed routing
+     - 0
+     - 337,301 in 1,292,070 core
+   * - 47
+     - ``9862629``
+     - ``aphid_ssp``
+     - release run, same clone, release 2.0 top beside the 2.1 top: SIGNOFF PASS under the release bars, record check against run 40, same GDS bytes; every own check of 2.0 passed (flat power 134.096 mW, 89.2%); ``make handoff-2.0`` matched all 60 checksums of 2.0
+     - +0.816
+     - 0
+     - +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - 721,892 in 8,456,207 core
+   * - 48
+     - ``9862629``
+     - ``aphid_ssp_eco2``
+     - release run, same clone: SIGNOFF PASS under the release bars, record check against run 44, same GDS bytes as run 44; every own check of 2.1 passed (flat power 134.100 mW, 89.2%); ``make handoff`` wrote the 2.1 set whose checksums the README lists (68 minutes in all)
+     - +0.816
+     - 0
+     - +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - 721,892 in 8,456,207 core
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane, the 2.0 top and the 2.1

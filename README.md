@@ -89,7 +89,98 @@ margins against 2.0), [the bench](runs/2026-12-24-release-2.1-bench.rst)
 [the SRAM gate bench](runs/2026-12-24-sram-gate.rst). The review rows M1 to
 M9 are in [doc/design_review.rst](doc/design_review.rst).
 
-RELEASE21_RUN
+Release 2.1 is commit `9862629`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` ran from a clean clone of it with an empty build folder
+(runs 46 to 48, 68 minutes in all): SIGNOFF PASS on the lane, the 2.0 top
+and the 2.1 top under the release bars, with the lock check passing,
+nothing pending and the record check passing against runs 39, 40 and 44;
+every own check of both tops passed, among them the mask comparison, the
+flat power of 2.1 (134.100 mW, 89.2% of release 1.1) and the proof of the
+edited netlist against a fresh synthesis. Release 2.0 rebuilt to the GDS
+bytes and the 60 hand-off checksums of its section below, and 2.1's layout
+streamed to the same GDS bytes as run 44. Rebuild it the same way:
+
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 9862629
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `aphid_lane` | SIGNOFF PASS: setup +0.180 ns, hold +0.062 ns, 30.8 mW, drop 0.064% | run 39; release run 46, `9862629` |
+| `aphid_ssp` (release 2.0) | SIGNOFF PASS: setup +0.816 ns, hold +0.060 ns, 152.8 mW, drop 0.61% | run 40; release run 47, `9862629` |
+| `aphid_ssp_eco2` (release 2.1) | SIGNOFF PASS: setup +0.816 ns, hold +0.060 ns, 152.8 mW, drop 0.61%, 1,797.0 M complex MAC/s; frozen with the base layers held, 0 cells added, removed, resized or moved, 10 nets rerouted | run 44, `75cabb6`; release run 48, `9862629` |
+
+The hand-off set of release 2.1, as `make handoff` wrote it into
+`build/handoff` in release run 48, with the SHA-256 of each file (the list
+is `build/handoff/SHA256SUMS`). Against release 2.0 (`build/handoff_2.0`),
+every lane and converter file, the top's abstract, its resolved
+constraints and its pin tables are unchanged byte for byte. The top's GDS,
+netlist, timing models, parasitics and flat timing reports are new, and
+`test_notes.rst` is added. The integration notes describe each file.
+
+```
+b55427542a609cf1eb876da4c5385e737310ea86fd0bd46a34400babbe47f92c  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+3d550fcbd87082bc7ff9af5c08c41aef359af9a75b548be29cedbf336bfe2958  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+2c171d779c311b7fdac163b9cb70941d9d070aaa37ea334d269aee81178c3779  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+c128a3eb3b087c5988c5cb81d3672851ee3de94f3161e8b76ae5a10e2d4aebe7  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+97849b97cc4ae1812125106f13c76f70e419bf5e05226d95857b5d42fdcbbca5  ./aphid_lane/aphid_lane.gds
+379cc7065c27bc770e1fac5bb8796493e5f5439770a8f9116a12bb6b1dc6130d  ./aphid_lane/aphid_lane.lef
+32baab96fed1d4ef627b08f1a10c6a6cfcc08218ee233829fde9eaaa1ae6ba35  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+8cd6049d23ee40d1e12de3703164ab63c4af17d9c82791c429e3d98782e09a1d  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+23245a32f338103dfe2e4c9b07add95aa35607fe37c004b0ced0c7940c10455b  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+82aec570932f976b7560aa7e1cb986dcd6f7cceecf8752f5c8480a51eeb80986  ./aphid_lane/aphid_lane.v
+e200d0c591b77974a6da24dd84eed2a652ca9b04077d34653cdaae283f75b646  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+bc6ad1b79c4db0276d8290dd1b2b3da8e610ecd9c737bd28a789ada3ea8d5681  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+0bec1e04e815e5918fa7b9f794db94727f6a186ad8553167fd00c86e2c5b4d08  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+4ccc8bee4662f390031e3d9fd9ba1939ed6e3ba17139616249b3f44a06835e43  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+40267dc2239c444f047ae346ecd9a491b4a1db4bb6a03ce2b4452cd58eb37715  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+a299a5d51110f70dbf8e753fbe782017608f17ea8d0b78665bad2a5f0c943304  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+a9f7483e37df57603c11daa272a70576c7c42de1bc7c7fb4f35b125463c092a0  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+84b125694031ee99ed318ae6d600da984662c234d6f73c0064d61d777f074e31  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+208dfc67b983c325eae07c931ffc3103d21416d53dd12684d900ba2d251f3265  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+3ffb1bdf991ee6e63120a076f11060b46238eec0e48ffc6cf241320d866a4e65  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+03bfca60a11455d9758c29e0324c7816df280753d9830497ae44588ddad7ac39  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+39d98378d0449c817ed60c4fb8da0d500bede0d78da46b2e69cbef44e323230a  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+06ea8cc4cf17efaad302e2c41147e19ec3a486294417494612d0a99efdef28b9  ./aphid_ssp/aphid_ssp.gds
+2fab8ead1db2c346d451c290bbc862dc3bfa7347cdfbc76ecbc28e0625c0051f  ./aphid_ssp/aphid_ssp.lef
+dc5afe5717e477ba50722cf9be1adfeb6561cbde16daaffcee5fe16a721db861  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+3a76114bd5c501a30cab06138f6c54aec2bfa8b47e24b11720b602f32af2d49e  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+9f75252cb0b1844cb9117f63a7660147a72f3fa46ca413929cdcb0c8482b1972  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+bf85afb2541e73b8dd0b4b06ccb72ed394c004a7615a2123f7839449e0bf196d  ./aphid_ssp/aphid_ssp.v
+2b2eaae1b15994231c5132b4b1b0524b7a03bcc7e740970f4c779e5d1a5ee9dc  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+8dc44b490c0c045fd3e0230cdfef4244646e3f2a7699918ad1ea7bc2202fc297  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+fc3402fc4bdd4aea69d1cc28af908e5acd4cb524fd820e8d2b414f7d0cd36b40  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+b88fdf8ef788d1e5e5d25dcf683eda1667fc3d03094bf6672f81f3d7a7a491e4  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+0f14965267e2e0889abdd1e0c93c5653d70bc19495a832d0860f3e8771ab21de  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+1f5a89d55d036d48468e183e138852ce7edcf395f49e5343fb18def8d97cc45a  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+0b838d6b9afd28abb92bbf115711b36e05d190dac1fe15f55d77ae9c3f6ae1bf  ./aphid_ssp/flat_timing/budgets.rpt
+cf83c38f0b055d8f1ca9c4b73f56c058d961227c7c743471d479f259db8ed4d4  ./aphid_ssp/flat_timing/fast.rpt
+ee87ccf77b0a41079e4cadba6a51b39bdec9a66b1fc163397cadd5d0a6599ba9  ./aphid_ssp/flat_timing/fast_budgets.rpt
+552a074de5075470d6f5b57b3df1b3eaa0d06e03e4d3c41c14b91fb63ab67d35  ./aphid_ssp/flat_timing/fast_converter.rpt
+e92a354a5fe7363e709200ce9bd0013153309ffc6d8201439ff90acc89d684f2  ./aphid_ssp/flat_timing/fast_groups.rpt
+65508ec534fb39029daf56dbd29eed6e2bf4677ba79a29f9fbddc12454d5827c  ./aphid_ssp/flat_timing/fast_paths.rpt
+2aa233a3e649a7158794a06109759b44b6b7cab73dc85712af2011cb8cdadd32  ./aphid_ssp/flat_timing/fast_samples.rpt
+9e7ffb55b821a6b06b5061a648b00595fc9433c5415fe8f384398a18a37cf411  ./aphid_ssp/flat_timing/slow.rpt
+e3223f8f79c1e633ad9a291c481c89a8eed991d4520de8d11c727b5db2751fc1  ./aphid_ssp/flat_timing/slow_budgets.rpt
+3c8af3309bf3aed970778e280a3ad9970b27462d16f03a4581bde83f7df94ca9  ./aphid_ssp/flat_timing/slow_converter.rpt
+67d13ec1ea4bf189d904e286562ddd57a8a4fbd23304e93af8b5258a583d4c04  ./aphid_ssp/flat_timing/slow_groups.rpt
+e506e5eb5e506bd86c60ddd0fd7c35beacf2021ed55137e9d25b377bf9ca6694  ./aphid_ssp/flat_timing/slow_paths.rpt
+cdd814a9399910bab374539ad869d60281afffbfea0a7a97e0cb47e4b7ccfcec  ./aphid_ssp/flat_timing/slow_samples.rpt
+249a6a0fc77acde3a1d4c91db51fda3e5d3d23835ab81d6dbf5c412cb07ea182  ./aphid_ssp/flat_timing/typ.rpt
+3943958895ca73404b4ab3e8efe238769d5357c2acba3b4f0e55b0347a667cc6  ./aphid_ssp/flat_timing/typ_budgets.rpt
+33d12fe34844b181be467925933675ec7a4ed13290929f832dac3a6f42c36dd7  ./aphid_ssp/flat_timing/typ_converter.rpt
+38c5fd51db4f5e682931a519172b93006201f3a4fd1a2584d6101f411c515928  ./aphid_ssp/flat_timing/typ_groups.rpt
+d74641baeb86762b9721bf11d51a3545f2f197b45f2c33f66ccf63fb08a5cd3c  ./aphid_ssp/flat_timing/typ_paths.rpt
+829c507e9def7fa073175595c7f051e165136d6bccbde61fe368f7e109ec481b  ./aphid_ssp/flat_timing/typ_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+c5235b75e781bc097643afbc5e0ce6c30176f07db4b1063022eae8540b385cb4  ./aphid_ssp/test_notes.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
 
 ## Release 2.0
 
@@ -477,7 +568,8 @@ failing run; every own check on the 2.1 top; the test notes; the own
 bench that kills release 2.0's three surviving mutants; `runs/signoff.csv`
 without the retired configuration; review rows M1 to M9; CI with mutants
 and coverage on the change; `make handoff` for 2.1 and `make handoff-2.0`;
-RELEASE21_CLOSED
+the release run from a clean clone of `9862629` (runs 46 to 48) and the
+hand-off set with its checksums.
 
 Open in release 2.1:
 
