@@ -864,7 +864,9 @@ CI was also run by hand on clean clones with an empty home folder, at
 seconds), and passed both times, and again at ``c5f7fa8`` (7 minutes
 9 seconds), at ``67c40ba`` (11 minutes 32 seconds) and, with release 2.1's
 configuration, at ``1b7f241`` (12 minutes 55 seconds, beside a whole
-sign-off run of the change on the same machine).
+sign-off run of the change on the same machine) and at ``bb8b3f3``, the
+tree of release 2.1's release run with its records (12 minutes 19
+seconds, alone on the machine); both passed.
 
 Records
 -------

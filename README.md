@@ -708,7 +708,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-tests, the four-state reset check on the RTL,
+It passed on a clean clone of `bb8b3f3` with an empty home folder in
+12 minutes 19 seconds (runs table). It runs the model's self-tests, the four-state reset check on the RTL,
 `signoff run --only lock,design,bench,mutants,coverage` on the lane and on
 release 2.1's configuration (after `make eco2-sources` writes the patched
 copy), `--only lock,design,bench` on the release 2.0 top, whose RTL, bench
