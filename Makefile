@@ -181,14 +181,6 @@ $(eval $(call layout_stage,$(TOP),5_place,4_scan.def,flow/top/place.tcl,$(TOP_FL
 include flow/lane/backend.mk
 include flow/top/backend.mk
 
-# trial metal-only change on a copy of the routed top, outside sign-off and
-# hand-off
-include flow/top/metal_change.mk
-include flow/top/trial.mk
-
-# release 2.1, a metal-only change on the routed release 2.0 top
-include eco/eco2/eco2.mk
-
 # hand-off constraints and the lane's budget set
 include scripts/handoff_sdc.mk
 
@@ -201,6 +193,7 @@ include tests/reset_x/reset_x.mk
 include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
 include tests/compare/compare.mk
+include tests/bench/bench.mk
 include tests/sram_gate/sram_gate.mk
 include tools/equiv_release.mk
 include scripts/layout_checks.mk
@@ -212,100 +205,91 @@ include scripts/cell_classes.mk
 include scripts/spares.mk
 include scripts/pin_table.mk
 include scripts/handoff_views.mk
-include scripts/masks.mk
 
-# release 2.1: the runs of its bench that must fail
-include eco/eco2/bench.mk
-include tools/equiv_eco2.mk
+# The locked top bench reads its cases from the folder where release 2.1's
+# patched copy kept them. This copy of tests/cases stands there for every
+# run of that bench.
+BENCH_CASES := $(BUILD)/aphid_ssp_eco2/src/tests/cases
 
-# own checks of release 2.1, on the rules above
-include eco/eco2/checks.mk
+.PHONY: bench-cases
 
-# The test command of CI: model self-tests, the benches of the lane, the
-# release 2.0 top and the release 2.1 change, mutants and coverage of the
-# lane and the change, the lane's flow through global placement with its
-# equivalence and floorplan checks, the top placed on the lane's views, and
-# the early sign-off of both placed levels. The 2.0 top's RTL, bench and
-# cases are locked, and a second top mutant run would take CI past 20
-# minutes, so its mutants and coverage run in make signoff.
+bench-cases: $(BENCH_CASES)/copied
+
+$(BUILD)/bench_cases.md5: FORCE
+	$(call stamp,$(sort $(wildcard tests/cases/*)),)
+
+$(BENCH_CASES)/copied: $(BUILD)/bench_cases.md5
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)
+	cp tests/cases/* $(BENCH_CASES)/
+	touch $@
+
+# The test command of CI: model self-tests, the four-state reset check of
+# the RTL, lock, design, bench, mutants and coverage of both levels, the
+# lane's flow through global placement with its equivalence and floorplan
+# checks, the top placed on the lane's views, and the early sign-off of both
+# placed levels.
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-lane ci-top
 
 ci: ci-function ci-lane ci-top
 
-ci-function:
+ci-function: bench-cases
 	python3 -m pytest -q model
 	$(MAKE) reset-x-rtl
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
-	signoff run signoff/aphid_ssp.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
-	$(MAKE) eco2-sources
-	signoff run signoff/aphid_ssp_eco2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_eco2_function
+	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
 
 ci-lane: $(LANE)/5_place.def
 	$(MAKE) lane-views equiv-lane check-floorplan check-floorplan-fault
 	signoff run signoff/aphid_lane.toml --early $(LANE)/5_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_early
 
-ci-top: ci-lane $(TOP)/5_place.def
+ci-top: ci-lane $(TOP)/5_place.def bench-cases
 	cat $(TOP)/5_place.rpt
 	$(MAKE) reset-x-netlist count-sample-registers check-top-placement
 	signoff run signoff/aphid_ssp.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_early
 
-# Full rebuild and sign-off: both levels of release 2.0 from the RTL to GDS,
-# the change of release 2.1 on its routed top, the sign-off command on the
-# lane, the 2.0 top and the 2.1 top (whose levels checks read the lane's
+# Full rebuild and sign-off: both levels from the RTL to GDS, the sign-off
+# command on the lane and then the top (whose levels checks read the lane's
 # run), and the project's own checks. Failures here are the next work.
-.PHONY: signoff signoff-lane signoff-top signoff-eco2 signoff-runs signoff-top-run signoff-eco2-run \
-        own-checks own-checks-layouts handoff handoff-2.0
+.PHONY: signoff signoff-lane signoff-top signoff-runs own-checks own-checks-layouts handoff
 
 # The levels' runs and the own checks that read only the layouts go side
 # by side; the checks that read a run's parasitics follow the runs. The
 # sub-makes that run beside each other name no built file, so that no stamp
 # is written twice at once.
-SIGNOFF_BUILDS = $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO2)/final.gds $(ECO2)/synth_edited.v \
-    $(ECO2)/1_synth.v eco2-sources
+SIGNOFF_BUILDS = $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds bench-cases
 
 signoff:
 	$(MAKE) $(SIGNOFF_BUILDS)
 	$(MAKE) -j2 signoff-runs own-checks-layouts
-	$(MAKE) -j1 -k $(OWN_CHECKS_AFTER_SIGNOFF) $(ECO2_CHECKS_AFTER_SIGNOFF)
+	$(MAKE) -j1 -k $(OWN_CHECKS_AFTER_SIGNOFF)
 
 signoff-runs:
 	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) -j2 signoff-top-run signoff-eco2-run
-
-signoff-top-run:
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-eco2-run:
-	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # One job at a time inside: several of these checks start sub-makes of
 # their own, which would otherwise write the same stamps at once.
 own-checks-layouts:
-	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT) $(ECO2_CHECKS_LAYOUT)
+	$(MAKE) -j1 -k $(OWN_CHECKS_LAYOUT)
 
 # SIGNOFF_FLAGS takes --record or --release for a run that records or
 # releases
 SIGNOFF_FLAGS ?=
 
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS) bench-cases
 	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane $(TOP)/final.gds
 	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# release 2.1, on the routed 2.0 top changed in metal
-signoff-eco2: signoff-lane $(ECO2)/final.gds $(ECO2)/synth_edited.v eco2-sources
-	signoff run signoff/aphid_ssp_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# own checks of release 2.0; those of the second list read the sign-off
-# runs' parasitics
+# own checks; those of the second list read the sign-off runs' parasitics
 OWN_CHECKS_LAYOUT := check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
     scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
-    check-handoff-views check-spares check-abstract compare-1.1 equiv-1.1 check-spares-fault \
-    check-abstract-fault compare-fault equiv-1.1-fault check-lane-views-power check-lane-views-power-fault \
-    check-sram-gate check-sram-gate-mutants
+    check-handoff-views check-spares check-abstract check-spares-fault check-abstract-fault \
+    check-lane-views-power check-lane-views-power-fault check-sram-gate check-sram-gate-mutants
 OWN_CHECKS_AFTER_SIGNOFF := check-handoff-sdc check-flat-power check-flat-power-fault flat-power-fault
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds
@@ -313,14 +297,11 @@ own-checks: $(LANE)/final.gds $(TOP)/final.gds
 
 # hand-off set: GDS, abstracts, timing models, netlists, SPEF at each
 # corner and constraints resolved to numbers, of both levels; the lane's
-# budgets; the flat timing reports; the converter's views. The resolved
-# constraints are written from the sign-off runs' parasitics, so the set
-# follows make signoff. `make handoff` writes the set of the current
-# release, 2.1, after that of release 2.0 (`make handoff-2.0`), which
-# differs in the top's files alone. Earlier releases are rebuilt from their
+# budgets; the flat timing reports; the converter's views; the test notes.
+# The resolved constraints are written from the sign-off runs' parasitics,
+# so the set follows make signoff. Earlier releases are rebuilt from their
 # own commits (README).
 HANDOFF := $(BUILD)/handoff
-HANDOFF_2_0 := $(BUILD)/handoff_2.0
 
 # $(call write_handoff,OUT,TOP_DIR,TOP_SDC_FILES,FLAT_DIR,TOP_EXTRA_FILES)
 define write_handoff
@@ -343,14 +324,9 @@ define write_handoff
 	cat $(1)/SHA256SUMS
 endef
 
-handoff-2.0: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
+handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC_FILES) $(LANE_BUDGET_FILES)
 	$(MAKE) flat-timing pin-table
-	$(call write_handoff,$(HANDOFF_2_0),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT))
-
-handoff: handoff-2.0 $(ECO2)/final.gds $(ECO2_VIEWS) $(ECO2_SDC_FILES)
-	$(MAKE) eco2-flat-timing eco2-pin-table
-	$(call write_handoff,$(HANDOFF),$(ECO2),$(ECO2_SDC_FILES),$(ECO2_FLAT_OUT),doc/test_notes.rst)
-	$(MAKE) check-handoff-2.1-lane
+	$(call write_handoff,$(HANDOFF),$(TOP),$(filter $(HANDOFF_SDC_OUT)/aphid_ssp.%,$(HANDOFF_SDC_FILES)),$(FLAT_OUT),doc/test_notes.rst)
 
 # layout pictures of doc/pictures, drawn by OpenROAD's viewer without a
 # display: $(call layout_picture,DEF,PNG,MACROS,EXTRA_LEF)

@@ -1,4 +1,4 @@
-set period 8.695
+set period 7.692
 set setup_uncertainty 0.26
 
 # clock

@@ -1,4 +1,4 @@
-set period 8.695
+set period 7.692
 set ring_period 40.0
 set setup_uncertainty 0.26
 set hold_uncertainty 0.05

@@ -2,7 +2,7 @@ set period 40.0
 set ring_period 40.0
 set setup_uncertainty 0.26
 set hold_uncertainty 0.05
-set crossing_bound 8.695
+set crossing_bound 7.692
 set scan_budget 10.0
 
 # clk

@@ -93,9 +93,17 @@ set scan_twins {
 # scan step and stay off the scan chains and the clock trees.
 set spare_pattern spare_g*
 
+proc off_chain_flop {name} {
+    foreach pattern $::off_chain_flops {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 # Every flop becomes its scan twin, with the scan enable of its region on
 # SCE. The first stage of a synchronizer stays plain, because a chain
-# through it would end on a metastable flop. Scan data pins stay open until
+# through it would end on a metastable flop, and so does each flop that a
+# level's settings name in off_chain_flops (patterns). Scan data pins stay open until
 # the chains are stitched after placement. enable_of takes an instance name
 # and gives the scan-enable net.
 proc swap_scan_flops {block enable_of} {
@@ -106,6 +114,10 @@ proc swap_scan_flops {block enable_of} {
         set master [[$inst getMaster] getName]
         if {![dict exists $::scan_twins $master]} continue
         if {[string match $::synchronizer_first_stage [$inst getName]]} {
+            lappend plain [$inst getName]
+            continue
+        }
+        if {[info exists ::off_chain_flops] && [off_chain_flop [$inst getName]]} {
             lappend plain [$inst getName]
             continue
         }
@@ -130,7 +142,18 @@ proc swap_scan_flops {block enable_of} {
             error "scan: [$inst getName] is still a plain flop"
         }
     }
-    puts "scan: $swapped flops swapped for scan flops, [llength $plain] synchronizer stages left plain"
+    puts "scan: $swapped flops swapped for scan flops, [llength $plain] left plain"
+    if {[info exists ::off_chain_flops]} {
+        foreach pattern $::off_chain_flops {
+            set found 0
+            foreach name $plain {
+                if {[string match $pattern $name]} { incr found }
+            }
+            if {$found != 1} {
+                error "scan: the off-chain pattern $pattern names $found flops, 1 expected"
+            }
+        }
+    }
     foreach name $plain {
         puts "scan: plain $name"
     }

@@ -9,10 +9,11 @@ ir_drop_pct = 1.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# clk at 130 MHz
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]

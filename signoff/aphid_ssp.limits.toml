@@ -9,13 +9,14 @@ ir_drop_pct = 2.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+# clk at 130 MHz, conv_clk = clk/2, ring_clk asynchronous at 25 MHz
 [timing]
-max_delay_ns = 8.695
+max_delay_ns = 7.692
 
 [[timing.clock]]
 name = "conv_clk"
 modes = ["func"]
-period_ns = 17.39
+period_ns = 15.384
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -34,7 +35,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -93,7 +94,7 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_correlator_mmac_per_s"
-min = 1796
+min = 2030
 
 # outline at RTL freeze: a 4:1 strip around four lanes at 54% utilization
 [[goal]]

@@ -15,6 +15,17 @@ package rx_converter_feed_pkg;
   // time of the latest pair taken from the feed
   realtime pair_time = 0.0;
 
+  // After each rise of en the macro delivers one settling pair before its feed, and takes no
+  // word from the feed for it. Port is at +full scale and starboard at -32,767, a word that the
+  // bench finds in no case's feed when it loads the case.
+  localparam logic [31:0] SETTLING_WORD = {16'h8001, 16'h7FFF};
+  int unsigned settling_pairs = 0;
+  realtime     settling_time = 0.0;
+
+  // rising edges of the macro's clock, and the time of the latest
+  int unsigned clock_rises = 0;
+  realtime     clock_rise_time = 0.0;
+
   // the macro's en pin as the model sees it, and the time of its last rise
   logic    en_pin;
   realtime en_rise_time = 0.0;

@@ -16,6 +16,7 @@ module rx_converter (
   import rx_converter_feed_pkg::*;
 
   int unsigned count = 0;
+  bit          settling = 1'b1;
 
   initial begin
     dout_port = '0;
@@ -32,6 +33,8 @@ module rx_converter (
 
   always @(posedge clk) begin
     rise_time = $realtime;
+    clock_rises++;
+    clock_rise_time = rise_time;
     if (checking && rise_time - control_time < SETUP_NS) begin
       control_faults++;
       $display("[%0t] converter: en or gain changed %0.3f ns before the clock rose", $time,
@@ -73,7 +76,13 @@ module rx_converter (
     end
     if (en === 1'b1) begin
       if (count == 0) begin
-        if (pointer < fill) begin
+        if (settling) begin
+          dout_port <= SETTLING_WORD[15:0];
+          dout_stbd <= SETTLING_WORD[31:16];
+          settling = 1'b0;
+          settling_pairs++;
+          settling_time = $realtime;
+        end else if (pointer < fill) begin
           dout_port <= pairs[pointer][15:0];
           dout_stbd <= pairs[pointer][31:16];
           pointer++;
@@ -90,6 +99,7 @@ module rx_converter (
     end else begin
       dvalid <= 1'b0;
       count = 0;
+      settling = 1'b1;
     end
   end
 

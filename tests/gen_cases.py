@@ -650,6 +650,10 @@ def make_top_targets():
         launch = 32 * (60 + lane) + 15
         case.ping(launch, lane, 2)
         case.echo(lane, launch + 1 + 32 * 9, chips[lane], 4000, -0.6, 1.0)
+    # the bench disables and enables the converter inside lane 0's first return
+    first_return = 32 * (12 + ranges[0]) + 16
+    case.hook(first_return + 100, 2)
+    assert first_return + 100 < first_return + 32 * taps_count[0]
     case.noise(generator, 300)
     top = top_case(case, minimum_lines=2)
     for lane in range(4):
@@ -709,6 +713,8 @@ def make_top_leak_lag0():
     for lane in range(4):
         case.ping(32 * (10 + lane) + 15, lane, 0)
     case.echo(0, 32 * 10 + 16 + 32 * 14, chips, 7000)
+    # the bench pulses scan_mode inside the return
+    case.hook(32 * 10 + 16 + 32 * 14 + 40, 3)
     case.noise(generator, 100)
     top = top_case(case)
     history = top.canceller.history

@@ -53,6 +53,9 @@ set supply_pin_length 10.0
 
 # scan: flops of a synchronizer's first stage keep their plain master
 set synchronizer_first_stage {*.stage1*}
+# The converter interface's settling register stays off the chains: shift
+# would load it with chain data (specification, Modes and test).
+set off_chain_flops {u_conv_if.settling*}
 
 # scan enable of each region, as the RTL passes it through the lanes
 set scan_enable_sources {

@@ -29,10 +29,13 @@ define reset_x_run
 	$(call harness_verdict,reset-x,$(1),$(RESET_X_OUT)/$(1).log)
 endef
 
-RESET_X_RTL_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(call reset_x_rtl,aphid_ssp) $(RESET_X_TOP_BENCH)
+# The settling register of the converter interface has no reset; the top's
+# bench finds it by the name that each file below gives.
+RESET_X_RTL_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(call reset_x_rtl,aphid_ssp) \
+    tests/reset_x/settling_rtl.svh $(RESET_X_TOP_BENCH)
 RESET_X_RTL_LANE_FILES = $(HARNESS_MODELS) $(call reset_x_rtl,aphid_lane) $(RESET_X_LANE_BENCH)
 RESET_X_NETLIST_TOP_FILES = $(HARNESS_MODELS) $(HARNESS_CONVERTER) $(RESET_X_LANE_FILES_$(RESET_X_TOP_LANE)) \
-    $(RESET_X_TOP_NETLIST) $(RESET_X_TOP_BENCH)
+    $(RESET_X_TOP_NETLIST) tests/reset_x/settling_netlist.svh $(RESET_X_TOP_BENCH)
 RESET_X_NETLIST_LANE_FILES = $(HARNESS_MODELS) $(RESET_X_LANE_NETLIST) $(RESET_X_LANE_BENCH)
 
 .PHONY: reset-x-rtl reset-x-rtl-top reset-x-rtl-lane reset-x-netlist reset-x-netlist-top reset-x-netlist-lane
