@@ -5,10 +5,16 @@ Aphid-SSP is the receive processor of the towfish side-scan sonar. It takes
 the port and starboard samples of the receive converter, separates four
 overlapping sub-band pings in four lane partitions, cancels the cross-talk
 between the lanes and writes range lines for the telemetry link. It is built
-in IHP SG13G2 at 115 MHz (``clk``, 8.695 ns) in two levels: the hardened lane
+in IHP SG13G2 at 130 MHz (``clk``, 7.692 ns) in two levels: the hardened lane
 partition ``aphid_lane``, placed four times as ``u_lane0`` to ``u_lane3`` from
 west to east, and the top ``aphid_ssp``. The design holds 17 SRAMs and the
 receive-converter macro ``rx_converter``.
+
+Release 3.0 is the 130 MHz speed grade of release 2.1, with the same
+function, outline and pins. The block also runs at 115 MHz (8.695 ns), the
+clock of releases 1.0 to 2.1, with the rates of those releases. Figures
+given in ``clk`` cycles hold at both clocks, and so do the port budgets and
+the converter's figures, which are given in ns.
 
 Ports and registers are in the interface specification
 (``doc/interface.rst``). This document gives the function bit-exactly, the
@@ -36,22 +42,32 @@ Every rate follows from ``clk``.
 
    * - Item
      - Period in clk cycles
-     - Rate
+     - Rate at 130 MHz
+     - Rate at 115 MHz
    * - converter sample pair, 16-bit real per side
      - 16
+     - 8.125 MS/s per side
      - 7.19 MS/s per side
    * - decimated sample per lane and side, 12-bit complex
      - 512
+     - 253.9 kS/s
      - 224.6 kS/s
    * - frame: one 20-bit complex correlation per lane and side
      - 512
+     - 253.9 kS/s
      - 224.6 kS/s
    * - correlator work per frame, ``MACS_PER_SIDE`` = 2
      - 500 read cycles, 2 complex MACs per side
+     - 507.8 M complex MAC/s per lane, 2,031.3 M for the block
      - 449.2 M complex MAC/s per lane, 1,797.0 M for the block
 
 The throughput figure counts taps times sides times lanes per frame: 1,000 x
-2 x 4 / (512 x 8.695 ns) = 1,797.0 M complex MAC/s.
+2 x 4 / (512 x 7.692 ns) = 2,031.3 M complex MAC/s, and 1,797.0 M at
+8.695 ns.
+
+Software values that are counted in pairs, decimated samples or frames
+(NCO frequency, replica, kernels, tap count, delays, line length and motion
+offset) follow the rate. The integration notes list them with their rules.
 
 Sample path
 -----------
@@ -59,8 +75,9 @@ Sample path
 Converter interface
 ~~~~~~~~~~~~~~~~~~~
 
-``conv_if`` divides ``clk`` by two into ``conv_clk`` and drives the
-converter's ``clk`` pin with it. The divider is held low in reset, so
+``conv_if`` divides ``clk`` by two into ``conv_clk`` (65 MHz, 15.384 ns, at
+130 MHz) and drives the converter's ``clk`` pin with it. The divider is held
+low in reset, so
 ``conv_clk`` stops low and rises on the first ``clk`` edge after the
 release. ``en`` follows ``CONV_CTRL.en``, which resets to 0, and is held
 low while ``scan_mode`` is high (see Converter enable). While its ``en`` pin
@@ -197,9 +214,10 @@ The lane frame starts in the cycle after the down-converter delivers sample
    * - 1 to 500
      - read cycle ``j = L - 1`` for ``j < ceil(T/2)``: replica word ``j``, and
        in each bank the sample that pairs with tap ``2j`` or ``2j+1``
-   * - 2 to 506
-     - read data registered, multiply, accumulate (the MAC clock gate opens
-       for the read window delayed by the pipeline depth)
+   * - 2 to 507
+     - read data registered, operands registered, multiply with the two
+       terms of each component registered, accumulate (the MAC clock gate
+       opens for the read window delayed by the pipeline depth)
    * - 508
      - the rounded result for sample ``n`` is ready in the result register
    * - 509
@@ -211,6 +229,11 @@ bank is read at ``(((n - 1) mod 1024) >> 1 - j) mod 512`` and gives
 ``x[n - 2j - 1]`` for tap ``2j + 1``. A tap index ``k >= T`` is taken as zero.
 With ``MACS_PER_SIDE = 1`` the lane makes one read a cycle, tap ``j`` with
 ``x[n - j]`` from bank ``(n - j) mod 2``, and ``T`` is at most 500.
+
+Release 3.0 added the operand register and the registered product terms
+for its clock. The last accumulate moved one cycle later inside the frame,
+and the result is ready at lane cycle 508 as before, so no port of the lane
+sees a change.
 
 The down-converter delivers sample ``n`` 14 cycles after the pair with ``p
 mod 32 = 31`` enters its input register, so a lane's own result is on its
@@ -345,6 +368,14 @@ keeps its events in a queue of four entries; ``ping_ready`` is high only
 while every queue has a free entry and the stage is neither in reset nor
 clearing.
 
+The ping handshake takes effect in the cycle of the transfer. A ping is
+accepted at the edge at which ``ping_valid`` and ``ping_ready`` are both
+high, and it is stamped with the canceller frame of that cycle, as in
+release 2.1, also when that cycle is the last of a frame. No register between the pins and the
+queues may move a ping into the next frame, because every bin of its line
+would then land one bin off. An accepted ping always finds room, since
+``ping_ready`` already counts the ping of the current cycle.
+
 The head event of lane ``l`` writes, in each frame ``f``, the two bytes of
 that lane (port in byte ``2l``, starboard in byte ``2l + 1``) into word
 ``bin = f - t0 - D_l + o`` of its line's buffer, if ``0 <= bin < LEN``, with
@@ -411,17 +442,24 @@ fetch read data between bytes. The ring runs west through ``u_lane3``, ``u_lane2
 leg (``cfge``) back through the lanes to ``ring_node``. Every hop is a
 register.
 
-``ring_clk`` is 25 MHz within 1%, so its period is 4.55 to 4.65 ``clk``
-periods, and the write pointer of each byte reaches the ``clk`` side 4 or 5
-cycles after that of the previous one. A synchronizer that takes one cycle
-more for one update than for the next only swaps these two, because an
-update resolves late only when it arrives just before a ``clk`` edge, and
-the next one then arrives about half a period after an edge. The pacing
-therefore never holds a byte back at this rate. Each byte leaves on ``cfgw``
-as soon as it has crossed, and the time that a frame takes through the ring,
-unless a node holds one of its bytes, depends only on the phase of
-``ring_clk`` against ``clk``. The pacing delays bytes only when ``ring_clk``
-is faster than a quarter of ``clk`` (28.75 MHz).
+``ring_clk`` is 25 MHz within 1%, so its period is 5.15 to 5.25 ``clk``
+periods at 130 MHz and 4.55 to 4.65 at 115 MHz. The write pointer of each
+byte therefore reaches the ``clk`` side 5 or 6 cycles after that of the
+previous one at 130 MHz, and 4 or 5 cycles after it at 115 MHz. A
+synchronizer that takes one cycle more for one update than for the next
+only swaps these two, because an update resolves late only when it arrives
+just before a ``clk`` edge, and the next one then arrives well clear of an
+edge (0.15 to 0.25 of a period after one at 130 MHz, about half a period at
+115 MHz). The pacing therefore never holds a byte back at either clock.
+Each byte leaves on ``cfgw`` as soon as it has crossed, and the time that a
+frame takes through the ring, unless a node holds one of its bytes, depends
+only on the phase of ``ring_clk`` against ``clk``. The pacing delays bytes only when ``ring_clk`` is faster than a
+quarter of ``clk`` (32.5 MHz at 130 MHz, 28.75 MHz at 115 MHz).
+
+Every ring node must take bytes that arrive four ``clk`` cycles apart, the
+closest spacing that the pacing lets through. At 115 MHz the crossing
+delivers bytes at that spacing in normal operation, while at 130 MHz they
+come at least five cycles apart.
 
 Each node acts on the west leg. A byte with the start-of-frame bit begins a
 new frame and abandons any frame that had not reached byte 7. A node
@@ -467,7 +505,9 @@ that starts within six ``ring_clk`` cycles after either reset ends is
 discarded whole.
 
 Minimum lengths
-  ``rst_n`` low for at least 32 ``clk`` cycles (278 ns), which covers the
+  ``rst_n`` low for at least 32 ``clk`` cycles (246 ns at 130 MHz, 278 ns
+  at 115 MHz), which covers the
+
   synchronizer, the relay to the east column with two more cycles, and three
   ``ring_clk`` cycles for the FIFO's ring side. ``ring_rst_n`` low for at
   least four ``ring_clk`` cycles (160 ns), which also covers the ``clk``
@@ -551,16 +591,30 @@ Modes and test
 
 ``func`` is the normal mode. ``shift`` is scan shift at 25 MHz with
 ``scan_mode`` and ``scan_en`` high. Every register is scanned except the
-synchronizers' first stages, which never end a chain, and, from release
-2.1, the converter interface's ``settling`` register. That register is the
-spare flop ``spare_g0_flop``, which the metal-only change of release 2.1
-took into use off the chains, so that the chain lengths of release 2.0
-hold. In shift and capture ``scan_mode`` holds ``en`` low, which sets it in
-every cycle. Four chains run on
-``clk`` and one on ``ring_clk``, so no chain mixes clocks. Top chain ``k``
-runs west to east through the west column, chain ``k`` of each lane and the
-centre. ``scan_en`` and ``scan_mode`` pass through each lane as buffered
+synchronizers' first stages, which never end a chain, and the converter
+interface's ``settling`` register. Four chains run on ``clk`` and one on
+``ring_clk``, so no chain mixes clocks. Top chain ``k`` runs west to east
+through the west column, chain ``k`` of each lane and the centre.
+``scan_en`` and ``scan_mode`` pass through each lane as buffered
 feedthroughs with no register.
+
+``settling`` stays off the chains because shift would load it with chain
+data. If ``scan_mode`` then fell with the ``en`` pin register at 1 and
+``settling`` at 0, the next pair would be taken although it is the
+converter's settling pair. Off the chains, ``settling`` is set in every
+cycle of shift and capture, since ``scan_mode`` holds ``en`` low, and the
+first pair after test is discarded. In release 2.1 this register was the
+spare flop ``spare_g0_flop``, which the metal-only change took into use off
+the chains. From release 3.0 it is part of the RTL, and the scan step leaves
+it plain by name.
+
+``scan_en`` is timed in ``shift`` as data on the 40 ns test clock, with no
+case analysis on it, at the slow and fast corners and at both levels. That
+covers its whole tree, from the pad through the lanes to every scan enable
+of a flop and test enable of a clock gate. ``func`` holds it at 0 at both
+levels. No at-speed capture needs it, because the test is stuck-at only,
+shift and capture both run on the 25 MHz test clock, and ``scan_en``
+changes only between edges of the test clock.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
 ``scan_en`` on the test enable. They gate the down-converter's sample
@@ -614,22 +668,25 @@ five SRAMs (572,000 um2) in 2.09 mm2, which the first placement filled to 40%
 beside the macros.
 
 Every lane port is registered at its pin except the feedthroughs. A
-registered port has 65% of the period outside the lane (5.652 ns), which
-leaves 2.78 ns inside after the uncertainty and 2.87 ns from one lane's
-output pin to the next lane's input pin. The top's logic behind a lane
-output is repaired against that budget, as if the lane launched at the end
-of its 2.78 ns, and not against the lane's faster launch. The top drives
+registered port has 65% of the period outside the lane (5.000 ns at
+7.692 ns), which leaves 2.432 ns inside after the uncertainty and 2.568 ns
+from one lane's output pin to the next lane's input pin. The top's logic
+behind a lane output is repaired against that budget, as if the lane
+launched at the end of its 2.432 ns, and not against the lane's faster
+launch. The top drives
 each lane input from a cell at least as strong as a ``sg13g2_buf_4`` and
 buffers every lane output beside its pin, since the budgets assume that
 driver and a 20 fF load, while a lane input alone presents 56 fF. The
 sample bus is read inside the lane and passed on: its input budget is the
-same 5.652 ns, and its output delay of 1.983 ns leaves exactly 0.8 ns from
+same 5.000 ns, and its output delay of 1.632 ns leaves exactly 0.8 ns from
 pin to pin, which bounds the feedthrough rather than the wiring beyond the
 pin. The bus's arrival at every lane is held to the input budget instead.
-Three feedthroughs, the centre column and two channels bring the bus to
-``u_lane3`` about 4.6 ns after the clock at the slow corner (flat timing),
-within the 5.652 ns. The flat timing holds each port group of each lane
-instance to these figures.
+Three feedthroughs, the centre column and two channels brought the bus to
+``u_lane3`` 4.535 ns after the top's mean register clock at the slow corner
+in the flat timing of release 2.1's layout at 7.692 ns (release 3.0 speed
+record), within the 5.000 ns. The flat timing holds each port group of each
+lane instance to these figures. The budgets are derived in the document
+Aphid-SSP timing budgets.
 
 The clock spine runs east through each lane. Each tap drives the next lane's
 ``clk`` and the top registers near it, and is balanced at the registers: a
@@ -637,11 +694,13 @@ lane's clock pin is fed earlier than the top registers at its tap by the
 lane's own insertion delay, taken per corner from its timing views. The
 port budgets of ``ping`` and ``range`` count from the mean clock arrival at
 the registers, not from the ``clk`` port, so the balanced clock's insertion
-delay (3.83 ns at the slow corner) is not spent from the 4.35 ns output
-budget of ``range_data``, and the centre's port registers stay balanced with
-the rest. An early tap for them was built and measured: it gained 0.2 ns of
-output slack and put those registers 1.17 ns off the mean arrival, against
-the 0.5 ns that the port registers may differ. SRAM clocks arrive about 0.6 ns before their registers' clocks, because the
+delay (3.262 ns at the port registers at the slow corner in release 2.0,
+run 40) is not spent from the 4.35 ns output budget of ``range_data``, and
+the centre's port registers stay balanced with the rest. At 7.692 ns that
+budget leaves 3.342 ns of the period inside the block, which the insertion
+delay would nearly use up. An early tap for them was built and measured: it
+gained 0.2 ns of output slack and put those registers 1.17 ns off the mean
+arrival, against the 0.5 ns that the port registers may differ. SRAM clocks arrive about 0.6 ns before their registers' clocks, because the
 kit's SRAM input hold at the slow corner exceeds a register's
 clock-to-output.
 
@@ -760,9 +819,10 @@ samples around it within reach.
      - 21,029
      - 139.4
 
-In the lane the spares raise the placed utilization from 54.0% to 54.5%,
-within the 2% that the floorplan allows, so the outline is unchanged. The
-top's group at the converter lies 33.3 um from its farthest control pin.
+The table gives the routed levels of release 2.0. In the lane the spares
+raise the placed utilization from 54.0% to 54.5%, within the 2% that the
+floorplan allows, so the outline is unchanged. The top's group at the
+converter lies 33.3 um from its farthest control pin.
 The four lanes and the top hold 231 groups. ``make check-spares`` holds both
 routed levels to these rules and writes each level's groups with their
 outlines into its build folder (``spares.rst``).
@@ -771,9 +831,11 @@ Size
 ----
 
 ``MACS_PER_SIDE`` is a parameter of ``aphid_lane`` (1 or 2) and is 2, the
-only value that gives 1,000 taps and 1.8 G complex MAC/s. With 1 a lane has
-12,527 cells at the first synthesis, but it reads one bank a cycle and
-reaches 500 taps, and the block 898 M complex MAC/s.
+only value that gives 1,000 taps and 2,031.3 M complex MAC/s at 130 MHz.
+With 1 a lane has 12,527 cells at the first synthesis, but it reads one
+bank a cycle and reaches 500 taps, and the block 1,015.7 M complex MAC/s at
+130 MHz.
+
 
 The requirements plan about 79,500 placed cells, 16,500 for each lane and
 13,500 for the top's own logic. The lane meets its share with 16,586 cells at
@@ -827,10 +889,17 @@ cells of the locked limits.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``d515b37``, the last change to ``rtl/`` and
-``designs/``. Both levels were routed and signed off from it, and a later RTL
-change needs a reason from a sign-off report, a review row or a failing
-test.
+The RTL of release 1.0 was frozen at commit ``d515b37``, the last change to
+``rtl/`` and ``designs/``. Both levels were routed and signed off from it,
+and a later RTL change needs a reason from a sign-off report, a review row
+or a failing test.
+
+Release 3.0 changes the RTL for its clock. Its pipeline registers move
+internal streams by whole cycles and change nothing at any port (integration
+notes, section Streams whose latency moved). The converter interface's
+``settling`` register, which release 2.1 made in metal, is now part of the
+RTL. The outline below is kept.
+
 
 The outline follows from the 54% utilization of the partitions. The lane's
 core of 380 rows by 899.52 um (1,292,071 um2) holds its placed cells and
@@ -859,3 +928,25 @@ The locked limits of both levels hold this outline as goals: the lane's
 ``die_area_um2`` at most 1,321,000 um2, the top's at most 8,515,660 um2 and
 its ``die_aspect_ratio`` (die width over height) within 3.999 to 4.001, so a
 sign-off run fails on a larger outline or another shape.
+
+Verification at both clocks
+---------------------------
+
+The benches and their cases are those of release 2.1, locked, and the
+reference model is unchanged. Every case of both benches runs at 7.692 ns.
+Every case of both also runs at 8.695 ns, on the RTL and on the final
+netlists of both levels (``make bench-115``), so that the ring crossing and
+the nodes are exercised at both clock ratios. The layout is timed once more
+at 8.695 ns, flat across both levels at the slow and fast corners, because
+the claim that a slower clock keeps timing holds by construction only for
+setup.
+
+The sign-off's bench simulator runs an intra-assignment delay on a
+non-blocking assignment as a blocking delay. The locked top bench's ping
+offer then sets ``ping_data`` 7.8 ns after the ``clk`` edge (two delays of
+3.9 ns), which is past the next edge at 7.692 ns, and a design with
+``ping_ready`` high takes a stale word. The sign-off's bench, gatesim,
+coverage and mutant checks of the top therefore stay open. Every case of
+the same bench runs in the project's simulator at 7.692 ns instead, on the
+RTL (``make bench-top-rtl``) and on the final netlists (``make
+bench-top-netlist``). The lane's checks are not affected.
