@@ -23,7 +23,8 @@ Top ports
      - 1
      -
      - west
-     - 115 MHz clock
+     - clock, 130 MHz (7.692 ns), or 115 MHz (8.695 ns) with the rates of
+       release 2.1
    * - ``rst_n``
      - in
      - 1
@@ -130,11 +131,14 @@ Budgets at the top ports, from the outside clock edge, in ``func``:
 ``range_ready``. The assumed budgets are 4.35 ns of output delay for
 ``ping_ready`` and 3.9 ns of input delay for ``range_ready``, the same as the
 other ports of the same link partner, and the block's own constraints hold
-them. Scan ports have 10 ns each way in ``shift``.
+them. Scan ports have 10 ns each way in ``shift``. The budgets are the same
+at 130 MHz and at 115 MHz.
 
 The ``ping`` and ``range`` handshakes are registered at the pins: a transfer
 happens at a rising edge with valid and ready both high, and ``ping_ready``
-and ``range_valid`` come straight from registers.
+and ``range_valid`` come straight from registers. A ping takes the
+canceller frame of the cycle in which it is transferred as its launch time
+(specification, section Motion stage).
 
 Lane ports
 ----------
@@ -240,7 +244,9 @@ Registers
 
 Registers are 32 bits wide on the ring; unused bits read zero and are
 ignored on write. "Next frame" means that the value written is loaded into
-the working copy at the start of the unit's next frame.
+the working copy at the start of the unit's next frame. The integration
+notes list the registers whose values follow the sample rate, with their
+rules (section Software values that follow the sample rate).
 
 Lane node (node 4 + ``lane_id``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +421,8 @@ Converter macro pins
    * - ``clk``
      - in
      - east
-     - converter clock, ``conv_clk``
+     - converter clock, ``conv_clk``: ``clk`` divided by 2, 65 MHz
+       (15.384 ns) at 130 MHz
    * - ``en``, ``gain[1:0]``
      - in
      - east
@@ -434,6 +441,12 @@ it, after a reset, after a disable by ``CONV_CTRL.en`` and after
 ``clk`` cycles, and neither of its edges may fall within 2.0 ns before or
 0.5 ns after a rising ``clk`` edge of the converter (specification, section
 Converter enable).
+
+The block is timed with these pin figures at 65 MHz, as it was at
+57.5 MHz, and its views of the converter claim no rating of the macro. The
+macro's rating at a 65 MHz ``conv_clk`` and its ``AVDD`` current at
+8.125 MS/s are conditions of the 130 MHz grade (integration notes, section
+Conditions of the 130 MHz grade).
 
 Where requests meet
 -------------------
@@ -459,6 +472,9 @@ Where requests meet
      - stores the maximum; clamp counter plus one
    * - ping event while a lane's queue is full
      - cannot happen: ``ping_ready`` is low unless every queue has room
+   * - ping event in the last cycle of a canceller frame
+     - stamped with that frame, not the next
+
    * - ping event during readout of a line
      - independent: it enters its lane's queue
    * - ping event during reset or memory clearing
