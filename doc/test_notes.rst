@@ -1,11 +1,10 @@
 Aphid-SSP test notes
 ====================
 
-These notes give the SoC's test model what it needs of the block from
-release 2.1 on. The block has full scan with muxed scan flops, five chains
-and no compression. Chains, ports and modes are as in the specification
-(section Modes and test) and the integration notes (section Scan and memory
-test).
+These notes give the SoC's test model what it needs of the block in release
+3.0. The block has full scan with muxed scan flops, five chains and no
+compression. Chains, ports and modes are as in the specification (section
+Modes and test) and the integration notes (section Scan and memory test).
 
 Modes
 -----
@@ -20,7 +19,7 @@ Modes
    * - functional
      - 0
      - 0
-     - ``clk`` 115 MHz, ``ring_clk`` 25 MHz
+     - ``clk`` 130 MHz (or 115 MHz), ``ring_clk`` 25 MHz
    * - shift
      - 1
      - 1
@@ -28,7 +27,12 @@ Modes
    * - capture
      - 1
      - 0
-     - ``clk`` and ``ring_clk``
+     - ``clk`` and ``ring_clk`` at 25 MHz
+
+The block supports stuck-at tests only. Shift and capture both run on the
+25 MHz test clock, and ``scan_en`` is timed as data at 40 ns, so it must
+change only between edges of the test clock. No at-speed capture is
+supported.
 
 ``scan_mode`` holds the converter's ``en`` pin low in shift and capture, so
 the converter is off in test whatever the chains hold. The converter is a
@@ -45,31 +49,19 @@ Chains
      - Clock
      - Input
      - Output
-     - Flops
-   * - 0
-     - ``clk``
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 4,023
-   * - 1, 3
+   * - 0 to 3
      - ``clk``
      - ``scan_in[k]``
      - ``scan_out[k]``
-     - 4,026 each
-   * - 2
-     - ``clk``
-     - ``scan_in[2]``
-     - ``scan_out[2]``
-     - 4,022
    * - ring
      - ``ring_clk``
      - ``scan_in_ring``
      - ``scan_out_ring``
-     - 121
 
-The chain lengths are those of release 2.0. The spare flops of both levels
-are on no chain, and their clock and data pins are tied low, apart from
-the one that release 2.1 uses.
+Release 3.0 adds pipeline registers, so its chain lengths differ from
+release 2.1's (4,023, 4,026, 4,022, 4,026 and 121 flops). The scan shift
+check counts them on the routed top (run record: pending). The spare flops of
+both levels are on no chain, and their clock and data pins are tied low.
 
 Registers off the chains
 ------------------------
@@ -98,20 +90,25 @@ Every register is on a chain except the following 18, all in the top.
        ``u_ring_node.u_west_fifo.u_write_pointer_sync.stage1[3:0]``
      - ``sg13g2_dfrbpq_1``
      - first stages of the FIFO pointer synchronizers
-   * - ``spare_g0_flop`` (the converter interface's ``settling``)
-     - ``sg13g2_sdfrbp_1``, reset, scan data and scan enable tied
+   * - ``u_conv_if.settling``
+     - a plain flop of the kit, not swapped for a scan flop; it has no reset
+       in the RTL, so its reset pin is tied inactive
      - set in every ``clk`` cycle while ``en`` is low, so it holds 1 from
        the first ``clk`` edge in shift or capture
 
-The release 2.1 flop marks the converter's settling pair after each rise of
-``en``. It was a spare flop, taken into use by a change in metal only, and
-it stays off the chains so that the chain lengths hold. Its next state is
-``!en | (settling & !dvalid)``, its inverted output gates ``dvalid`` (cell
-``spare_g0_and2``) ahead of the capture logic, and its data comes from
-``spare_g0_or2`` and ``spare_g0_nand2_0``. In test the flop holds 1 and the
-AND gives 0, so no stuck-at fault on the pins of these four cells or on the
-net from the AND to ``_31905_/A`` can be detected by scan. The paths from
-``dvalid`` to the capture logic start at the black-box converter, whose
-outputs are uncontrolled in test, so they were not testable by scan in
-release 2.0 either. The function of these cells is covered by the
-functional tests of release 2.1 instead.
+``u_conv_if.settling`` marks the converter's settling pair after each rise
+of ``en``. Its next state is ``!en | (settling & !dvalid)``, and while it is
+set it holds back ``dvalid`` from the capture logic. It stays off the chains
+because shift would load it with chain data: if ``scan_mode`` then fell
+with the ``en`` pin register at 1 and ``settling`` at 0, the block would
+take the converter's settling pair. In release 2.1 the same function was
+the spare flop ``spare_g0_flop`` with three spare gates, made in metal. In
+release 3.0 it is synthesized from the RTL.
+
+In test the register holds 1 and ``dvalid`` is held back, so a stuck-at
+fault on the register or on the gates that form its next state and hold
+back ``dvalid`` cannot be detected by scan. The paths from ``dvalid`` to
+the capture logic start at the black-box converter, whose outputs are
+uncontrolled in test, so they were not testable by scan in earlier releases
+either. The function of this logic is covered by the functional tests of
+the converter's settling pair instead.
