@@ -542,3 +542,114 @@ the review showed, with the check that covers it.
        still shows these survivors.
      - ``make check-sram-gate-mutants``: each of mutants 17, 18 and 107
        fails the own bench (SRAM gate record)
+
+Release 3.0 change
+------------------
+
+The 130 MHz speed grade was reviewed by reading, before the change was made,
+from the requirements, the architecture, the locked limits at 7.692 ns, the
+released specification, budgets and integration notes, the constraints of
+both levels, the release 2.0 sign-off and release 2.1 change records, and
+the flat timing of release 2.1's layout at 7.692 ns. Each row below is a
+fault of the plan that the review showed, with the check that covers it.
+The covers run with the runs of release 3.0 (run record: pending).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A register after ``ping_*``, added to meet the 3.9 ns input budget at
+       7.692 ns, moves a ping accepted in the last cycle of a canceller
+       frame into the next frame, and its whole line lands one bin off.
+       Without a skid entry such a register also lets a ping into a full
+       queue. The locked cases offer pings only at pair slots 9 to 15 of a
+       frame, so they show neither fault.
+     - serious
+     - ``ping_ready`` stays a same-cycle handshake, and a ping is stamped
+       with the canceller frame of its accept cycle (specification, section
+       Motion stage). Own cases offer pings at both edges of a frame and
+       into a full queue. Streams that moved by whole cycles are compared
+       by transfer, and a ping stamped one frame late must fail.
+     - ``make compare-2.1`` with its own frame-edge ping cases, and its
+       planted faults
+   * - S2
+     - The top's constraints held ``scan_en`` at 0 in ``func`` and at 1 in
+       ``shift``, so its tree, from the pad through the lanes to every SE
+       and TE pin, was timed in no mode.
+     - serious
+     - ``scan_en`` is timed in ``shift`` as data at 40 ns, with no case
+       analysis on it, at the slow and fast corners and at both levels.
+       ``func`` holds it at 0. The specification says why no at-speed
+       capture needs it (section Modes and test).
+     - sign-off ``slack`` in ``shift`` at both levels; ``make
+       scan-shift-top``
+   * - S3
+     - That 115 MHz holds by construction is true only for setup. The ring
+       crossing's clock ratio changes, so bytes reach the ``clk`` side 4 to
+       5 cycles apart at 115 MHz instead of 5 to 6 at 130 MHz, and the
+       centre and converter nodes see ring traffic only in the top bench.
+     - serious
+     - Every case of both benches also runs at 8.695 ns on the RTL and the
+       final netlists, and the layout gets its own timing run at 8.695 ns,
+       flat at slow and fast. The specification states that every ring
+       node must take bytes 4 cycles apart (section Crossing and
+       configuration ring).
+     - ``make bench-115``; the timing run at 8.695 ns
+   * - S4
+     - ``conv_clk`` rises from 57.5 to 65 MHz with no rating of the macro.
+       The converter's views are the project's own and give no minimum
+       period, and the 8 mA of the ``AVDD`` check is a figure at
+       7.19 MS/s.
+     - serious
+     - The integration notes state the macro's rating at 65 MHz and its
+       current at 8.125 MS/s as conditions of the grade, for the SoC to
+       confirm with the macro's owner, and list the software values that
+       follow the sample rate. The ``AVDD`` check also runs at 9.04 mA, an
+       estimate.
+     - integration notes, sections Conditions of the 130 MHz grade and
+       Software values that follow the sample rate; the ``AVDD`` drop check
+       at 8 mA and at 9.04 mA
+   * - S5
+     - The top's release mutant figure is at the bar (26 of 30) and counts
+       only the locked bench. A pipeline register can draw a new survivor
+       that no change to the bench may answer.
+     - serious
+     - The release figure is measured at each RTL landing. A new survivor
+       gets a kill in an own bench and is listed pending with its
+       analysis. Neither the bench nor the design changes to remove it.
+       While the sign-off's bench checks of the top stay open
+       (specification, section Verification at both clocks), the top's
+       figure cannot be measured, and it is listed as open.
+     - the mutant check's release figure at each RTL landing
+   * - S6
+     - The settling register on a chain takes chain data in shift. If
+       ``scan_mode`` then falls with the ``en`` register at 1 and the
+       settling register at 0, the next pair is taken.
+     - serious
+     - The register stays off the chains, as in release 2.1. It could go on
+       a chain only if the specification required ``rst_n`` after every
+       scan test and the reset check showed the discard after that reset.
+     - the four-state reset check (``make reset-x-rtl reset-x-netlist``);
+       the test notes
+   * - S7
+     - The plan's deficits were low. Lane and flat paths lose the whole
+       1.003 ns of the shorter period, which leaves the correlator's first
+       stage into the accumulators about 0.67 ns short. The lane's
+       ``scan_en_in`` path loses only its share of the budget.
+     - minor
+     - The figures and the order of the classes are corrected.
+     - the speed record's starting classes
+   * - S8
+     - Setting the clocks of the design files would also have changed
+       ``ring_clk``. The shift constraints wrote a crossing bound of
+       8.695 ns, above the locked ``max_delay_ns`` of 7.692 ns.
+     - minor
+     - Only ``clk`` changes. Every constraint file that writes its period
+       changes, and the crossing bound comes down to 7.692 ns.
+     - sign-off ``sdc`` and ``exceptions`` checks
