@@ -12,17 +12,22 @@ motion stage with their five SRAMs in a column between the second and third
 lane. The function, registers and port protocols are in the specification
 and the interface specification.
 
+Release 3.0 is the 130 MHz speed grade of release 2.1. It is a respin of
+every layer at the same outline and pins, and it keeps release 2.1's
+function. Its layout has not yet been signed off.
+
 Each figure below names the run that gave it, as numbered in the table of
 runs in the project's run records. Run 39 is the lane's whole sign-off of
 release 2.0 and run 40 the top's, at commits ``576136d`` and ``12a94d0``.
 The project's own checks ran on the same layouts after run 40, and their
-figures are cited as run 40, own checks. Sections Clocks, Power, Power at
-the workload, Spare cells, Sign-off and Releases give release 2.0's figures.
-Elsewhere the figures are release 1.0's (run 17 the lane, run 18 the top, at
-commit ``5bc69a1``). Release 2.0 keeps the outline, pins, budgets and
-converter interface that they describe, and its hand-off set gives its own
-timing. Positions are taken from the routed top of run 18, and release 2.0
-keeps every pin in place.
+figures are cited as run 40, own checks. Release 2.1 keeps release 2.0's
+layout apart from ten nets of the top. Sections Clocks, Power, Power at the
+workload, Spare cells and Sign-off give release 2.0's figures, and each
+marks the figures that release 3.0's runs must replace. Elsewhere the
+figures are release 1.0's (run 17 the lane, run 18 the top, at commit
+``5bc69a1``). Every later release keeps the outline, pins, port budgets and
+converter interface that they describe. Positions are taken from the routed
+top of run 18, and every later release keeps every pin in place.
 
 Outline and placement
 ---------------------
@@ -164,11 +169,11 @@ the timing that the SoC must meet at the block's pins.
      - Budget at the pin
    * - ``ping_data``, ``ping_valid``, ``range_ready``
      - func
-     - ``clk``, 8.695 ns
+     - ``clk``, 7.692 ns
      - 3.9 ns input delay
    * - ``range_data``, ``range_valid``, ``ping_ready``
      - func
-     - ``clk``, 8.695 ns
+     - ``clk``, 7.692 ns
      - 4.35 ns output delay
    * - ``ring_in_data``, ``ring_in_valid``
      - func
@@ -191,89 +196,63 @@ All minimum delays are 0 ns. Inputs must therefore stay stable until the
 reference edge, and outputs change no earlier than it. Inputs were timed as
 driven by an ``sg13g2_buf_4`` and outputs as loaded with 20 fF. A
 weaker driver or a heavier load at the pin needs the block's timing to be
-run again.
+run again. The budgets are the same at 115 MHz, with ``clk`` at 8.695 ns.
 
 The budgets count from the mean clock arrival at the block's port
-registers (211 registers on ``clk`` and 18 on ``ring_clk`` in ``func``),
-not from the ``clk`` pin. That arrival is the block's insertion delay, so a
-budget seen from the ``clk`` pin is shifted by it. With a clock edge at the
-``clk`` or ``ring_clk`` pin at 0 ns, the pins must meet the following
-absolute times. They follow from the mean arrivals that the sign-off's
-``clocks`` check measured on the routed top in run 18 (2.973, 1.921 and
-1.321 ns for ``clk`` at slow, typical and fast, and 0.456, 0.290 and 0.194
-ns for ``ring_clk``). The hold side of the ring and scan ports is the mean
-arrival itself, as for the ``ping`` and ``range`` ports.
+registers, not from the ``clk`` pin. That arrival is the block's insertion
+delay, so a budget seen from the ``clk`` pin is shifted by it. With a clock
+edge at the ``clk`` or ``ring_clk`` pin at 0 ns, the pins must meet the
+following times, where ``A`` is the mean arrival of ``clk`` and ``R`` that
+of ``ring_clk`` at the port registers at the corner (section Clocks). The
+hold side of every port is the mean arrival itself.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Requirement at the pin, after the clock edge at the clock pin
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
+     - Time (ns)
    * - ``ping_data``, ``ping_valid``, ``range_ready``
      - stable from
-     - 6.873
-     - 5.821
-     - 5.221
+     - ``A`` + 3.9
    * - ``ping_data``, ``ping_valid``, ``range_ready``
      - may change after
-     - 2.973
-     - 1.921
-     - 1.321
+     - ``A``
    * - ``range_data``, ``range_valid``, ``ping_ready``
      - valid from
-     - 7.318
-     - 6.266
-     - 5.666
+     - ``A`` + 3.342 (``A`` + 4.345 at 115 MHz)
    * - ``range_data``, ``range_valid``, ``ping_ready``
      - held until at least
-     - 2.973
-     - 1.921
-     - 1.321
+     - ``A``
    * - ``ring_in_*``
      - stable from
-     - 16.456
-     - 16.290
-     - 16.194
+     - ``R`` + 16
    * - ``ring_out_*``
      - valid from
-     - 24.456
-     - 24.290
-     - 24.194
+     - ``R`` + 24
    * - ``scan_in[3:0]``
      - stable from
-     - 12.973
-     - 11.921
-     - 11.321
+     - ``A`` + 10
    * - ``scan_out[3:0]``
      - valid from
-     - 32.973
-     - 31.921
-     - 31.321
+     - ``A`` + 30
    * - ``scan_in_ring``
      - stable from
-     - 10.456
-     - 10.290
-     - 10.194
+     - ``R`` + 10
    * - ``scan_out_ring``
      - valid from
-     - 30.456
-     - 30.290
-     - 30.194
+     - ``R`` + 30
 
 The simplest way to meet them is to treat the block as the lanes are
 treated inside it. If the SoC feeds the ``clk`` pin earlier than the
 registers that talk to the block by the insertion delay of the corner,
 those registers see the plain 3.9 ns and 4.35 ns budgets.
 
-In the sign-off of run 18 the output paths kept at least +1.543 ns of setup
-slack at slow (``ping_ready``, with ``range_valid`` at +2.762 ns and
-``range_data`` at +3.214 ns) and +0.149 ns of hold slack at fast
-(``range_data[15]``, with ``ring_out_valid`` at +0.172 ns). The 211 port
-registers on ``clk`` lay within 0.103 ns of their mean at slow, against the
-0.5 ns that the sign-off allows.
+Release 1.0's output paths kept at least +1.543 ns of setup slack at slow
+at 8.695 ns (``ping_ready``, run 18), which the shorter period cuts by
+1.003 ns. The sign-off holds the port registers on ``clk`` within 0.5 ns of
+their mean. Release 3.0's port slacks and spread are those of its sign-off
+(section Sign-off).
 
 Budgets inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,17 +269,17 @@ Their derivation is in the document Aphid-SSP timing budgets.
      - ``func`` (ns)
      - ``shift`` (ns)
    * - inputs and outputs registered at the pin
-     - 5.652 in, 5.652 out
+     - 5.000 in, 5.000 out
      - 26.0 in, 26.0 out
    * - feedthrough inputs (``smp_in_*``, ``scan_en_in``, ``scan_mode_in``)
-     - 5.652 in
+     - 5.000 in
      - 26.0 in
    * - feedthrough outputs (``smp_out_*``, ``scan_en_out``,
        ``scan_mode_out``)
-     - 1.983 out
+     - 1.632 out
      - 12.94 out
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 5.652 in, 5.652 out
+     - 5.000 in, 5.000 out
      - 10.0 in, 10.0 out
    * - clock spine, ``clk_thru_in`` to ``clk_thru_out``
      - 0.8 at most
@@ -308,14 +287,17 @@ Their derivation is in the document Aphid-SSP timing budgets.
 
 The lane budgets count from the mean clock arrival at the lane's own port
 registers, which sign-off measured 1.308, 0.822 and 0.546 ns after the
-lane's ``clk`` pin at slow, typical and fast (run 17). They assume an
+lane's ``clk`` pin at slow, typical and fast in release 1.0 (run 17). They
+assume an
 ``sg13g2_buf_4`` driving each lane input and 20 fF on each lane output, so
 the top drives every lane input from a cell at least that strong and
 buffers every lane output beside its pin. Flat timing measures the outside
 part of every lane port group in each of the four instances against these
-budgets. Every group holds them, with the least setup margin 0.536 ns on the
-sample bus into ``u_lane3`` at slow and the least hold margin 0.115 ns on
-``u_lane3``'s sample bus feedthrough at fast (run 18, own checks).
+budgets. The tightest group is the sample bus into ``u_lane3``. In the flat
+timing of release 2.1's layout at 7.692 ns it arrived 4.535 ns after the
+top's mean register clock at slow, within its 5.000 ns (release 3.0 speed
+record). Release 3.0's flat timing of every group in each instance, at
+7.692 ns and at 8.695 ns: (run record: pending).
 
 Clocks
 ------
@@ -345,6 +327,10 @@ delay.
      - 1.349 to 1.458 (run 40, own checks)
      - 0.206 (run 40)
 
+The table gives release 2.0's layout, which release 2.1 keeps. Release
+3.0's clock trees are new, and its arrivals replace these:
+(run record: pending).
+
 Each lane's clock pin is driven by a feed buffer of its own. The lane's
 timing views were made at the slew of that feed (0.09, 0.06 and 0.04 ns at
 slow, typical and fast), and the routed top delivers 0.103 to 0.104 ns at
@@ -354,15 +340,52 @@ register arrivals lie 0.014 ns apart at slow and 0.022 ns apart at fast
 (run 40, own checks). The routing step sets that balance on the extracted
 wires with pads ahead of the lanes' feeds. Release 2.0's clock arrives
 0.29 ns later than release 1.0's at slow, so an SoC that balanced its
-neighbours against 1.0's latency must do so again.
+neighbours against 1.0's latency must do so again, and the same holds for
+release 3.0's new trees.
 
-``clk`` runs at 115 MHz (8.695 ns) in ``func`` and at 25 MHz (40 ns) in
-``shift``. The converter clock ``conv_clk`` is made inside by dividing
-``clk`` by two in ``conv_if``, drives only the converter's clock pin and
-stops low while ``rst_n`` is asserted. The SoC neither supplies nor sees it.
+``clk`` runs at 130 MHz (7.692 ns) in ``func`` and at 25 MHz (40 ns) in
+``shift``. The block also runs at 115 MHz (8.695 ns) in ``func``, with the
+rates of release 2.1 and the software values set for them. The converter
+clock ``conv_clk`` is made inside by dividing ``clk`` by two in
+``conv_if``, 65 MHz (15.384 ns) at 130 MHz and 57.5 MHz at 115 MHz. It
+drives only the converter's clock pin and stops low while ``rst_n`` is
+asserted. The SoC neither supplies nor sees it.
 ``ring_clk`` runs at 25 MHz and is asynchronous to ``clk``. It enters at the
 east edge and clocks only the ring side of ``ring_node``, where two
-asynchronous FIFOs cross to ``clk``.
+asynchronous FIFOs cross to ``clk``. Ring bytes reach the ``clk`` side 5 to
+6 ``clk`` cycles apart at 130 MHz and 4 to 5 at 115 MHz, and every ring
+node takes them at a spacing of 4 cycles (specification, section Crossing
+and configuration ring), so the ring works alike at both clocks.
+
+Conditions of the 130 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two figures of the converter macro at the 130 MHz grade are not known to the
+project, because they belong to the macro's owner. They are conditions of
+the grade, which the SoC confirms with the macro's owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - What the block needs
+     - What is known
+   * - the macro is rated for ``conv_clk`` at 65 MHz
+     - a minimum period of at most 15.384 ns, and high and low pulses of
+       one ``clk`` period (7.692 ns) each, less the duty-cycle distortion of
+       the divided clock's buffers
+     - releases 1.0 to 2.1 ran it at 57.5 MHz (17.39 ns)
+   * - the macro's ``AVDD`` current at 8.125 MS/s
+     - the ``AVDD`` drop within 2%, which the project checks at 8 mA and at
+       9.04 mA
+     - the requirements give 8 mA at 7.19 MS/s; 9.04 mA = 8 mA x
+       8.125 / 7.1875 scales it with the rate and is an estimate
+
+The converter's views in the hand-off set keep the interface figures of the
+requirements (data valid 3.0 ns after the rising ``conv_clk`` and held
+0.8 ns, controls 2.0 ns setup and 0.5 ns hold) and claim no rating of the
+macro at 65 MHz. Where the macro is not rated for 65 MHz, the block can run
+at 115 MHz, where ``conv_clk`` is 57.5 MHz as before.
 
 Resets
 ------
@@ -379,7 +402,7 @@ relation between a release and either clock.
      - Minimum low time
      - Clock that must run meanwhile
    * - ``rst_n``
-     - 32 ``clk`` cycles (278 ns)
+     - 32 ``clk`` cycles (246 ns at 130 MHz, 278 ns at 115 MHz)
      - ``clk``, and ``ring_clk`` for three of its cycles
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (160 ns)
@@ -447,10 +470,64 @@ neither of its edges may fall within 2.0 ns before or 0.5 ns after a rising
 ``conv_clk`` edge (specification, section Converter enable). A shorter
 pulse can discard one good pair.
 
-The converter draws 8 mA from ``AVDD`` while enabled. From reset and in
-scan it is disabled, and what it then draws is the macro's own figure. The
-macro is a black box here, so that current is not modelled or measured by
-the project.
+The requirements give the converter's ``AVDD`` current while enabled as
+8 mA, a figure at 7.19 MS/s. Its current at 8.125 MS/s is a condition of
+the 130 MHz grade (section Conditions of the 130 MHz grade). From reset and
+in scan it is disabled, and what it then draws is the macro's own figure.
+The macro is a black box here, so that current is not modelled or measured
+by the project.
+
+Software values that follow the sample rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 130 MHz the converter delivers 8.125 MS/s per side (``fs``), the lanes
+decimate to 253.9 kS/s, and a frame, which is also one range bin, lasts
+512 x 7.692 ns = 3.938 us. Every value that software counts in pairs,
+decimated samples or frames must be set for the clock at which the block
+runs. A count kept from 115 MHz spans 7.692 / 8.695 = 0.885 of its former
+time, so a time span is kept by multiplying the count by 8.695 / 7.692 =
+1.130.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Register or port
+     - Rule at 130 MHz
+   * - NCO frequency word ``F``
+     - lane ``NCO_FREQ`` (node 4 + ``lane_id``, 0x0002)
+     - ``F = f / fs x 2^32`` with ``fs`` = 8.125 MS/s, so a sub-band at
+       frequency ``f`` needs 7.1875 / 8.125 = 0.885 of the word used at
+       115 MHz
+   * - replica taps
+     - lane ``REPLICA`` (0x1000 to 0x11FF)
+     - designed for the decimated rate of 253.9 kS/s; 1,000 taps span
+       3.938 ms (4.452 ms at 115 MHz)
+   * - tap count ``T``
+     - lane ``TAPS`` (0x0001)
+     - the length of the new replica, at most 1,000, so no replica can
+       span more than 3.938 ms
+   * - cross-kernels
+     - centre ``KERNEL`` (0x1000 to 0x118B)
+     - designed for the new rates, with lags in decimated samples
+   * - leakage sums ``S(a -> b)``
+     - centre ``LEAK`` (0x0020 + 4a + b)
+     - computed from the new kernels by the rule of the specification
+       (section Frame of the canceller)
+   * - lane delays ``D_l``
+     - centre ``DELAY`` (0x0014 + l)
+     - ``D_l = T_l - 1 + 32 + 2`` frames, from the new tap count
+   * - line length ``LEN``
+     - centre ``LINE_LEN`` (0x0002)
+     - in bins of one frame; 512 bins span 2.016 ms (2.279 ms at 115 MHz)
+   * - motion offset ``o``
+     - ``ping_data[12:2]``, from the transmit-and-timing block
+     - in bins of one frame (3.938 us)
+
+The thresholds ``TH_l`` and the shifts ``S_ddc``, ``S_corr`` and ``S_env``
+follow the gain of the replica and the signal level, not the rate, so they
+change only where a redesigned replica's gain differs from the old one's.
+At 115 MHz software uses release 2.1's values, with ``fs`` = 7.1875 MS/s.
 
 Power
 -----
@@ -529,6 +606,13 @@ be budgeted by the SoC.
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
      - run 40, own checks
+   * - ``AVDD`` and ``AVSS`` at 9.04 mA, an estimate
+     - 2%
+     - checked from release 3.0 on
+     - (run record: pending)
+
+The rows give release 2.0's layout. Release 3.0 draws more current at its
+faster clock, and its runs replace every row.
 
 The top's drop counts each lane at the 30.80 mW of the lane's own
 sustained run (run 39), and its worst point lies over ``u_lane1``. The
@@ -536,7 +620,8 @@ digital drops are estimates, because the converter's power is not modelled
 and the activity leaves out glitches (section Sign-off). The sign-off's
 drop analysis sees only the converter current that the converter's views
 state (0.008 mV on ``AVDD`` in run 40), so the analog figure comes from the
-project's layout check at the 8 mA that the requirements give.
+project's layout check at the 8 mA that the requirements give, and from
+release 3.0 also at 9.04 mA (section Conditions of the 130 MHz grade).
 
 Power at the workload
 ---------------------
@@ -547,7 +632,8 @@ corner: 134.1 mW in release 2.0 (run 41) against 150.3 mW in release 1.1
 (run 30). It comes from one netlist run of the top with the lanes' cells
 in, both levels' routed netlists and extracted parasitics, and the corner
 and settings of the sign-off's power check (``make check-flat-power``, flat
-power record).
+power record). Release 3.0 runs the same workload at 7.692 ns, so its
+figure is new and is not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -653,27 +739,33 @@ run record Trial metal-only change gives one such change made on a copy of
 the routed top, with what it cost in timing.
 
 Release 2.1 took four cells of ``spare_g0``, beside the converter's control
-pins, into use: ``spare_g0_flop``, ``spare_g0_and2``, ``spare_g0_or2`` and
-``spare_g0_nand2_0`` (release 2.1 run record). The flop is clocked from the
-ungated leaf ``clknet_leaf_9_clk_west46143``, which has eight sinks now.
-Every other spare is unused and tied as before: ``spare_g0`` keeps its two
-NORs, ``nand2_1``, XOR, MUX, two inverters and buffer, the top's other 94
-groups and the lane's 136 are whole, and 3,923 of the block's 3,927 spare
-cells remain (``make eco2-check-spares`` checks them on the 2.1 top, and
-``make spare-lists`` writes the top's groups with the used cells marked in
-``doc/spare_groups_aphid_ssp_eco2.rst``).
+pins, into use for its settling register (release 2.1 run record), and
+``doc/spare_groups_aphid_ssp_eco2.rst`` lists the top's groups of that
+release with the used cells marked. Release 3.0 builds the settling
+register from the RTL, so every spare group of both levels is whole again.
+The figures above are release 2.0's, and ``make check-spares`` holds the
+routed levels of release 3.0 to the same rules.
 
 Scan and memory test
 --------------------
 
 The block has full scan with five chains. Every register is scanned except
-the first stages of the synchronizers and, from release 2.1, the converter
-interface's ``settling`` register (``spare_g0_flop``), which the metal-only
-change took into use off the chains. The hand-off's test notes
+the first stages of the synchronizers and the converter interface's
+``settling`` register (``u_conv_if.settling``). Shift would load
+``settling`` with chain data, and if ``scan_mode`` then fell with the
+``en`` pin register at 1 and ``settling`` at 0, the block would take the
+converter's settling pair (specification, section Modes and test). In
+release 2.1 that register was the spare flop ``spare_g0_flop``, and from
+release 3.0 it is part of the RTL. The hand-off's test notes
 (``test_notes.rst``) list these registers for the SoC's test model, with
-what scan cannot test of the change. Shift runs at 25 MHz with
-``scan_mode`` and ``scan_en`` high, and the chains do not mix clocks. In
-``func`` the SoC must hold ``scan_en`` and ``scan_mode`` low.
+what scan cannot test of them. Shift runs at 25 MHz with ``scan_mode`` and
+``scan_en`` high, and the chains do not mix clocks. In ``func`` the SoC
+must hold ``scan_en`` and ``scan_mode`` low.
+
+The block supports stuck-at tests only. Capture runs on the same 25 MHz
+test clock as shift, and ``scan_en`` must change only between edges of the
+test clock, because it is timed as data at 40 ns in ``shift``, from the pin
+through the lanes to every flop and clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +774,7 @@ what scan cannot test of the change. Shift runs at 25 MHz with
      - Clock
      - Input
      - Output
-     - Flops
+     - Flops in release 2.1
    * - 0
      - ``clk``
      - ``scan_in[0]``, west
@@ -705,19 +797,20 @@ what scan cannot test of the change. Shift runs at 25 MHz with
      - 121
 
 A chain of ``clk`` runs from its input through the west column, chain k of
-each lane and the centre column to the east column. A full load of the
-longest chain takes 4,026 cycles (161.0 us at 25 MHz). The chain lengths
-are those of the routed 2.0 top, which 2.1 keeps; releases 1.0 and 1.1
-had 4,017 and 4,021. The scan
-shift simulation passed on all five chains of the routed 2.0 top and of
-the 2.1 top with ``en`` low in every shift cycle (own checks after runs 40
-and 44). No test
-patterns or fault coverage figure are part of the block.
+each lane and the centre column to the east column. In release 2.1 a full
+load of the longest chain took 4,026 cycles (161.0 us at 25 MHz). Those
+chain lengths are the routed 2.0 top's, which 2.1 keeps, and releases 1.0
+and 1.1 had 4,017 and 4,021. The scan shift simulation passed on all five
+chains of the routed 2.0 top and of the 2.1 top with ``en`` low in every
+shift cycle (own checks after runs 40 and 44). Release 3.0 adds pipeline
+registers, so its chain lengths differ, and the scan shift check counts and
+shifts them on its routed top (``make scan-shift-top``, run record:
+pending). No test patterns or fault coverage figure are part of the block.
 
 The converter's ``en`` pin is held low while ``scan_mode`` is high, by a
 gate between the pin register and the macro, so the converter stays off in
 shift and capture whatever the chains hold. The pin register stays on its
-chain, and the chain lengths are those of release 1.0.
+chain.
 
 The SRAM wrappers (``rtl/sram_sp_512x64.sv``, ``rtl/sram_sp_512x32.sv`` and
 ``rtl/sram_dp_256x32.sv``) tie every BIST input of the 17 SRAMs low
@@ -730,6 +823,18 @@ read over the ring while their units are stopped.
 
 Sign-off
 --------
+
+Release 3.0 has not been signed off yet. Its sign-off runs, its own checks
+and its timing run at 8.695 ns (flat across both levels, slow and fast)
+replace the figures of this section (run record: pending). The sign-off's
+bench, gatesim, coverage and mutant checks of the top stay open on the
+pending list, because the sign-off's bench simulator sets the locked top
+bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at
+7.692 ns (specification, section Verification at both clocks). Every case
+of the same bench runs in the project's simulator at 7.692 ns instead, on
+the RTL and on the final netlists (``make bench-top-rtl`` and ``make
+bench-top-netlist``), and every case of both benches also runs at 8.695 ns
+(``make bench-115``).
 
 Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the
@@ -829,6 +934,14 @@ Open items
   Scan and memory test).
 - The converter's views are written by the project until the analog team
   delivers its abstract, timing model and layout.
+- The macro's rating at a 65 MHz ``conv_clk`` and its ``AVDD`` current at
+  8.125 MS/s are conditions of the 130 MHz grade, which the SoC confirms
+  with the macro's owner (section Conditions of the 130 MHz grade).
+- The sign-off's bench, gatesim, coverage and mutant checks of release
+  3.0's top stay open, because its bench simulator runs the locked top
+  bench's ping offer past the next edge at 7.692 ns (section Sign-off).
+  The top's release mutant figure, which stood at the bar in release 2.0,
+  therefore cannot be measured for release 3.0.
 
 Releases
 --------
@@ -850,7 +963,6 @@ Releases
        one gate added beside the converter's ``en`` pin on the sites of one
        fill cell, ten nets rerouted; pins, outline, clock
        tree and every other cell unchanged, lane unchanged
-
    * - 2.0
      - power at the workload and spare cells (sections Power at the
        workload and Spare cells); the function is release 1.1's
@@ -865,6 +977,13 @@ Releases
        Via2, Metal3, Via3 and Metal4 of the top change, every base layer,
        Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are 2.0's;
        no cell added, removed, resized or moved; lane unchanged
+   * - 3.0
+     - the 130 MHz speed grade (sections Clocks, Conditions of the 130 MHz
+       grade and Software values that follow the sample rate); the
+       function is release 2.1's, with the settling register in the RTL
+     - all, at both levels: new RTL, new placement, clock trees and routing
+       of the lane and the top, with the outlines, pins and pin order of
+       2.1
 
 Release 1.1 keeps the abstract of 1.0 byte for byte, and the lane's files
 and the converter's views are those of 1.0. The top's GDS, netlist, timing
@@ -894,17 +1013,46 @@ settling register off the chains' list of scanned cells (section Scan and
 memory test, and the test notes). Software and the pin connections stay as
 they are.
 
+Release 3.0 is a respin of release 2.1 on every layer at 130 MHz, with 2.1's
+function. Its outline, pins, pin order, supply pins and keep-out are 2.1's,
+which ``make check-abstract`` holds against the released abstract. The port
+budgets in ns and the converter interface figures are unchanged. An
+integrator must take every file of the new hand-off set, clock the block at
+7.692 ns, and time and check the SoC again, since every path inside the
+block and its clock latency are new. Software sets the values that follow
+the sample rate (section Software values that follow the sample rate), and
+the SoC confirms the conditions of the grade with the converter's owner
+(section Conditions of the 130 MHz grade). The block's test model takes the
+settling register by its new name, ``u_conv_if.settling``, with the new
+chain lengths (test notes). At 115 MHz the block runs with release 2.1's
+software values.
+
+Streams whose latency moved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 2.1's function at every port. Pipeline registers
+added for the 130 MHz clock may move internal streams by whole cycles, and
+the table lists each stream that moved. ``ping_ready`` stays a same-cycle
+handshake, and a ping is stamped with the canceller frame of its accept
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Change
+   * - lane correlator accumulate stage
+     - +1 cycle inside the frame, no change at any port
+
 Hand-off set
 ------------
 
-``make handoff`` collects the set of release 2.1 in ``build/handoff``, in
-one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``,
-after ``make handoff-2.0`` has written release 2.0's set in
-``build/handoff_2.0``. The two sets differ in the top's files alone, and
-2.1's adds the test notes. The sets of releases 1.0 and 1.1 are rebuilt
-from their own commits, as the README says, with the same names. In the names below, CORNER is ``slow_1p08V_125C``,
-``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is ``func`` or
-``shift``.
+``make handoff`` collects the set of release 3.0 in ``build/handoff``, in
+one folder for each of ``aphid_ssp``, ``aphid_lane`` and ``rx_converter``.
+The sets of earlier releases are rebuilt from their own commits, as the
+README says, with the same names. In the names below, CORNER is
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is
+``func`` or ``shift``.
 
 .. list-table:: ``build/handoff/aphid_ssp``
    :header-rows: 1
@@ -931,8 +1079,8 @@ from their own commits, as the README says, with the same names. In the names be
      - pins by edge, group and layer, and every pin with its layer and
        position
    * - ``test_notes.rst``
-     - from release 2.1: modes, chains and the registers off the chains
-       for the SoC's test model, with what scan cannot test of the change
+     - modes, chains and the registers off the chains for the SoC's test
+       model, with what scan cannot test of the settling register
    * - ``flat_timing/budgets.rpt``
      - every lane port group in each of the four instances against its
        budget, worst of the three corners
@@ -988,9 +1136,11 @@ from their own commits, as the README says, with the same names. In the names be
      - timing view of the converter at each corner
 
 The converter's views are written by the project from the figures of the
-requirements. Its layout is not in the set and is delivered by the analog
-team. ``SHA256SUMS`` in each set lists a SHA-256 checksum of every file of
-the set, and the README gives them for each release.
+requirements, and claim no rating of the macro at 65 MHz (section
+Conditions of the 130 MHz grade). Its layout is not in the set and is
+delivered by the analog team. ``SHA256SUMS`` in each set lists a SHA-256
+checksum of every file of the set, and the README gives them for each
+release.
 
 The parasitics of both levels come from one nominal extraction, with the
 capacitance scaled by 1.12 at slow and 0.88 at fast, as in sign-off. Each
