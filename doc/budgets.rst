@@ -52,9 +52,9 @@ Derivation
 ~~~~~~~~~~
 
 A registered port has 65% of the period outside the lane, 0.65 x 7.692 =
-4.9998 ns, taken as 5.000 ns. After the 0.26 ns of uncertainty, that leaves 7.692 - 0.26 -
-5.000 = 2.432 ns inside the lane, and 5.000 - 2.432 = 2.568 ns from the
-output pin of one lane to the input pin of the next.
+4.9998 ns, taken as 5.000 ns. After the 0.26 ns of uncertainty, that leaves
+7.692 - 0.26 - 5.000 = 2.432 ns inside the lane, and 5.000 - 2.432 = 2.568
+ns from the output pin of one lane to the input pin of the next.
 
 The sample bus, scan enable and scan mode are read inside a lane and passed
 on unregistered. Their input budget is the same 5.000 ns, and their output
