@@ -36,6 +36,7 @@ module canceller (
   logic         engine_clk;
   logic         busy;
   logic [8:0]   step;
+  logic         step_early;
   logic [4:0]   slot;
   logic         frame_start;
 
@@ -229,6 +230,17 @@ module canceller (
           env_valid <= 1'b1;
         end
       end
+    end
+  end
+
+  // step_early is step <= 3, decoded a cycle ahead for the input select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_early <= 1'b1;
+    end else if (frame_start) begin
+      step_early <= 1'b1;
+    end else if (busy) begin
+      step_early <= step <= 9'd2;
     end
   end
 
@@ -466,7 +478,7 @@ module canceller (
   assign residual_read = {residual_read_q[19:0], residual_read_i[19:0]};
 
   // window maxima and peaks
-  assign input_select = (step < 9'd4) ? step[1:0] : token_target[5];
+  assign input_select = step_early ? step[1:0] : token_target[5];
   assign input_selected = input_word[input_select];
 
   canc_envelope u_envelope_port (
@@ -761,7 +773,7 @@ module canceller (
   end
 
   always_ff @(posedge engine_clk) begin
-    if (step <= 9'd3) begin
+    if (step_early) begin
       new_port <= input_selected[39:0];
       new_starboard <= input_selected[79:40];
     end else if (token_valid[5] && token_index[5] == 2'd2) begin

@@ -1,7 +1,8 @@
 module lane_cmac (
-  input  logic               product_clk,
+  input  logic               term_clk,
   input  logic               accumulate_clk,
   input  logic               first,
+  input  logic signed [29:0] start,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
   input  logic signed [5:0]  tap_i,
@@ -10,28 +11,29 @@ module lane_cmac (
   output logic signed [29:0] acc_q
 );
 
-  logic signed [17:0] product_ii;
-  logic signed [17:0] product_qq;
-  logic signed [17:0] product_iq;
-  logic signed [17:0] product_qi;
+  // The complex product's two terms, each a sum of two real products, are
+  // registered, so that the accumulate stage adds two operands. A real
+  // product lies within -65,504 and 65,536, so a term needs 19 bits and
+  // the imaginary one, whose two products can both be 65,536, 20.
+  logic signed [19:0] term_i;
+  logic signed [19:0] term_q;
   logic signed [29:0] base_i;
   logic signed [29:0] base_q;
 
   // multiply stage
-  always_ff @(posedge product_clk) begin
-    product_ii <= 18'(tap_i) * 18'(sample_i);
-    product_qq <= 18'(tap_q) * 18'(sample_q);
-    product_iq <= 18'(tap_i) * 18'(sample_q);
-    product_qi <= 18'(tap_q) * 18'(sample_i);
+  always_ff @(posedge term_clk) begin
+    term_i <= 20'(tap_i) * 20'(sample_i) - 20'(tap_q) * 20'(sample_q);
+    term_q <= 20'(tap_i) * 20'(sample_q) + 20'(tap_q) * 20'(sample_i);
   end
 
-  // accumulate stage, cleared by the first tap of a frame
-  assign base_i = first ? 30'sd0 : acc_i;
-  assign base_q = first ? 30'sd0 : acc_q;
+  // accumulate stage, loaded with the start value at the first tap of a
+  // frame
+  assign base_i = first ? start : acc_i;
+  assign base_q = first ? start : acc_q;
 
   always_ff @(posedge accumulate_clk) begin
-    acc_i <= base_i + 30'(product_ii) - 30'(product_qq);
-    acc_q <= base_q + 30'(product_iq) + 30'(product_qi);
+    acc_i <= base_i + 30'(term_i);
+    acc_q <= base_q + 30'(term_q);
   end
 
 endmodule

@@ -291,9 +291,9 @@ module lane_corr #(
     .read_data  (replica_read_data)
   );
 
-  // read pipeline: macro access, read data, accumulate
-  logic [3:1] read_stage;
-  logic [3:1] first_stage;
+  // read pipeline: macro access, read data, operands, terms, accumulate
+  logic [4:1] read_stage;
+  logic [4:1] first_stage;
   logic       read_first;
 
   assign read_first = reading && read_index == 10'd0;
@@ -303,28 +303,42 @@ module lane_corr #(
       read_stage  <= '0;
       first_stage <= '0;
     end else begin
-      read_stage  <= {read_stage[2:1], reading};
-      first_stage <= {first_stage[2:1], read_first};
+      read_stage  <= {read_stage[3:1], reading};
+      first_stage <= {first_stage[3:1], read_first};
     end
   end
 
   // mac clock gates
-  logic product_clk;
+  logic operand_clk;
+  logic term_clk;
   logic accumulate_clk;
 
-  clock_gate u_product_gate (
+  clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (read_stage[2] || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (read_stage[3] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
   );
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
-    .enable      (read_stage[3] || !rst_n),
+    .enable      (read_stage[4] || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
   );
+
+  // The rounding bias of the frame is the start value of one accumulator of
+  // each component, so that the finish stage adds only the accumulators.
+  logic signed [29:0] bias_start;
+
+  assign bias_start = 30'(bias_work);
 
   // mac units
   logic signed [29:0] sum_i [2];
@@ -352,19 +366,31 @@ module lane_corr #(
     assign bank_sample[0] = even_read_data;
     assign bank_sample[1] = odd_read_data;
 
+    // operand registers: each bank's tap and sample, after the tap select
+    logic [11:0] operand_tap [2];
+    logic [47:0] operand_sample [2];
+
+    always_ff @(posedge operand_clk) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        operand_tap[bank]    <= bank_tap[bank];
+        operand_sample[bank] <= bank_sample[bank][47:0];
+      end
+    end
+
     for (genvar side = 0; side < 2; side++) begin : g_side
       logic signed [29:0] acc_i [2];
       logic signed [29:0] acc_q [2];
 
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         lane_cmac u_cmac (
-          .product_clk    (product_clk),
+          .term_clk       (term_clk),
           .accumulate_clk (accumulate_clk),
-          .first          (first_stage[3]),
-          .sample_i       (bank_sample[bank][24*side +: 12]),
-          .sample_q       (bank_sample[bank][24*side+12 +: 12]),
-          .tap_i          (bank_tap[bank][5:0]),
-          .tap_q          (bank_tap[bank][11:6]),
+          .first          (first_stage[4]),
+          .start          (bank == 0 ? bias_start : 30'sd0),
+          .sample_i       (operand_sample[bank][24*side +: 12]),
+          .sample_q       (operand_sample[bank][24*side+12 +: 12]),
+          .tap_i          (operand_tap[bank][5:0]),
+          .tap_q          (operand_tap[bank][11:6]),
           .acc_i          (acc_i[bank]),
           .acc_q          (acc_q[bank])
         );
@@ -395,15 +421,25 @@ module lane_corr #(
     assign sample = parity_stage[2] ? odd_read_data : even_read_data;
     assign tap    = half_stage[2] ? replica_read_data[23:12] : replica_read_data[11:0];
 
+    // operand registers, after the bank and tap selects
+    logic [11:0] operand_tap;
+    logic [47:0] operand_sample;
+
+    always_ff @(posedge operand_clk) begin
+      operand_tap    <= tap;
+      operand_sample <= sample[47:0];
+    end
+
     for (genvar side = 0; side < 2; side++) begin : g_side
       lane_cmac u_cmac (
-        .product_clk    (product_clk),
+        .term_clk       (term_clk),
         .accumulate_clk (accumulate_clk),
-        .first          (first_stage[3]),
-        .sample_i       (sample[24*side +: 12]),
-        .sample_q       (sample[24*side+12 +: 12]),
-        .tap_i          (tap[5:0]),
-        .tap_q          (tap[11:6]),
+        .first          (first_stage[4]),
+        .start          (bias_start),
+        .sample_i       (operand_sample[24*side +: 12]),
+        .sample_q       (operand_sample[24*side+12 +: 12]),
+        .tap_i          (operand_tap[5:0]),
+        .tap_q          (operand_tap[11:6]),
         .acc_i          (sum_i[side]),
         .acc_q          (sum_q[side])
       );
@@ -447,8 +483,9 @@ module lane_corr #(
     logic signed [19:0] saturated;
     logic signed [19:0] value;
 
+    // the bias is already in the sum (bias_start)
     always_ff @(posedge finish_clk) begin
-      rounded <= 31'(component_sum[component]) + 31'(bias_work);
+      rounded <= 31'(component_sum[component]);
     end
 
     assign shifted = rounded >>> shift_work;
