@@ -39,6 +39,11 @@ read_rtl -top $top {*}$parameters {*}[setting SYNTH_RTL]
 link_design
 read_sdc -read_dir [setting SYNTH_SDC_DIR .] [setting SYNTH_SDC]
 
+# The layout estimate leaves out the constraints' late derate unless told.
+if {[setting SYNTH_DERATE] ne ""} {
+    set_layout_estimate -figures [list derate [setting SYNTH_DERATE]]
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium]
 
 report_results > $reports/synth_results.rpt
