@@ -214,7 +214,7 @@ The lane frame starts in the cycle after the down-converter delivers sample
    * - 1 to 500
      - read cycle ``j = L - 1`` for ``j < ceil(T/2)``: replica word ``j``, and
        in each bank the sample that pairs with tap ``2j`` or ``2j+1``
-   * - 2 to 507
+   * - 2 to 506
      - read data registered, operands registered, multiply with the two
        terms of each component registered, accumulate (the MAC clock gate
        opens for the read window delayed by the pipeline depth)
@@ -611,8 +611,10 @@ it plain by name.
 ``scan_en`` is timed in ``shift`` as data on the 40 ns test clock, with no
 case analysis on it, at the slow and fast corners and at both levels. That
 covers its whole tree, from the pad through the lanes to every scan enable
-of a flop and test enable of a clock gate. ``func`` holds it at 0 at both
-levels. No at-speed capture needs it, because the test is stuck-at only,
+of a flop and test enable of a clock gate. The top's ``func`` holds it at
+0. The lane's ``func`` still times ``scan_en_in`` against the lane's port
+budget, as in release 2.1, which keeps the lane's view of the pin the same
+in both modes. No at-speed capture needs it, because the test is stuck-at only,
 shift and capture both run on the 25 MHz test clock, and ``scan_en``
 changes only between edges of the test clock.
 
