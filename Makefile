@@ -16,6 +16,10 @@ SRAM_SLOW = $(foreach macro,$(1),$(call kit_file,lib/$(macro)_slow_1p08V_125C.li
 # cells that synthesis must not choose: scan flops come from the scan step
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
 
+# The constraints derate late paths by 5% for on-chip variation; synthesis
+# takes the same share into its estimate of the layout.
+export SYNTH_DERATE := 0.05
+
 # RTL files of a level, as its design file lists them
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -54,7 +58,7 @@ floorplan-lane: $(LANE)/2_floorplan.odb
 place-lane: $(LANE)/5_place.odb
 
 $(LANE)/1_synth.md5: FORCE
-	$(call stamp,$(LANE_RTL) constraints/aphid_lane.func.sdc tools/synth.tcl $(LANE_LIBS) $(TECH_LEF),$(DONT_USE) $(THREADS))
+	$(call stamp,$(LANE_RTL) constraints/aphid_lane.func.sdc tools/synth.tcl $(LANE_LIBS) $(TECH_LEF),$(DONT_USE) $(THREADS) $(SYNTH_DERATE))
 
 $(LANE)/1_synth.v: export SYNTH_TOP := aphid_lane
 $(LANE)/1_synth.v: export SYNTH_RTL = $(LANE_RTL)
@@ -154,7 +158,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/5_place.odb
 
 $(TOP)/1_synth.md5: $(LANE_VIEWS) FORCE
-	$(call stamp,$(TOP_RTL) constraints/aphid_ssp.func.sdc tools/synth.tcl $(TOP_LIBS) $(TECH_LEF),$(DONT_USE) $(THREADS))
+	$(call stamp,$(TOP_RTL) constraints/aphid_ssp.func.sdc tools/synth.tcl $(TOP_LIBS) $(TECH_LEF),$(DONT_USE) $(THREADS) $(SYNTH_DERATE))
 
 $(TOP)/1_synth.v: export SYNTH_TOP := aphid_ssp
 $(TOP)/1_synth.v: export SYNTH_RTL = $(TOP_RTL)

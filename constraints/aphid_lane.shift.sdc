@@ -6,9 +6,8 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Shift holds scan enable and scan mode high for the whole mode, so every
-# flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en_in]
+# Scan mode stays high for the whole test. Scan enable is timed as data at
+# the test clock, to every SE and TE pin and through to scan_en_out.
 set_case_analysis 1 [get_ports scan_mode_in]
 
 # on-chip variation

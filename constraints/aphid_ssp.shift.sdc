@@ -20,15 +20,15 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# Shift holds scan enable and scan mode high for the whole mode, so every
-# flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode stays high for the whole test. Scan enable is timed as data at
+# the test clock, from the pad through the lanes to every SE and TE pin: it
+# changes only between test clock edges, and the test has no capture at
+# the functional clock.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The lanes pass scan enable and mode through buffers that their timing
-# views give as arcs without a function, so the constants stop at each lane.
-# They are set again where the lanes hand them on.
-set_case_analysis 1 [get_pins u_lane*/scan_en_out]
+# The lanes pass scan mode through buffers that their timing views give as
+# arcs without a function, so the constant stops at each lane. It is set
+# again where the lanes hand it on.
 set_case_analysis 1 [get_pins u_lane*/scan_mode_out]
 
 # on-chip variation
@@ -42,6 +42,10 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
+
+# scan enable, from the tester on the test clock
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # scan chains, four on clk and one on ring_clk
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in\[*\]]

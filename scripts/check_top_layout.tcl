@@ -31,7 +31,10 @@ set utilization_target 0.54
 set utilization_tolerance 0.02
 set channel_limit 40.0
 set keepout_limit 30.0
-set analog_current 0.008
+# The converter's AVDD current is 8 mA at 7.19 MS/s. At 8.125 MS/s it is
+# not known, and 8 mA scaled by the conversion rate (9.04 mA) stands as an
+# estimate.
+set analog_currents {0.008 {} 0.00904 {estimate, 8 mA scaled to 8.125 MS/s}}
 set analog_supply 1.2
 set analog_drop_limit 0.02
 set converter_supplies {AVDD AVSS VDD VSS}
@@ -439,12 +442,15 @@ foreach name {AVDD AVSS} {
         result 0 "$name drop" "no path from a feed point on the west edge ([llength $feeds]) to [$converter getName]/$name"
         continue
     }
-    set drop [expr {$analog_current * $resistance}]
-    result [expr {$drop <= $analog_drop_limit * $analog_supply}] "$name drop" [format \
-        "%.3f mV (%.3f%% of %.1f V) at %.0f mA over %.4f ohm from %d feed, layers %s, at most %.0f%%" \
-        [expr {1000 * $drop}] [expr {100 * $drop / $analog_supply}] $analog_supply [expr {1000 * $analog_current}] \
-        $resistance [llength $feeds] [lsort -unique [concat {*}[lmap element $elements { lindex $element 1 }]]] \
-        [expr {100 * $analog_drop_limit}]]
+    foreach {analog_current note} $analog_currents {
+        set drop [expr {$analog_current * $resistance}]
+        set label [format "%s drop at %.2f mA" $name [expr {1000 * $analog_current}]]
+        result [expr {$drop <= $analog_drop_limit * $analog_supply}] $label [format \
+            "%.3f mV (%.3f%% of %.1f V) over %.4f ohm from %d feed, layers %s, at most %.0f%%%s" \
+            [expr {1000 * $drop}] [expr {100 * $drop / $analog_supply}] $analog_supply \
+            $resistance [llength $feeds] [lsort -unique [concat {*}[lmap element $elements { lindex $element 1 }]]] \
+            [expr {100 * $analog_drop_limit}] [expr {$note eq "" ? "" : " ($note)"}]]
+    }
 }
 
 puts [expr {$failures ? "check_top_layout: $failures failed" : "check_top_layout: all passed"}]

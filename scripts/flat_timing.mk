@@ -61,7 +61,7 @@ FLAT_BUDGET_FAULT_OUT := $(FLAT_OUT)/budget_fault
 flat-timing-budget-fault:
 	$(flat_inputs_present)
 	@mkdir -p $(FLAT_BUDGET_FAULT_OUT)
-	sed 's/^input_ns = \[0.0, 5.652\]$$/input_ns = [0.0, 4.0]/' $(FLAT_BUDGETS) > $(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml
+	sed 's/^input_ns = \[0.0, 5.0\]$$/input_ns = [0.0, 4.0]/' $(FLAT_BUDGETS) > $(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml
 	@grep -q '^input_ns = \[0.0, 4.0\]$$' $(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml || { echo "flat-timing-budget-fault: the budget was not tightened"; exit 1; }
 	@rm -f $(FLAT_BUDGET_FAULT_OUT)/slow.rpt
 	@if $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_OUT=$(FLAT_BUDGET_FAULT_OUT) \

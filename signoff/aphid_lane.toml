@@ -27,14 +27,14 @@ sdc = ["constraints/aphid_lane.shift.sdc"]
 [[timing.port]]
 name = "smp_out_*"
 modes = ["func"]
-output_ns = [0.0, 1.983]
+output_ns = [0.0, 1.632]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_*_out"
 modes = ["func"]
-output_ns = [0.0, 1.983]
+output_ns = [0.0, 1.632]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -69,8 +69,8 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.652]
-output_ns = [0.0, 5.652]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

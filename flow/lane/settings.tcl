@@ -55,7 +55,7 @@ set sram_clock_pad sg13g2_buf_2
 # repair after the tree and on the global routes; the hold margin is for
 # the SRAM inputs
 set setup_margin 0.1
-set hold_margin 0.1
+set hold_margin 0.2
 
 # routing resources that global routing leaves to the router's later passes
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -154,10 +154,26 @@ if {$reached != $enable_pins || $inverted || !$passed_on || $widest > 8} {
     error "stitch: scan enable tree is wrong: $reached of $enable_pins pins, $inverted inverted, feedthrough [expr {$passed_on ? "kept" : "lost"}], $widest loads on one net"
 }
 
-# scan mode only passes through
-set mode_driver [driver_of [port_net scan_mode_out]]
-if {[[[$mode_driver getInst] findITerm A] getNet] ne [port_net scan_mode_in]} {
-    error "stitch: scan_mode_out no longer follows scan_mode_in through one buffer"
+# scan mode only passes through, by buffers or pairs of inverters that
+# timing repair may have put in
+set net [port_net scan_mode_out]
+set inversions 0
+set stages 0
+while {$net ne [port_net scan_mode_in]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [incr stages] > 8} {
+        error "stitch: scan_mode_out no longer follows scan_mode_in"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+        incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+        error "stitch: scan_mode_out is driven through [[$driver getInst] getName] ($master)"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$inversions % 2} {
+    error "stitch: scan_mode_out is scan_mode_in inverted"
 }
 
 # chains: every scan flop once, lengths within one, no chain ending on a

@@ -187,11 +187,58 @@ route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $elect
 # The rebalance above reads the global routes, which overstate the spine's
 # long segments: on the routed wires the lanes behind the centre's spine
 # came out up to 0.085 ns earlier than those ahead of it, and the lanes'
-# register means lay 0.112 ns apart at the slow corner. So the lanes are
-# measured again on the parasitics extracted from the detailed routes, at
-# both corners, and each lane takes the count of further pads ahead of its
-# feed that brings it nearest the latest lane; the new pads are placed and
-# routed incrementally.
+# register means lay 0.112 ns apart at the slow corner. So the lanes and the
+# top's own regions are measured again on the parasitics extracted from the
+# detailed routes, at both corners. Each lane takes the count of further
+# pads ahead of its feed, and each region the count of pads behind its
+# root, that brings it nearest the latest of them all; the new pads are
+# placed and routed incrementally.
+proc region_roots {} {
+    set roots {}
+    foreach region $::tap_regions {
+        set root [get_cells -quiet clk_${region}_root*]
+        if {[llength $root] == 1} {
+            dict set roots $region [$::block findInst [get_full_name $root]]
+        }
+    }
+    return $roots
+}
+
+proc region_arrivals {} {
+    set arrivals {}
+    dict for {region root} [region_roots] {
+        set sinks [lindex [tree_below [output_of $root]] 0]
+        foreach corner {slow fast} {
+            dict set arrivals $region $corner [mean_arrival $sinks $corner]
+        }
+    }
+    return $arrivals
+}
+
+# the count of pads of the given delays that brings each entry nearest the
+# reference at both corners
+proc plan_pads {arrivals reference pad_delay} {
+    set plan {}
+    dict for {name figures} $arrivals {
+        set best 0
+        set best_error inf
+        for {set count 0} {$count <= 3} {incr count} {
+            set error 0.0
+            foreach corner {slow fast} {
+                set offset [expr {[dict get $figures $corner] + $count * [dict get $pad_delay $corner]
+                    - [dict get $reference $corner]}]
+                set error [expr {max($error, abs($offset))}]
+            }
+            if {$error < $best_error} {
+                set best $count
+                set best_error $error
+            }
+        }
+        dict set plan $name $best
+    }
+    return $plan
+}
+
 proc trim_lanes_on_routes {build} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
@@ -201,12 +248,26 @@ proc trim_lanes_on_routes {build} {
     }
     set summary [open $build/8_route.rpt a]
     lassign [plan_lane_pads 0] plan pad_delay arrivals
+    set regions [region_arrivals]
+    set reference {}
+    foreach corner {slow fast} {
+        dict set reference $corner [tcl::mathfunc::max {*}[lmap {name figures} [concat $arrivals $regions] {
+            dict get $figures $corner
+        }]]
+    }
+    set plan [plan_pads $arrivals $reference $pad_delay]
+    set region_plan [plan_pads $regions $reference $pad_delay]
     dict for {name count} $plan {
-        puts $summary [format "trim %-8s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
+        puts $summary [format "trim %-12s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
             $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] $count \
             [dict get $pad_delay slow] [dict get $pad_delay fast]]
     }
-    if {[tcl::mathop::+ {*}[dict values $plan]] == 0} {
+    dict for {name count} $region_plan {
+        puts $summary [format "trim %-12s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
+            $name [dict get $regions $name slow] [dict get $regions $name fast] $count \
+            [dict get $pad_delay slow] [dict get $pad_delay fast]]
+    }
+    if {[tcl::mathop::+ {*}[dict values $plan] {*}[dict values $region_plan]] == 0} {
         close $summary
         return 0
     }
@@ -217,6 +278,17 @@ proc trim_lanes_on_routes {build} {
         if {$count} {
             lappend added {*}[add_lane_pads $name $count]
         }
+    }
+    set roots [region_roots]
+    dict for {name count} $region_plan {
+        set root [dict get $roots $name]
+        lassign [microns [center [$root getBBox]]] x y
+        unset_dont_touch [get_cells [$root getName]]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            lappend added [add_buffer -buffer_cell $::clock_pad_buffer -net [[output_of $root] getName] \
+                -location [list $x $y] -buffer_name clk_pad -net_name clk_pad]
+        }
+        set_dont_touch [get_cells [$root getName]]
     }
     set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
     # only the new pads move: every other cell keeps its place
