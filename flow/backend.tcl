@@ -144,7 +144,7 @@ proc route_and_repair {build repair_options {on_global_routes {}}} {
     }
     repair_design {*}$repair_options
     repair_timing -setup -setup_margin $::setup_margin
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Drop-in check of the top's abstract against release 1.1's."""
+"""Drop-in check of the top's abstract against release 2.1's, which the hand-off set of
+release 2.1 holds (views/release_2.1, written by the flow at 9862629)."""
 import argparse
 import hashlib
 import re
 import sys
 
-RELEASE_SHA256 = "9375b9a87413a2a0a513c82300e51422f74a00690f7bb212c05a1d61d553cda9"
+RELEASE_SHA256 = "2fab8ead1db2c346d451c290bbc862dc3bfa7347cdfbc76ecbc28e0625c0051f"
 ANTENNA = re.compile(r"^\s*ANTENNA")
 
 
@@ -35,7 +36,7 @@ def main():
     with open(args.release, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
     if digest != RELEASE_SHA256:
-        print(f"check_abstract: {args.release} is not release 1.1's abstract (SHA-256 {digest})")
+        print(f"check_abstract: {args.release} is not release 2.1's abstract (SHA-256 {digest})")
         return 1
 
     design = read(args.abstract)
@@ -45,7 +46,7 @@ def main():
     if outline(design) is None or outline(release) is None:
         failures.append("an abstract has no SIZE line")
     elif outline(design) != outline(release):
-        failures.append(f"outline {' x '.join(outline(design))} um, release 1.1 {' x '.join(outline(release))} um")
+        failures.append(f"outline {' x '.join(outline(design))} um, release 2.1 {' x '.join(outline(release))} um")
 
     design_pins = pins(design)
     release_pins = pins(release)
@@ -67,7 +68,7 @@ def main():
                         f"lengths {len(design_rest)} and {len(release_rest)}, first at line {first + 1} of the stripped text")
 
     antenna = sum(1 for a, b in zip(design, release) if a != b and ANTENNA.match(a))
-    print(f"check_abstract: {len(design_pins)} pins in release 1.1's order, outline {' x '.join(outline(design) or ('?', '?'))} um")
+    print(f"check_abstract: {len(design_pins)} pins in release 2.1's order, outline {' x '.join(outline(design) or ('?', '?'))} um")
     print(f"check_abstract: {antenna} antenna figure lines differ, as the listed reason allows")
     for failure in failures:
         print(f"check_abstract: FAIL {failure}")

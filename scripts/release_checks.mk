@@ -1,10 +1,10 @@
-# drop-in and power checks of release 2.0 against release 1.1
+# drop-in and power checks of release 3.0 against release 2.1
 
 .PHONY: check-abstract check-abstract-fault check-flat-power check-flat-power-fault
 
-# The abstract of release 1.1 is kept in views/release_1.1, and the check
+# The abstract of release 2.1 is kept in views/release_2.1, and the check
 # refuses it unless it carries that release's SHA-256.
-RELEASE_ABSTRACT := views/release_1.1/aphid_ssp.lef
+RELEASE_ABSTRACT := views/release_2.1/aphid_ssp.lef
 
 # The abstract's rule comes with the hand-off views, which are included
 # later, so the prerequisite names the file itself.
@@ -26,13 +26,14 @@ check-abstract-fault: $(TOP)/aphid_ssp.lef
 	    echo "check-abstract-fault: two swapped pins passed"; exit 1; fi
 	@echo "check-abstract-fault: the moved and the swapped pin were both refused"
 
-# Release 2.0 must take at most 90% of release 1.1's flat power at the
-# workload. Release 1.1 measured 150.334 mW (flat power record, at 52a75dc).
-FLAT_POWER_BASELINE_MW ?= 150.334
-FLAT_POWER_SHARE ?= 0.90
+# The block's flat power at the workload may be release 2.1's figure scaled
+# from 115 to 130 MHz, plus 5%: 134.100 x 130 / 115 x 1.05 = 159.2 mW.
+# Release 2.1 measured 134.100 mW (release 2.1 change record, run 44).
+FLAT_POWER_BASELINE_MW ?= 134.100
+FLAT_POWER_SHARE ?= 1.186957
 
 # an earlier release's figure that the result is set beside, as NAME:MW
-FLAT_POWER_BESIDE ?=
+FLAT_POWER_BESIDE ?= release 2.1:134.100
 
 flat_power_verdict = awk -v base=$(2) -v share=$(FLAT_POWER_SHARE) -v beside="$(FLAT_POWER_BESIDE)" \
     '$$1 == "block" && $$2 ~ /^[0-9.]+$$/ { found = 1; measured = $$2 } \
@@ -47,11 +48,11 @@ flat_power_verdict = awk -v base=$(2) -v share=$(FLAT_POWER_SHARE) -v beside="$(
 check-flat-power: flat-power
 	$(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power.rpt,$(FLAT_POWER_BASELINE_MW))
 
-# the same report against a baseline equal to itself must fail, and so must a report without its figure
+# the same report against a limit 5% below its own figure must fail, and so must a report without its figure
 check-flat-power-fault: flat-power
-	@measured=$$(awk '$$1 == "block" { print $$2 }' $(FLAT_POWER_OUT)/flat_power.rpt); \
-	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power.rpt,$$measured); then \
-	    echo "check-flat-power-fault: a figure at 100% of its baseline passed"; exit 1; fi
+	@baseline=$$(awk '$$1 == "block" { printf "%.6f", 0.95 * $$2 / $(FLAT_POWER_SHARE) }' $(FLAT_POWER_OUT)/flat_power.rpt); \
+	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power.rpt,$$baseline); then \
+	    echo "check-flat-power-fault: a figure 5% over its limit passed"; exit 1; fi
 	@grep -v '^block' $(FLAT_POWER_OUT)/flat_power.rpt > $(FLAT_POWER_OUT)/flat_power_cut.rpt; \
 	if $(call flat_power_verdict,$(FLAT_POWER_OUT)/flat_power_cut.rpt,$(FLAT_POWER_BASELINE_MW)); then \
 	    echo "check-flat-power-fault: a report without its figure passed"; exit 1; fi

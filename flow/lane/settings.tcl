@@ -57,6 +57,11 @@ set sram_clock_pad sg13g2_buf_2
 set setup_margin 0.1
 set hold_margin 0.2
 
+# On the global routes, hold repair may take a path's setup down to this
+# margin: at 0.1 it left the sample feedthroughs at 0.092 ns of hold at the
+# fast corner in sign-off, with 0.17 ns of setup to spare.
+set hold_setup_margin 0.03
+
 # routing resources that global routing leaves to the router's later passes
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

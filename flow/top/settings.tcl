@@ -142,6 +142,7 @@ set converter_clock_pin u_conv/clk
 # estimates by, so repair keeps 15% of the slew and capacitance limits.
 set setup_margin 0.1
 set hold_margin 0.2
+set hold_setup_margin 0.03
 set electrical_margin 15
 
 # routing: antenna diodes and fill

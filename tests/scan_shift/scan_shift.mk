@@ -52,6 +52,41 @@ scan-shift-top:
 	    --lane $(SCAN_SHIFT_LANE_CHAINS)
 	$(call scan_shift_simulate,top,scan_shift_top_tb,$(SCAN_SHIFT_TOP_FILES),$(SCAN_SHIFT_OUT)/top.plusargs)
 	$(call scan_shift_verdict,top)
+	@$(call scan_shift_en_low,top) || { echo "$@: en was not low in every shift cycle"; exit 1; }
+
+# The converter's en must stay low in every clk cycle of the run, all of
+# which have scan_mode high: $(call scan_shift_en_low,NAME)
+scan_shift_en_low = awk '/^scan-shift aphid_ssp en: low in [0-9]+ of [0-9]+ clk cycles/ { seen = 1; low = $$6; all = $$8 } \
+    END { exit !(seen && all > 0 && low == all) }' $(SCAN_SHIFT_OUT)/$(1).log
+
+# A copy of the netlist whose converter takes scan_mode as en must fail on
+# en alone, in every shift cycle, with every chain passing.
+SCAN_SHIFT_EN_FAULT_NETLIST = $(SCAN_SHIFT_OUT)/en_on_scan_mode.v
+
+.PHONY: scan-shift-top-fault
+
+scan-shift-top-fault:
+	@mkdir -p $(SCAN_SHIFT_OUT)
+	awk '/^ *rx_converter u_conv / { macro = 1 } \
+	    macro && /\.en\(/ { sub(/\.en\([^)]*\)/, ".en(scan_mode)"); changed = 1 } \
+	    macro && /;$$/ { macro = 0 } 1; END { exit !changed }' $(SCAN_SHIFT_TOP_NETLIST) > $(SCAN_SHIFT_EN_FAULT_NETLIST)
+	tclsh tests/scan_shift/chain_lengths.tcl $(SCAN_SHIFT_TOP_CHAINS) $(SCAN_SHIFT_OUT)/top.plusargs \
+	    --lane $(SCAN_SHIFT_LANE_CHAINS)
+	$(call scan_shift_simulate,en_on_scan_mode,scan_shift_top_tb,$(HARNESS_MODELS) $(HARNESS_CONVERTER) $(SCAN_SHIFT_LANE_NETLIST) \
+	    $(SCAN_SHIFT_EN_FAULT_NETLIST) tests/scan_shift/scan_shift_driver.sv tests/scan_shift/scan_shift_top_tb.sv,$(SCAN_SHIFT_OUT)/top.plusargs)
+	@log=$(SCAN_SHIFT_OUT)/en_on_scan_mode.log; \
+	grep -h '^scan-shift aphid_ssp en:' $$log; \
+	grep -h '^scan-shift aphid_ssp chain' $$log; \
+	status=$$(cat $(SCAN_SHIFT_OUT)/en_on_scan_mode.status); \
+	if [ $$status -eq 0 ] || grep -q '^scan-shift [a-z_]*: PASS$$' $$log; then \
+	    echo "$@: en on scan_mode passed"; exit 1; \
+	fi; \
+	if ! awk '/^scan-shift aphid_ssp chain [0-9]+:/ { chains++; if ($$8 + $$11 > 0) others++ } \
+	        /^scan-shift aphid_ssp en: low in 0 of [1-9][0-9]* clk cycles/ { high = 1 } \
+	        END { exit !(chains == 5 && !others && high) }' $$log; then \
+	    tail -n 30 $$log; echo "$@: the run did not fail on en alone (exit $$status)"; exit 1; \
+	fi; \
+	echo "$@: en high with scan_mode was found in every shift cycle"
 
 # The lane's netlist with one flop shifting from the scan input of the flop
 # before it, which makes that chain one shorter than its file says. The
