@@ -229,10 +229,11 @@ $(BENCH_CASES)/copied: $(BUILD)/bench_cases.md5
 	touch $@
 
 # The test command of CI: model self-tests, the four-state reset check of
-# the RTL, lock, design, bench, mutants and coverage of both levels, the
-# lane's flow through global placement with its equivalence and floorplan
-# checks, the top placed on the lane's views, and the early sign-off of both
-# placed levels.
+# the RTL, lock, design, bench, mutants and coverage of both levels (the
+# top's bench-based checks are open, and every case of its bench runs in
+# the project's simulator instead), the lane's flow through global
+# placement with its equivalence and floorplan checks, the top placed on
+# the lane's views, and the early sign-off of both placed levels.
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-lane ci-top
@@ -244,6 +245,7 @@ ci-function: bench-cases
 	$(MAKE) reset-x-rtl
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
 	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
+	$(MAKE) bench-top-rtl
 
 ci-lane: $(LANE)/5_place.def
 	$(MAKE) lane-views equiv-lane check-floorplan check-floorplan-fault
@@ -291,9 +293,10 @@ signoff-top: signoff-lane $(TOP)/final.gds
 
 # own checks; those of the second list read the sign-off runs' parasitics
 OWN_CHECKS_LAYOUT := check-floorplan equiv-lane reset-x-rtl reset-x-netlist count-sample-registers \
-    scan-shift-lane scan-shift-top check-top-layout flat-timing measure-clocks check-lane-antenna \
+    scan-shift-lane scan-shift-top check-top-layout flat-timing flat-timing-115 measure-clocks check-lane-antenna \
     check-handoff-views check-spares check-abstract check-spares-fault check-abstract-fault \
-    check-lane-views-power check-lane-views-power-fault check-sram-gate check-sram-gate-mutants
+    check-lane-views-power check-lane-views-power-fault check-sram-gate check-sram-gate-mutants \
+    bench-top-rtl bench-top-netlist bench-115 bench-fault scan-shift-top-fault reset-x-fault
 OWN_CHECKS_AFTER_SIGNOFF := check-handoff-sdc check-flat-power check-flat-power-fault flat-power-fault
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds

@@ -43,9 +43,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# scan enable, from the tester on the test clock
+# scan enable, from the tester on the test clock, which also clocks the
+# ring chain: each flop's enable is timed against its own clock, not across
+# the crossing between them
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # scan chains, four on clk and one on ring_clk
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in\[*\]]

@@ -7,14 +7,21 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_L
 FLAT_BUDGETS ?= signoff/aphid_lane.toml
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := slow typ fast
+# empty: the period of the constraints
+FLAT_PERIOD_NS ?=
 FLAT_TIMEOUT_S ?= 600
 
-.PHONY: flat-timing flat-timing-fault flat-timing-budget-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-budget-fault flat-timing-115
+
+# The 115 MHz operation: both levels flat at 8.695 ns, slow and fast, with
+# the same budget set.
+flat-timing-115:
+	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_NS=8.695 FLAT_CORNERS="slow fast" FLAT_OUT=$(BUILD)/flat_timing_115
 
 # one session a corner: $(call flat_timing_run,CORNER,OUT,LANE_SPEFS)
 flat_timing_run = (mkdir -p $(2) && export FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEFS="$(3)" FLAT_BUDGETS=$(FLAT_BUDGETS) \
-    BUILD_DIR=build/aphid_ssp && $(call time_flat,scripts/flat_timing.tcl,$(2)/$(1).log,$(FLAT_TIMEOUT_S)))
+    FLAT_PERIOD_NS=$(FLAT_PERIOD_NS) BUILD_DIR=build/aphid_ssp && $(call time_flat,scripts/flat_timing.tcl,$(2)/$(1).log,$(FLAT_TIMEOUT_S)))
 
 define flat_inputs_present
 	@for file in $(FLAT_INPUTS); do \

@@ -112,7 +112,23 @@ proc read_parasitics {} {
 # registers as well as the top's.
 read_parasitics
 set ::clock_tree_built 1
+
+# A run at another period takes a copy of the constraints with that period,
+# for the 115 MHz operation of the specification.
+if {[info exists ::env(FLAT_PERIOD_NS)] && $::env(FLAT_PERIOD_NS) ne ""} {
+    set channel [open $sdc_func]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^set period [0-9.]+$} $text "set period $::env(FLAT_PERIOD_NS)" text]} {
+        error "flat timing: $sdc_func sets no period"
+    }
+    set sdc_func $out/func_[string map {. _} $::env(FLAT_PERIOD_NS)].sdc
+    set channel [open $sdc_func w]
+    puts -nonewline $channel $text
+    close $channel
+}
 source $sdc_func
+puts "flat timing: clk period [get_property [get_clocks clk] period] ns"
 set_propagated_clock [all_clocks]
 
 # Loads set by the constraints reach the timer only once the parasitics are

@@ -86,6 +86,9 @@ set scan_ring_in scan_in_ring
 set scan_ring_out scan_out_ring
 set scan_port_buffer sg13g2_buf_1
 set scan_head_delay sg13g2_dlygate4sd3_1
+# one delay cell ahead of a chain's first top flop left 0.028 ns of hold at
+# the fast corner in shift (scan_in[1] into the converter interface)
+set scan_head_delays 2
 
 # clock tree: the spine's taps west to east, and the region that each feeds
 set tap_regions {west west_channel centre east_channel east}

@@ -273,14 +273,19 @@ foreach lane $lane_names {
 
 # Only the shift mode times a scan input port into the first flop of its
 # chain, and the repairs see the functional mode alone, so each of these
-# flops takes its scan input through a delay cell for hold.
+# flops takes its scan input through delay cells for hold.
 foreach segments $chains {
     lassign [lindex $segments 0] from to order
     if {[lindex $from 0] ne "port" || ![llength $order]} continue
     set head [lindex $order 0]
     lassign [center [[$block findInst $head] getBBox]] x y
-    insert_buffer -buffer_cell $scan_head_delay -load_pins [get_pins $head/SCD] -buffer_name scan_head_delay \
-        -net_name scan_head_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set cell 0} {$cell < $scan_head_delays} {incr cell} {
+        set delay [insert_buffer -buffer_cell $scan_head_delay -load_pins [get_pins $head/SCD] -buffer_name scan_head_delay \
+            -net_name scan_head_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        # the repairs after the tree took these out, as buffers that the
+        # functional mode does not need
+        set_dont_touch $delay
+    }
 }
 
 # The scan enable and mode nets are constant under case analysis in both
