@@ -157,3 +157,8 @@ compare-fault: $(COMPARE_FAULT_STATUS) $(COMPARE_PLAIN_STATUS)
 	    echo "compare-fault: the runs on the mutant passed as a comparison"; exit 1; \
 	fi
 	@echo "compare-fault: $$(tail -n 1 $(COMPARE_MUTANT)/verdict.txt)"
+
+# release 1.1 and the copy of rtl/ with the late enable, under the names by
+# which the equivalence with release 1.1 takes them
+RELEASE_11 := $(COMPARE_REFERENCE)
+LATE_ENABLE := $(COMPARE_MUTANT)
