@@ -1,5 +1,5 @@
-ifeq ($(COMPARE_REFERENCE),)
-$(error tools/equiv_release.mk needs the comparison's variables: include it after tests/compare/compare.mk)
+ifeq ($(RELEASE_11),)
+$(error tools/equiv_release.mk needs release 1.1's copies: include it after tests/compare/compare.mk)
 endif
 
 # Equivalence of the RTL with release 1.1, unit by unit. A unit is a level,
@@ -103,10 +103,10 @@ endef
 # $(call release_unit,UNIT)
 define release_unit
 
-$(EQUIV_RELEASE)/units/$(1)/release/$(equiv_$(1)_top).v: $(COMPARE_REFERENCE)/src/applied tools/equiv_release.mk
-	$$(call release_reference,$(COMPARE_REFERENCE)/src,$(equiv_$(1)_level),$(equiv_$(1)_top),$(equiv_$(1)_boxes),$(equiv_$(1)_removed),$$@)
+$(EQUIV_RELEASE)/units/$(1)/release/$(equiv_$(1)_top).v: $(RELEASE_11)/src/applied tools/equiv_release.mk
+	$$(call release_reference,$(RELEASE_11)/src,$(equiv_$(1)_level),$(equiv_$(1)_top),$(equiv_$(1)_boxes),$(equiv_$(1)_removed),$$@)
 
-$(call release_netlist_rules,$(EQUIV_RELEASE)/units/$(1)/release_netlist/1_synth.v,$(COMPARE_REFERENCE)/src,$(COMPARE_REFERENCE)/src/applied,$(1))
+$(call release_netlist_rules,$(EQUIV_RELEASE)/units/$(1)/release_netlist/1_synth.v,$(RELEASE_11)/src,$(RELEASE_11)/src/applied,$(1))
 
 endef
 
@@ -187,7 +187,7 @@ endef
 
 $(foreach level,aphid_lane aphid_ssp, \
     $(eval $(call level_reference,$(EQUIV_RELEASE)/$(level)/design/$(level).v,$(COMPARE_DESIGN_ROOT),$(COMPARE_DESIGN_SOURCES),$(level))) \
-    $(eval $(call level_reference,$(EQUIV_RELEASE)/$(level)/release_rtl/$(level).v,$(COMPARE_REFERENCE)/src,$(COMPARE_REFERENCE)/src/applied,$(level))))
+    $(eval $(call level_reference,$(EQUIV_RELEASE)/$(level)/release_rtl/$(level).v,$(RELEASE_11)/src,$(RELEASE_11)/src/applied,$(level))))
 
 # the register check of a level: $(call release_registers,FOLDER,LEVEL,UNITS_FOLDER,LIST,OUT)
 release_registers = python3 tools/equiv/registers.py check --design $(1)/design/$(2).v \
@@ -234,9 +234,9 @@ equiv-1.1-top: $(call level_inputs,aphid_ssp)
 EQUIV_RELEASE_FAULT := $(EQUIV_RELEASE)/fault
 EQUIV_RELEASE_FAULT_LIST := $(EQUIV_RELEASE_FAULT)/registers_without_rese_out_data.txt
 
-$(eval $(call level_reference,$(EQUIV_RELEASE_FAULT)/aphid_lane/design/aphid_lane.v,$(COMPARE_MUTANT)/src,$(COMPARE_MUTANT)/src/applied,aphid_lane))
+$(eval $(call level_reference,$(EQUIV_RELEASE_FAULT)/aphid_lane/design/aphid_lane.v,$(LATE_ENABLE)/src,$(LATE_ENABLE)/src/applied,aphid_lane))
 $(foreach unit,$(EQUIV_RELEASE_UNITS_aphid_lane), \
-    $(eval $(call design_unit,$(EQUIV_RELEASE_FAULT)/units/$(unit),$(COMPARE_MUTANT)/src,$(COMPARE_MUTANT)/src/applied,$(unit))))
+    $(eval $(call design_unit,$(EQUIV_RELEASE_FAULT)/units/$(unit),$(LATE_ENABLE)/src,$(LATE_ENABLE)/src/applied,$(unit))))
 
 equiv-1.1-fault: $(EQUIV_RELEASE_FAULT)/aphid_lane/design/aphid_lane.v $(EQUIV_RELEASE)/aphid_lane/release_rtl/aphid_lane.v \
                  $(call unit_inputs,$(EQUIV_RELEASE_FAULT)/units/lane_ddc,lane_ddc) \
