@@ -32,6 +32,7 @@ module compare_sweep_lane_tb;
 
   initial begin
     real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(period_ns - high_ns);
@@ -201,6 +202,7 @@ module compare_sweep_lane_tb;
                    id));
 
     repeat (RESET_CYCLES) @(posedge clk);
+    note($sformatf("clk period %0.3f ns", period_ns));
     rst_in_n <= #(INPUT_DELAY_NS) 1'b1;
     repeat (CLEAR_CYCLES) @(posedge clk);
 

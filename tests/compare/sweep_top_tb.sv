@@ -15,11 +15,12 @@ module compare_sweep_top_tb;
   localparam int FILL_FRAMES = 40;
   localparam int WRITE_LIMIT = 2000;
 
-  // A write takes ten ring cycles, eight bytes and two idle. Ten ring
-  // periods are 46.0035 clk periods, so successive writes to one register
-  // put byte 7 in every cycle of the frame within 601 writes, whatever the
-  // phase at which they start.
-  localparam int IDLE_RING_CYCLES = 2;
+  // A write takes eleven ring cycles, eight bytes and three idle. Eleven
+  // ring periods are 57.2023 clk periods at 7.692 ns, so successive writes
+  // to one register put byte 7 in every cycle of the frame within about 730
+  // writes, whatever the phase at which they start. With two idle cycles
+  // the step is 52.0021 periods and takes over 1,500 writes.
+  localparam int IDLE_RING_CYCLES = 3;
 
   // inputs change this long after their clock edge, as the port budgets allow
   localparam real PING_DELAY_NS = 3.9;
@@ -49,6 +50,7 @@ module compare_sweep_top_tb;
 
   initial begin
     real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(period_ns - high_ns);
@@ -279,6 +281,7 @@ module compare_sweep_top_tb;
     join
     rx_converter_feed_pkg::checking = 1'b1;
     @(posedge clk);
+    note($sformatf("clk period %0.3f ns", period_ns));
     range_ready <= #(PING_DELAY_NS) 1'b1;
     repeat (CLEAR_CYCLES) @(posedge clk);
     @(posedge ring_clk);
