@@ -43,7 +43,7 @@ module aphid_lane #(
   output logic        scan_mode_out
 );
 
-  // outputs of release 1.1
+  // outputs of release 2.1
   logic        reference_clk_thru_out;
   logic        reference_rst_out_n;
   logic [31:0] reference_smp_out_data;
@@ -63,7 +63,7 @@ module aphid_lane #(
   logic        reference_scan_en_out;
   logic        reference_scan_mode_out;
 
-  r20_aphid_lane #(
+  r30_aphid_lane #(
     .MACS_PER_SIDE (MACS_PER_SIDE)
   ) u_design (
     .clk            (clk),
@@ -106,7 +106,7 @@ module aphid_lane #(
     .scan_mode_out  (scan_mode_out)
   );
 
-  r11_aphid_lane #(
+  r21_aphid_lane #(
     .MACS_PER_SIDE (MACS_PER_SIDE)
   ) u_reference (
     .clk            (clk),
@@ -152,9 +152,15 @@ module aphid_lane #(
   // Every output at both edges of clk, as it stood before the edge, so that
   // an output that changes with the edge itself compares without a race.
   int unsigned clk_cycles = 0;
+  realtime     clk_rise = 0.0;
+  realtime     clk_period = 0.0;
 
   always @(posedge clk or negedge clk) begin
     if (clk === 1'b1) begin
+      if (clk_cycles > 0) begin
+        clk_period = $realtime - clk_rise;
+      end
+      clk_rise = $realtime;
       clk_cycles++;
     end
     compare_pkg::compare("clk_thru_out", $sampled(clk_thru_out), $sampled(reference_clk_thru_out));
@@ -179,7 +185,12 @@ module aphid_lane #(
     compare_pkg::compare("scan_mode_out", $sampled(scan_mode_out), $sampled(reference_scan_mode_out));
   end
 
+  initial begin
+    $display("COMPARE latency: lane_result %0d cycles", compare_pkg::latency("lane_result"));
+  end
+
   final begin
+    $display("COMPARE clk period %0.3f ns", clk_period);
     $display("COMPARE aphid_lane: %0d clk cycles, 0 ring_clk cycles, %0d mismatches", clk_cycles,
              compare_pkg::mismatches);
   end

@@ -27,7 +27,8 @@ module aphid_ssp (
   output logic        scan_out_ring
 );
 
-  // outputs of release 1.1
+  // outputs of release 2.1
+  logic        reference_ping_valid;
   logic        reference_ping_ready;
   logic [63:0] reference_range_data;
   logic        reference_range_valid;
@@ -36,7 +37,7 @@ module aphid_ssp (
   logic [3:0]  reference_scan_out;
   logic        reference_scan_out_ring;
 
-  r20_aphid_ssp u_design (
+  r30_aphid_ssp u_design (
     .clk            (clk),
     .rst_n          (rst_n),
     .ain_port_p     (ain_port_p),
@@ -63,7 +64,7 @@ module aphid_ssp (
     .scan_out_ring  (scan_out_ring)
   );
 
-  r11_aphid_ssp u_reference (
+  r21_aphid_ssp u_reference (
     .clk            (clk),
     .rst_n          (rst_n),
     .ain_port_p     (ain_port_p),
@@ -71,7 +72,7 @@ module aphid_ssp (
     .ain_stbd_p     (ain_stbd_p),
     .ain_stbd_n     (ain_stbd_n),
     .ping_data      (ping_data),
-    .ping_valid     (ping_valid),
+    .ping_valid     (reference_ping_valid),
     .ping_ready     (reference_ping_ready),
     .range_data     (reference_range_data),
     .range_valid    (reference_range_valid),
@@ -90,18 +91,49 @@ module aphid_ssp (
     .scan_out_ring  (reference_scan_out_ring)
   );
 
-  // Outputs and the converter's pins at both edges of their clock, as they
-  // stood before the edge, so that a value that changes with the edge itself
-  // compares without a race.
+  // The bench holds a ping offer until the design takes it. Release 2.1
+  // sees the same offer until it has taken it once, so that a ready that
+  // rises in another cycle neither repeats nor loses a ping.
+  logic reference_ping_taken = 1'b0;
+
+  assign reference_ping_valid = ping_valid & !reference_ping_taken;
+
+  always @(posedge clk) begin
+    if ($sampled(ping_valid) !== 1'b1 || $sampled(ping_valid & ping_ready) === 1'b1) begin
+      reference_ping_taken <= 1'b0;
+    end else if ($sampled(reference_ping_valid & reference_ping_ready) === 1'b1) begin
+      reference_ping_taken <= 1'b1;
+    end
+  end
+
+  // Pings and range words are compared by transfer, with the range timed up
+  // to its first stall.
+  compare_pkg::transfers ping_transfers = new("ping", 1'b0);
+  compare_pkg::transfers range_transfers = new("range", 1'b1);
+
+  // Other outputs and the converter's pins at both edges of their clock, as
+  // they stood before the edge, so that a value that changes with the edge
+  // itself compares without a race.
   int unsigned clk_cycles = 0;
+  realtime     clk_rise = 0.0;
+  realtime     clk_period = 0.0;
 
   always @(posedge clk or negedge clk) begin
     if (clk === 1'b1) begin
+      if (clk_cycles > 0) begin
+        clk_period = $realtime - clk_rise;
+      end
+      clk_rise = $realtime;
       clk_cycles++;
+      ping_transfers.step(clk_cycles, $sampled(ping_valid & ping_ready) === 1'b1, 64'($sampled(ping_data)),
+                          $sampled(reference_ping_valid & reference_ping_ready) === 1'b1,
+                          64'($sampled(ping_data)), 1'b0);
+      range_transfers.step(clk_cycles, $sampled(range_valid & range_ready) === 1'b1, $sampled(range_data),
+                           $sampled(reference_range_valid & range_ready) === 1'b1,
+                           $sampled(reference_range_data),
+                           $sampled(range_ready) !== 1'b1
+                           && ($sampled(range_valid) === 1'b1 || $sampled(reference_range_valid) === 1'b1));
     end
-    compare_pkg::compare("ping_ready", $sampled(ping_ready), $sampled(reference_ping_ready));
-    compare_pkg::compare("range_data", $sampled(range_data), $sampled(reference_range_data));
-    compare_pkg::compare("range_valid", $sampled(range_valid), $sampled(reference_range_valid));
     compare_pkg::compare("scan_out", $sampled(scan_out), $sampled(reference_scan_out));
     compare_pkg::compare("u_conv.clk", $sampled(compare_pkg::design_conv_clk),
                          $sampled(compare_pkg::reference_conv_clk));
@@ -124,7 +156,15 @@ module aphid_ssp (
     compare_pkg::compare("scan_out_ring", $sampled(scan_out_ring), $sampled(reference_scan_out_ring));
   end
 
+  initial begin
+    $display("COMPARE latency: lane_result %0d, range %0d cycles", compare_pkg::latency("lane_result"),
+             compare_pkg::latency("range"));
+  end
+
   final begin
+    $display("COMPARE clk period %0.3f ns", clk_period);
+    ping_transfers.finish();
+    range_transfers.finish();
     $display("COMPARE aphid_ssp: %0d clk cycles, %0d ring_clk cycles, %0d mismatches", clk_cycles,
              ring_cycles, compare_pkg::mismatches);
   end

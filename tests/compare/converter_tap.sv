@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module r20_rx_converter (
+module r30_rx_converter (
   input  logic        ain_port_p,
   input  logic        ain_port_n,
   input  logic        ain_stbd_p,

@@ -37,6 +37,9 @@ def parse_arguments():
                         help="writes OUT/LIST.f with the renamed files that the design file lists")
     parser.add_argument("--drop", action="append", default=[],
                         help="a file whose modules are renamed where instantiated, but which no list holds")
+    parser.add_argument("--wrap", action="append", default=[], metavar="MODULE",
+                        help="a module declared as PREFIX+MODULE+_inner, so that a wrapper of the comparison "
+                             "can take its place where it is instantiated")
     return parser.parse_args()
 
 
@@ -68,8 +71,15 @@ def main():
     if clashes:
         sys.exit("rename_modules: modules already carry the prefix %s: %s" % (prefix, " ".join(clashes)))
 
+    missing = sorted(set(arguments.wrap) - names)
+    if missing:
+        sys.exit("rename_modules: no listed file declares %s" % " ".join(missing))
+
+    def declared_name(name):
+        return prefix + name + ("_inner" if name in arguments.wrap else "")
+
     def rename_declaration(match):
-        return match.group(1) + prefix + match.group(2)
+        return match.group(1) + declared_name(match.group(2))
 
     def rename_instance(match):
         if match.group(2) in names:
@@ -84,7 +94,7 @@ def main():
     unknown = []
     for path in files:
         text = DECLARATION.sub(rename_declaration, texts[path])
-        text = END_LABEL.sub(lambda match: match.group(1) + prefix + match.group(2)
+        text = END_LABEL.sub(lambda match: match.group(1) + declared_name(match.group(2))
                              if match.group(2) in names else match.group(0), text)
         text = INSTANCE.sub(rename_instance, text)
         text = PACKAGE_REFERENCE.sub(rename_package, text)

@@ -12,6 +12,8 @@ module compare_sweep_top_tb;
   localparam int FRAME_CYCLES = PAIR_CYCLES * FRAME_PAIRS;
   localparam int REPLICA_WORDS = 16;
   localparam int LINE_FRAMES = 32;
+  localparam int EDGE_LINE_FRAMES = 16;
+  localparam int LINE_GAP_FRAMES = 4;
   localparam int FILL_FRAMES = 40;
   localparam int WRITE_LIMIT = 2000;
 
@@ -260,13 +262,133 @@ module compare_sweep_top_tb;
                    FRAME_CYCLES, target.writes));
   endtask
 
-  initial begin
-    int unsigned words_before;
-    test_name = "sweep";
-    note({"test sweep: ring writes to every lane register that loads at a frame mark, the centre's ",
-          "registers and the converter's gain, in every cycle of the frame"});
+  // Canceller frames as release 2.1's copy counts them. A ping taken at the
+  // edge that samples env_valid high belongs to the new frame, and one taken
+  // at the edge before it to the old one. The design is seen only at its
+  // ports.
+  int unsigned frame_starts [$];
+  bit          frame_start_at [int unsigned];
 
-    // resets at their minimum lengths
+  always @(posedge clk) begin
+    if ($sampled(dut.u_reference.u_motion.env_valid) === 1'b1) begin
+      frame_starts.push_back(cycle);
+      frame_start_at[cycle] = 1'b1;
+    end
+  end
+
+  function automatic logic [31:0] ping_word(int lane, int offset);
+    return {19'd0, 11'(offset), 2'(lane)};
+  endfunction
+
+  // pings of the edges test, with the edge that took each
+  int unsigned edge_taken [$];
+  logic [31:0] edge_word [$];
+
+  // Offers a ping from just after the edge before cycle at, so that it can
+  // be taken at that edge, and holds it until it is taken. Called at a
+  // rising edge.
+  task automatic offer_at(int unsigned at, logic [31:0] data, output int unsigned waited);
+    while (cycle + 1 < at) @(posedge clk);
+    ping_valid <= #(PING_DELAY_NS) 1'b1;
+    ping_data  <= #(PING_DELAY_NS) data;
+    waited = 0;
+    @(posedge clk);
+    while (ping_ready !== 1'b1) begin
+      waited++;
+      @(posedge clk);
+    end
+    edge_taken.push_back(cycle);
+    edge_word.push_back(data);
+    pings_taken++;
+    ping_valid <= #(PING_DELAY_NS) 1'b0;
+    ping_data  <= #(PING_DELAY_NS) $urandom;
+  endtask
+
+  task automatic test_edges();
+    localparam int LINE_STEP = EDGE_LINE_FRAMES + LINE_GAP_FRAMES;
+    int unsigned start;
+    int unsigned waited;
+    int unsigned longest_wait;
+    int unsigned words_before;
+    int unsigned first_cycle [4];
+    int unsigned last_cycle [4];
+    note({"test edges: pings taken in the last and in the first cycle of canceller frames, ",
+          "and pings offered to a full queue"});
+    start_up(EDGE_LINE_FRAMES);
+    repeat (FILL_FRAMES * FRAME_CYCLES) @(posedge clk);
+    check(frame_starts.size() >= 3, $sformatf("%0d canceller frames before the pings", frame_starts.size()));
+    check(frame_starts[$] - frame_starts[$ - 1] == FRAME_CYCLES,
+          $sformatf("canceller frames %0d cycles apart", frame_starts[$] - frame_starts[$ - 1]));
+    words_before = range_words;
+
+    // Each round offers four pings, one a lane, at two frame starts two
+    // frames ahead: one taken in the last cycle before each start, one in
+    // the cycle of the start. The lanes take turns over four rounds, and a
+    // round waits until its lines have been sent.
+    for (int round = 0; round < 4; round++) begin
+      start = frame_starts[$] + 2 * FRAME_CYCLES;
+      for (int boundary = 0; boundary < 2; boundary++) begin
+        offer_at(start + boundary * FRAME_CYCLES - 1, ping_word((round + 2 * boundary) % 4, 0), waited);
+        offer_at(start + boundary * FRAME_CYCLES, ping_word((round + 2 * boundary + 1) % 4, 0), waited);
+      end
+      repeat (LINE_STEP * FRAME_CYCLES) @(posedge clk);
+    end
+
+    // Three events in every queue and a fourth in lane 0's fill it, so
+    // ping_ready falls. The fourth events of lanes 1 to 3 are offered at
+    // once and wait for a free entry, which comes with a head event that
+    // passes its last bin. Motion offsets start each line once the one
+    // before has ended.
+    for (int depth = 0; depth < 3; depth++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offer_at(cycle + 1, ping_word(lane, -depth * LINE_STEP), waited);
+      end
+    end
+    offer_at(cycle + 1, ping_word(0, -3 * LINE_STEP), waited);
+    longest_wait = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      offer_at(cycle + 1, ping_word(lane, -2 * LINE_STEP), waited);
+      if (waited > longest_wait) begin
+        longest_wait = waited;
+      end
+    end
+    check(longest_wait > 0, "no ping waited for a full queue");
+    note($sformatf("edges: the longest wait for a full queue was %0d cycles", longest_wait));
+    repeat (5 * LINE_STEP * FRAME_CYCLES) @(posedge clk);
+
+    // where each ping was taken in its frame
+    first_cycle = '{default: 0};
+    last_cycle = '{default: 0};
+    foreach (edge_taken[index]) begin
+      int unsigned taken;
+      int unsigned frame_start;
+      int          lane;
+      taken = edge_taken[index];
+      lane = edge_word[index][1:0];
+      frame_start = 0;
+      foreach (frame_starts[number]) begin
+        if (frame_starts[number] <= taken) begin
+          frame_start = frame_starts[number];
+        end
+      end
+      first_cycle[lane] += frame_start_at.exists(taken);
+      last_cycle[lane] += frame_start_at.exists(taken + 1);
+      note($sformatf("edges ping %0d, lane %0d, offset %0d: taken at cycle %0d, cycle %0d of the frame from %0d",
+                     index, lane, $signed(edge_word[index][12:2]), taken, taken - frame_start, frame_start));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      check(first_cycle[lane] >= 2 && last_cycle[lane] >= 2,
+            $sformatf("lane %0d: %0d pings taken in the first cycle of a frame and %0d in the last",
+                      lane, first_cycle[lane], last_cycle[lane]));
+      note($sformatf("edges lane %0d: %0d pings taken in the first cycle of a frame, %0d in the last", lane,
+                     first_cycle[lane], last_cycle[lane]));
+    end
+    check(range_words > words_before, "no range word after the pings");
+    close_down();
+  endtask
+
+  // resets, replicas, kernels and registers, then the converter
+  task automatic start_up(int line_frames);
     fork
       begin
         repeat (RESET_CYCLES) @(posedge clk);
@@ -309,7 +431,7 @@ module compare_sweep_top_tb;
       write_register(NODE_CENTRE, CENTRE_DELAY + 16'(lane), 32'h0);
     end
     write_register(NODE_CENTRE, CENTRE_ENV_SHIFT, 32'd9);
-    write_register(NODE_CENTRE, CENTRE_LINE_LEN, 32'(LINE_FRAMES));
+    write_register(NODE_CENTRE, CENTRE_LINE_LEN, 32'(line_frames));
     write_register(NODE_CENTRE, CENTRE_CTRL, 32'h1);
     for (int lane = 0; lane < 4; lane++) begin
       write_register(lane_node(lane), LANE_CTRL, 32'h1);
@@ -326,6 +448,24 @@ module compare_sweep_top_tb;
     wait (rx_converter_feed_pkg::pointer == 1);
     mark_time = rx_converter_feed_pkg::pair_time;
     note($sformatf("pair 0 at the converter pins at %0.3f ns", mark_time));
+  endtask
+
+  task automatic close_down();
+    check(expected_q.size() == 0, $sformatf("%0d ring responses missing", expected_q.size()));
+    check(rx_converter_feed_pkg::pointer < rx_converter_feed_pkg::fill, "the converter ran out of pairs");
+    check(rx_converter_feed_pkg::control_faults == 0,
+          $sformatf("%0d changes of the converter's en or gain next to a rising clock edge",
+                    rx_converter_feed_pkg::control_faults));
+    note($sformatf("%0d ring responses, %0d range words (%0d nonzero), %0d pings taken, %0d refused",
+                   responses, range_words, range_nonzero, pings_taken, pings_refused));
+    finish_bench();
+  endtask
+
+  task automatic test_sweep();
+    int unsigned words_before;
+    note({"test sweep: ring writes to every lane register that loads at a frame mark, the centre's ",
+          "registers and the converter's gain, in every cycle of the frame"});
+    start_up(LINE_FRAMES);
     pinging = 1'b1;
     repeat (FILL_FRAMES * FRAME_CYCLES) @(posedge clk);
     check(range_words > 0, "no range word before the sweep");
@@ -347,15 +487,20 @@ module compare_sweep_top_tb;
     sweep(CENTRE_RUN, 0);
 
     repeat (4 * FRAME_CYCLES) @(posedge clk);
-    check(expected_q.size() == 0, $sformatf("%0d ring responses missing", expected_q.size()));
     check(range_words > words_before, "no range word during the sweep");
-    check(rx_converter_feed_pkg::pointer < rx_converter_feed_pkg::fill, "the converter ran out of pairs");
-    check(rx_converter_feed_pkg::control_faults == 0,
-          $sformatf("%0d changes of the converter's en or gain next to a rising clock edge",
-                    rx_converter_feed_pkg::control_faults));
-    note($sformatf("%0d ring responses, %0d range words (%0d nonzero), %0d pings taken, %0d refused",
-                   responses, range_words, range_nonzero, pings_taken, pings_refused));
-    finish_bench();
+    close_down();
+  endtask
+
+  initial begin
+    string test;
+    test = "sweep";
+    void'($value$plusargs("test=%s", test));
+    test_name = test;
+    case (test)
+      "sweep": test_sweep();
+      "edges": test_edges();
+      default: abort_bench($sformatf("no test %s", test));
+    endcase
   end
 
   // watchdog
