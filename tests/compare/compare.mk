@@ -128,6 +128,113 @@ compare-2.1: compare-2.1-reference $(COMPARE_STATUS)
 	python3 tests/compare/summary.py --folder $(COMPARE_OUT)/runs --out $(COMPARE_OUT)/summary.txt $(COMPARE_PERIODS) \
 	    $(COMPARE_RUNS)
 
+# Copies of this checkout's rtl/ with a patch of tests/compare applied:
+# $(call compare_copy,NAME), into $(COMPARE_OUT)/NAME
+define compare_copy
+
+$(COMPARE_OUT)/$(1)/src/applied: $(COMPARE_DESIGN_SOURCES) tests/compare/$(1).patch
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	tar cf - -C $(COMPARE_DESIGN_ROOT) rtl designs | tar xf - -C $$(@D)
+	patch -p1 --no-backup-if-mismatch -d $$(@D) < tests/compare/$(1).patch
+	touch $$@
+
+$(COMPARE_OUT)/$(1)/renamed/top.f: $(COMPARE_OUT)/$(1)/src/applied tests/compare/rename_modules.py
+	rm -rf $$(@D)
+	$$(call compare_rename,$(COMPARE_OUT)/$(1)/src,$(COMPARE_DESIGN_PREFIX),$$(@D))
+
+endef
+
+$(eval $(call compare_copy,moved_streams))
+$(eval $(call compare_copy,late_stamp))
+
+# Runs of a copy with a latency table into a folder of their own:
+# $(call compare_copy_runs,NAME,FOLDER,LATENCY_TABLE)
+define compare_copy_runs
+
+$(COMPARE_OUT)/$(1)/$(2)/%.status: $(COMPARE_OUT)/$(1)/renamed/top.f $(COMPARE_REFERENCE)/renamed/top.f $(3) bench-cases FORCE
+	$$(call compare_run,$$*,$(COMPARE_OUT)/$(1),$$(@D),$(3))
+
+endef
+
+compare_copy_status = $(addprefix $(COMPARE_OUT)/$(1)/$(2)/,$(addsuffix .status,$(3)))
+
+# A copy that moves both streams on purpose: moved_streams.patch sets the
+# lane's own result one cycle later and adds a range output stage with a
+# spare entry. With moved_streams.latency.txt every comparison must pass.
+# The locked lane bench checks the result's latency itself, so the benches'
+# own verdicts are only recorded.
+$(eval $(call compare_copy_runs,moved_streams,runs,tests/compare/moved_streams.latency.txt))
+
+.PHONY: compare-2.1-latency
+
+compare-2.1-latency: $(call compare_copy_status,moved_streams,runs,$(COMPARE_RUNS))
+	$(compare_check_runs)
+	python3 tests/compare/summary.py --folder $(COMPARE_OUT)/moved_streams/runs \
+	    --out $(COMPARE_OUT)/moved_streams/summary.txt --comparison-only $(COMPARE_PERIODS) $(COMPARE_RUNS)
+
+# Planted one-cycle errors in the aligned streams: the same copy against
+# tables that move one stream a cycle too far. In the lane's sweeps the first
+# mismatch must be on a result chain, and in the top's own cases a range word
+# that the design sends before release 2.1 while the range is timed.
+COMPARE_RESULT_OFF_RUNS := lane-sweep-0 lane-sweep-3 top-sweep top-edges
+COMPARE_EARLY := range transfer [0-9]+ at cycle [0-9]+ in rtl only
+COMPARE_RESULT_OFF_REQUIRED := --require 'lane-sweep-0=res[ew]_out_' --require 'lane-sweep-3=res[ew]_out_' \
+    --require 'top-sweep=$(COMPARE_EARLY)' --require 'top-edges=$(COMPARE_EARLY)'
+COMPARE_RANGE_OFF_RUNS := top-sweep top-edges
+COMPARE_RANGE_OFF_REQUIRED := --require 'top-sweep=$(COMPARE_EARLY)' --require 'top-edges=$(COMPARE_EARLY)'
+
+$(eval $(call compare_copy_runs,moved_streams,result_off,tests/compare/moved_streams.result_off.txt))
+$(eval $(call compare_copy_runs,moved_streams,range_off,tests/compare/moved_streams.range_off.txt))
+
+# A ping stamped one frame late: late_stamp.patch gives a ping taken in the
+# last cycle of a canceller frame the next frame, as a register after the
+# ping port would without its correction. The frame-edge case must catch it
+# at a range word; the other runs and the locked benches alone on the copy
+# are recorded beside.
+$(eval $(call compare_copy_runs,late_stamp,runs,$(COMPARE_LATENCY)))
+
+COMPARE_PLAIN_RUNS := $(filter-out top-sweep top-edges,$(COMPARE_TOP_RUNS))
+
+compare_plain_files = $(HARNESS_MODELS) $(HARNESS_CONVERTER) \
+    $(addprefix $(COMPARE_OUT)/late_stamp/src/,$(filter-out rtl/rx_converter.sv,$(call compare_design_files,aphid_ssp))) \
+    tb/aphid_bench_pkg.sv tb/aphid_ssp_tb.sv
+
+$(COMPARE_OUT)/late_stamp/plain/%.status: $(COMPARE_OUT)/late_stamp/src/applied bench-cases FORCE
+	@mkdir -p $(@D)
+	@echo "locked bench on the late stamp: $*"
+	@timeout $(COMPARE_TIMEOUT_S) $(call simulate_compare,aphid_ssp_tb,$(compare_plain_files),$(call compare_plusargs,$*)) \
+	    > $(@D)/$*.log 2>&1; \
+	echo $$? > $@
+
+# Each fault target passes only when the required runs fail the comparison
+# with the expected first mismatch, and the same runs fail as a comparison.
+# $(call compare_fault_verdict,FOLDER,RUNS,REQUIRED,NAME,OPTIONS)
+define compare_fault_verdict
+	python3 tests/compare/summary.py --folder $(1) --out $(1)/fault.txt --fault $(3) $(5) $(2)
+	@if python3 tests/compare/summary.py --folder $(1) --out $(1)/verdict.txt --comparison-only $(2) > /dev/null; then \
+	    echo "$(4): the runs passed as a comparison"; exit 1; \
+	fi
+	@echo "$(4): $$(tail -n 1 $(1)/fault.txt)"
+endef
+
+.PHONY: compare-2.1-fault compare-2.1-fault-latency compare-2.1-fault-stamp
+
+compare-2.1-fault: compare-2.1-fault-latency compare-2.1-fault-stamp
+
+compare-2.1-fault-latency: $(call compare_copy_status,moved_streams,result_off,$(COMPARE_RESULT_OFF_RUNS)) \
+                           $(call compare_copy_status,moved_streams,range_off,$(COMPARE_RANGE_OFF_RUNS))
+	$(call compare_fault_verdict,$(COMPARE_OUT)/moved_streams/result_off,$(COMPARE_RESULT_OFF_RUNS),\
+	    $(COMPARE_RESULT_OFF_REQUIRED),$@ lane_result)
+	$(call compare_fault_verdict,$(COMPARE_OUT)/moved_streams/range_off,$(COMPARE_RANGE_OFF_RUNS),\
+	    $(COMPARE_RANGE_OFF_REQUIRED),$@ range)
+
+compare-2.1-fault-stamp: $(call compare_copy_status,late_stamp,runs,$(COMPARE_TOP_RUNS)) \
+                         $(addprefix $(COMPARE_OUT)/late_stamp/plain/,$(addsuffix .status,$(COMPARE_PLAIN_RUNS)))
+	$(compare_check_runs)
+	$(call compare_fault_verdict,$(COMPARE_OUT)/late_stamp/runs,$(COMPARE_TOP_RUNS),\
+	    --require 'top-edges=range transfer [0-9]+: rtl',$@,--plain $(COMPARE_OUT)/late_stamp/plain)
+
 # Release 1.1 and the copy of rtl/ with its late enable, for the
 # equivalence with release 1.1 (tools/equiv_release.mk).
 RELEASE_11 := $(COMPARE_OUT)/release_1.1
