@@ -17,12 +17,12 @@ module compare_sweep_top_tb;
   localparam int FILL_FRAMES = 40;
   localparam int WRITE_LIMIT = 2000;
 
-  // A write takes eleven ring cycles, eight bytes and three idle. Eleven
-  // ring periods are 57.2023 clk periods at 7.692 ns, so successive writes
-  // to one register put byte 7 in every cycle of the frame within about 730
-  // writes, whatever the phase at which they start. With two idle cycles
-  // the step is 52.0021 periods and takes over 1,500 writes.
-  localparam int IDLE_RING_CYCLES = 3;
+  // A write takes eight ring cycles and at least two idle. At a fixed ten
+  // the step is 52.0021 clk periods at 7.692 ns and takes over 1,500 writes
+  // to put byte 7 in every cycle of the frame, so a sweep waits as many idle
+  // cycles as put the next byte 7 in a cycle not yet covered.
+  localparam int IDLE_RING_CYCLES = 2;
+  localparam int IDLE_CHOICES = 8;
 
   // inputs change this long after their clock edge, as the port budgets allow
   localparam real PING_DELAY_NS = 3.9;
@@ -78,7 +78,7 @@ module compare_sweep_top_tb;
   logic [63:0] expected_q [$];
   int unsigned responses = 0;
 
-  task automatic send_frame(logic [63:0] frame, output realtime arrival);
+  task automatic send_frame(logic [63:0] frame, output realtime arrival, input int idle = IDLE_RING_CYCLES);
     expected_q.push_back(acted(frame, 0, 1'b0));
     for (int index = 0; index < 8; index++) begin
       ring_in_valid <= #(RING_DELAY_NS) 1'b1;
@@ -88,7 +88,7 @@ module compare_sweep_top_tb;
     arrival = $realtime;
     ring_in_valid <= #(RING_DELAY_NS) 1'b0;
     ring_in_data  <= #(RING_DELAY_NS) 8'($urandom);
-    repeat (IDLE_RING_CYCLES) @(posedge ring_clk);
+    repeat (idle) @(posedge ring_clk);
   endtask
 
   task automatic write_register(logic [2:0] node, logic [15:0] address, logic [31:0] value);
@@ -240,6 +240,7 @@ module compare_sweep_top_tb;
     int unsigned hits;
     logic [31:0] value;
     realtime     arrival;
+    int          idle;
     target = '{kind, lane, '1, 0};
     hits = 0;
     @(posedge ring_clk);
@@ -248,12 +249,19 @@ module compare_sweep_top_tb;
         value = draw(target);
       end while (value == target.value && kind != LANE_RUN && kind != CENTRE_RUN);
       target.value = value;
-      send_frame(ring_frame(1'b1, node_of(target), address_of(target), value), arrival);
+      send_frame(ring_frame(1'b1, node_of(target), address_of(target), value), arrival, 0);
       target.writes++;
       if (!covered[offset_of(arrival)]) begin
         covered[offset_of(arrival)] = 1'b1;
         hits++;
       end
+      idle = IDLE_RING_CYCLES;
+      for (int choice = IDLE_RING_CYCLES + IDLE_CHOICES - 1; choice >= IDLE_RING_CYCLES; choice--) begin
+        if (!covered[offset_of(arrival + (choice + 8) * RING_PERIOD_NS)]) begin
+          idle = choice;
+        end
+      end
+      repeat (idle) @(posedge ring_clk);
     end
     check(hits == FRAME_CYCLES, $sformatf("%s of lane %0d: byte 7 in %0d of %0d cycles of the frame",
                                           kind.name(), lane, hits, FRAME_CYCLES));
