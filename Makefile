@@ -296,7 +296,7 @@ OWN_CHECKS_LAYOUT := check-floorplan equiv-lane reset-x-rtl reset-x-netlist coun
     scan-shift-lane scan-shift-top check-top-layout flat-timing flat-timing-115 measure-clocks check-lane-antenna \
     check-handoff-views check-spares check-abstract check-spares-fault check-abstract-fault \
     check-lane-views-power check-lane-views-power-fault check-sram-gate check-sram-gate-mutants \
-    bench-top-rtl bench-top-netlist bench-115 bench-fault scan-shift-top-fault reset-x-fault
+    bench-top-rtl bench-top-netlist bench-115 bench-fault scan-shift-top-fault reset-x-fault compare-2.1 compare-2.1-fault
 OWN_CHECKS_AFTER_SIGNOFF := check-handoff-sdc check-flat-power check-flat-power-fault flat-power-fault
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds

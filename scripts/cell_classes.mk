@@ -25,3 +25,9 @@ cell-classes-fault: $(LANE)/final.def
 	else \
 	    cat $(CELL_CLASS_FAULT_OUT)/classes.log; echo "cell-classes-fault: refused, but not for the spare"; exit 1; \
 	fi
+
+# logic cells above the smallest drive, at synthesis, placed and routed
+.PHONY: upsized-cells
+
+upsized-cells:
+	python3 scripts/upsized_cells.py $(foreach level,$(CELL_CLASS_LEVELS),$(level)/1_synth.v $(level)/5_place.def $(level)/final.def)
