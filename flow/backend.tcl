@@ -163,6 +163,72 @@ proc route_and_repair {build repair_options {on_global_routes {}}} {
     write_def $build/8_route.def
 }
 
+# Hold on the routed wires: the parasitics extracted from the detailed
+# routes at both corners, hold repair against them to the given margin, and
+# the new cells placed and routed incrementally while every other cell
+# keeps its place. The global routes' estimate missed the lane's input
+# ports by up to 0.06 ns, and a larger margin there buffered every short
+# path. Returns the count of cells added.
+proc repair_hold_on_routes {build margin} {
+    set block [ord::get_db_block]
+    if {[catch {define_process_corner -ext_model_index 0 nominal}]} {
+        puts "hold on routes: the extraction corner stands"
+    }
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    write_spef $build/8_route_hold.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner [corner_spef $build/8_route_hold.spef $corner $build/hold_parasitics]
+    }
+    set summary [open $build/8_route.rpt a]
+    timing_summary $summary routed
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    puts $summary "hold_on_routes_cells [llength $added]"
+    if {![llength $added]} {
+        global_route -end_incremental
+        close $summary
+        return 0
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $added {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build/8_route_hold_drc.rpt -verbose 1
+    puts $summary "hold_on_routes_violations [drt::detailed_route_num_drvs]"
+    close $summary
+    write_db $build/8_route.odb
+    write_def $build/8_route.def
+    return [llength $added]
+}
+
 # Fill, routing checks, the final database and netlist, then timing on the
 # extracted wires into final.rpt. report_extra, if given, is called with
 # the summary's channel after the slacks.

@@ -90,3 +90,92 @@ shift mode (converter interface) and 0.086 ns in its functional mode
 The deficits differ from the plan's figures: the correlator class loses
 about 0.54 ns in the lane and 0.67 ns flat (the design review's S7), and
 the ``scan_en_in`` class loses 0.02 ns, its share of the lane's input budget.
+
+Fixes by class
+--------------
+
+Each class was fixed at its cause, RTL first. The RTL changes went into one
+synthesis and placement, so their gains are given together, from the
+synthesis report at 7.692 ns (before: release 2.1's RTL) and from the
+first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change
+     - Gain
+   * - correlator operands into the products
+     - RTL: an operand register for each bank's tap and sample after the
+       tap select (``operand_tap``, ``operand_sample``), in place of the
+       product registers
+     - the select's fan-out and the SRAM read data leave the multiply stage
+   * - correlator products and first stage into the accumulators
+     - RTL: the multiply stage registers the two terms of each complex
+       product (``term_i``, ``term_q``), so the accumulate stage adds two
+       operands
+     - one operand less behind the accumulator's carry chain
+   * - correlator accumulators into the rounding
+     - RTL: the frame's rounding bias is the start value of one
+       accumulator of each component, so the finish stage adds only the
+       two accumulators
+     - one 31-bit adder less; the synthesis report's worst path went from
+       -0.963 ns to -0.199 ns
+   * - canceller step into the new-sample registers
+     - RTL: ``step <= 3`` decoded a cycle ahead (``step_early``)
+     - the top's worst class; the top placed at +0.338 ns
+   * - down-converter integrators, combs, mixer and phase
+     - synthesis told the constraints' 5% late derate, which its layout
+       estimate had left out, so it built faster adders where the derated
+       paths missed
+     - lane placed at +0.207 ns (first placement after the RTL changes)
+   * - ``scan_en_in`` into the clock gates' test pins
+     - constraints: ``scan_en`` timed as data in both levels' shift mode at
+       40 ns; the lane's functional mode keeps its port budget
+     - passes at +0.341 ns in the lane's functional mode and at 9 to 12 ns
+       in shift
+
+The frame schedule keeps its cycles: the correlator's accumulators are
+final one cycle later than in release 2.1 (edge of lane cycle 504 instead
+of 503), still two edges before the rounding at 506, and the result is in
+the result register at lane cycle 508. No port moved; the comparison with
+release 2.1 aligns no stream (``tests/compare/latency.txt``, every entry 0).
+
+Shift mode and hold
+-------------------
+
+Timing ``scan_en`` as data in ``shift`` brought two new misses at the top:
+its paths into the ring chain's flops took the 7.692 ns crossing bound
+between ``clk`` and ``ring_clk`` (-17.2 ns), and its short paths near the
+converter interface had 0.066 ns of hold at the fast corner. The first was
+a constraint that did not fit: ``scan_en`` now also has its budget on
+``ring_clk``, and the paths across the two test clocks are cut. For the
+second, the delay cell at the ``scan_en`` pad, which a later repair had
+sized down to a ``sg13g2_buf_1``, is kept as placed.
+
+Hold at the fast corner was at least 0.1 ns after three attempts at the
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Lane hold (sign-off)
+     - Top hold (sign-off)
+     - Cost
+   * - repair margin 0.1 ns after the tree and on the global routes, with
+       0.1 ns of setup kept (release 2.1's settings)
+     - +0.032 ns, correlator SRAM data input
+     - +0.028 ns in shift, a chain's first flop
+     - 205 hold buffers in the lane
+   * - margin 0.2 ns at both, setup kept down to 0.03 ns on the global
+       routes, two delay cells at each chain head kept from the later
+       repairs
+     - +0.141 ns
+     - +0.108 ns
+     - 1,895 hold buffers in the lane, 56.5% utilization (bar 56%)
+   * - margin 0.1 ns after the tree and on the global routes, then hold on
+       the routed wires' own extraction to 0.12 ns (``repair_hold_on_routes``)
+     - +0.103 ns
+     - +0.144 ns
+     - 55.7% utilization

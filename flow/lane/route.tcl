@@ -41,3 +41,4 @@ detailed_placement
 check_placement -verbose
 
 route_and_repair $build {}
+repair_hold_on_routes $build $routed_hold_margin

@@ -52,10 +52,14 @@ set sram_clock_lead 0.6
 set sram_clock_branch sg13g2_buf_16
 set sram_clock_pad sg13g2_buf_2
 
-# repair after the tree and on the global routes; the hold margin is for
-# the SRAM inputs
+# repair after the tree, on the global routes and on the routed wires. A
+# hold margin of 0.2 on the global routes took 1,600 hold buffers and 56.5%
+# utilization; 0.13 there left 0.074 ns at an input port in sign-off. The
+# routed wires' own extraction then takes hold to 0.12 ns.
 set setup_margin 0.1
-set hold_margin 0.2
+set cts_hold_margin 0.1
+set hold_margin 0.1
+set routed_hold_margin 0.12
 
 # On the global routes, hold repair may take a path's setup down to this
 # margin: at 0.1 it left the sample feedthroughs at 0.092 ns of hold at the

@@ -351,7 +351,7 @@ estimate_parasitics -placement
 # inputs take most of the hold buffers
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -189,10 +189,10 @@ route_and_repair $build [list -slew_margin $electrical_margin -cap_margin $elect
 # came out up to 0.085 ns earlier than those ahead of it, and the lanes'
 # register means lay 0.112 ns apart at the slow corner. So the lanes and the
 # top's own regions are measured again on the parasitics extracted from the
-# detailed routes, at both corners. Each lane takes the count of further
-# pads ahead of its feed, and each region the count of pads behind its
-# root, that brings it nearest the latest of them all; the new pads are
-# placed and routed incrementally.
+# detailed routes, at both corners. Each lane takes a count of further pads
+# ahead of its feed, and each region a count of pads behind its root, such
+# that lanes and regions together are least spread; the new pads are placed
+# and routed incrementally.
 proc region_roots {} {
     set roots {}
     foreach region $::tap_regions {
@@ -215,28 +215,51 @@ proc region_arrivals {} {
     return $arrivals
 }
 
-# the count of pads of the given delays that brings each entry nearest the
-# reference at both corners
-proc plan_pads {arrivals reference pad_delay} {
-    set plan {}
-    dict for {name figures} $arrivals {
-        set best 0
-        set best_error inf
-        for {set count 0} {$count <= 3} {incr count} {
-            set error 0.0
-            foreach corner {slow fast} {
-                set offset [expr {[dict get $figures $corner] + $count * [dict get $pad_delay $corner]
-                    - [dict get $reference $corner]}]
-                set error [expr {max($error, abs($offset))}]
-            }
-            if {$error < $best_error} {
-                set best $count
-                set best_error $error
-            }
-        }
-        dict set plan $name $best
+# The counts of pads of the given delays, 0 to 3 for each entry, that leave
+# the lanes least spread at the worse corner, then lanes and regions
+# together, then take the fewest pads. Pads only delay, so the search runs
+# over every count. Spreads within 5 ps count as equal.
+proc spread_of {arrivals names counts pad_delay} {
+    set spread 0.0
+    foreach corner {slow fast} {
+        set values [lmap name $names count $counts {
+            expr {[dict get $arrivals $name $corner] + $count * [dict get $pad_delay $corner]}
+        }]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
     }
-    return $plan
+    return $spread
+}
+
+proc plan_pads {lanes regions pad_delay} {
+    set arrivals [dict merge $lanes $regions]
+    set names [dict keys $arrivals]
+    set lane_names [dict keys $lanes]
+    set best {}
+    set total [expr {4 ** [llength $names]}]
+    for {set code 0} {$code < $total} {incr code} {
+        set counts {}
+        set rest $code
+        foreach name $names {
+            lappend counts [expr {$rest % 4}]
+            set rest [expr {$rest / 4}]
+        }
+        set lane_counts [lrange $counts 0 [llength $lane_names]-1]
+        set key [list [expr {round([spread_of $arrivals $lane_names $lane_counts $pad_delay] / 0.005)}] \
+            [expr {round([spread_of $arrivals $names $counts $pad_delay] / 0.005)}] [tcl::mathop::+ {*}$counts]]
+        if {![llength $best] || [key_less $key [lindex $best 0]]} {
+            set best [list $key [concat {*}[lmap name $names count $counts { list $name $count }]] \
+                [spread_of $arrivals $lane_names $lane_counts $pad_delay] [spread_of $arrivals $names $counts $pad_delay]]
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+proc key_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} { return 1 }
+        if {$x > $y} { return 0 }
+    }
+    return 0
 }
 
 proc trim_lanes_on_routes {build} {
@@ -249,14 +272,11 @@ proc trim_lanes_on_routes {build} {
     set summary [open $build/8_route.rpt a]
     lassign [plan_lane_pads 0] plan pad_delay arrivals
     set regions [region_arrivals]
-    set reference {}
-    foreach corner {slow fast} {
-        dict set reference $corner [tcl::mathfunc::max {*}[lmap {name figures} [concat $arrivals $regions] {
-            dict get $figures $corner
-        }]]
-    }
-    set plan [plan_pads $arrivals $reference $pad_delay]
-    set region_plan [plan_pads $regions $reference $pad_delay]
+    lassign [plan_pads $arrivals $regions $pad_delay] joint lane_spread spread
+    set plan [dict filter $joint script {name count} { dict exists $arrivals $name }]
+    set region_plan [dict filter $joint script {name count} { dict exists $regions $name }]
+    puts $summary [format "trim spread %.3f ns of the lanes, %.3f ns with the regions, at the worse corner after the pads" \
+        $lane_spread $spread]
     dict for {name count} $plan {
         puts $summary [format "trim %-12s %.3f / %.3f ns at slow / fast on the routed wires, %d pads of %.3f / %.3f ns added" \
             $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] $count \
@@ -325,3 +345,5 @@ if {[trim_lanes_on_routes $build]} {
     write_db $build/8_route.odb
     write_def $build/8_route.def
 }
+repair_hold_on_routes $build $routed_hold_margin
+

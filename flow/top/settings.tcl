@@ -144,7 +144,9 @@ set converter_clock_pin u_conv/clk
 # the slow corner with 12% more capacitance than the rules that the flow
 # estimates by, so repair keeps 15% of the slew and capacitance limits.
 set setup_margin 0.1
-set hold_margin 0.2
+set cts_hold_margin 0.1
+set hold_margin 0.1
+set routed_hold_margin 0.12
 set hold_setup_margin 0.03
 set electrical_margin 15
 

@@ -256,8 +256,11 @@ foreach pin [[port_net $scan_ring_in] getITerms] {
 foreach name {scan_en scan_mode} {
     lassign [center [[$block findBTerm $name] getBBox]] pin_x pin_y
     set x [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] + 6 * $dbu : [$core xMax] - 8 * $dbu}]
-    insert_buffer -buffer_cell $scan_head_delay -net $name -buffer_name scan_control_delay \
-        -net_name scan_control_delay -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    set delay [insert_buffer -buffer_cell $scan_head_delay -net $name -buffer_name scan_control_delay \
+        -net_name scan_control_delay -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+    # left free, the repairs sized it down to a buf_1, which left 0.066 ns
+    # of hold in shift, where scan_en is timed
+    set_dont_touch $delay
 }
 
 # The lanes' timing views set no fanout limit, so repair would leave the
