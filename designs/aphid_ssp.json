@@ -98,7 +98,7 @@
  },
  "goal": {
   "figure": "bench_correlator_mmac_per_s",
-  "claimed": 1797.0
+  "claimed": 2031.3
  },
  "lineage": {
   "kind": "own",

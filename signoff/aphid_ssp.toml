@@ -52,6 +52,11 @@ name = "range_ready"
 modes = ["func"]
 input_ns = [0.0, 3.9]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # In func the scan ports carry no data; the constraints keep the shift
 # budgets on them so that every port has a delay in every mode.
 [[timing.port]]
@@ -93,6 +98,23 @@ reason = "Bytes on the east leg reach ring_node outside a frame only when ring_r
 what = "unread_input"
 names = ["ping_data[13]", "ping_data[14]", "ping_data[15]", "ping_data[16]", "ping_data[17]", "ping_data[18]", "ping_data[19]", "ping_data[20]", "ping_data[21]", "ping_data[22]", "ping_data[23]", "ping_data[24]", "ping_data[25]", "ping_data[26]", "ping_data[27]", "ping_data[28]", "ping_data[29]", "ping_data[30]", "ping_data[31]"]
 reason = "a ping event carries its lane in bits 1:0 and its offset in bits 12:2; the interface specification leaves bits 31:13 ignored"
+
+# In shift, scan_en is timed as data, so the search, which follows case
+# analysis, sees both inputs of every scan flop: the capture inputs from the
+# functional ports, which shift leaves untimed, and each synchronizer's
+# second stage taking its chain neighbour. The tester holds the functional
+# ports during the test, and the chains move only on the test clocks.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["ping_data", "ping_valid", "range_ready"]
+reason = "functional inputs, held by the tester during the scan test and untimed in shift; their capture is timed in func"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["ring_rst_n", "u_ring_node.clk_fifo_rst_n", "u_ring_node.clk_rst_n", "u_ring_node.ring_fifo_rst_n", "u_ring_node.u_east_fifo.read_gray", "u_ring_node.u_east_fifo.write_gray", "u_ring_node.u_west_fifo.read_gray", "u_ring_node.u_west_fifo.write_gray"]
+reason = "in shift each synchronizer's second stage also takes its chain neighbour through its scan input; func times these crossings as synchronizers"
 
 [[crossing]]
 scheme = "reset"
