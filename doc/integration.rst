@@ -296,8 +296,11 @@ part of every lane port group in each of the four instances against these
 budgets. The tightest group is the sample bus into ``u_lane3``. In the flat
 timing of release 2.1's layout at 7.692 ns it arrived 4.535 ns after the
 top's mean register clock at slow, within its 5.000 ns (release 3.0 speed
-record). Release 3.0's flat timing of every group in each instance, at
-7.692 ns and at 8.695 ns: (run record: pending).
+record). In release 3.0 it arrives at 4.612 ns, and every group holds its
+budget in every instance at 7.692 ns and at 8.695 ns; the least setup margin
+is 0.040 ns (``u_lane2``'s sample bus feedthrough, 0.760 of 0.8 ns) and the
+least hold margin 0.057 ns (``u_lane2``'s registered inputs), both at
+7.692 ns (own checks of run 53).
 
 Clocks
 ------
@@ -311,25 +314,27 @@ delay.
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean at the port registers (ns)
+     - ``clk``, mean at the registers of both levels (ns)
      - ``clk``, registers of both levels (ns)
-     - ``ring_clk``, mean at the port registers (ns)
+     - ``ring_clk``, mean at its registers (ns)
    * - slow, 1.08 V, 125 C
-     - 3.262 (run 40)
-     - 3.222 to 3.526 (run 40, own checks)
-     - 0.526 (run 40)
+     - 3.244
+     - 3.136 to 3.411
+     - 0.529
    * - typical, 1.20 V, 25 C
-     - 2.086 (run 40)
+     - 2.048
      - not measured
-     - 0.323 (run 40)
+     - not measured
    * - fast, 1.32 V, -40 C
-     - 1.423 (run 40)
-     - 1.349 to 1.458 (run 40, own checks)
-     - 0.206 (run 40)
+     - 1.366
+     - 1.313 to 1.434
+     - 0.221
 
-The table gives release 2.0's layout, which release 2.1 keeps. Release
-3.0's clock trees are new, and its arrivals replace these:
-(run record: pending).
+The figures are release 3.0's routed layout, from the flat timing and the
+clock measurement of run 53 and the top's final report. The lanes'
+register means lie within 0.038 ns of each other at slow and 0.035 ns at
+fast, and the top's own regions, trimmed with the lanes on the routed wires,
+within 3.267 to 3.345 ns at slow (west, centre, east).
 
 Each lane's clock pin is driven by a feed buffer of its own. The lane's
 timing views were made at the slew of that feed (0.09, 0.06 and 0.04 ns at
@@ -605,11 +610,11 @@ be budgeted by the SoC.
    * - ``AVDD`` and ``AVSS`` at 8 mA
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
-     - run 40, own checks
+     - run 53, own checks
    * - ``AVDD`` and ``AVSS`` at 9.04 mA, an estimate
      - 2%
-     - checked from release 3.0 on
-     - (run record: pending)
+     - 0.013% (0.153 mV over 0.0169 ohm)
+     - run 53, own checks
 
 The rows give release 2.0's layout. Release 3.0 draws more current at its
 faster clock, and its runs replace every row.
@@ -803,9 +808,11 @@ chain lengths are the routed 2.0 top's, which 2.1 keeps, and releases 1.0
 and 1.1 had 4,017 and 4,021. The scan shift simulation passed on all five
 chains of the routed 2.0 top and of the 2.1 top with ``en`` low in every
 shift cycle (own checks after runs 40 and 44). Release 3.0 adds pipeline
-registers, so its chain lengths differ, and the scan shift check counts and
-shifts them on its routed top (``make scan-shift-top``, run record:
-pending). No test patterns or fault coverage figure are part of the block.
+registers, so its chain lengths differ: 4,019, 4,019, 4,018 and 4,018 flops
+on ``clk`` and 121 on ``ring_clk`` (672 in each chain of a lane), and the
+scan shift check shifted all five on its routed top with ``en`` low in
+every shift cycle (``make scan-shift-top``, own checks of run 53). A full
+load of the longest chain takes 4,019 cycles (160.8 us at 25 MHz). No test patterns or fault coverage figure are part of the block.
 
 The converter's ``en`` pin is held low while ``scan_mode`` is high, by a
 gate between the pin register and the macro, so the converter stays off in

@@ -131,7 +131,8 @@ Budgets at the top ports, from the outside clock edge, in ``func``:
 ``range_ready``. The assumed budgets are 4.35 ns of output delay for
 ``ping_ready`` and 3.9 ns of input delay for ``range_ready``, the same as the
 other ports of the same link partner, and the block's own constraints hold
-them. Scan ports have 10 ns each way in ``shift``. The budgets are the same
+them. Scan ports have 10 ns each way in ``shift``, and so does ``scan_en``,
+which release 3.0 times there as data. The budgets are the same
 at 130 MHz and at 115 MHz.
 
 The ``ping`` and ``range`` handshakes are registered at the pins: a transfer

@@ -610,8 +610,12 @@ it plain by name.
 
 ``scan_en`` is timed in ``shift`` as data on the 40 ns test clock, with no
 case analysis on it, at the slow and fast corners and at both levels. That
-covers its whole tree, from the pad through the lanes to every scan enable
-of a flop and test enable of a clock gate. The top's ``func`` holds it at
+covers its tree from the pad through the lanes to every scan enable of a
+``clk`` flop and every test enable of a clock gate, with a 10 ns budget at
+the pad. The ring chain's 121 flops on ``ring_clk`` take ``scan_en`` across
+from the ``clk`` side through about 15 ns of tree, which no bound of the
+crossing between the clocks fits, so their scan enables are held at 1 in
+``shift`` and stay untimed. The top's ``func`` holds it at
 0. The lane's ``func`` still times ``scan_en_in`` against the lane's port
 budget, as in release 2.1, which keeps the lane's view of the pin the same
 in both modes. No at-speed capture needs it, because the test is stuck-at only,

@@ -59,8 +59,10 @@ Chains
      - ``scan_out_ring``
 
 Release 3.0 adds pipeline registers, so its chain lengths differ from
-release 2.1's (4,023, 4,026, 4,022, 4,026 and 121 flops). The scan shift
-check counts them on the routed top (run record: pending). The spare flops of
+release 2.1's (4,023, 4,026, 4,022, 4,026 and 121 flops): 4,019, 4,019,
+4,018, 4,018 and 121, with 672 in each of a lane's four chains. The scan
+shift check counts and shifts them on the routed top (own checks of run
+53). The spare flops of
 both levels are on no chain, and their clock and data pins are tied low.
 
 Registers off the chains
