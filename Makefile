@@ -267,14 +267,20 @@ ci-top: ci-lane $(TOP)/5_place.def bench-cases
 # is written twice at once.
 SIGNOFF_BUILDS = $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds bench-cases
 
+# A failed run does not stop the rest, so that every check is seen; the
+# target fails at the end if anything failed.
 signoff:
 	$(MAKE) $(SIGNOFF_BUILDS)
-	$(MAKE) -j2 signoff-runs own-checks-layouts
-	$(MAKE) -j1 -k $(OWN_CHECKS_AFTER_SIGNOFF)
+	@status=0; \
+	$(MAKE) -j2 -k signoff-runs own-checks-layouts || status=1; \
+	$(MAKE) -j1 -k $(OWN_CHECKS_AFTER_SIGNOFF) || status=1; \
+	exit $$status
 
 signoff-runs:
-	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@status=0; \
+	signoff run signoff/aphid_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/aphid_ssp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # One job at a time inside: several of these checks start sub-makes of
 # their own, which would otherwise write the same stamps at once.

@@ -552,7 +552,7 @@ released specification, budgets and integration notes, the constraints of
 both levels, the release 2.0 sign-off and release 2.1 change records, and
 the flat timing of release 2.1's layout at 7.692 ns. Each row below is a
 fault of the plan that the review showed, with the check that covers it.
-The covers run with the runs of release 3.0 (run record: pending).
+The covers ran with the runs of release 3.0 (runs 50 to 53).
 
 .. list-table::
    :header-rows: 1

@@ -831,17 +831,24 @@ read over the ring while their units are stopped.
 Sign-off
 --------
 
-Release 3.0 has not been signed off yet. Its sign-off runs, its own checks
-and its timing run at 8.695 ns (flat across both levels, slow and fast)
-replace the figures of this section (run record: pending). The sign-off's
-bench, gatesim, coverage and mutant checks of the top stay open on the
+The lane of release 3.0 passed the whole sign-off with SIGNOFF PASS in run
+51: setup +0.065 ns (the sample feedthrough) and +0.421 ns between
+registers at the slow corner, hold +0.103 ns at the fast corner, 35.6 mW.
+The top ended SIGNOFF OPEN in run 52: setup +0.414 ns at the slow corner,
+hold +0.144 ns at the fast corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
+checks, its power and drop checks and its throughput goal stay open on the
 pending list, because the sign-off's bench simulator sets the locked top
 bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at
-7.692 ns (specification, section Verification at both clocks). Every case
-of the same bench runs in the project's simulator at 7.692 ns instead, on
-the RTL and on the final netlists (``make bench-top-rtl`` and ``make
+7.692 ns (specification, section Verification at both clocks), and the
+power, drop and goal checks read that bench's workload run. Every case of
+the same bench runs in the project's simulator at 7.692 ns instead, on the
+RTL and on the final netlists (``make bench-top-rtl`` and ``make
 bench-top-netlist``), and every case of both benches also runs at 8.695 ns
-(``make bench-115``).
+(``make bench-115``). The project's own checks passed (run 53): flat timing
+at every corner at 7.692 ns (setup +0.365 ns at slow, hold +0.145 ns at
+fast) and at 8.695 ns (+1.368 ns and +0.145 ns), every lane budget group in
+every instance, the converter interface, the clock balance, flat power
+137.481 mW at the workload, and the drop-in abstract against release 2.1.
 
 Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the

@@ -179,3 +179,118 @@ cause:
      - +0.103 ns
      - +0.144 ns
      - 55.7% utilization
+
+Final worst paths
+-----------------
+
+Sign-off of the lane (run 51) and the top (run 52), at each mode and corner
+the worst setup and hold; the top's at the top on the lanes' views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - lane, func
+     - +0.421 registers (correlator accumulator into the rounding);
+       +0.065 at the sample feedthrough (``smp_in_data[14]`` to
+       ``smp_out_data[14]``, 0.735 of 0.8 ns)
+     - +0.103 (``cfge_in_sof`` into ``u_link.cfge_sof``); feedthrough
+       +0.144
+   * - lane, shift
+     - +11.772 (``scan_en_in`` into a clock gate's test pin); feedthrough
+       +0.065
+     - +0.103, as in func
+   * - top, func
+     - +0.414 (``ping_valid`` into ``u_motion.ping_ready``, against its
+       3.9 ns input budget)
+     - +0.144 (the settling register's own loop)
+   * - top, shift
+     - +5.503 (the ring node's west FIFO into ``cfgw_data``)
+     - +0.145 (canceller correction registers)
+   * - flat, both levels
+     - +0.365 at 7.692 ns, +1.368 at 8.695 ns
+     - +0.145 at both periods
+
+The top's sign-off ended SIGNOFF OPEN: every check that did not pass is on
+the pending list with a reason that starts with ``tool:``, because the
+sign-off's bench simulator offers the locked top bench's pings with stale
+data at 7.692 ns (README, Release 3.0). The lane's ended SIGNOFF PASS.
+
+Margins against release 2.1
+---------------------------
+
+Sign-off's worst slack of each check, mode and corner, release 2.1 (run 49,
+at 8.695 ns) against release 3.0 (runs 51 and 52, at 7.692 ns), from
+``scripts/compare_signoff_slacks.py``:
+
+.. code-block:: text
+
+   lane
+   check          mode   corner             before    after   change
+   hold           func   fast_1p32V_m40C     0.062    0.103   +0.041
+   output_hold    func   fast_1p32V_m40C     0.120    0.144   +0.024
+   output_setup   func   fast_1p32V_m40C     0.548    0.520   -0.028
+   setup          func   fast_1p32V_m40C     1.768    1.603   -0.164
+   hold           func   slow_1p08V_125C     0.244    0.358   +0.114
+   output_hold    func   slow_1p08V_125C     0.361    0.432   +0.070
+   output_setup   func   slow_1p08V_125C     0.180    0.065   -0.114
+   setup          func   slow_1p08V_125C     0.330    0.421   +0.090
+   hold           func   typ_1p20V_25C       0.133    0.197   +0.064
+   output_hold    func   typ_1p20V_25C       0.205    0.252   +0.047
+   output_setup   func   typ_1p20V_25C       0.420    0.355   -0.065
+   setup          func   typ_1p20V_25C       1.235    1.188   -0.048
+   hold           shift  fast_1p32V_m40C     0.062    0.103   +0.041
+   output_hold    shift  fast_1p32V_m40C     0.120    0.144   +0.024
+   output_setup   shift  fast_1p32V_m40C     0.548    0.520   -0.028
+   setup          shift  fast_1p32V_m40C    13.120   12.911   -0.209
+   hold           shift  slow_1p08V_125C     0.244    0.358   +0.114
+   output_hold    shift  slow_1p08V_125C     0.361    0.432   +0.070
+   output_setup   shift  slow_1p08V_125C     0.180    0.065   -0.114
+   setup          shift  slow_1p08V_125C    12.102   11.772   -0.330
+   hold           shift  typ_1p20V_25C       0.133    0.197   +0.064
+   output_hold    shift  typ_1p20V_25C       0.205    0.252   +0.047
+   output_setup   shift  typ_1p20V_25C       0.420    0.355   -0.065
+   setup          shift  typ_1p20V_25C      12.759   12.496   -0.263
+
+   top (release 2.1: aphid_ssp_eco2)
+   check          mode   corner             before    after   change
+   hold           func   fast_1p32V_m40C     0.086    0.144   +0.058
+   output_hold    func   fast_1p32V_m40C     0.172    0.180   +0.008
+   output_setup   func   fast_1p32V_m40C     3.230    2.417   -0.813
+   setup          func   fast_1p32V_m40C     3.232    2.272   -0.960
+   hold           func   slow_1p08V_125C     0.246    0.416   +0.171
+   output_hold    func   slow_1p08V_125C     0.509    0.537   +0.029
+   output_setup   func   slow_1p08V_125C     1.692    1.190   -0.501
+   setup          func   slow_1p08V_125C     0.816    0.414   -0.402
+   hold           func   typ_1p20V_25C       0.158    0.243   +0.085
+   output_hold    func   typ_1p20V_25C       0.292    0.307   +0.015
+   output_setup   func   typ_1p20V_25C       2.681    1.971   -0.710
+   setup          func   typ_1p20V_25C       2.445    1.613   -0.832
+   hold           shift  fast_1p32V_m40C     0.060    0.145   +0.085
+   output_hold    shift  fast_1p32V_m40C     0.190    0.171   -0.019
+   output_setup   shift  fast_1p32V_m40C    29.260   29.287   +0.027
+   setup          shift  fast_1p32V_m40C     7.915    6.883   -1.032
+   hold           shift  slow_1p08V_125C     0.222    0.432   +0.211
+   output_hold    shift  slow_1p08V_125C     0.560    0.510   -0.050
+   output_setup   shift  slow_1p08V_125C    28.468   28.571   +0.103
+   setup          shift  slow_1p08V_125C     6.550    5.503   -1.047
+   hold           shift  typ_1p20V_25C       0.142    0.254   +0.112
+   output_hold    shift  typ_1p20V_25C       0.323    0.292   -0.032
+   output_setup   shift  typ_1p20V_25C      28.969   29.022   +0.053
+   setup          shift  typ_1p20V_25C       7.429    6.391   -1.038
+
+Setup fell by the 1.003 ns that the period lost, less what the fixes won
+back; every hold at the fast corner rose to at least 0.103 ns.
+
+Not done
+--------
+
+No fix was judged alone at placement: the RTL changes and the synthesis
+derate went into one run, so the table gives their gain together. The top's
+hold repair on the routed wires added 2,727 cells; a margin below 0.12 ns
+was not tried. The sign-off's power figure of the top is missing, since its
+power check reads the failing workload run (pending list); the flat power
+of both levels at the workload is 137.481 mW, against 134.100 mW for
+release 2.1 at 115 MHz and a bar of 159.2 mW.

@@ -497,7 +497,56 @@ check made outside the project; it has no row.
      - none after detailed routing
      - 0
      - 721,892 in 8,456,207 core
-
+   * - 49
+     - ``9862629``
+     - ``aphid_lane``, ``aphid_ssp``, ``aphid_ssp_eco2``
+     - rebuild of releases 2.0 and 2.1 in a clone with no lock beside it, ``make signoff`` then ``make handoff``: SIGNOFF PASS on all three (lock not applicable), every own check passed, 2.0's set matched all 60 checksums of the README and 2.1's all 61
+     - +0.180, +0.816, +0.816
+     - 0
+     - +0.062, +0.060, +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - as runs 46 to 48
+   * - 50
+     - ``9862629``
+     - ``aphid_lane``, ``aphid_ssp_eco2``
+     - run 49's layouts timed at 7.692 ns in a copy with this release's clock, constraints, budget set and limits (``--only slack``), path classes and flat timing: lane -0.536 ns over 80 endpoints, top -0.187 ns over 29, flat -0.667 ns (speed record, section Starting point)
+     - -0.536, -0.187
+     - -15.04, -1.38
+     - +0.062, +0.060 (fast)
+     - none after detailed routing
+     - 0
+     - as runs 46 to 48
+   * - 51
+     - ``9a98e83``
+     - ``aphid_lane``
+     - release 3.0's lane at 7.692 ns, ``--record``: SIGNOFF PASS; 35.6 mW, mutants 28 of 30 and 18 of 20, coverage 100%, utilization 55.7%
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 52
+     - ``b724fde``
+     - ``aphid_ssp``
+     - release 3.0's top at 7.692 ns, ``--record``: SIGNOFF OPEN, 23 checks passed, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool: the bench simulator's ping offer)
+     - +0.414
+     - 0
+     - +0.144 (fast)
+     - none after detailed routing
+     - 0
+     - 746,260 in 8,456,200 core
+   * - 53
+     - ``9a98e83``, ``b724fde``
+     - both
+     - the own checks of ``make signoff`` beside run 51 and after run 52 (flat power on run 52's parasitics): all passed; flat timing setup +0.365 / +1.644 / +2.283 ns and hold +0.420 / +0.245 / +0.145 ns, at 8.695 ns +1.368 / +3.286 and +0.420 / +0.145 ns; every budget group held; lanes' register means 0.038 ns apart; flat power 137.481 mW (bar 159.2); comparison with release 2.1, 24 runs with no mismatch; both benches at both clocks on the RTL and the routed netlists
+     - +0.365 (flat)
+     - 0
+     - +0.145 (flat, fast)
+     - none
+     - 0
+     -
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane, the 2.0 top and the 2.1
 change); ``signoff run CONFIG --record`` writes it. The rows of release
@@ -915,3 +964,7 @@ Records
 - ``2026-12-24-release-2.1-bench.rst``: the converter model's settling pair,
   the cases of release 2.1 in the top bench, and the bench's failing runs on
   release 2.0's RTL and on a fault that discards two pairs
+- ``2026-12-24-release-3.0-speed.rst``: release 3.0 at 130 MHz, where
+  release 2.1 stood at 7.692 ns by class, each fix and its gain, the hold
+  attempts, the final worst paths and the margins against release 2.1
+  (runs 50 to 53)

@@ -1,34 +1,30 @@
 name,figure,value
-aphid_lane,cell_area_um2,337301
+aphid_lane,cell_area_um2,339632
 aphid_lane,core_area_um2,1.29207e+06
 aphid_lane,die_area_um2,1.321e+06
 aphid_lane,excepted_endpoints,2
-aphid_lane,exceptions,4
-aphid_lane,hold_slack_ns,0.062257
+aphid_lane,exceptions,3
+aphid_lane,hold_slack_ns,0.102898
 aphid_lane,max_delays_ns,0.8
-aphid_lane,period_ns,8.695
-aphid_lane,power_mw,30.8011
-aphid_lane,setup_slack_ns,0.179676
-aphid_lane,synth_cells,16442
-aphid_lane,timed_endpoints,14325
-aphid_lane,wire_length_um,1.02855e+06
-aphid_ssp,bench_correlator_mmac_per_s,1797
-aphid_ssp,bench_measure_end_ns,1.20431e+06
-aphid_ssp,bench_measure_start_ns,919388
-aphid_ssp,cell_area_um2,721892
+aphid_lane,period_ns,7.692
+aphid_lane,power_mw,35.5799
+aphid_lane,setup_slack_ns,0.065474
+aphid_lane,synth_cells,15864
+aphid_lane,timed_endpoints,17015
+aphid_lane,wire_length_um,1.00863e+06
+aphid_ssp,cell_area_um2,746255
 aphid_ssp,core_area_um2,8.45621e+06
 aphid_ssp,die_area_um2,8.51566e+06
 aphid_ssp,die_aspect_ratio,4
 aphid_ssp,excepted_endpoints,445
-aphid_ssp,exceptions,22
-aphid_ssp,hold_slack_ns,0.060015
-aphid_ssp,max_delays_ns,8.695
-aphid_ssp,period_ns,8.695
-aphid_ssp,power_mw,152.761
-aphid_ssp,setup_slack_ns,0.81583
-aphid_ssp,synth_cells,34128
-aphid_ssp,timed_endpoints,23604
-aphid_ssp,wire_length_um,3.12629e+06
+aphid_ssp,exceptions,21
+aphid_ssp,hold_slack_ns,0.143824
+aphid_ssp,max_delays_ns,7.692
+aphid_ssp,period_ns,7.692
+aphid_ssp,setup_slack_ns,0.413955
+aphid_ssp,synth_cells,34546
+aphid_ssp,timed_endpoints,28994
+aphid_ssp,wire_length_um,3.02705e+06
 aphid_ssp_eco2,bench_correlator_mmac_per_s,1797
 aphid_ssp_eco2,bench_measure_end_ns,1.20431e+06
 aphid_ssp_eco2,bench_measure_start_ns,919388

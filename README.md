@@ -4,14 +4,15 @@ Aphid-SSP is the receive processor of the towfish side-scan sonar. It takes
 the port and starboard samples of the receive converter, separates four
 overlapping sub-band pings in four lane partitions, cancels the cross-talk
 between the lanes and writes range lines for the telemetry link. It is built
-in IHP SG13G2 at 115 MHz in two levels: the hardened lane partition
+in IHP SG13G2 at 130 MHz (release 3.0; releases 1.0 to 2.1 ran at 115 MHz)
+in two levels: the hardened lane partition
 `aphid_lane`, placed four times, and the top `aphid_ssp` with the canceller,
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of release 2.0 (run 40): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of release 3.0 (run 52): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of release 2.0, run 40 (`make pictures` draws it and the
+The routed top of release 3.0, run 52 (`make pictures` draws it and the
 other pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -20,6 +21,99 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
+
+## Release 3.0
+
+Release 3.0 is a 130 MHz speed grade of the block: `clk` runs at 7.692 ns
+instead of 8.695 ns, with release 2.1's function, outline and pins, as a
+base-layer respin for the SoC's high-frequency towfish. `conv_clk` is
+`clk`/2 (65 MHz) and `ring_clk` stays at 40 ns. A converter pair every 16
+`clk` cycles is now 8.125 MS/s a side, 253.9 kS/s after decimation, and the
+correlators make 2,031 M complex MAC/s (507.8 a lane). The neighbours'
+figures stay in ns (ping inputs 3.9 ns, range outputs 4.35 ns, ring ports
+16 ns, the converter's 3.0 ns data valid and 0.8 ns hold). The block still
+runs at 115 MHz with release 2.1's rates. The specification, the interface
+specification and the integration notes give the new clock, the rates, the
+software values that follow the sample rate, the conditions of the grade
+and the 4-cycle ring byte spacing that every node must take.
+
+Release 2.1 at 7.692 ns missed by 0.536 ns in the lane, 0.187 ns in the top
+and 0.667 ns flat, all of it in the correlator's MAC pipeline, the
+down-converter's adders and the canceller's step decode (speed record,
+section Starting point). Release 3.0 fixes each class at its cause:
+
+- the correlator registers each bank's operands after the tap select and
+  the two terms of each complex product, and starts one accumulator of each
+  component at the rounding bias, so that no stage adds more than two
+  operands; the frame's result is still ready at lane cycle 508 and no port
+  moved;
+- the canceller decodes its input select a cycle ahead;
+- synthesis takes the constraints' 5% late derate into its estimate, which
+  had called 7.692 ns met while the derated paths missed;
+- `scan_en` is timed as data at both levels in the shift mode at 40 ns,
+  from the pad through the lanes to every SE and TE pin (on both test
+  clocks), which no mode did before;
+- hold is repaired on the routed wires' own extraction at both levels, and
+  the top's own regions are trimmed with the lanes on the routed wires.
+
+The settling register of release 2.1 is now RTL and stays off the scan
+chains. Release 2.1's RTL, bench, case, model and reset-check patches are
+folded into `rtl/`, `tb/` and `tests/`; the change's configuration and the
+2.0 and 2.1 hand-off targets are retired from the build and CI, and their
+records stay.
+
+The sign-off command's bench simulator runs an intra-assignment delay on a
+non-blocking assignment as a blocking delay. In the locked top bench's ping
+offer that puts `ping_data` 7.8 ns after the `clk` edge (two delays of 3.9
+ns), after the next edge at 7.692 ns, so every design with `ping_ready`
+high takes a stale word there: the locked top bench fails in that simulator
+on release 2.1's RTL as well, from a period of about 7.8 ns down. The top's
+`bench`, `gatesim`, `coverage` and `mutants` checks therefore stay open in
+the pending list with reasons that start with `tool:`. Every case of the
+same bench runs in the project's simulator instead, which takes both delays
+from the edge, on the RTL and on the final netlists (`make bench-top-rtl`,
+`make bench-top-netlist`, in CI and in `make signoff`). No own measure
+stands in for the top's coverage and mutant figures.
+
+What it measured, against release 2.1 (release 2.1's figures are at its
+own 8.695 ns):
+
+| Figure | Release 2.1 | Release 3.0 | Runs |
+|---|---|---|---|
+| clock | 8.695 ns | 7.692 ns, synthesized, placed and routed | 51, 52 |
+| correlator throughput | 1,797.0 M complex MAC/s | 2,031.3 M complex MAC/s (bar 2,030) | 52 |
+| lane sign-off | SIGNOFF PASS, setup +0.180, hold +0.062 ns, 30.8 mW | SIGNOFF PASS, setup +0.065, hold +0.103 ns, 35.6 mW | 46, 51 |
+| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns, 152.8 mW | SIGNOFF OPEN: setup +0.414, hold +0.144 ns, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool) | 48, 52 |
+| flat timing, both levels | at 8.695 ns | setup +0.365 / +1.644 / +2.283 ns, hold +0.420 / +0.245 / +0.145 ns (slow / typical / fast) | 53 |
+| flat timing at 8.695 ns | | setup +1.368 / +3.286 ns, hold +0.420 / +0.145 ns (slow / fast) | 53 |
+| one budget set in all four lanes | held | held; least setup margin 0.040 ns (`u_lane2`'s sample feedthrough), least hold margin 0.057 ns (`u_lane2`'s registered inputs); sample bus at `u_lane3` 4.612 ns of 5.000 | 53 |
+| converter interface at the macro pins | data setup +1.888 ns (slow) | data setup +1.198 ns, hold +1.108 ns; controls setup +3.043 ns, hold +0.245 ns | 53 |
+| clock balance | lanes 0.014 ns apart (slow) | lanes' register means 0.038 ns apart (slow), 0.035 ns (fast); top regions 3.241 to 3.345 ns at slow, trimmed on the routed wires | 53 |
+| flat power at the workload | 134.100 mW | 137.481 mW, bar 159.2 mW (2.1 scaled to 130 MHz, plus 5%) | 53 |
+| AVDD drop | 0.011% at 8 mA | 0.011% at 8 mA, 0.013% at 9.04 mA (estimate) | 53 |
+| lane utilization | 54.5% | 55.7% (54% +- 2) | 53 |
+| placed cells (routed) | 4 x 20,251 + 42,871 = 123,875 | 4 x 20,259 + 46,522 = 127,558 | 51, 52 |
+| benches | every case at 8.695 ns | lane: every case in sign-off at 7.692 ns, on both netlists from four starts; top: every case in the project's simulator at 7.692 ns on the RTL and the routed netlists; both benches at 8.695 ns on the RTL and the routed netlists | 51 to 53 |
+| comparison with release 2.1 | | 24 runs at 7.692 ns with no mismatch at the ports, frame-edge pings included; the planted one-cycle and late-stamp faults fail | 53 |
+| mutants, coverage | lane 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20; 100% | lane 28 of 30 and 18 of 20, coverage 100%; top open (tool) | 51 |
+
+Cells by class against release 2.1 (`make cell-classes upsized-cells`,
+routed): the lane has 2,688 flops (2.1: 2,694; the operand and term
+registers replace the product registers), 11,352 logic cells of which 277
+above the smallest drive (12,015 and 260), 2,290 setup repair buffers
+(2,189) and 862 hold buffers (205). The top has 5,461 flops (5,459: the
+settling register and the step decode), 24,346 logic cells of which 1,758
+above the smallest drive (23,771 and 1,945), 1,906 setup repair buffers
+(1,612) and 3,164 hold cells (385), most of them from hold repair on the
+routed wires. At synthesis the lane has 15,864 cells (16,442) and the top
+34,546 (34,128).
+
+The records: [the speed record](runs/2026-12-24-release-3.0-speed.rst)
+(where release 2.1 stood at 7.692 ns, each fix by class and what it
+gained, the hold attempts, the final worst paths and the margins against
+release 2.1), [the comparison with release 2.1](tests/compare/README.rst)
+and the runs table. The review rows S1 to S8 are in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Release 2.1
 
@@ -36,10 +130,12 @@ pulse (at least four `clk` cycles, its edges clear of the macro's control
 window) and the software sequence, which is unchanged.
 
 The change was made as a metal-only change of release 2.0, the way a block
-owner makes one after tape-out of the base layers. `make` still rebuilds
-release 2.0 from `rtl/`, `tb/` and `tests/` to the same GDS bytes and
-hand-off checksums; the RTL, bench, converter model and case changes of 2.1
-are patches in `eco/eco2`, applied to a copy under `build/`. A script on
+owner makes one after tape-out of the base layers. At its commit, `make`
+rebuilds release 2.0 from `rtl/`, `tb/` and `tests/` to the same GDS bytes
+and hand-off checksums; the RTL, bench, converter model and case changes of
+2.1 are patches in `eco/eco2` there, applied to a copy under `build/`.
+Release 3.0 folded them into `rtl/`, `tb/` and `tests/` and retired the
+change's configuration from the build. A script on
 the routed 2.0 top (`eco/eco2/layout.tcl`, with the procedures and make
 rules that the trial change shares) connects four cells of the spare group
 `spare_g0` beside the converter's control pins: a flop on an ungated
@@ -52,7 +148,8 @@ tree are release 2.0's.
 ![release 2.1's change beside the converter: the top's wiring on Metal1 to Metal4 in grey, what the change added in red and removed in blue](doc/pictures/aphid_ssp_eco2_change.png)
 
 The change beside the converter (the empty area on the left), drawn by
-`make eco2-picture` from the GDS of release 2.0 and of run 44's layout:
+`make eco2-picture` at `9862629` from the GDS of release 2.0 and of run
+44's layout:
 the top's wiring on Metal1 to Metal4 in grey, what the change added in red
 and what it removed in blue.
 
@@ -98,11 +195,19 @@ every own check of both tops passed, among them the mask comparison, the
 flat power of 2.1 (134.100 mW, 89.2% of release 1.1) and the proof of the
 edited netlist against a fresh synthesis. Release 2.0 rebuilt to the GDS
 bytes and the 60 hand-off checksums of its section below, and 2.1's layout
-streamed to the same GDS bytes as run 44. Rebuild it the same way:
+streamed to the same GDS bytes as run 44. Rebuild releases 2.0 and 2.1 from
+that commit in a clone with no lock beside it, since the lock now holds
+release 3.0's limits:
 
     git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 9862629
-    make signoff SIGNOFF_FLAGS=--release
+    make signoff
     make handoff
+
+Run 49 did so after release 3.0 began: SIGNOFF PASS on the lane, the 2.0
+top and the 2.1 top (the lock check not applicable there), every own check
+passed, and `make handoff` wrote release 2.0's set (`build/handoff_2.0`)
+with all 60 checksums of its section below and release 2.1's
+(`build/handoff`) with all 61 checksums below.
 
 | Configuration | Verdict | Run |
 |---|---|---|
@@ -524,8 +629,9 @@ them. Slacks are at the slow corner with 5% derates and the specification's
 uncertainty, hold at the fast corner; routed figures come from the sign-off
 command on extracted parasitics.
 
-Release 2.1 keeps every figure of this table (run 44 and the own checks
-after it), but for the converter interface's data setup at the slow
+Release 3.0's figures are in its section above, set beside release 2.1's.
+The table below is release 2.0's. Release 2.1 keeps every figure of this
+table (run 44 and the own checks after it), but for the converter interface's data setup at the slow
 corner, +1.888 ns through the new gate, and the top's sign-off power,
 152.77 mW.
 
@@ -555,6 +661,66 @@ corner, +1.888 ns through the new gate, and the top's sign-off power,
 | function against release 1.1 | unchanged | 23 cycle-by-cycle runs with no mismatch; both levels' units equivalent both ways; the planted late enable fails both | run 41, comparison record |
 
 ## What is closed and what is open
+
+Closed in release 3.0: the lock at 7.692 ns copied in; release 2.1's
+patches folded into the RTL, bench, cases, model and reset check; the
+change's configuration, the trial and the 2.0 and 2.1 hand-off targets
+retired; releases 2.0 and 2.1 rebuilt from `9862629` in a clone without a
+lock, to all their checksums (run 49); release 2.1 timed at 7.692 ns and
+its misses grouped by class (run 50); the RTL, synthesis, constraint and
+flow fixes by class; `scan_en` timed as data in the shift mode at both
+levels; the lane's budget set derived again at 7.692 ns and held in all
+four instances; the top's own regions trimmed with the lanes on the routed
+wires, with the clock measurement reporting the lanes and the regions at
+slow and fast; every worst hold at fast at least 0.1 ns at both levels, in
+both modes and flat, by hold repair on the routed wires (three attempts in
+the speed record); the settling register in the RTL, off the chains; new
+spare groups by the same rules, with the spare check; flat power 137.481
+mW against 159.2 mW; both locked benches at 7.692 ns (the top's in the
+project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
+the comparison with release 2.1 with frame-edge pings and its planted
+faults; the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
+lane's sign-off (run 51); review rows S1 to S8; CI with the top's bench in
+the project's simulator.
+
+Open in release 3.0:
+
+- The top is not signed off. The sign-off command's bench simulator runs an
+  intra-assignment delay on a non-blocking assignment as a blocking delay,
+  so the locked top bench offers a ping with stale data at 7.692 ns and
+  fails on any design whose `ping_ready` is high, release 2.1's RTL
+  included. The top's `bench`, `gatesim`, `coverage`, `mutants`, `power`,
+  `ir` and the throughput goal stay open with reasons that start with
+  `tool:` (`tb/pending`). The project's simulator runs every case of the
+  same bench at 7.692 ns on the RTL and the routed netlists; flat power at
+  the workload stands in for power. No own measure stands in for the top's
+  coverage, its mutant figure or its core supply drop.
+- The top's mutant figure at each RTL landing cannot be measured by the
+  sign-off command for the same reason, so whether pipelining drew a new
+  survivor at the top is not known (review row S5).
+- The lane's mutant check at the RTL landing (`b2de7b2`) gave 28 of 30 and
+  18 of 20. Survivor 13 is new: it takes the reset term out of the operand
+  registers' clock gate enable. The operand registers have no reset and are
+  loaded in the cycle before every use, so no port shows the mutant, and no
+  bench, locked or own, can kill it; it is listed here with that analysis.
+  The other three survivors are release 2.1's.
+- The ring chain's 121 flops on `ring_clk` take `scan_en` across from the
+  `clk` side through about 15 ns of tree, which no crossing bound fits, so
+  their scan enables are held at 1 in `shift` and stay untimed.
+- The converter's rating at a 65 MHz `conv_clk` (minimum period and pulse
+  widths) and its AVDD current at 8.125 MS/s are not known here; they are
+  conditions of the 130 MHz grade for the SoC to confirm with the macro's
+  owner (integration notes). The AVDD drop at 9.04 mA is an estimate.
+- The top's hold repair on the routed wires added 2,727 cells, far
+  more than release 2.1's 385; they cost little power (flat power +2.5%
+  against release 2.1 at 115 MHz), but a smaller margin was not tried.
+- The comparison's range timing is checked only up to the first stall of
+  `range_ready`, ping cycles are not held to release 2.1's, and each lane
+  gets two pings at each frame edge (comparison README).
+- Duplicates that the change left: the comparison's aligned wrappers repeat
+  the port lists of the RTL they wrap, the class table of the path classes
+  repeats its shape, and the routed hold repair repeats the incremental
+  placement and routing of the top's clock trim.
 
 Closed in release 2.1: the rule and its bound on a `scan_mode` pulse in
 the specification, interface and integration notes; the RTL change, the
@@ -702,74 +868,67 @@ of 2.0):
 The project needs the sign-off command `signoff` and the four tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in
 `$PDK_ROOT` and the OpenROAD flow's platform in `$FLOW_HOME`. `build/` holds
-every generated file.
+every generated file. The locked top bench reads its cases from
+`build/aphid_ssp_eco2/src/tests/cases`, where release 2.1's patched copy
+kept them; `make bench-cases` copies `tests/cases` there, and every target
+that runs that bench depends on it.
 
 The test command, which CI runs:
 
     make ci
 
-It passed on a clean clone of `bb8b3f3` with an empty home folder in
-12 minutes 19 seconds (runs table). It runs the model's self-tests, the four-state reset check on the RTL,
-`signoff run --only lock,design,bench,mutants,coverage` on the lane and on
-release 2.1's configuration (after `make eco2-sources` writes the patched
-copy), `--only lock,design,bench` on the release 2.0 top, whose RTL, bench
-and cases are locked (a second top mutant run would take CI past 20
-minutes), the lane's flow through global placement with the equivalence of its
-netlist and the floorplan and scan check (and that check on a damaged
-layout, which must fail), the top's flow through global placement on the
-lane's views, and `signoff run --early` on both placed levels.
+It passed on a clean clone of `9f3821e` with an empty home folder in
+6 minutes 49 seconds (runs table). It runs the model's self-tests, the four-state
+reset check on the RTL, `signoff run --only
+lock,design,bench,mutants,coverage` on both levels (the top's
+bench-based checks end open on the pending list, for the reason in
+Release 3.0), every case of the top bench in the project's simulator
+(`make bench-top-rtl`), the lane's flow through global placement with the
+equivalence of its netlist and the floorplan and scan check (and that check
+on a damaged layout, which must fail), the top's flow through global
+placement on the lane's views, and `signoff run --early` on both placed
+levels.
 
 Sign-off and hand-off, outside CI:
 
     make signoff
     make handoff
 
-`make signoff` rebuilds both levels of release 2.0 from the RTL to GDS and
-makes release 2.1's change on the routed 2.0 top. It then runs the sign-off
-command on the lane and, after it, on the 2.0 top and the 2.1 top side by
-side (their levels checks read the lane's run), while the project's own
-checks that read only the layouts run beside them; the own checks that read
-the runs' parasitics follow (`make own-checks` for 2.0, `make
-eco2-own-checks` for 2.1). `SIGNOFF_FLAGS=--release` applies the release
+`make signoff` rebuilds both levels from the RTL to GDS. It then runs the
+sign-off command on the lane and, after it, on the top (whose levels check
+reads the lane's run), while the project's own checks that read only the
+layouts run beside them; the own checks that read the top's parasitics
+follow (`make own-checks`). `SIGNOFF_FLAGS=--release` applies the release
 bars, `--record` renews `runs/signoff.csv`. `make handoff`, after it,
-writes release 2.0's set into `build/handoff_2.0` and release 2.1's into
-`build/handoff`, each with a `SHA256SUMS` list, and checks that the lane's
-files and the top's abstract are alike in both. Earlier releases are
-rebuilt from their own commits (sections Release 1.1 and Release 1.0).
+writes release 3.0's set into `build/handoff` with a `SHA256SUMS` list.
+Earlier releases are rebuilt from their own commits (sections Release 2.1
+to Release 1.0).
 
 Other targets: `make place-lane`, `make lane-views`, `make gds-lane`,
 `make place-top`, `make gds-top`, `make equiv-lane`, `make check-floorplan`,
 `make size-lane-macs1`, and the project's own checks `make reset-x-rtl
 reset-x-netlist` (no control output unknown after the resets, four-state
-simulation), `make count-sample-registers` (two registers from every
-converter pin to every lane's down-converter input), `make scan-shift-lane
-scan-shift-top` (scan shift through every chain), `make check-top-layout`,
-`make flat-timing`, `make measure-clocks`, `make check-lane-antenna`,
-`make check-handoff-views`, `make check-handoff-sdc`, `make cell-classes`,
-`make pin-table`, and `make flat-power` (the whole block's power at the
-top's workload, from one netlist run with the lanes' cells in, by group and
-by unit; `make flat-power-fault` shows it refusing a lane without
-parasitics or activity), `make check-flat-power` (at most 90% of release
-1.1's flat power), `make check-spares`, `make check-abstract` (outline,
-pins and pin order of release 1.1), `make compare-1.1` and `make
-equiv-1.1` (the function against release 1.1), `make
-check-lane-views-power` (no power in the lane's timing views), each with a
-`-fault` target that must see it fail on a bad input, `make
-check-sram-gate` (each SRAM output register loads only in the cycle after a
-read of its macro, and in reset) with `make check-sram-gate-mutants` (it
-fails on each of release 2.0's three surviving mutants of the wrappers), `make
-spare-lists` (the spare group lists of the integration notes), and `make
-trial` with `make trial-nets` (the trial metal-only change on a copy of the
-routed top, outside sign-off and hand-off; its record says how it is
-checked).
-
-Release 2.1's targets: `make eco2-sources` (the patched copy under
-`build/aphid_ssp_eco2/src`), `make eco2-layout eco2-gds` (the change on the
-routed 2.0 top), `make eco2-nets` (the touched nets before and after),
-`make eco2-compare-slacks` (each mode and corner against 2.0's run), `make
-check-masks` (the GDS against 2.0's, layer by layer), `make
-eco2-equiv-synthesis` (the edited netlist against a fresh synthesis), `make
-eco2-bench-on-base eco2-bench-discard-two` (the patched bench must fail on
-release 2.0's RTL and on an RTL that discards two pairs), `make
-eco2-own-checks`, `make check-handoff-2.1-lane`, and the fault target of
-each new check.
+simulation, with the settling register set after each reset), `make
+count-sample-registers` (two registers from every converter pin to every
+lane's down-converter input), `make scan-shift-lane scan-shift-top` (scan
+shift through every chain, `en` low in every shift cycle), `make
+check-top-layout` (utilization, channels, keep-out, the AVDD drop at 8 and
+9.04 mA), `make flat-timing` and `make flat-timing-115` (both levels flat
+with the one budget set, at 7.692 and at 8.695 ns), `make measure-clocks`
+(the lanes' register means and the top's regions at slow and fast), `make
+check-lane-antenna`, `make check-handoff-views`, `make check-handoff-sdc`,
+`make cell-classes` and `make upsized-cells`, `make pin-table`, `make
+flat-power` and `make check-flat-power` (the whole block's power at the
+top's workload, at most 159.2 mW), `make check-spares`, `make
+check-abstract` (outline, pins and pin order of release 2.1), `make
+bench-top-rtl bench-top-netlist` (every case of the top bench in the
+project's simulator at 7.692 ns), `make bench-115` (both benches at 8.695
+ns on the RTL and the routed netlists), `make compare-2.1` (the function at
+the ports against release 2.1, with frame-edge pings; the comparison's
+README lists its fault targets), `make check-lane-views-power`, `make
+check-sram-gate` with `make check-sram-gate-mutants`, and `make
+spare-lists`, with a `-fault` target for each check that must see it fail
+on a bad input (`bench-fault`, `scan-shift-top-fault`, `reset-x-fault`,
+`compare-2.1-fault` among them). `make equiv-1.1` proves the lane against
+release 1.1; the top no longer matches release 1.1, since it holds release
+2.1's settling register.
