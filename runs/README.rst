@@ -547,9 +547,20 @@ check made outside the project; it has no row.
      - none
      - 0
      -
+   * - 54
+     - ``9f3821e``
+     - CI
+     - ``.ci/run`` on a clean clone with an empty home folder: passed in 6 minutes 49 seconds; the top's bench, coverage and mutants ended open on the pending list, and every case of its bench passed in the project's simulator
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each configuration that the tree builds (the lane, the 2.0 top and the 2.1
-change); ``signoff run CONFIG --record`` writes it. The rows of release
+each configuration that the tree builds (the lane and the top, from runs 51
+and 52); ``signoff run CONFIG --record`` writes it. The rows of release
 1.1's configuration left with that configuration; its figures stay in its
 run records. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
