@@ -100,10 +100,10 @@ flat-power-inputs:
 	        $(filter-out none,$(FLAT_POWER_LANE_SPEFS)) $(FLAT_POWER_FIGURES); do \
 	    test -f $$file || { echo "flat-power: $$file is missing"; exit 1; }; \
 	done
-	@for name in aphid_lane $(FLAT_POWER_TOP_NAME); do \
-	    grep -q "^$$name,power_mw," $(FLAT_POWER_FIGURES) || \
-	        { echo "flat-power: $(FLAT_POWER_FIGURES) gives no sign-off power of $$name"; exit 1; }; \
-	done
+	@grep -q "^aphid_lane,power_mw," $(FLAT_POWER_FIGURES) || \
+	    { echo "flat-power: $(FLAT_POWER_FIGURES) gives no sign-off power of aphid_lane"; exit 1; }
+	@grep -q "^$(FLAT_POWER_TOP_NAME),power_mw," $(FLAT_POWER_FIGURES) || \
+	    echo "flat-power: $(FLAT_POWER_FIGURES) gives no sign-off power of $(FLAT_POWER_TOP_NAME) (its power check is open), so none is set beside" 
 
 flat-power: flat-power-inputs $(FLAT_POWER_OUT)/activity.saif
 	@rm -f $(FLAT_POWER_OUT)/power.rpt $(FLAT_POWER_OUT)/flat_power.rpt
@@ -114,7 +114,7 @@ flat-power: flat-power-inputs $(FLAT_POWER_OUT)/activity.saif
 	    $(FLAT_POWER_OUT)/gate.log; } > $(FLAT_POWER_OUT)/times.txt
 	python3 scripts/flat_power.py report --top $(FLAT_POWER_TOP_NETLIST) --lane $(FLAT_POWER_LANE_NETLIST) \
 	    --power $(FLAT_POWER_OUT) --window $(FLAT_POWER_OUT)/times.txt \
-	    --lane-reference-mw $(call figure_of,aphid_lane) --top-reference-mw $(call figure_of,$(FLAT_POWER_TOP_NAME)) \
+	    --lane-reference-mw $(call figure_of,aphid_lane) $$(top=$(call figure_of,$(FLAT_POWER_TOP_NAME)); [ -n "$$top" ] && echo "--top-reference-mw $$top") \
 	    --out $(FLAT_POWER_OUT)/flat_power.rpt
 
 # The measurement must refuse the run's activity when u_lane2 is read

@@ -647,13 +647,21 @@ def write_report(arguments):
     lines.append(f"energy in the window {total_mw * (end - start) / 1e6:.2f} uJ")
     lines.append("")
     lines.append(f"{'':<28}{'mW':>10}{'sign-off mW':>14}{'ratio':>8}")
-    lines.append(f"{'block':<28}{total_mw:>10.3f}{top_reference:>14.3f}{total_mw / top_reference:>8.3f}")
+    # without a sign-off figure of the top (its power check open) the
+    # sign-off columns of the block and the top's own cells stay empty
+    if top_reference is None:
+        lines.append(f"{'block':<28}{total_mw:>10.3f}{'none':>14}{'':>8}")
+    else:
+        lines.append(f"{'block':<28}{total_mw:>10.3f}{top_reference:>14.3f}{total_mw / top_reference:>8.3f}")
     for level in design.lanes:
         lines.append(f"{level:<28}{by_level[level]:>10.3f}{lane_reference:>14.3f}{by_level[level] / lane_reference:>8.3f}")
     lanes_mw = sum(by_level[level] for level in design.lanes)
     lines.append(f"{'four lanes':<28}{lanes_mw:>10.3f}{4 * lane_reference:>14.3f}{lanes_mw / (4 * lane_reference):>8.3f}")
-    lines.append(f"{'top, own cells':<28}{by_level['']:>10.3f}{top_reference - 4 * lane_reference:>14.3f}"
-                 f"{by_level[''] / (top_reference - 4 * lane_reference):>8.3f}")
+    if top_reference is None:
+        lines.append(f"{'top, own cells':<28}{by_level['']:>10.3f}{'none':>14}{'':>8}")
+    else:
+        lines.append(f"{'top, own cells':<28}{by_level['']:>10.3f}{top_reference - 4 * lane_reference:>14.3f}"
+                     f"{by_level[''] / (top_reference - 4 * lane_reference):>8.3f}")
     lines.append("")
     lines.append(f"internal {kinds['internal']:.3f} mW, switching {kinds['switching']:.3f} mW, "
                  f"leakage {kinds['leakage']:.4f} mW")
@@ -732,7 +740,7 @@ def main():
     summary.add_argument("--power", required=True)
     summary.add_argument("--window", required=True)
     summary.add_argument("--lane-reference-mw", type=float, required=True)
-    summary.add_argument("--top-reference-mw", type=float, required=True)
+    summary.add_argument("--top-reference-mw", type=float, default=None)
     summary.add_argument("--tolerance", type=float, default=0.01)
     summary.add_argument("--cell-prefix", default="sg13g2_")
     summary.add_argument("--converter", default="rx_converter")
