@@ -557,6 +557,36 @@ check made outside the project; it has no row.
      -
      -
      -
+   * - 55
+     - ``7e5542d``
+     - ``aphid_lane``
+     - release run of release 3.0 from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 51, same GDS bytes as run 51
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 56
+     - ``7e5542d``
+     - ``aphid_ssp``
+     - release run, same clone: SIGNOFF FAIL under the release bars, which allow nothing open: 24 checks passed, record check against run 52 and same GDS bytes as run 52; failed exactly the pending items (bench, gatesim, coverage, mutants, power, ir, goals, tool)
+     - +0.414
+     - 0
+     - +0.144 (fast)
+     - none after detailed routing
+     - 0
+     - 746,260 in 8,456,200 core
+   * - 57
+     - ``7e5542d``, ``29d5ecd``
+     - both
+     - own checks of the release run: all passed but flat power, which stopped at its inputs for want of the top's sign-off power (open); fixed at ``29d5ecd`` and its three targets run again in the same clone: 137.481 mW against 159.2 mW, both faults refused; ``make handoff`` wrote the 3.0 set whose checksums the README lists (44 minutes in all)
+     - +0.365 (flat)
+     - 0
+     - +0.145 (flat, fast)
+     - none
+     - 0
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from runs 51

@@ -115,6 +115,100 @@ release 2.1), [the comparison with release 2.1](tests/compare/README.rst)
 and the runs table. The review rows S1 to S8 are in
 [doc/design_review.rst](doc/design_review.rst).
 
+Release 3.0 is commit `7e5542d`, with the flat power check's fix at
+`29d5ecd`. `make signoff SIGNOFF_FLAGS=--release` and `make handoff` ran
+from a clean clone of `7e5542d` with an empty build folder beside the lock
+(runs 55 to 57, 44 minutes in all): the lane passed with SIGNOFF PASS under
+the release bars and the same GDS bytes as run 51. The top rebuilt to the
+same GDS bytes as run 52 and passed 24 checks, the record check among them,
+but ended SIGNOFF FAIL, since the release bars allow nothing open and its
+bench, gatesim, coverage, mutant, power, drop and goal checks are the
+pending items above. Every own check passed but flat power, which stopped
+at its inputs for want of the top's sign-off power; after the fix at
+`29d5ecd` its three targets ran again in the same clone and passed (137.481
+mW against 159.2 mW). Rebuild it the same way:
+
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 29d5ecd
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | run 51, `9a98e83`; release run 55, `7e5542d` |
+| `aphid_ssp` | SIGNOFF OPEN (run 52), SIGNOFF FAIL under the release bars (run 56): setup +0.414 ns, hold +0.144 ns, DRC and LVS clean; the seven pending items fail, all for the bench simulator's ping offer | run 52, `b724fde`; release run 56, `7e5542d` |
+
+The hand-off set of release 3.0, as `make handoff` wrote it into
+`build/handoff` in release run 57, with the SHA-256 of each file (the list
+is `build/handoff/SHA256SUMS`). Every file of the lane and the top is new;
+the converter's views and the top's abstract but for its antenna figures
+(`make check-abstract`) are release 2.1's. The integration notes describe
+each file.
+
+```
+c87f2236041e9595c7299411bdb0b638b21da334f70b95d01d82492fcfab2fbb  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+56bc18c3c0a23f9b39fa27664cdb4e946f704bdd75f8b36528d6390b92723974  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+ac1daceb56be9f439cfe0735b88a62df3652d7e793687522795dc8401dc3dce9  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+652315dfdd85a4294841b9388841d5d989f5bd463ce475e30e618aa138803469  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+d176f8ae9092320e78a865f7aa99f3a1edfc727ac7c29ec0767d2e6bb31548f2  ./aphid_lane/aphid_lane.gds
+fe26a0d1bb17b9136490a2cf45d1fe4d4735ca9790377f282a997c35b943be2e  ./aphid_lane/aphid_lane.lef
+5a9fd86e5d7626c5cfa4edb2979665f29927fd61af7df0ff0aa40a087ab7423d  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+323c4868b72d114396121c5a7482df341e5eb15ae6e5664489ab3721ae65eb0f  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+9aee8681af648523cc196bba1fd102b26e2194dcaf4ecb491a84a011746b66a1  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+3dc1eb9f8d1205c2944617f42c8ea3e698b5c5f54ce8ab62f9a41b87bbc627d8  ./aphid_lane/aphid_lane.v
+d896b31ae7d187148ada5817b719f5035537844aa288d005a2d0cf55cc1393a2  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+a1476ffc6112803eff45233be9c6c63eef0d934aa7ca22aa77cdf7c977fe166f  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+f18161c4c2b9f349f38d7e4a441b1940ffa3a5a7c5b98f939bbc451b752dac57  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+36b0ec5e728f924618e024324f00cbb19e60c29796c8e81df024ad04bccadc8e  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+d85f26acecf47e074bd0a7219fbf44796d47aadc695d856c963c37f90dff94ce  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+b7ebc96e122e0fcaffadf85c056d08b6645653e7c2c39ca290632e725583c525  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+64152d1e7febd1577c589217479958c2a3e941e0670ab88750b1f361c95786d5  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+9afc5bb3bef0ae989942d7187bf373b38eb9f96cc6dbe23d197a61c21b4f66eb  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+58528fa1c093ddb87738e337b4746f33e01bd13fb5da3d3eb9d4bf35540bde3b  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+b25718ae2a30608c882e07886c64e6e92c58e6e977c1921ebf1895f903647564  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+393116eeeaaa1488bc33cc025faa736edd8771426a1cdc41dfec8cf50f188559  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+c3d70a11451b9e45c4f37642978b1eca2336fd2f4db20d15c7c4d2e2152136da  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+fb5a48673813a926bbef8676819a35371ffdc77bd9e492a625d2d3bd058d5e23  ./aphid_ssp/aphid_ssp.gds
+06b879e1e4889bb1c018f644927d0d96a8e0534f06d4a1627686b00ee02f3092  ./aphid_ssp/aphid_ssp.lef
+17d39743cb93f20d7f6f06ae06e23a25eb048dde9835323ebff105ed5bb9c2e2  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+2d175a07133a055c670d65e9bd5405a1f7c2b613e5ce0ccfb736b9eed1f7fc88  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+0dd4183b7e0e7c037566e57386e830382bbd5a2e3bc27ff337503a5b253c3061  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+0be15f3137204888b6dbca267bf9a70536629b09b34607cc8648101aa9479863  ./aphid_ssp/aphid_ssp.v
+909d93c4eb823480f98e94181c2c8ea391ce7009d72a9c57151797df18644993  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+0d487297ab3148a181c273c3202e81d1124d37c86ad726bf35e3998e1805bf30  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+54e422f17fd53d5f7cb858da909c7edaff4ecb54dba07825cf9a73a66a40e1b8  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+7972576cce5d97908cf5aff3defc8c2ff23e302a4a7fc28182a490f191543585  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+6df31009a527e7430e95bba060df223d529a6c4c4f2730b3011c1ed5445db2a8  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+e39a331dca84366f1f2b5c1e29f5673c3105bf2df40728b9c533965293c693fb  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+42b5a3b0ef5110adf5291326fd03caa51db20ec1406325d89694eebf35617662  ./aphid_ssp/flat_timing/budgets.rpt
+2e3bbd1e50e065275e32f1276df3570f9cc38d2c68d45f5534819002f6e631fd  ./aphid_ssp/flat_timing/fast.rpt
+b4dec6bb8b2c9abadedff93441954a2ad32d56f86c0095d49e4590233746b662  ./aphid_ssp/flat_timing/fast_budgets.rpt
+cf049df4e01e0ebeefdfe65cc9da38bdf137b8453d30ff19d237188892ddcd65  ./aphid_ssp/flat_timing/fast_converter.rpt
+2c6e44de691d5e10053a211569f242bba64f0b8282c0640012c680b0f23344fc  ./aphid_ssp/flat_timing/fast_groups.rpt
+2398fa55419eb8fc1fa080705a1509ccf600a6b7483905f02ceddb7ea393565e  ./aphid_ssp/flat_timing/fast_paths.rpt
+34b0bb3d08e6aed2fbd1a0571840e87d8e857542816e2ba4529252d9679f73be  ./aphid_ssp/flat_timing/fast_samples.rpt
+b852c7b13d8d5f96a7c26e8e9475ad84f24c4e706015c435ffcabce8250d80c7  ./aphid_ssp/flat_timing/slow.rpt
+55644d661ad2c5bd2e48975938b586a13f5bb8a515d7a36c58abcdd4b9adb380  ./aphid_ssp/flat_timing/slow_budgets.rpt
+541264306552954719c6ee55423d9cc95e000a2c95caa6dece5fd47342983505  ./aphid_ssp/flat_timing/slow_converter.rpt
+b832537f86808d3397456d852b63b0eea29454ab898c2f7e5d811922590f1355  ./aphid_ssp/flat_timing/slow_groups.rpt
+9a763e18b7e20ddf14a84122903949f7937101d2c78ead5f5b11198c2eab6bcf  ./aphid_ssp/flat_timing/slow_paths.rpt
+db193bd4ec8f398957ee3988588da6696ea7f317099b290aff57a029be2537e5  ./aphid_ssp/flat_timing/slow_samples.rpt
+25dd12695ea7a2b790953b33aa6c6117221d95a70523c52392bef1da50f64c8a  ./aphid_ssp/flat_timing/typ.rpt
+0da97a0f408bef06e09ba5a8a0a2d9868f4ce070d2a926a5cfb177958f19bc85  ./aphid_ssp/flat_timing/typ_budgets.rpt
+9acfb6d23ef3f8fd44970ded5bbb4720457d572771f194aa0cdf985367318e59  ./aphid_ssp/flat_timing/typ_converter.rpt
+7492768818a802c3a69e592bcee3ee3338d7f99ff1903d6664ec91f22f3c55a5  ./aphid_ssp/flat_timing/typ_groups.rpt
+0f7535b10a16450abf4c9d52f4e0fd4c8146fea424bcf7670ffd38376585e43b  ./aphid_ssp/flat_timing/typ_paths.rpt
+817b2929a4aba4ba696fa4820042e042f300c2d38ffb0452bec772db2b32fbb2  ./aphid_ssp/flat_timing/typ_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+ab720fbfa0960d0efe03efcf8dbf8bb7a287ab209fcf08bd40ba76f64f73d8c5  ./aphid_ssp/test_notes.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
+
+
 ## Release 2.1
 
 Release 2.1 discards the receive converter's first pair after every rise of
@@ -681,7 +775,9 @@ project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
 the comparison with release 2.1 with frame-edge pings and its planted
 faults; the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
 lane's sign-off (run 51); review rows S1 to S8; CI with the top's bench in
-the project's simulator.
+the project's simulator; the release run from a clean clone of `7e5542d`
+(runs 55 to 57: the lane SIGNOFF PASS, the top failing only its pending
+items) and the hand-off set with its checksums.
 
 Open in release 3.0:
 
