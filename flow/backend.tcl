@@ -163,6 +163,54 @@ proc route_and_repair {build repair_options {on_global_routes {}}} {
     write_def $build/8_route.def
 }
 
+# The routed wires' own parasitics at both corners: extracted, written to
+# build/8_route_NAME.spef and read back for each corner from NAME_parasitics.
+proc read_routed_parasitics {build name} {
+    if {[catch {define_process_corner -ext_model_index 0 nominal}]} {
+        puts "$name: the extraction corner stands"
+    }
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    write_spef $build/8_route_$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner [corner_spef $build/8_route_$name.spef $corner $build/${name}_parasitics]
+    }
+}
+
+# Cells added to a routed database after global_route -start_incremental:
+# only they are legalized while every other cell keeps its place, the nets
+# on their pins (the new ones and those that they split) lose their wires,
+# and the incremental global route closes before the detailed router
+# mends them. Returns the router's count of violations.
+proc route_added_cells {added drc_report} {
+    set new {}
+    foreach inst $added {
+        dict set new [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $new [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $added {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $drc_report -verbose 1
+    return [drt::detailed_route_num_drvs]
+}
+
 # Hold on the routed wires: the parasitics extracted from the detailed
 # routes at both corners, hold repair against them to the given margin, and
 # the new cells placed and routed incrementally while every other cell
@@ -171,14 +219,7 @@ proc route_and_repair {build repair_options {on_global_routes {}}} {
 # path. Returns the count of cells added.
 proc repair_hold_on_routes {build margin} {
     set block [ord::get_db_block]
-    if {[catch {define_process_corner -ext_model_index 0 nominal}]} {
-        puts "hold on routes: the extraction corner stands"
-    }
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
-    write_spef $build/8_route_hold.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner [corner_spef $build/8_route_hold.spef $corner $build/hold_parasitics]
-    }
+    read_routed_parasitics $build hold
     set summary [open $build/8_route.rpt a]
     timing_summary $summary routed
     set before {}
@@ -200,29 +241,7 @@ proc repair_hold_on_routes {build margin} {
         close $summary
         return 0
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $added {
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build/8_route_hold_drc.rpt -verbose 1
-    puts $summary "hold_on_routes_violations [drt::detailed_route_num_drvs]"
+    puts $summary "hold_on_routes_violations [route_added_cells $added $build/8_route_hold_drc.rpt]"
     close $summary
     write_db $build/8_route.odb
     write_def $build/8_route.def

@@ -263,12 +263,7 @@ proc key_less {a b} {
 }
 
 proc trim_lanes_on_routes {build} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
-    write_spef $build/8_route_trim.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner [corner_spef $build/8_route_trim.spef $corner $build/trim_parasitics]
-    }
+    read_routed_parasitics $build trim
     set summary [open $build/8_route.rpt a]
     lassign [plan_lane_pads 0] plan pad_delay arrivals
     set regions [region_arrivals]
@@ -311,32 +306,10 @@ proc trim_lanes_on_routes {build} {
         set_dont_touch [get_cells [$root getName]]
     }
     set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
-    # only the new pads move: every other cell keeps its place
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {$inst in $added || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    # the pads' nets and those that they split are routed again
-    foreach inst $added {
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build/8_route_trim_drc.rpt -verbose 1
+    # only the new pads move, and their nets are routed again
+    set violations [route_added_cells $added $build/8_route_trim_drc.rpt]
     puts $summary "trim_pads [llength $added]"
-    puts $summary "trim_route_violations [drt::detailed_route_num_drvs]"
+    puts $summary "trim_route_violations $violations"
     close $summary
     return [llength $added]
 }
