@@ -123,8 +123,6 @@ check made outside the project; it has no row.
      - n/a
      - n/a
      - n/a
-     - 0 antenna faults
-     - n/a
    * - 12
      - ``a3745cd``
      - ``aphid_ssp``
