@@ -67,7 +67,7 @@ reaches all four lanes in the same cycle. In the flat timing of release
 the top's mean register clock at the slow corner, after three feedthroughs,
 the centre column and two channels, which is within the 5.000 ns of that
 lane's input budget (release 3.0 speed record). In release 3.0 it arrives at
-4.612 ns (own checks of run 53).
+4.611 ns (own checks of run 60; 4.612 ns in run 53).
 
 The budgets assume a ``sg13g2_buf_4`` driving each lane input and 20 fF on
 each lane output. The top therefore drives every lane input from a cell at

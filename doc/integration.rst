@@ -296,11 +296,11 @@ part of every lane port group in each of the four instances against these
 budgets. The tightest group is the sample bus into ``u_lane3``. In the flat
 timing of release 2.1's layout at 7.692 ns it arrived 4.535 ns after the
 top's mean register clock at slow, within its 5.000 ns (release 3.0 speed
-record). In release 3.0 it arrives at 4.612 ns, and every group holds its
+record). In release 3.0 it arrives at 4.611 ns, and every group holds its
 budget in every instance at 7.692 ns and at 8.695 ns; the least setup margin
 is 0.040 ns (``u_lane2``'s sample bus feedthrough, 0.760 of 0.8 ns) and the
 least hold margin 0.057 ns (``u_lane2``'s registered inputs), both at
-7.692 ns (own checks of run 53).
+7.692 ns (own checks of run 60; the same margins in run 53).
 
 Clocks
 ------
@@ -331,9 +331,9 @@ delay.
      - 0.221
 
 The figures are release 3.0's routed layout, from the flat timing and the
-clock measurement of run 53 and the top's final report. The lanes'
-register means lie within 0.038 ns of each other at slow and 0.035 ns at
-fast, and the top's own regions, trimmed with the lanes on the routed wires,
+clock measurement of runs 53 and 60, which agree to the picosecond, and
+the top's final report. The lanes' register means lie within 0.038 ns of
+each other at slow and 0.035 ns at fast, and the top's own regions, trimmed with the lanes on the routed wires,
 within 3.267 to 3.345 ns at slow (west, centre, east).
 
 Each lane's clock pin is driven by a feed buffer of its own. The lane's
@@ -610,11 +610,11 @@ be budgeted by the SoC.
    * - ``AVDD`` and ``AVSS`` at 8 mA
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
-     - run 53, own checks
+     - runs 53 and 60, own checks
    * - ``AVDD`` and ``AVSS`` at 9.04 mA, an estimate
      - 2%
      - 0.013% (0.153 mV over 0.0169 ohm)
-     - run 53, own checks
+     - runs 53 and 60, own checks
 
 The rows give release 2.0's layout. Release 3.0 draws more current at its
 faster clock, and its runs replace every row.
@@ -811,7 +811,7 @@ shift cycle (own checks after runs 40 and 44). Release 3.0 adds pipeline
 registers, so its chain lengths differ: 4,019, 4,019, 4,018 and 4,018 flops
 on ``clk`` and 121 on ``ring_clk`` (672 in each chain of a lane), and the
 scan shift check shifted all five on its routed top with ``en`` low in
-every shift cycle (``make scan-shift-top``, own checks of run 53). A full
+every shift cycle (``make scan-shift-top``, own checks of runs 53 and 60). A full
 load of the longest chain takes 4,019 cycles (160.8 us at 25 MHz). No test patterns or fault coverage figure are part of the block.
 
 The converter's ``en`` pin is held low while ``scan_mode`` is high, by a
@@ -832,10 +832,11 @@ Sign-off
 --------
 
 The lane of release 3.0 passed the whole sign-off with SIGNOFF PASS in run
-51: setup +0.065 ns (the sample feedthrough) and +0.421 ns between
-registers at the slow corner, hold +0.103 ns at the fast corner, 35.6 mW.
-The top ended SIGNOFF OPEN in run 52: setup +0.414 ns at the slow corner,
-hold +0.144 ns at the fast corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
+51, and again in run 58 on the same layout: setup +0.065 ns (the sample
+feedthrough) and +0.421 ns between registers at the slow corner, hold
++0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF OPEN in run
+59: setup +0.475 ns at the slow corner, hold +0.125 ns at the fast corner,
+DRC and LVS clean. Its bench, gatesim, coverage and mutant
 checks, its power and drop checks and its throughput goal stay open on the
 pending list, because the sign-off's bench simulator sets the locked top
 bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at
@@ -844,11 +845,11 @@ power, drop and goal checks read that bench's workload run. Every case of
 the same bench runs in the project's simulator at 7.692 ns instead, on the
 RTL and on the final netlists (``make bench-top-rtl`` and ``make
 bench-top-netlist``), and every case of both benches also runs at 8.695 ns
-(``make bench-115``). The project's own checks passed (run 53): flat timing
-at every corner at 7.692 ns (setup +0.365 ns at slow, hold +0.145 ns at
-fast) and at 8.695 ns (+1.368 ns and +0.145 ns), every lane budget group in
+(``make bench-115``). The project's own checks passed (run 60): flat timing
+at every corner at 7.692 ns (setup +0.365 ns at slow, hold +0.126 ns at
+fast) and at 8.695 ns (+1.368 ns and +0.126 ns), every lane budget group in
 every instance, the converter interface, the clock balance, flat power
-137.481 mW at the workload, and the drop-in abstract against release 2.1.
+137.466 mW at the workload, and the drop-in abstract against release 2.1.
 
 Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the

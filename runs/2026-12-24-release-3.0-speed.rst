@@ -178,13 +178,66 @@ cause:
        the routed wires' own extraction to 0.12 ns (``repair_hold_on_routes``)
      - +0.103 ns
      - +0.144 ns
-     - 55.7% utilization
+     - 55.7% utilization; 2,727 cells in the top from the routed repair
+
+The top's margin on the routed wires
+------------------------------------
+
+The third attempt's routed repair took 2,727 cells in the top, against 385
+hold cells in all of release 2.1's top, and left +0.144 ns where the bar is
+0.1 ns. Before that repair the top's worst hold at fast on its own
+extraction was +0.088 ns, so the cells mostly served endpoints between 0.088
+and 0.12 ns. The top's route stage was run again from run 52's clock tree
+with only the routed margin changed, each in a clone of ``bd7a877``, and
+judged by the sign-off's slack check where it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed hold margin (top)
+     - Cells added
+     - Flow's final hold, fast (ns)
+     - Sign-off hold, fast (ns)
+     - Sign-off setup, slow (ns)
+   * - 0.12 ns (run 52)
+     - 2,727
+     - +0.146
+     - +0.144
+     - +0.414
+   * - 0.11 ns
+     - 2,202
+     - +0.146
+     - not run
+     - not run
+   * - 0.10 ns (run 59)
+     - 1,701
+     - +0.133
+     - +0.125
+     - +0.475
+   * - 0 (no routed repair)
+     - 3
+     - +0.097
+     - +0.062
+     - +0.475
+
+Without the routed repair the top misses the 0.1 ns bar at sign-off, so the
+repair stays; at 0.10 ns, the bar itself, sign-off reads 0.025 ns above it
+with 1,026 fewer cells, and setup at the slow corner gains 0.061 ns: run
+52's worst path (``ping_valid`` into ``u_motion.ping_ready``) is no longer
+the worst. Why it gained was not traced. Margins between 0 and 0.10 ns were not tried. The top now
+has 2,138 hold cells in all (3,164 in run 52) and 45,496 placed cells
+(46,522). The lane keeps 0.12 ns: its sign-off reads +0.103 ns there.
+Run 59 (``68038f7``) is the top built from scratch with 0.10 ns and the
+routed-wire procedures that the clock trim and the hold repair now share;
+it gave the same DEF and GDS bytes as the 0.10 ns clone, and the lane the
+same routed DEF as run 51. Its flat power is 137.466 mW (137.481 in run 53).
 
 Final worst paths
 -----------------
 
-Sign-off of the lane (run 51) and the top (run 52), at each mode and corner
-the worst setup and hold; the top's at the top on the lanes' views.
+Sign-off of the lane (run 51, the same layout again in run 58) and the top
+(run 59), at each mode and corner the worst setup and hold; the top's at
+the top on the lanes' views.
 
 .. list-table::
    :header-rows: 1
@@ -203,15 +256,16 @@ the worst setup and hold; the top's at the top on the lanes' views.
        +0.065
      - +0.103, as in func
    * - top, func
-     - +0.414 (``ping_valid`` into ``u_motion.ping_ready``, against its
-       3.9 ns input budget)
-     - +0.144 (the settling register's own loop)
+     - +0.475 (the canceller's starboard complex multiplier, a partial
+       product into the product register)
+     - +0.125 (canceller correction registers, one into the next one's
+       scan data pin)
    * - top, shift
      - +5.503 (the ring node's west FIFO into ``cfgw_data``)
-     - +0.145 (canceller correction registers)
+     - +0.125, the same path
    * - flat, both levels
      - +0.365 at 7.692 ns, +1.368 at 8.695 ns
-     - +0.145 at both periods
+     - +0.126 at both periods
 
 The top's sign-off ended SIGNOFF OPEN: every check that did not pass is on
 the pending list with a reason that starts with ``tool:``, because the
@@ -222,7 +276,7 @@ Margins against release 2.1
 ---------------------------
 
 Sign-off's worst slack of each check, mode and corner, release 2.1 (run 49,
-at 8.695 ns) against release 3.0 (runs 51 and 52, at 7.692 ns), from
+at 8.695 ns) against release 3.0 (runs 51 and 59, at 7.692 ns), from
 ``scripts/compare_signoff_slacks.py``:
 
 .. code-block:: text
@@ -256,27 +310,27 @@ at 8.695 ns) against release 3.0 (runs 51 and 52, at 7.692 ns), from
 
    top (release 2.1: aphid_ssp_eco2)
    check          mode   corner             before    after   change
-   hold           func   fast_1p32V_m40C     0.086    0.144   +0.058
+   hold           func   fast_1p32V_m40C     0.086    0.125   +0.039
    output_hold    func   fast_1p32V_m40C     0.172    0.180   +0.008
    output_setup   func   fast_1p32V_m40C     3.230    2.417   -0.813
-   setup          func   fast_1p32V_m40C     3.232    2.272   -0.960
-   hold           func   slow_1p08V_125C     0.246    0.416   +0.171
+   setup          func   fast_1p32V_m40C     3.232    2.372   -0.860
+   hold           func   slow_1p08V_125C     0.246    0.392   +0.147
    output_hold    func   slow_1p08V_125C     0.509    0.537   +0.029
-   output_setup   func   slow_1p08V_125C     1.692    1.190   -0.501
-   setup          func   slow_1p08V_125C     0.816    0.414   -0.402
-   hold           func   typ_1p20V_25C       0.158    0.243   +0.085
+   output_setup   func   slow_1p08V_125C     1.692    1.190   -0.502
+   setup          func   slow_1p08V_125C     0.816    0.475   -0.341
+   hold           func   typ_1p20V_25C       0.158    0.226   +0.068
    output_hold    func   typ_1p20V_25C       0.292    0.307   +0.015
    output_setup   func   typ_1p20V_25C       2.681    1.971   -0.710
-   setup          func   typ_1p20V_25C       2.445    1.613   -0.832
-   hold           shift  fast_1p32V_m40C     0.060    0.145   +0.085
+   setup          func   typ_1p20V_25C       2.445    1.753   -0.692
+   hold           shift  fast_1p32V_m40C     0.060    0.125   +0.065
    output_hold    shift  fast_1p32V_m40C     0.190    0.171   -0.019
    output_setup   shift  fast_1p32V_m40C    29.260   29.287   +0.027
    setup          shift  fast_1p32V_m40C     7.915    6.883   -1.032
-   hold           shift  slow_1p08V_125C     0.222    0.432   +0.211
+   hold           shift  slow_1p08V_125C     0.222    0.392   +0.171
    output_hold    shift  slow_1p08V_125C     0.560    0.510   -0.050
    output_setup   shift  slow_1p08V_125C    28.468   28.571   +0.103
    setup          shift  slow_1p08V_125C     6.550    5.503   -1.047
-   hold           shift  typ_1p20V_25C       0.142    0.254   +0.112
+   hold           shift  typ_1p20V_25C       0.142    0.230   +0.088
    output_hold    shift  typ_1p20V_25C       0.323    0.292   -0.032
    output_setup   shift  typ_1p20V_25C      28.969   29.022   +0.053
    setup          shift  typ_1p20V_25C       7.429    6.391   -1.038
@@ -289,8 +343,8 @@ Not done
 
 No fix was judged alone at placement: the RTL changes and the synthesis
 derate went into one run, so the table gives their gain together. The top's
-hold repair on the routed wires added 2,727 cells; a margin below 0.12 ns
-was not tried. The sign-off's power figure of the top is missing, since its
+routed hold margin was tried at 0.12, 0.11, 0.10 and 0 ns only, and the
+lane's stays at 0.12 ns untried below. The sign-off's power figure of the top is missing, since its
 power check reads the failing workload run (pending list); the flat power
-of both levels at the workload is 137.481 mW, against 134.100 mW for
+of both levels at the workload is 137.466 mW (run 60), against 134.100 mW for
 release 2.1 at 115 MHz and a bar of 159.2 mW.

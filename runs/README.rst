@@ -585,10 +585,40 @@ check made outside the project; it has no row.
      - none
      - 0
      -
+   * - 58
+     - ``68038f7``
+     - ``aphid_lane``
+     - release 3.0's lane again beside the new top, ``--record``: SIGNOFF PASS; the same routed DEF and GDS bytes as run 51 (the shared routed-wire procedures changed no cell or wire)
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 59
+     - ``68038f7``
+     - ``aphid_ssp``
+     - release 3.0's top with its hold on the routed wires repaired to 0.10 ns (1,701 cells where run 52 took 2,727), ``--record``: SIGNOFF OPEN, 23 checks passed, DRC and LVS clean; the same seven items open on the pending list (tool: the bench simulator's ping offer)
+     - +0.475
+     - 0
+     - +0.125 (fast)
+     - none after detailed routing
+     - 0
+     - 738,519 in 8,456,207 core
+   * - 60
+     - ``68038f7``
+     - both
+     - the own checks of ``make signoff`` beside and after runs 58 and 59: all passed; flat timing setup +0.365 / +1.740 / +2.324 ns and hold +0.368 / +0.226 / +0.126 ns, at 8.695 ns +1.368 / +3.327 and +0.368 / +0.126 ns; every budget group held; lanes' register means 0.038 ns apart (slow); flat power 137.466 mW (bar 159.2); comparison with release 2.1, 24 runs with no mismatch; both benches at both clocks on the RTL and the routed netlists (54 minutes with runs 58 and 59)
+     - +0.365 (flat)
+     - 0
+     - +0.126 (flat, fast)
+     - none
+     - 0
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each configuration that the tree builds (the lane and the top, from runs 51
-and 52); ``signoff run CONFIG --record`` writes it. The rows of release
+each configuration that the tree builds (the lane and the top, from runs 58
+and 59); ``signoff run CONFIG --record`` writes it. The rows of release
 1.1's configuration left with that configuration; its figures stay in its
 run records. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
@@ -946,6 +976,21 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp_eco2``
      - equiv against release 2.0's synthesized netlist with the change (``eco2_equiv_edit``)
      - PARTIAL, passed (30 s)
+   * - 2026-12-25 01:47
+     - ``bd7a877``
+     - ``aphid_ssp``
+     - bench, again on run 52's build with sign-off 1.6d (``retry_bench_s9``)
+     - OPEN (bench: the same eleven cases fail on the ping offer; Verilator 5.046 still runs ``x <= #d v`` as a blocking delay, seen again in a four-line test)
+   * - 2026-12-25 02:12
+     - ``bd7a877`` with the top's routed hold margin set to 0.10 ns in a clone (``68038f7``'s setting)
+     - ``aphid_ssp``
+     - slack (``slack_exp_hold``)
+     - PARTIAL, passed: setup +0.475 ns, hold +0.125 ns
+   * - 2026-12-25 02:12
+     - ``bd7a877`` with no routed hold repair at the top in a clone
+     - ``aphid_ssp``
+     - slack (``slack_exp_hold0``)
+     - PARTIAL, passed: setup +0.475 ns, hold +0.062 ns
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17

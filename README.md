@@ -10,9 +10,9 @@ in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of release 3.0 (run 52): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of release 3.0 (run 59): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of release 3.0, run 52 (`make pictures` draws it and the
+The routed top of release 3.0, run 59 (`make pictures` draws it and the
 other pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -80,21 +80,21 @@ own 8.695 ns):
 
 | Figure | Release 2.1 | Release 3.0 | Runs |
 |---|---|---|---|
-| clock | 8.695 ns | 7.692 ns, synthesized, placed and routed | 51, 52 |
-| correlator throughput | 1,797.0 M complex MAC/s | 2,031.3 M complex MAC/s (bar 2,030) | 52 |
+| clock | 8.695 ns | 7.692 ns, synthesized, placed and routed | 51, 59 |
+| correlator throughput | 1,797.0 M complex MAC/s | 2,031.3 M complex MAC/s (bar 2,030), in the project's simulator | 60 |
 | lane sign-off | SIGNOFF PASS, setup +0.180, hold +0.062 ns, 30.8 mW | SIGNOFF PASS, setup +0.065, hold +0.103 ns, 35.6 mW | 46, 51 |
-| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns, 152.8 mW | SIGNOFF OPEN: setup +0.414, hold +0.144 ns, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool) | 48, 52 |
-| flat timing, both levels | at 8.695 ns | setup +0.365 / +1.644 / +2.283 ns, hold +0.420 / +0.245 / +0.145 ns (slow / typical / fast) | 53 |
-| flat timing at 8.695 ns | | setup +1.368 / +3.286 ns, hold +0.420 / +0.145 ns (slow / fast) | 53 |
-| one budget set in all four lanes | held | held; least setup margin 0.040 ns (`u_lane2`'s sample feedthrough), least hold margin 0.057 ns (`u_lane2`'s registered inputs); sample bus at `u_lane3` 4.612 ns of 5.000 | 53 |
-| converter interface at the macro pins | data setup +1.888 ns (slow) | data setup +1.198 ns, hold +1.108 ns; controls setup +3.043 ns, hold +0.245 ns | 53 |
-| clock balance | lanes 0.014 ns apart (slow) | lanes' register means 0.038 ns apart (slow), 0.035 ns (fast); top regions 3.241 to 3.345 ns at slow, trimmed on the routed wires | 53 |
-| flat power at the workload | 134.100 mW | 137.481 mW, bar 159.2 mW (2.1 scaled to 130 MHz, plus 5%) | 53 |
-| AVDD drop | 0.011% at 8 mA | 0.011% at 8 mA, 0.013% at 9.04 mA (estimate) | 53 |
-| lane utilization | 54.5% | 55.7% (54% +- 2) | 53 |
-| placed cells (routed) | 4 x 20,251 + 42,871 = 123,875 | 4 x 20,259 + 46,522 = 127,558 | 51, 52 |
-| benches | every case at 8.695 ns | lane: every case in sign-off at 7.692 ns, on both netlists from four starts; top: every case in the project's simulator at 7.692 ns on the RTL and the routed netlists; both benches at 8.695 ns on the RTL and the routed netlists | 51 to 53 |
-| comparison with release 2.1 | | 24 runs at 7.692 ns with no mismatch at the ports, frame-edge pings included; the planted one-cycle and late-stamp faults fail | 53 |
+| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns, 152.8 mW | SIGNOFF OPEN: setup +0.475, hold +0.125 ns, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool) | 48, 59 |
+| flat timing, both levels | at 8.695 ns | setup +0.365 / +1.740 / +2.324 ns, hold +0.368 / +0.226 / +0.126 ns (slow / typical / fast) | 60 |
+| flat timing at 8.695 ns | | setup +1.368 / +3.327 ns, hold +0.368 / +0.126 ns (slow / fast) | 60 |
+| one budget set in all four lanes | held | held; least setup margin 0.040 ns (`u_lane2`'s sample feedthrough), least hold margin 0.057 ns (`u_lane2`'s registered inputs); sample bus at `u_lane3` 4.611 ns of 5.000 | 60 |
+| converter interface at the macro pins | data setup +1.888 ns (slow) | data setup +1.199 ns, hold +1.108 ns; controls setup +3.115 ns, hold +0.209 ns | 60 |
+| clock balance | lanes 0.014 ns apart (slow) | lanes' register means 0.038 ns apart (slow), 0.035 ns (fast); top regions 3.267 to 3.345 ns at slow, trimmed on the routed wires | 60 |
+| flat power at the workload | 134.100 mW | 137.466 mW, bar 159.2 mW (2.1 scaled to 130 MHz, plus 5%) | 60 |
+| AVDD drop | 0.011% at 8 mA | 0.011% at 8 mA, 0.013% at 9.04 mA (estimate) | 60 |
+| lane utilization | 54.5% | 55.7% (54% +- 2) | 60 |
+| placed cells (routed) | 4 x 20,251 + 42,871 = 123,875 | 4 x 20,259 + 45,496 = 126,532 | 51, 59 |
+| benches | every case at 8.695 ns | lane: every case in sign-off at 7.692 ns, on both netlists from four starts; top: every case in the project's simulator at 7.692 ns on the RTL and the routed netlists; both benches at 8.695 ns on the RTL and the routed netlists | 51, 60 |
+| comparison with release 2.1 | | 24 runs at 7.692 ns with no mismatch at the ports, frame-edge pings included; the planted one-cycle and late-stamp faults fail | 60 |
 | mutants, coverage | lane 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20; 100% | lane 28 of 30 and 18 of 20, coverage 100%; top open (tool) | 51 |
 
 Cells by class against release 2.1 (`make cell-classes upsized-cells`,
@@ -104,8 +104,10 @@ above the smallest drive (12,015 and 260), 2,290 setup repair buffers
 (2,189) and 862 hold buffers (205). The top has 5,461 flops (5,459: the
 settling register and the step decode), 24,346 logic cells of which 1,758
 above the smallest drive (23,771 and 1,945), 1,906 setup repair buffers
-(1,612) and 3,164 hold cells (385), most of them from hold repair on the
-routed wires. At synthesis the lane has 15,864 cells (16,442) and the top
+(1,612) and 2,138 hold cells (385), most of them from hold repair on the
+routed wires (3,164 in run 52, before its margin came down from 0.12 to
+0.10 ns, the bar; speed record, section The top's margin on the routed
+wires). At synthesis the lane has 15,864 cells (16,442) and the top
 34,546 (34,128).
 
 The records: [the speed record](runs/2026-12-24-release-3.0-speed.rst)
@@ -768,7 +770,8 @@ four instances; the top's own regions trimmed with the lanes on the routed
 wires, with the clock measurement reporting the lanes and the regions at
 slow and fast; every worst hold at fast at least 0.1 ns at both levels, in
 both modes and flat, by hold repair on the routed wires (three attempts in
-the speed record); the settling register in the RTL, off the chains; new
+the speed record), with the top's margin there brought down to the bar
+(1,026 fewer cells, runs 58 to 60); the settling register in the RTL, off the chains; new
 spare groups by the same rules, with the spare check; flat power 137.481
 mW against 159.2 mW; both locked benches at 7.692 ns (the top's in the
 project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
@@ -790,7 +793,10 @@ Open in release 3.0:
   `tool:` (`tb/pending`). The project's simulator runs every case of the
   same bench at 7.692 ns on the RTL and the routed netlists; flat power at
   the workload stands in for power. No own measure stands in for the top's
-  coverage, its mutant figure or its core supply drop.
+  coverage, its mutant figure or its core supply drop. Tried again with
+  sign-off 1.6d on the run 52 layout: the same eleven bench cases fail on
+  the ping offer, and a four-line test shows the simulator still runs
+  `x <= #d v` as a blocking delay (partial runs, 2026-12-25).
 - The top's mutant figure at each RTL landing cannot be measured by the
   sign-off command for the same reason, so whether pipelining drew a new
   survivor at the top is not known (review row S5).
@@ -807,16 +813,18 @@ Open in release 3.0:
   widths) and its AVDD current at 8.125 MS/s are not known here; they are
   conditions of the 130 MHz grade for the SoC to confirm with the macro's
   owner (integration notes). The AVDD drop at 9.04 mA is an estimate.
-- The top's hold repair on the routed wires added 2,727 cells, far
-  more than release 2.1's 385; they cost little power (flat power +2.5%
-  against release 2.1 at 115 MHz), but a smaller margin was not tried.
+- The top's hold repair on the routed wires works to the 0.1 ns bar itself
+  and adds 1,701 cells (2,727 at 0.12 ns in run 52), still far more than
+  release 2.1's 385 hold cells in all; without it sign-off read +0.062 ns.
+  Margins between 0 and 0.10 ns, and a lane margin below 0.12 ns, were not
+  tried.
 - The comparison's range timing is checked only up to the first stall of
   `range_ready`, ping cycles are not held to release 2.1's, and each lane
   gets two pings at each frame edge (comparison README).
 - Duplicates that the change left: the comparison's aligned wrappers repeat
-  the port lists of the RTL they wrap, the class table of the path classes
-  repeats its shape, and the routed hold repair repeats the incremental
-  placement and routing of the top's clock trim.
+  the port lists of the RTL they wrap, and the class table of the path
+  classes repeats its shape. (The routed hold repair and the top's clock
+  trim now share their placement and routing of added cells.)
 
 Closed in release 2.1: the rule and its bound on a `scan_mode` pulse in
 the specification, interface and integration notes; the RTL change, the
