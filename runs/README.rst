@@ -615,6 +615,46 @@ check made outside the project; it has no row.
      - none
      - 0
      -
+   * - 61
+     - ``4a46ed4``
+     - ``aphid_lane``
+     - release run of release 3.0 from a clean clone with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 58, same GDS bytes as runs 51 and 58
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 62
+     - ``4a46ed4``
+     - ``aphid_ssp``
+     - release run, same clone: SIGNOFF FAIL under the release bars, which allow nothing open: 24 checks passed, record check against run 59 and same GDS bytes as run 59; failed exactly the pending items (bench, gatesim, coverage, mutants, power, ir, goals, tool)
+     - +0.475
+     - 0
+     - +0.125 (fast)
+     - none after detailed routing
+     - 0
+     - 738,519 in 8,456,207 core
+   * - 63
+     - ``4a46ed4``
+     - both
+     - own checks of the release run: all passed (flat power 137.466 mW against 159.2 mW, both faults refused; comparison with release 2.1, 24 runs with no mismatch); ``make handoff`` wrote the 3.0 set whose checksums the README lists (46 minutes in all)
+     - +0.365 (flat)
+     - 0
+     - +0.126 (flat, fast)
+     - none
+     - 0
+     -
+   * - 64
+     - ``4a46ed4``
+     - CI
+     - ``.ci/run`` on a clean clone with an empty home folder, beside the release run: passed in 5 minutes 58 seconds; the top's bench, coverage and mutants ended open on the pending list, and every case of its bench passed in the project's simulator
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from runs 58

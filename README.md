@@ -117,30 +117,32 @@ release 2.1), [the comparison with release 2.1](tests/compare/README.rst)
 and the runs table. The review rows S1 to S8 are in
 [doc/design_review.rst](doc/design_review.rst).
 
-Release 3.0 is commit `7e5542d`, with the flat power check's fix at
-`29d5ecd`. `make signoff SIGNOFF_FLAGS=--release` and `make handoff` ran
-from a clean clone of `7e5542d` with an empty build folder beside the lock
-(runs 55 to 57, 44 minutes in all): the lane passed with SIGNOFF PASS under
-the release bars and the same GDS bytes as run 51. The top rebuilt to the
-same GDS bytes as run 52 and passed 24 checks, the record check among them,
-but ended SIGNOFF FAIL, since the release bars allow nothing open and its
-bench, gatesim, coverage, mutant, power, drop and goal checks are the
-pending items above. Every own check passed but flat power, which stopped
-at its inputs for want of the top's sign-off power; after the fix at
-`29d5ecd` its three targets ran again in the same clone and passed (137.481
-mW against 159.2 mW). Rebuild it the same way:
+Release 3.0 is commit `4a46ed4`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` ran from a clean clone of `4a46ed4` with an empty build
+folder beside the lock (runs 61 to 63, 46 minutes in all): the lane passed
+with SIGNOFF PASS under the release bars and the same GDS bytes as runs 51
+and 58. The top rebuilt to the same GDS bytes as run 59 and passed 24
+checks, the record check among them, but ended SIGNOFF FAIL, since the
+release bars allow nothing open and its bench, gatesim, coverage, mutant,
+power, drop and goal checks are the pending items above. Every own check
+passed (flat power 137.466 mW against 159.2 mW). Rebuild it the same way:
 
-    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 29d5ecd
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 4a46ed4
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
+The first release run of release 3.0, from `7e5542d` (runs 55 to 57, with
+the flat power fix of `29d5ecd`), gave the same lane and a top whose routed
+hold repair worked to 0.12 ns (run 52: setup +0.414 ns, hold +0.144 ns,
+2,727 more cells); `4a46ed4` replaces it.
+
 | Configuration | Verdict | Run |
 |---|---|---|
-| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | run 51, `9a98e83`; release run 55, `7e5542d` |
-| `aphid_ssp` | SIGNOFF OPEN (run 52), SIGNOFF FAIL under the release bars (run 56): setup +0.414 ns, hold +0.144 ns, DRC and LVS clean; the seven pending items fail, all for the bench simulator's ping offer | run 52, `b724fde`; release run 56, `7e5542d` |
+| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | runs 51 and 58, `9a98e83` and `68038f7`; release run 61, `4a46ed4` |
+| `aphid_ssp` | SIGNOFF OPEN (run 59), SIGNOFF FAIL under the release bars (run 62): setup +0.475 ns, hold +0.125 ns, DRC and LVS clean; the seven pending items fail, all for the bench simulator's ping offer | run 59, `68038f7`; release run 62, `4a46ed4` |
 
 The hand-off set of release 3.0, as `make handoff` wrote it into
-`build/handoff` in release run 57, with the SHA-256 of each file (the list
+`build/handoff` in release run 63, with the SHA-256 of each file (the list
 is `build/handoff/SHA256SUMS`). Every file of the lane and the top is new;
 the converter's views and the top's abstract but for its antenna figures
 (`make check-abstract`) are release 2.1's. The integration notes describe
@@ -167,40 +169,40 @@ b7ebc96e122e0fcaffadf85c056d08b6645653e7c2c39ca290632e725583c525  ./aphid_lane/a
 64152d1e7febd1577c589217479958c2a3e941e0670ab88750b1f361c95786d5  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
 9afc5bb3bef0ae989942d7187bf373b38eb9f96cc6dbe23d197a61c21b4f66eb  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
 58528fa1c093ddb87738e337b4746f33e01bd13fb5da3d3eb9d4bf35540bde3b  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
-b25718ae2a30608c882e07886c64e6e92c58e6e977c1921ebf1895f903647564  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
-393116eeeaaa1488bc33cc025faa736edd8771426a1cdc41dfec8cf50f188559  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
-c3d70a11451b9e45c4f37642978b1eca2336fd2f4db20d15c7c4d2e2152136da  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
-fb5a48673813a926bbef8676819a35371ffdc77bd9e492a625d2d3bd058d5e23  ./aphid_ssp/aphid_ssp.gds
-06b879e1e4889bb1c018f644927d0d96a8e0534f06d4a1627686b00ee02f3092  ./aphid_ssp/aphid_ssp.lef
-17d39743cb93f20d7f6f06ae06e23a25eb048dde9835323ebff105ed5bb9c2e2  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
-2d175a07133a055c670d65e9bd5405a1f7c2b613e5ce0ccfb736b9eed1f7fc88  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
-0dd4183b7e0e7c037566e57386e830382bbd5a2e3bc27ff337503a5b253c3061  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
-0be15f3137204888b6dbca267bf9a70536629b09b34607cc8648101aa9479863  ./aphid_ssp/aphid_ssp.v
-909d93c4eb823480f98e94181c2c8ea391ce7009d72a9c57151797df18644993  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
-0d487297ab3148a181c273c3202e81d1124d37c86ad726bf35e3998e1805bf30  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
-54e422f17fd53d5f7cb858da909c7edaff4ecb54dba07825cf9a73a66a40e1b8  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
-7972576cce5d97908cf5aff3defc8c2ff23e302a4a7fc28182a490f191543585  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
-6df31009a527e7430e95bba060df223d529a6c4c4f2730b3011c1ed5445db2a8  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
-e39a331dca84366f1f2b5c1e29f5673c3105bf2df40728b9c533965293c693fb  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
-42b5a3b0ef5110adf5291326fd03caa51db20ec1406325d89694eebf35617662  ./aphid_ssp/flat_timing/budgets.rpt
-2e3bbd1e50e065275e32f1276df3570f9cc38d2c68d45f5534819002f6e631fd  ./aphid_ssp/flat_timing/fast.rpt
-b4dec6bb8b2c9abadedff93441954a2ad32d56f86c0095d49e4590233746b662  ./aphid_ssp/flat_timing/fast_budgets.rpt
-cf049df4e01e0ebeefdfe65cc9da38bdf137b8453d30ff19d237188892ddcd65  ./aphid_ssp/flat_timing/fast_converter.rpt
-2c6e44de691d5e10053a211569f242bba64f0b8282c0640012c680b0f23344fc  ./aphid_ssp/flat_timing/fast_groups.rpt
-2398fa55419eb8fc1fa080705a1509ccf600a6b7483905f02ceddb7ea393565e  ./aphid_ssp/flat_timing/fast_paths.rpt
-34b0bb3d08e6aed2fbd1a0571840e87d8e857542816e2ba4529252d9679f73be  ./aphid_ssp/flat_timing/fast_samples.rpt
-b852c7b13d8d5f96a7c26e8e9475ad84f24c4e706015c435ffcabce8250d80c7  ./aphid_ssp/flat_timing/slow.rpt
-55644d661ad2c5bd2e48975938b586a13f5bb8a515d7a36c58abcdd4b9adb380  ./aphid_ssp/flat_timing/slow_budgets.rpt
-541264306552954719c6ee55423d9cc95e000a2c95caa6dece5fd47342983505  ./aphid_ssp/flat_timing/slow_converter.rpt
-b832537f86808d3397456d852b63b0eea29454ab898c2f7e5d811922590f1355  ./aphid_ssp/flat_timing/slow_groups.rpt
-9a763e18b7e20ddf14a84122903949f7937101d2c78ead5f5b11198c2eab6bcf  ./aphid_ssp/flat_timing/slow_paths.rpt
-db193bd4ec8f398957ee3988588da6696ea7f317099b290aff57a029be2537e5  ./aphid_ssp/flat_timing/slow_samples.rpt
-25dd12695ea7a2b790953b33aa6c6117221d95a70523c52392bef1da50f64c8a  ./aphid_ssp/flat_timing/typ.rpt
-0da97a0f408bef06e09ba5a8a0a2d9868f4ce070d2a926a5cfb177958f19bc85  ./aphid_ssp/flat_timing/typ_budgets.rpt
-9acfb6d23ef3f8fd44970ded5bbb4720457d572771f194aa0cdf985367318e59  ./aphid_ssp/flat_timing/typ_converter.rpt
-7492768818a802c3a69e592bcee3ee3338d7f99ff1903d6664ec91f22f3c55a5  ./aphid_ssp/flat_timing/typ_groups.rpt
-0f7535b10a16450abf4c9d52f4e0fd4c8146fea424bcf7670ffd38376585e43b  ./aphid_ssp/flat_timing/typ_paths.rpt
-817b2929a4aba4ba696fa4820042e042f300c2d38ffb0452bec772db2b32fbb2  ./aphid_ssp/flat_timing/typ_samples.rpt
+056404179018a8be23d4bdd1537529e394b439478fa6acd982f578e69aa01a68  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+d8e9c956e0fbbdd8a9dd2fb7bfa76e58ea7245bdbf408150b3681af40ae01b57  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+8f5387e6ba6748e5dad20a207f73ebfadd25670cb101b864dc99aadc09175943  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+56bc55d7822df6f953bc26c29464cbe61526763d42a77cc2f34c898aaf5dd56a  ./aphid_ssp/aphid_ssp.gds
+cce2341c2e69074f93435dcef090a1a432200d5605ea52dadde676de97f7b0c8  ./aphid_ssp/aphid_ssp.lef
+6eaa7042d7bed4b8cd04969d0ea864dc4acbe153eafe863950d445d9e3ace0ce  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+fa2f289846edaaf63b21f8de59cd67e7a5d84c7ffbe49e85c7fc9f45a96d84f8  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+90d0be785eb740c54c7a6fbb9b2363ca60abb73da9735ec09436720ff1f5b7e5  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+7249c69d873555aac0916ebc705cc4c3069e5fb7dddbc4fd9838368722956852  ./aphid_ssp/aphid_ssp.v
+5aa3883147290427b3bc06529ef4e9f89e8c57e124bcca5d221fe78ac4c949c9  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+d49e12efc37b511d18a794c1a140671c019dd47d69d0bf593361d2d1144235ea  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+34c4dadf152ab9166f2398c8ab1d58420867b351137cd3df1b2d06e17bcc36d5  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+0c0febb8ffaff0e1b661b4c31935d72b8493986534359b69eb1edb931d4a78c2  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+91a116402ae3aad750c2661981d918a5d541a3c042bb630661efdc9563168935  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+4bbdc937e3d4dd4fe9a36b90750822f4c79144efcf524f137e7452a4657a925a  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+f40cf02d691623cff7fb533c9d604f58e2546f18af70c28c86de4da99073eb93  ./aphid_ssp/flat_timing/budgets.rpt
+df4ae9bab74d2cc66daa8cdc909dc989a3955d8213a52c120e278b39a5a21850  ./aphid_ssp/flat_timing/fast.rpt
+0135e777a4aff57e120f9b46ba97e67227d9f1e3ff8299b0856dbe29ec77a461  ./aphid_ssp/flat_timing/fast_budgets.rpt
+6c11e3d3b000ea289fcdc73f4825e34be3b3d477ebf368fda6266adc9cea1535  ./aphid_ssp/flat_timing/fast_converter.rpt
+32b73a9d549e9aaddb81c69a90ce47cde8e6ed9b88aa3625a7611b4771ce50be  ./aphid_ssp/flat_timing/fast_groups.rpt
+681f6da225e8fc085b81fffa2876955b06caf6406d02de936db34755fab9ae6f  ./aphid_ssp/flat_timing/fast_paths.rpt
+a36ec1ed0becd4f0bb888a0f2feabab3f602cf1123f5e25aa2548cf6bbf99502  ./aphid_ssp/flat_timing/fast_samples.rpt
+eaa3e2515bf639ce980bfc84497e6da24780f46243c1b983b449544eb16184ef  ./aphid_ssp/flat_timing/slow.rpt
+dc412ae7e19496e2bca073ff81a58f4391f5226b4c4751952f07a6dc0ae67f00  ./aphid_ssp/flat_timing/slow_budgets.rpt
+07a17862b08c8c60a7ec87c81a97656e0f37536003eaf53c03bc1c99cb090a51  ./aphid_ssp/flat_timing/slow_converter.rpt
+7115a618b33865d5f3b99342f4b867f8feca6a8d9684ecf0e1ffb37b74cc1aa3  ./aphid_ssp/flat_timing/slow_groups.rpt
+ad5e8bcb163200e1e79b38c38c09164f20cd09e1c817a81b3575d394a23a643d  ./aphid_ssp/flat_timing/slow_paths.rpt
+8dc253555e4ab47e59e79d87df65dd1b75cecf2feea9de7e7885bfa208f4a392  ./aphid_ssp/flat_timing/slow_samples.rpt
+b43899697e0239045e9500df4aae65873d805a8ad0b8742349dedabe9b4b79c0  ./aphid_ssp/flat_timing/typ.rpt
+bcad68d0d2b7fad6aa47f03186e52eecec1d2087ede913b6337d7ac88f9acc28  ./aphid_ssp/flat_timing/typ_budgets.rpt
+ecbe89f9a4b1bb3ec67b6ae2272bc3bca7d93cff35ec5f66d0c53f21c2288bc9  ./aphid_ssp/flat_timing/typ_converter.rpt
+3e8b14606cd75b6e33bdd3ddf6244ae405aa754ce9255f6fd8edd2600152357e  ./aphid_ssp/flat_timing/typ_groups.rpt
+0799d8550a9b0c45bc846576e1d607d583b11e1abbb4d1f8777d1faf978016b7  ./aphid_ssp/flat_timing/typ_paths.rpt
+22c6d8d8f1730e01f61aa5c69c84a1579cba65c563805932cb0e1bf1f15d580c  ./aphid_ssp/flat_timing/typ_samples.rpt
 66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
 e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
 ab720fbfa0960d0efe03efcf8dbf8bb7a287ab209fcf08bd40ba76f64f73d8c5  ./aphid_ssp/test_notes.rst
@@ -778,8 +780,8 @@ project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
 the comparison with release 2.1 with frame-edge pings and its planted
 faults; the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
 lane's sign-off (run 51); review rows S1 to S8; CI with the top's bench in
-the project's simulator; the release run from a clean clone of `7e5542d`
-(runs 55 to 57: the lane SIGNOFF PASS, the top failing only its pending
+the project's simulator; the release run from a clean clone of `4a46ed4`
+(runs 61 to 63: the lane SIGNOFF PASS, the top failing only its pending
 items) and the hand-off set with its checksums.
 
 Open in release 3.0:
