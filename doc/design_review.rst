@@ -575,7 +575,11 @@ The covers ran with the runs of release 3.0 (runs 50 to 53).
        with the canceller frame of its accept cycle (specification, section
        Motion stage). Own cases offer pings at both edges of a frame and
        into a full queue. Streams that moved by whole cycles are compared
-       by transfer, and a ping stamped one frame late must fail.
+       by transfer, and a ping stamped one frame late must fail. While no
+       stream at the motion stage's ports moved, pings and range words are
+       held to release 2.1's cycles, stalls included, and a ping taken a
+       cycle late or a range word sent a cycle late after a stall must
+       fail.
      - ``make compare-2.1`` with its own frame-edge ping cases, and its
        planted faults
    * - S2

@@ -106,10 +106,22 @@ module aphid_ssp (
     end
   end
 
-  // Pings and range words are compared by transfer, with the range timed up
-  // to its first stall.
-  compare_pkg::transfers ping_transfers = new("ping", 1'b0);
-  compare_pkg::transfers range_transfers = new("range", 1'b1);
+  // Pings and range words are compared by transfer. Where the latency table
+  // moves no range word, the motion stage must keep release 2.1's cycles at
+  // its ports, so both streams are timed throughout the run, stalls
+  // included. A moved range output meets the bench's ready in other cycles
+  // after a stall, and a stage added at the motion stage's ports need not
+  // keep their cycles, so then the range is timed up to its first stall and
+  // pings are compared by order and data.
+  compare_pkg::transfers ping_transfers;
+  compare_pkg::transfers range_transfers;
+
+  initial begin
+    bit range_moved;
+    range_moved = compare_pkg::latency("range") != 0;
+    ping_transfers = new("ping", !range_moved, 1'b0);
+    range_transfers = new("range", 1'b1, range_moved);
+  end
 
   // Other outputs and the converter's pins at both edges of their clock, as
   // they stood before the edge, so that a value that changes with the edge

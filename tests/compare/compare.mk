@@ -120,7 +120,8 @@ $(COMPARE_OUT)/runs/%.status: $(COMPARE_DESIGN)/renamed/top.f $(COMPARE_REFERENC
 # Every case of both locked benches and the own cases, on this checkout's
 # rtl/ against release 2.1 at the design's period. Ring, scan and converter
 # pins and the lane's ports are compared at both clock edges, pings and range
-# words by transfer, with the range timed up to its first stall.
+# words by transfer, in release 2.1's cycles throughout while the latency
+# table moves no range word.
 .PHONY: compare-2.1
 
 compare-2.1: compare-2.1-reference $(COMPARE_STATUS)
@@ -147,6 +148,8 @@ endef
 
 $(eval $(call compare_copy,moved_streams))
 $(eval $(call compare_copy,late_stamp))
+$(eval $(call compare_copy,late_ready))
+$(eval $(call compare_copy,stall_slip))
 
 # Runs of a copy with a latency table into a folder of their own:
 # $(call compare_copy_runs,NAME,FOLDER,LATENCY_TABLE)
@@ -218,9 +221,23 @@ define compare_fault_verdict
 	@echo "$(4): $$(tail -n 1 $(1)/fault.txt)"
 endef
 
-.PHONY: compare-2.1-fault compare-2.1-fault-latency compare-2.1-fault-stamp
+# Transfers in other cycles, with order and data kept: late_ready.patch
+# raises ping_ready only after a cycle of ping_valid, so every ping is taken
+# a cycle late, and stall_slip.patch withholds the sender's credit for a
+# cycle after each stalled cycle of the range output. Cases that offer pings
+# away from the frame edges, and cases that stall the range, must each fail
+# first at a transfer that release 2.1 makes in a cycle where the design
+# makes none.
+$(eval $(call compare_copy_runs,late_ready,runs,$(COMPARE_LATENCY)))
+$(eval $(call compare_copy_runs,stall_slip,runs,$(COMPARE_LATENCY)))
 
-compare-2.1-fault: compare-2.1-fault-latency compare-2.1-fault-stamp
+COMPARE_LATE_READY_RUNS := top-workload top-targets
+COMPARE_STALL_SLIP_RUNS := top-motion top-reset_clk top-reset_both
+compare_late = --require '$(1)=$(2) transfer [0-9]+ at cycle [0-9]+ in release 2.1 only'
+
+.PHONY: compare-2.1-fault compare-2.1-fault-latency compare-2.1-fault-stamp compare-2.1-fault-cycles
+
+compare-2.1-fault: compare-2.1-fault-latency compare-2.1-fault-stamp compare-2.1-fault-cycles
 
 compare-2.1-fault-latency: $(call compare_copy_status,moved_streams,result_off,$(COMPARE_RESULT_OFF_RUNS)) \
                            $(call compare_copy_status,moved_streams,range_off,$(COMPARE_RANGE_OFF_RUNS))
@@ -234,6 +251,13 @@ compare-2.1-fault-stamp: $(call compare_copy_status,late_stamp,runs,$(COMPARE_TO
 	$(compare_check_runs)
 	$(call compare_fault_verdict,$(COMPARE_OUT)/late_stamp/runs,$(COMPARE_TOP_RUNS),\
 	    --require 'top-edges=range transfer [0-9]+: rtl',$@,--plain $(COMPARE_OUT)/late_stamp/plain)
+
+compare-2.1-fault-cycles: $(call compare_copy_status,late_ready,runs,$(COMPARE_LATE_READY_RUNS)) \
+                          $(call compare_copy_status,stall_slip,runs,$(COMPARE_STALL_SLIP_RUNS))
+	$(call compare_fault_verdict,$(COMPARE_OUT)/late_ready/runs,$(COMPARE_LATE_READY_RUNS),\
+	    $(foreach run,$(COMPARE_LATE_READY_RUNS),$(call compare_late,$(run),ping)),$@ ping)
+	$(call compare_fault_verdict,$(COMPARE_OUT)/stall_slip/runs,$(COMPARE_STALL_SLIP_RUNS),\
+	    $(foreach run,$(COMPARE_STALL_SLIP_RUNS),$(call compare_late,$(run),range)),$@ range)
 
 # Release 1.1 and the copy of rtl/ with its late enable, for the
 # equivalence with release 1.1 (tools/equiv_release.mk).

@@ -63,12 +63,14 @@ package compare_pkg;
 
   // Transfers of one valid/ready stream in both copies, paired in order. The
   // data of each pair must be equal. While the stream is timed, both copies
-  // must also transfer in the same cycles; a stream stops being timed at its
-  // first stall, because from then on the copies can meet the bench's ready
-  // in other cycles.
+  // must also transfer in the same cycles. A stream timed up to its first
+  // stall stops being timed there, because from then on copies that move it
+  // can meet the bench's ready in other cycles; a stream timed throughout
+  // stays timed until its first mismatch.
   class transfers;
     string       name;
     bit          timed;
+    bit          until_stall;
     int unsigned paired = 0;
     int unsigned moved = 0;
     int unsigned timed_pairs = 0;
@@ -78,9 +80,12 @@ package compare_pkg;
     int unsigned reference_cycle [$];
     logic [63:0] reference_data [$];
 
-    function new(string name, bit timed);
+    function new(string name, bit timed, bit until_stall);
       this.name = name;
       this.timed = timed;
+      this.until_stall = until_stall;
+      $display("COMPARE TIMING %s: %s", name,
+               !timed ? "order and data" : until_stall ? "cycles up to the first stall" : "cycles throughout");
     endfunction
 
     // at each rising edge, the transfers of both copies and whether either stalled
@@ -102,7 +107,7 @@ package compare_pkg;
                            paired, cycle, design_cycle.size() != 0 ? "rtl" : "release 2.1"));
         stop_timing(cycle);
       end
-      if (timed && stalled) begin
+      if (timed && until_stall && stalled) begin
         stop_timing(cycle);
       end
     endfunction

@@ -14,6 +14,7 @@ import sys
 COMPARE = re.compile(r"^COMPARE (aphid_lane|aphid_ssp): (\d+) clk cycles, (\d+) ring_clk cycles, (\d+) mismatches$")
 TRANSFERS = re.compile(r"^COMPARE TRANSFERS (\w+): (\d+) paired, (\d+) timed, (\d+) in other cycles$")
 LATENCY = re.compile(r"^COMPARE latency: (.*)$")
+TIMING = re.compile(r"^COMPARE TIMING (\w+): (.*)$")
 PERIOD = re.compile(r"^COMPARE clk period ([0-9.]+) ns$")
 MISMATCH = re.compile(r"(\[\d+\]) COMPARE MISMATCH (.*)$")
 BENCH = re.compile(r"^BENCH (PASS|FAIL)$")
@@ -38,7 +39,7 @@ def parse_arguments():
 
 def read_run(folder, name):
     run = {"name": name, "status": None, "compare": None, "bench": None, "first": None, "first_what": None,
-           "transfers": {}, "latency": None, "period": None, "level": None, "notes": []}
+           "transfers": {}, "timing": {}, "latency": None, "period": None, "level": None, "notes": []}
     log = folder / (name + ".log")
     status = folder / (name + ".status")
     if not log.exists() or not status.exists():
@@ -56,6 +57,9 @@ def read_run(folder, name):
         match = TRANSFERS.match(line)
         if match:
             run["transfers"][match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+        match = TIMING.match(line)
+        if match:
+            run["timing"][match.group(1)] = match.group(2)
         match = LATENCY.match(line)
         if match:
             run["latency"] = match.group(1)
@@ -132,10 +136,13 @@ def main():
     latencies = sorted(set(run["latency"] for run in runs if run["latency"]))
     if latencies:
         lines += ["latency of the runs: " + "; ".join(latencies)]
+    timings = sorted(set("%s %s" % item for run in runs for item in run["timing"].items()))
+    if timings:
+        lines += ["transfers compared: " + "; ".join(timings)]
     measured = sorted(set("%s %.3f ns" % (run["level"], run["period"]) for run in runs if run["period"] is not None))
     if measured:
         lines += ["clk period of the runs: " + "; ".join(measured)]
-    if latencies or measured:
+    if latencies or timings or measured:
         lines += [""]
 
     rows = []

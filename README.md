@@ -778,7 +778,9 @@ spare groups by the same rules, with the spare check; flat power 137.481
 mW against 159.2 mW; both locked benches at 7.692 ns (the top's in the
 project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
 the comparison with release 2.1 with frame-edge pings and its planted
-faults; the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
+faults, its pings and range words held to release 2.1's cycles throughout
+the runs, stalls included, with two more planted faults that keep order
+and data (run 65); the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
 lane's sign-off (run 51); review rows S1 to S8; CI with the top's bench in
 the project's simulator; the release run from a clean clone of `4a46ed4`
 (runs 61 to 63: the lane SIGNOFF PASS, the top failing only its pending
@@ -820,9 +822,12 @@ Open in release 3.0:
   release 2.1's 385 hold cells in all; without it sign-off read +0.062 ns.
   Margins between 0 and 0.10 ns, and a lane margin below 0.12 ns, were not
   tried.
-- The comparison's range timing is checked only up to the first stall of
-  `range_ready`, ping cycles are not held to release 2.1's, and each lane
-  gets two pings at each frame edge (comparison README).
+- The comparison's own frame-edge case gives each lane two pings at each
+  frame edge. Its transfers are held to release 2.1's cycles only while the
+  latency table moves no range word (release 3.0's moves none); with a
+  moved range, range words are timed only up to the first stall of
+  `range_ready` and pings by order and data, and the table has no entry
+  for a register at the ping port (comparison README).
 - Duplicates that the change left: the comparison's aligned wrappers repeat
   the port lists of the RTL they wrap, and the class table of the path
   classes repeats its shape. (The routed hold repair and the top's clock
@@ -1030,8 +1035,9 @@ check-abstract` (outline, pins and pin order of release 2.1), `make
 bench-top-rtl bench-top-netlist` (every case of the top bench in the
 project's simulator at 7.692 ns), `make bench-115` (both benches at 8.695
 ns on the RTL and the routed netlists), `make compare-2.1` (the function at
-the ports against release 2.1, with frame-edge pings; the comparison's
-README lists its fault targets), `make check-lane-views-power`, `make
+the ports against release 2.1, with frame-edge pings, and pings and range
+words in release 2.1's cycles, stalls included; the comparison's README
+lists its fault targets), `make check-lane-views-power`, `make
 check-sram-gate` with `make check-sram-gate-mutants`, and `make
 spare-lists`, with a `-fault` target for each check that must see it fail
 on a bad input (`bench-fault`, `scan-shift-top-fault`, `reset-x-fault`,
