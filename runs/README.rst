@@ -656,6 +656,17 @@ check made outside the project; it has no row.
      -
      -
 
+   * - 65
+     - ``22c309d``
+     - both
+     - the comparison with release 2.1 with pings and range words held to release 2.1's cycles throughout, stalls included: ``make compare-2.1`` 24 runs with no mismatch, every one of the top's 2,575 range and 344 ping transfers in release 2.1's cycles; ``compare-2.1-latency`` passed; ``compare-2.1-fault`` caught all planted faults, the two new ones (a ping taken a cycle late, a range word a cycle late after a stall) in five locked cases that the comparison at ``8b7aff5`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from runs 58
 and 59); ``signoff run CONFIG --record`` writes it. The rows of release
@@ -1092,3 +1103,6 @@ Records
   release 2.1 stood at 7.692 ns by class, each fix and its gain, the hold
   attempts, the final worst paths and the margins against release 2.1
   (runs 50 to 53)
+- ``2026-12-25-compare-cycles.rst``: the comparison with release 2.1 held
+  to release 2.1's cycles for pings and range words, and its two planted
+  faults that keep order and data (run 65)
