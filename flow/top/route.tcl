@@ -318,10 +318,5 @@ if {[trim_lanes_on_routes $build]} {
     write_db $build/8_route.odb
     write_def $build/8_route.def
 }
-# The routed wires also get electrical and setup repair. Without it, the
-# layout with the chains taken in clock groups reached sign-off with +0.016
-# ns of setup on a 306 um net driven by a sg13g2_nand2_1, and a slew over an
-# SRAM address pin's limit, both of which the global routes' estimate had
-# taken for less.
-repair_hold_on_routes $build $routed_hold_margin [list -slew_margin $electrical_margin -cap_margin $electrical_margin]
+repair_hold_on_routes $build $routed_hold_margin
 
