@@ -232,6 +232,123 @@ routed-wire procedures that the clock trim and the hold repair now share;
 it gave the same DEF and GDS bytes as the 0.10 ns clone, and the lane the
 same routed DEF as run 51. Its flat power is 137.466 mW (137.481 in run 53).
 
+Scan chains in clock groups (tried, withdrawn)
+----------------------------------------------
+
+The 2,138 hold cells of run 59 were traced on its routed netlist, each
+run of hold cells followed to the pin that it feeds: 1,007 single cells
+and 474 runs of two to five, which ended at the scan data pin of a
+canceller flop 976 times, of a motion stage flop 69 times and of a centre
+node flop 57 times; functional data pins took 102 and output and
+feedthrough buffers the rest. Those hops are short wires from one flop's
+``Q`` to the next flop's ``SCD``, so their hold rests on the clock alone.
+The chains are stitched by location only, and most hops go from the tree
+of one clock gate to the tree of another. One such hop at the fast corner
+in ``shift``, from ``g_correction[4].stored[0]`` into
+``g_correction[8].stored[17]`` of the starboard decision: the two clock
+paths part in the canceller gate's tree about 0.9 ns from the port, and
+below that each runs 0.5 to 0.6 ns through its own gate and tree. The constraints' 5%
+derates on the unshared parts cost about 0.06 ns, the clock reconvergence
+pessimism gives back only what the paths share (0.089 ns), and the hop
+reads +0.131 ns with its hold buffer, about +0.088 ns without.
+
+The change (``5f4f0de``) stitched the top's chains in clock groups: a group
+is the flops whose clock net one cell drives at stitching (a clock gate, a
+spine buffer or the port); each chain's band of a segment visited its
+groups one after another, the next group the one with the nearest flop,
+each group in the same nearest-neighbour order with 2-opt; and the bands
+were cut in whole groups by their flops' mean height. Chain lengths stayed
+4,019, 4,019, 4,018, 4,018 and 121.
+
+.. list-table:: The top with its chains in clock groups
+   :header-rows: 1
+
+   * - Layout
+     - Hold cells in the top
+     - Top cells
+     - Sign-off setup, slow (ns)
+     - Sign-off hold, fast (ns)
+     - Electrical
+   * - run 59: chains by location
+     - 2,138 (1,701 on the routed wires)
+     - 45,496
+     - +0.475
+     - +0.125
+     - passed
+   * - chains in clock groups (``--only slack,electrical``)
+     - 120 after the tree, 38 on the global routes, 313 on the routed
+       wires
+     - not counted
+     - +0.016 (``u_canceller.step[0]`` into
+       ``u_decide_port.difference[46]``)
+     - +0.128
+     - failed: 0.624 ns of slew at
+       ``u_motion.g_buffer[0].u_ram.u_macro/A_ADDR[4]``, limit 0.595
+   * - the same, with electrical and setup repair on the routed wires
+       ahead of their hold repair (run 66)
+     - 479
+     - 1,670 fewer than run 59
+     - +0.287 (``range_ready`` into ``u_motion.range_data[15]``)
+     - +0.128
+     - passed
+
+The second row's two misses were nets that the global routes' estimate had
+taken for less than their routed wires: a 306 um net on a
+``sg13g2_nand2_1`` (132 fF at slow in sign-off) and an SRAM address pin
+fed over a long wire by a ``sg13g2_buf_2``. The flow repairs only hold on
+the routed wires' own extraction, so the third row added electrical repair
+with the same 15% margins and setup repair to 0.1 ns there first (six
+cells resized, five buffers added). Run 66 then signed off as run 59 did,
+SIGNOFF OPEN on the same seven pending items with DRC and LVS clean, with
+1,659 fewer hold cells, a placed cell area of 725,508 um2 (738,519) and
+flat power of 137.318 mW (137.466); every own check but the clock
+measurement passed.
+
+Its clock measurement failed: at the slow corner the lanes' register means,
+timed flat from the lanes' netlists, lay 0.105 ns apart against the
+tree's 0.1 ns limit (0.038 ns in run 59). The clock trim on the routed
+wires balances the lanes by their timing views, in steps of one clock pad
+(0.115 ns at slow), and it placed them 0.072 ns apart. Against the flat
+timing, the views put each lane later by an amount that grows with the
+lanes whose clock feedthrough the clock passes on its way east along the
+spine: in run 66 the lanes' clock pins by the views arrive 0.002, 0.011,
+0.019 and 0.043 ns after the flat figures, west to east, and the register
+means show the same:
+
+.. list-table:: Lane register means at slow, by the views (the flow's final report) and flat (the clock measurement)
+   :header-rows: 1
+
+   * - Lane
+     - Feedthroughs passed
+     - Run 59, views / flat (ns)
+     - Run 66, views / flat (ns)
+   * - ``u_lane0``
+     - 0
+     - 3.251 / 3.251
+     - 3.244 / 3.243
+   * - ``u_lane1``
+     - 1
+     - 3.285 / 3.271
+     - 3.178 / 3.164
+   * - ``u_lane2``
+     - 2
+     - 3.257 / 3.234
+     - 3.162 / 3.138
+   * - ``u_lane3``
+     - 3
+     - 3.296 / 3.250
+     - 3.201 / 3.154
+
+In run 59 the latest lane by the views was the easternmost, so the bias
+pulled the lanes together; in run 66 it was the westernmost, and the bias
+pushed the eastern lanes early. The bias is the views' and is the same in
+both layouts, so it is an open item of the trim rather than of the
+stitching, but the clock measurement is a check that must pass, and the
+change was withdrawn (``b231e8b``): the top's flow and layout are run
+59's again, and the top rebuilt at ``b231e8b`` gave run 59's DEF and GDS
+bytes. Not tried: a trim that takes the feedthroughs' bias into account,
+or views whose feedthrough arc agrees with the flat timing.
+
 Final worst paths
 -----------------
 
@@ -344,7 +461,10 @@ Not done
 No fix was judged alone at placement: the RTL changes and the synthesis
 derate went into one run, so the table gives their gain together. The top's
 routed hold margin was tried at 0.12, 0.11, 0.10 and 0 ns only, and the
-lane's stays at 0.12 ns untried below. The sign-off's power figure of the top is missing, since its
+lane's stays at 0.12 ns untried below. Scan chains in clock groups cut the
+top's hold cells to 479 but were withdrawn for the clock measurement; a
+trim that counts the views' feedthrough error, or finer clock pads, was
+not tried. The sign-off's power figure of the top is missing, since its
 power check reads the failing workload run (pending list); the flat power
 of both levels at the workload is 137.466 mW (run 60), against 134.100 mW for
 release 2.1 at 115 MHz and a bar of 159.2 mW.

@@ -667,6 +667,27 @@ check made outside the project; it has no row.
      -
      -
 
+   * - 66
+     - ``5f4f0de``
+     - ``aphid_lane``
+     - ``make signoff SIGNOFF_FLAGS=--record`` with the top's chains stitched in clock groups: SIGNOFF PASS, the same layout as runs 51 and 58
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 66
+     - ``5f4f0de``
+     - ``aphid_ssp``
+     - the same run: the top's scan chains stitched in clock groups, with electrical and setup repair on the routed wires; SIGNOFF OPEN on the same seven pending items, DRC and LVS clean, 479 hold cells (2,138 in run 59); own checks all passed but the clock measurement (lanes' flat register means 0.105 ns apart at slow, limit 0.100); flat power 137.318 mW. Withdrawn in ``b231e8b``; the figures it wrote to ``signoff.csv`` were not kept (speed record, section Scan chains in clock groups (tried, withdrawn))
+     - +0.287
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 725,508 in 8,456,207 core
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from runs 58
 and 59); ``signoff run CONFIG --record`` writes it. The rows of release
@@ -1042,6 +1063,16 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp``
      - slack (``slack_exp_hold0``)
      - PARTIAL, passed: setup +0.475 ns, hold +0.062 ns
+   * - 2026-12-25 05:13
+     - ``0f68afe`` with the top's chains stitched in clock groups in a worktree (``5f4f0de``'s stitching)
+     - ``aphid_ssp``
+     - slack, electrical (``exp1_so``)
+     - FAIL (electrical: 0.624 ns of slew at ``u_motion.g_buffer[0].u_ram.u_macro/A_ADDR[4]``, limit 0.595); slack passed: setup +0.016 ns, hold +0.128 ns
+   * - 2026-12-25 05:18
+     - the same worktree with electrical and setup repair on the routed wires (``5f4f0de``)
+     - ``aphid_ssp``
+     - slack, electrical (``exp2_so``)
+     - PARTIAL, passed: setup +0.287 ns, hold +0.128 ns
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17

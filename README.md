@@ -821,7 +821,20 @@ Open in release 3.0:
   and adds 1,701 cells (2,727 at 0.12 ns in run 52), still far more than
   release 2.1's 385 hold cells in all; without it sign-off read +0.062 ns.
   Margins between 0 and 0.10 ns, and a lane margin below 0.12 ns, were not
-  tried.
+  tried. Most of these cells sit on scan hops from the clock tree of one
+  clock gate to another's, where the derates on the unshared clock paths
+  take the margin; chains stitched in clock groups cut the top's hold cells
+  to 479 and signed off the same (run 66, setup +0.287 ns, hold +0.128 ns)
+  but were withdrawn, because the clock measurement then failed (next item).
+- The clock trim on the routed wires balances the lanes by their timing
+  views, in steps of one clock pad (0.115 ns at slow). The views' clock
+  feedthrough arcs read later than the flat lanes, and the error adds up
+  along the spine: 0.002, 0.011, 0.019 and 0.043 ns at the lanes' clock
+  pins, west to east, in run 66. Run 59's lanes measure 0.038 ns apart flat
+  at slow; run 66's, trimmed to 0.072 ns by the views, measured 0.105 ns
+  against the limit of 0.100 ns. Neither a trim that counts the views'
+  error nor finer pads was tried (speed record, section Scan chains in
+  clock groups (tried, withdrawn)).
 - The comparison's own frame-edge case gives each lane two pings at each
   frame edge. Its transfers are held to release 2.1's cycles only while the
   latency table moves no range word (release 3.0's moves none); with a
