@@ -68,42 +68,9 @@ module r21_lane_link (
   assign aligned_result = cycles == 0 ? own_result : result_delay[cycles];
 
   r21_lane_link_inner u_inner (
-    .clk            (clk),
-    .clk_thru_in    (clk_thru_in),
-    .clk_thru_out   (clk_thru_out),
-    .rst_in_n       (rst_in_n),
-    .rst_out_n      (rst_out_n),
-    .rst_n          (rst_n),
-    .lane_id        (lane_id),
-    .lane_id_strap  (lane_id_strap),
-    .smp_in_data    (smp_in_data),
-    .smp_in_valid   (smp_in_valid),
-    .smp_in_frame   (smp_in_frame),
-    .smp_out_data   (smp_out_data),
-    .smp_out_valid  (smp_out_valid),
-    .smp_out_frame  (smp_out_frame),
-    .cfge_in_data   (cfge_in_data),
-    .cfge_in_valid  (cfge_in_valid),
-    .cfge_in_sof    (cfge_in_sof),
-    .cfge_out_data  (cfge_out_data),
-    .cfge_out_valid (cfge_out_valid),
-    .cfge_out_sof   (cfge_out_sof),
-    .rese_in_data   (rese_in_data),
-    .rese_in_valid  (rese_in_valid),
-    .rese_out_data  (rese_out_data),
-    .rese_out_valid (rese_out_valid),
-    .resw_in_data   (resw_in_data),
-    .resw_in_valid  (resw_in_valid),
-    .resw_out_data  (resw_out_data),
-    .resw_out_valid (resw_out_valid),
-    .own_valid      (aligned_valid),
-    .own_result     (aligned_result),
-    .scan_in        (scan_in),
-    .scan_en_in     (scan_en_in),
-    .scan_mode_in   (scan_mode_in),
-    .scan_out       (scan_out),
-    .scan_en_out    (scan_en_out),
-    .scan_mode_out  (scan_mode_out)
+    .own_valid  (aligned_valid),
+    .own_result (aligned_result),
+    .*
   );
 
 endmodule

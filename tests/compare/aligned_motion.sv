@@ -60,21 +60,10 @@ module r21_motion (
   assign range_data  = cycles == 0 ? inner_data : stage_data[cycles];
 
   r21_motion_inner u_inner (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .env_valid     (env_valid),
-    .env_data      (env_data),
-    .ping_data     (ping_data),
-    .ping_valid    (ping_valid),
-    .ping_ready    (ping_ready),
-    .range_data    (inner_data),
-    .range_valid   (inner_valid),
-    .range_ready   (inner_ready),
-    .line_len      (line_len),
-    .delay         (delay),
-    .dropped_lines (dropped_lines),
-    .frame_index   (frame_index)
+    .range_data  (inner_data),
+    .range_valid (inner_valid),
+    .range_ready (inner_ready),
+    .*
   );
 
 endmodule

@@ -37,58 +37,18 @@ module aphid_ssp (
   logic [3:0]  reference_scan_out;
   logic        reference_scan_out_ring;
 
-  r30_aphid_ssp u_design (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ain_port_p     (ain_port_p),
-    .ain_port_n     (ain_port_n),
-    .ain_stbd_p     (ain_stbd_p),
-    .ain_stbd_n     (ain_stbd_n),
-    .ping_data      (ping_data),
-    .ping_valid     (ping_valid),
-    .ping_ready     (ping_ready),
-    .range_data     (range_data),
-    .range_valid    (range_valid),
-    .range_ready    (range_ready),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .scan_in_ring   (scan_in_ring),
-    .scan_out_ring  (scan_out_ring)
-  );
+  r30_aphid_ssp u_design (.*);
 
   r21_aphid_ssp u_reference (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ain_port_p     (ain_port_p),
-    .ain_port_n     (ain_port_n),
-    .ain_stbd_p     (ain_stbd_p),
-    .ain_stbd_n     (ain_stbd_n),
-    .ping_data      (ping_data),
     .ping_valid     (reference_ping_valid),
     .ping_ready     (reference_ping_ready),
     .range_data     (reference_range_data),
     .range_valid    (reference_range_valid),
-    .range_ready    (range_ready),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
     .ring_out_data  (reference_ring_out_data),
     .ring_out_valid (reference_ring_out_valid),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .scan_in        (scan_in),
     .scan_out       (reference_scan_out),
-    .scan_in_ring   (scan_in_ring),
-    .scan_out_ring  (reference_scan_out_ring)
+    .scan_out_ring  (reference_scan_out_ring),
+    .*
   );
 
   // The bench holds a ping offer until the design takes it. Release 2.1

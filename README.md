@@ -841,8 +841,9 @@ Open in release 3.0:
   moved range, range words are timed only up to the first stall of
   `range_ready` and pings by order and data, and the table has no entry
   for a register at the ping port (comparison README).
-- Duplicates that the change left: the comparison's aligned wrappers repeat
-  the port lists of the RTL they wrap, and the class table of the path
+- Duplicates that the change left: the comparison's wrappers repeat the
+  port declarations of the RTL they stand for (their instances now connect
+  every port but the renamed ones by name), and the class table of the path
   classes repeats its shape. (The routed hold repair and the top's clock
   trim now share their placement and routing of added cells.)
 
