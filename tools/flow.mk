@@ -15,5 +15,9 @@ synthesize = $(SYNTH) --run-record $(1:.log=.run.json) tools/synth.tcl > $(1) 2>
 # cell (STA-0354), net (STA-0361), pin (STA-0363) and port (STA-0366).
 place_and_route = $(PNR) -log $(2) $(1) > /dev/null && ! grep -H -E 'STA-03(49|51|54|61|63|66)' $(2)
 
+# a second session of the router that a layout stage starts for timing of
+# its own, at a fixed thread count
+export ROUTER_SUBSESSION := laypnr -no_init -no_splash -threads 4 -exit
+
 # signoff's SDC helper lives outside the project
 SDC_HELPER_DIR := /opt/signoff
