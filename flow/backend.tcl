@@ -216,8 +216,10 @@ proc route_added_cells {added drc_report} {
 # the new cells placed and routed incrementally while every other cell
 # keeps its place. The global routes' estimate missed the lane's input
 # ports by up to 0.06 ns, and a larger margin there buffered every short
-# path. Returns the count of cells added.
-proc repair_hold_on_routes {build margin} {
+# path. With repair_options, the same wires first get repair_design with
+# those options and setup repair to setup_margin. Returns the count of
+# cells added.
+proc repair_hold_on_routes {build margin {repair_options {}}} {
     set block [ord::get_db_block]
     read_routed_parasitics $build hold
     set summary [open $build/8_route.rpt a]
@@ -228,6 +230,10 @@ proc repair_hold_on_routes {build margin} {
     }
 
     global_route -start_incremental
+    if {[llength $repair_options]} {
+        repair_design {*}$repair_options
+        repair_timing -setup -setup_margin $::setup_margin
+    }
     repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
     set added {}
     foreach inst [$block getInsts] {

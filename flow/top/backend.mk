@@ -13,7 +13,9 @@ gds-top: $(TOP)/final.gds
 
 $(eval $(call layout_stage,$(TOP),6_stitch,5_place.def,flow/top/stitch.tcl,flow/backend.tcl $(TOP_VIEWS)))
 $(eval $(call layout_stage,$(TOP),7_cts,6_stitch.def,flow/top/cts.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,$(TOP),8_route,7_cts.def,flow/top/route.tcl,flow/backend.tcl $(TOP_VIEWS)))
+# the route stage's clock trim times the lanes flat (flow/top/route.tcl)
+$(eval $(call layout_stage,$(TOP),8_route,7_cts.def,flow/top/route.tcl,flow/backend.tcl $(TOP_VIEWS) \
+    scripts/measure_clocks.tcl $(LANE)/final.v $(LANE)/final.spef))
 
 # fill, checks and timing of the routed top, as final.odb and final.def
 $(TOP)/final.md5: $(TOP)/8_route.def FORCE

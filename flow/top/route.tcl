@@ -262,10 +262,47 @@ proc key_less {a b} {
     return 0
 }
 
+# The lanes' register means as the clock measurement takes them: the routed
+# top written out with its extraction and timed flat with each lane's own
+# netlist and parasitics, at both corners, in a second session of the
+# router. The lanes' timing views read their clock feedthroughs later than
+# the flat lanes, by an error that adds up along the spine (0.043 ns at
+# u_lane3's clock pin at slow in run 66), so the trim takes these.
+proc flat_lane_arrivals {build} {
+    set folder $build/trim_flat
+    file mkdir $folder
+    write_verilog $build/8_route_trim.v
+    set arrivals {}
+    foreach corner {slow fast} {
+        set ::env(CORNER) $corner
+        set ::env(LEVEL) flat
+        set ::env(TOP_NETLIST) $build/8_route_trim.v
+        set ::env(TOP_SPEF) $build/8_route_trim.spef
+        set ::env(LANE_NETLIST) $::lane_views/final.v
+        set ::env(LANE_SPEF) $::lane_views/final.spef
+        set ::env(FLAT_CLOCKS) $folder/$corner.txt
+        if {[catch {exec {*}$::env(ROUTER_SUBSESSION) -log $folder/$corner.log scripts/measure_clocks.tcl} message]} {
+            error "trim: the flat timing of the lanes at $corner failed: $message (log $folder/$corner.log)"
+        }
+        set channel [open $folder/$corner.txt]
+        set figures [read $channel]
+        close $channel
+        dict for {lane entry} [dict get $figures lanes] {
+            dict set arrivals $lane $corner [lindex [dict get $entry registers] 2]
+        }
+    }
+    return $arrivals
+}
+
 proc trim_lanes_on_routes {build} {
     read_routed_parasitics $build trim
     set summary [open $build/8_route.rpt a]
-    lassign [plan_lane_pads 0] plan pad_delay arrivals
+    lassign [plan_lane_pads 0] plan pad_delay view_arrivals
+    set arrivals [flat_lane_arrivals $build]
+    dict for {name figures} $view_arrivals {
+        puts $summary [format "trim %-12s %.3f / %.3f ns at slow / fast by the lanes' views, %.3f / %.3f flat" \
+            $name [dict get $figures slow] [dict get $figures fast] [dict get $arrivals $name slow] [dict get $arrivals $name fast]]
+    }
     set regions [region_arrivals]
     lassign [plan_pads $arrivals $regions $pad_delay] joint lane_spread spread
     set plan [dict filter $joint script {name count} { dict exists $arrivals $name }]
@@ -318,5 +355,10 @@ if {[trim_lanes_on_routes $build]} {
     write_db $build/8_route.odb
     write_def $build/8_route.def
 }
-repair_hold_on_routes $build $routed_hold_margin
+# The routed wires also get electrical and setup repair. Without it, the
+# layout with the chains taken in clock groups reached sign-off with +0.016
+# ns of setup on a 306 um net driven by a sg13g2_nand2_1, and a slew over an
+# SRAM address pin's limit, both of which the global routes' estimate had
+# taken for less.
+repair_hold_on_routes $build $routed_hold_margin [list -slew_margin $electrical_margin -cap_margin $electrical_margin]
 

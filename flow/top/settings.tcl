@@ -146,9 +146,10 @@ set converter_clock_pin u_conv/clk
 set setup_margin 0.1
 set cts_hold_margin 0.1
 set hold_margin 0.1
-# Hold on the routed wires' own extraction is repaired to the bar itself:
-# sign-off then read +0.125 ns at fast with 1,701 cells, where a margin of
-# 0.12 ns took 2,727 cells for +0.144 ns and none left +0.062 ns.
+# Hold on the routed wires' own extraction is repaired to the bar itself.
+# With chains stitched across clock gates' groups, sign-off read +0.125 ns
+# at fast with 1,701 cells there, where a margin of 0.12 ns took 2,727 cells
+# for +0.144 ns and none left +0.062 ns (speed record).
 set routed_hold_margin 0.10
 set hold_setup_margin 0.03
 set electrical_margin 15

@@ -110,9 +110,58 @@ proc pin_place {kind name} {
     center [[$::block findBTerm $name] getBBox]
 }
 
-# scan flops and their clocks, the spares aside
+# The cell that drives a clock pin's net: a clock gate, a buffer of the
+# spine, or the port. Flops of one such net share their clock path down to
+# it once the tree is built, so a scan hop between two of them carries only
+# the on-chip variation of their leaves into its hold check.
+proc clock_group {pin} {
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        error "stitch: the clock of [[$pin getInst] getName] has no driver"
+    }
+    [$driver getInst] getName
+}
+
+# A chain's order through its flops: the flops of one clock group one after
+# another, each group by chain_order from where the chain stands towards the
+# chain's end, and the next group the one whose flop lies nearest.
+proc grouped_order {start end points} {
+    set groups {}
+    dict for {name place} $points {
+        dict set groups [dict get $::group_of $name] $name $place
+    }
+    set here $start
+    set order {}
+    while {[dict size $groups]} {
+        lassign $here here_x here_y
+        set best {}
+        set best_distance Inf
+        dict for {group members} $groups {
+            dict for {name place} $members {
+                lassign $place x y
+                set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $group
+                }
+            }
+        }
+        set part [chain_order $here $end [dict get $groups $best]]
+        lappend order {*}$part
+        set here [dict get $points [lindex $part end]]
+        dict unset groups $best
+    }
+    return $order
+}
+
+# scan flops, their clocks and clock groups, the spares aside
 set flops {}
 set clock_of {}
+set group_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match $spare_pattern [$inst getName]]} {
         if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -120,6 +169,7 @@ foreach inst [$block getInsts] {
         }
         lappend flops $inst
         dict set clock_of [$inst getName] [clock_source [$inst findITerm CLK]]
+        dict set group_of [$inst getName] [clock_group [$inst findITerm CLK]]
     }
 }
 set clocks [lsort -unique [dict values $clock_of]]
@@ -164,11 +214,30 @@ foreach inst $flops {
 
 # Each segment gives every chain an equal share of its flops, the odd ones
 # to the chains that are shortest so far. The shares are bands from north
-# to south, in the order of the chains' pins.
+# to south, in the order of the chains' pins, taken in whole clock groups
+# by the mean height of each group's flops in the segment, so that a group
+# is cut only where a band ends.
+proc clock_group_bands {members} {
+    set sums {}
+    foreach member $members {
+        lassign $member name x y
+        dict lappend sums [dict get $::group_of $name] $y
+    }
+    set keyed [lmap member $members {
+        lassign $member name x y
+        set heights [dict get $sums [dict get $::group_of $name]]
+        list {*}$member [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] [dict get $::group_of $name]
+    }]
+    set keyed [lsort -integer -decreasing -index 2 $keyed]
+    set keyed [lsort -dictionary -index 4 $keyed]
+    set keyed [lsort -real -decreasing -index 3 $keyed]
+    lmap member $keyed { lrange $member 0 2 }
+}
+
 set totals [lrepeat $scan_chain_count 0]
 set chains [lrepeat $scan_chain_count {}]
 for {set segment 0} {$segment <= [llength $lanes]} {incr segment} {
-    set members [lsort -integer -decreasing -index 2 [dict get $segment_flops $segment]]
+    set members [clock_group_bands [dict get $segment_flops $segment]]
     set count [llength $members]
     set shares [lrepeat $scan_chain_count [expr {$count / $scan_chain_count}]]
     set ranked [lsort -integer -indices $totals]
@@ -196,12 +265,12 @@ for {set segment 0} {$segment <= [llength $lanes]} {incr segment} {
         } else {
             set to [list lane [list [lindex $lane_names $segment] "scan_in\[$chain\]"]]
         }
-        set order [chain_order [pin_place {*}$from] [pin_place {*}$to] $points]
+        set order [grouped_order [pin_place {*}$from] [pin_place {*}$to] $points]
         lset chains $chain [concat [lindex $chains $chain] [list [list $from $to $order]]]
     }
 }
 lappend chains [list [list [list port $scan_ring_in] [list port $scan_ring_out] \
-    [chain_order [pin_place port $scan_ring_in] [pin_place port $scan_ring_out] $ring_points]]]
+    [grouped_order [pin_place port $scan_ring_in] [pin_place port $scan_ring_out] $ring_points]]]
 
 # stitching: SCD of each flop from Q of the one before it, segment by
 # segment, the old path between the segment's ends taken out
