@@ -155,6 +155,33 @@ if {$level eq "flat"} {
         dict set figures $lane pin [tcl::mathfunc::min {*}[lmap pin $loads { arrival $pin }]]
         dict set figures $lane slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]]
     }
+    # The top's own regions where FLAT_REGIONS lists them, for the clock
+    # trim: each region's registers by their clock pins, late-derated as
+    # the lanes' registers above.
+    set regions {}
+    if {[info exists ::env(FLAT_REGIONS)] && $::env(FLAT_REGIONS) ne ""} {
+        set channel [open $::env(FLAT_REGIONS)]
+        set wanted [read $channel]
+        close $channel
+        set clock_pins {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            dict set clock_pins [string map {\\ {}} [get_full_name $pin]] $pin
+        }
+        dict for {region names} $wanted {
+            set values {}
+            foreach name $names {
+                set key [string map {\\ {}} $name]
+                if {![dict exists $clock_pins $key]} {
+                    error "measure_clocks: no register clock pin $name of region $region in the flat design"
+                }
+                lappend values [arrival [dict get $clock_pins $key]]
+            }
+            if {![llength $values]} {
+                error "measure_clocks: region $region lists no register"
+            }
+            dict set regions $region [spread $values]
+        }
+    }
     set_timing_derate -early -cell_delay -net_delay 1.0
     set_timing_derate -late -cell_delay -net_delay 1.0
     foreach lane $lanes {
@@ -164,7 +191,7 @@ if {$level eq "flat"} {
         dict unset figures $lane loads
     }
     set channel [open $::env(FLAT_CLOCKS) w]
-    puts $channel [list corner $corner parasitics $parasitics lanes $figures]
+    puts $channel [list corner $corner parasitics $parasitics lanes $figures regions $regions]
     close $channel
     dict for {lane entry} $figures {
         puts [format "measure_clocks: flat %s %s, %d registers, mean %.3f, derated; latest %.3f without derates" \

@@ -262,17 +262,25 @@ proc key_less {a b} {
     return 0
 }
 
-# The lanes' register means as the clock measurement takes them: the routed
-# top written out with its extraction and timed flat with each lane's own
-# netlist and parasitics, at both corners, in a second session of the
-# router. The lanes' timing views read their clock feedthroughs later than
-# the flat lanes, by an error that adds up along the spine (0.043 ns at
-# u_lane3's clock pin at slow in run 66), so the trim takes these.
-proc flat_lane_arrivals {build} {
+# The lanes' and the top regions' register means as the clock measurement
+# takes them: the routed top is written out with its extraction and timed
+# flat with each lane's own netlist and parasitics, at both corners, in a
+# second session of the router; each region by the registers that its root
+# drives through buffers and clock gates. The lanes' timing views read
+# their clock feedthroughs later than the flat lanes, by an error that adds
+# up along the spine (0.043 ns at u_lane3's clock pin at slow in run 66),
+# and the regions behind them inherit it, so the trim takes these figures.
+proc flat_arrivals {build} {
     set folder $build/trim_flat
     file mkdir $folder
     write_verilog $build/8_route_trim.v
-    set arrivals {}
+    set channel [open $folder/regions.txt w]
+    dict for {region root} [region_roots] {
+        puts $channel [list $region [lmap pin [lindex [tree_below [output_of $root]] 0] { pin_name $pin }]]
+    }
+    close $channel
+    set lanes {}
+    set regions {}
     foreach corner {slow fast} {
         set ::env(CORNER) $corner
         set ::env(LEVEL) flat
@@ -281,29 +289,35 @@ proc flat_lane_arrivals {build} {
         set ::env(LANE_NETLIST) $::lane_views/final.v
         set ::env(LANE_SPEF) $::lane_views/final.spef
         set ::env(FLAT_CLOCKS) $folder/$corner.txt
+        set ::env(FLAT_REGIONS) $folder/regions.txt
         if {[catch {exec {*}$::env(ROUTER_SUBSESSION) -log $folder/$corner.log scripts/measure_clocks.tcl} message]} {
-            error "trim: the flat timing of the lanes at $corner failed: $message (log $folder/$corner.log)"
+            error "trim: the flat timing at $corner failed: $message (log $folder/$corner.log)"
         }
         set channel [open $folder/$corner.txt]
         set figures [read $channel]
         close $channel
         dict for {lane entry} [dict get $figures lanes] {
-            dict set arrivals $lane $corner [lindex [dict get $entry registers] 2]
+            dict set lanes $lane $corner [lindex [dict get $entry registers] 2]
+        }
+        dict for {region entry} [dict get $figures regions] {
+            dict set regions $region $corner [lindex $entry 2]
         }
     }
-    return $arrivals
+    unset ::env(FLAT_REGIONS)
+    list $lanes $regions
 }
 
 proc trim_lanes_on_routes {build} {
     read_routed_parasitics $build trim
     set summary [open $build/8_route.rpt a]
     lassign [plan_lane_pads 0] plan pad_delay view_arrivals
-    set arrivals [flat_lane_arrivals $build]
-    dict for {name figures} $view_arrivals {
+    set view_arrivals [dict merge $view_arrivals [region_arrivals]]
+    lassign [flat_arrivals $build] arrivals regions
+    dict for {name figures} [dict merge $arrivals $regions] {
         puts $summary [format "trim %-12s %.3f / %.3f ns at slow / fast by the lanes' views, %.3f / %.3f flat" \
-            $name [dict get $figures slow] [dict get $figures fast] [dict get $arrivals $name slow] [dict get $arrivals $name fast]]
+            $name [dict get $view_arrivals $name slow] [dict get $view_arrivals $name fast] \
+            [dict get $figures slow] [dict get $figures fast]]
     }
-    set regions [region_arrivals]
     lassign [plan_pads $arrivals $regions $pad_delay] joint lane_spread spread
     set plan [dict filter $joint script {name count} { dict exists $arrivals $name }]
     set region_plan [dict filter $joint script {name count} { dict exists $regions $name }]
