@@ -9,9 +9,11 @@ FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := slow typ fast
 # empty: the period of the constraints
 FLAT_PERIOD_NS ?=
+# every worst hold at the fast corner is at least this, flat as at both levels
+FLAT_HOLD_BAR_NS ?= 0.100
 FLAT_TIMEOUT_S ?= 600
 
-.PHONY: flat-timing flat-timing-fault flat-timing-budget-fault flat-timing-115
+.PHONY: flat-timing flat-timing-fault flat-timing-budget-fault flat-timing-hold-fault flat-timing-115
 
 # The 115 MHz operation: both levels flat at 8.695 ns, slow and fast, with
 # the same budget set.
@@ -21,7 +23,8 @@ flat-timing-115:
 # one session a corner: $(call flat_timing_run,CORNER,OUT,LANE_SPEFS)
 flat_timing_run = (mkdir -p $(2) && export FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEFS="$(3)" FLAT_BUDGETS=$(FLAT_BUDGETS) \
-    FLAT_PERIOD_NS=$(FLAT_PERIOD_NS) BUILD_DIR=build/aphid_ssp && $(call time_flat,scripts/flat_timing.tcl,$(2)/$(1).log,$(FLAT_TIMEOUT_S)))
+    FLAT_PERIOD_NS=$(FLAT_PERIOD_NS) FLAT_HOLD_BAR_NS=$(FLAT_HOLD_BAR_NS) BUILD_DIR=build/aphid_ssp && \
+    $(call time_flat,scripts/flat_timing.tcl,$(2)/$(1).log,$(FLAT_TIMEOUT_S)))
 
 define flat_inputs_present
 	@for file in $(FLAT_INPUTS); do \
@@ -80,6 +83,24 @@ flat-timing-budget-fault:
 	    echo "flat-timing-budget-fault: the tightened budget was found"; \
 	else \
 	    echo "flat-timing-budget-fault: the run failed, but not on u_lane3's sample bus"; exit 1; \
+	fi
+
+# The fast corner must fail when the hold bar is raised to 1.0 ns, above
+# every hold of the layout, and say that hold is under the bar.
+FLAT_HOLD_FAULT_OUT := $(FLAT_OUT)/hold_fault
+flat-timing-hold-fault:
+	$(flat_inputs_present)
+	@mkdir -p $(FLAT_HOLD_FAULT_OUT)
+	@rm -f $(FLAT_HOLD_FAULT_OUT)/fast.rpt
+	@if $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=fast FLAT_OUT=$(FLAT_HOLD_FAULT_OUT) FLAT_HOLD_BAR_NS=1.0 \
+	        > $(FLAT_HOLD_FAULT_OUT)/make.log 2>&1; then \
+	    echo "flat-timing-hold-fault: the raised hold bar passed"; exit 1; \
+	fi
+	@tail -n 1 $(FLAT_HOLD_FAULT_OUT)/fast.rpt
+	@if grep -q '^fast fails:.*hold WNS [0-9.]* ns under the bar of 1.0 ns at fast' $(FLAT_HOLD_FAULT_OUT)/fast.rpt; then \
+	    echo "flat-timing-hold-fault: the hold under the raised bar was found"; \
+	else \
+	    echo "flat-timing-hold-fault: the run failed, but not on the hold bar"; exit 1; \
 	fi
 
 # excerpts of the last flat timing reports for runs/reports

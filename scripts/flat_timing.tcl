@@ -164,13 +164,18 @@ regexp {Found (\d+) partially unannotated drivers} $text -> partial
 figure unannotated_drivers $unannotated
 figure partially_annotated_drivers $partial
 
-# whole design
+# whole design; at the fast corner hold must also reach the release's bar
+# (FLAT_HOLD_BAR_NS), which every worst hold at fast must meet flat as at
+# both levels
+set hold_bar [expr {[info exists ::env(FLAT_HOLD_BAR_NS)] && $::env(FLAT_HOLD_BAR_NS) ne "" ? $::env(FLAT_HOLD_BAR_NS) : 0.0}]
 foreach side {max min} kind {setup hold} {
     set worst [worst_slack -$side]
     figure ${kind}_wns_ns [time_value $worst]
     figure ${kind}_tns_ns [time_value [total_negative_slack -$side]]
     if {$worst < 0} {
         lappend failures "$kind WNS [time_value $worst] ns"
+    } elseif {$kind eq "hold" && $corner eq "fast" && [time_value $worst] < $hold_bar} {
+        lappend failures "hold WNS [time_value $worst] ns under the bar of $hold_bar ns at fast"
     }
 }
 
