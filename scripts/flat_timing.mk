@@ -46,6 +46,18 @@ flat-timing:
 	tclsh scripts/flat_budget_table.tcl $(FLAT_OUT) $(FLAT_CORNERS) || failed="$$failed budgets"; \
 	if [ -n "$$failed" ]; then echo "flat-timing: fails at$$failed"; exit 1; fi
 
+# A fault run's report must name what was planted: its last line is shown,
+# and $(call flat_fault_found,REPORT,PATTERN,FOUND,PLANTED) passes only when
+# the report's failure line matches PATTERN.
+define flat_fault_found
+	@tail -n 1 $(1)
+	@if grep -q '$(2)' $(1); then \
+	    echo "$@: $(3) was found"; \
+	else \
+	    echo "$@: the run failed, but not on $(4)"; exit 1; \
+	fi
+endef
+
 # The run must fail when u_lane2 alone is given the lane's parasitics at
 # three times their capacitance, and name that lane among the failures.
 FLAT_FAULT_OUT := $(FLAT_OUT)/fault
@@ -58,12 +70,7 @@ flat-timing-fault:
 	@if $(call flat_timing_run,slow,$(FLAT_FAULT_OUT),$(FLAT_LANE_SPEF) $(FLAT_LANE_SPEF) $(FLAT_FAULT_OUT)/lane_tripled.spef $(FLAT_LANE_SPEF)); then \
 	    echo "flat-timing-fault: the tripled parasitics of u_lane2 passed"; exit 1; \
 	fi
-	@tail -n 1 $(FLAT_FAULT_OUT)/slow.rpt
-	@if grep -q '^slow fails:.*u_lane2_inside setup' $(FLAT_FAULT_OUT)/slow.rpt; then \
-	    echo "flat-timing-fault: the tripled parasitics of u_lane2 were found"; \
-	else \
-	    echo "flat-timing-fault: the run failed, but not on u_lane2"; exit 1; \
-	fi
+	$(call flat_fault_found,$(FLAT_FAULT_OUT)/slow.rpt,^slow fails:.*u_lane2_inside setup,the tripling of u_lane2's parasitics,u_lane2)
 
 # The run must fail when the lane's input budget is tightened to 4.0 ns,
 # and name u_lane3's sample bus, whose outside part is the longest.
@@ -78,12 +85,7 @@ flat-timing-budget-fault:
 	        FLAT_BUDGETS=$(FLAT_BUDGET_FAULT_OUT)/tight_budgets.toml > $(FLAT_BUDGET_FAULT_OUT)/make.log 2>&1; then \
 	    echo "flat-timing-budget-fault: the tightened budget passed"; exit 1; \
 	fi
-	@tail -n 1 $(FLAT_BUDGET_FAULT_OUT)/slow.rpt
-	@if grep -q '^slow fails:.*u_lane3 samples_in setup budget exceeded' $(FLAT_BUDGET_FAULT_OUT)/slow.rpt; then \
-	    echo "flat-timing-budget-fault: the tightened budget was found"; \
-	else \
-	    echo "flat-timing-budget-fault: the run failed, but not on u_lane3's sample bus"; exit 1; \
-	fi
+	$(call flat_fault_found,$(FLAT_BUDGET_FAULT_OUT)/slow.rpt,^slow fails:.*u_lane3 samples_in setup budget exceeded,the tightened budget,u_lane3's sample bus)
 
 # The fast corner must fail when the hold bar is raised to 1.0 ns, above
 # every hold of the layout, and say that hold is under the bar.
@@ -96,12 +98,7 @@ flat-timing-hold-fault:
 	        > $(FLAT_HOLD_FAULT_OUT)/make.log 2>&1; then \
 	    echo "flat-timing-hold-fault: the raised hold bar passed"; exit 1; \
 	fi
-	@tail -n 1 $(FLAT_HOLD_FAULT_OUT)/fast.rpt
-	@if grep -q '^fast fails:.*hold WNS [0-9.]* ns under the bar of 1.0 ns at fast' $(FLAT_HOLD_FAULT_OUT)/fast.rpt; then \
-	    echo "flat-timing-hold-fault: the hold under the raised bar was found"; \
-	else \
-	    echo "flat-timing-hold-fault: the run failed, but not on the hold bar"; exit 1; \
-	fi
+	$(call flat_fault_found,$(FLAT_HOLD_FAULT_OUT)/fast.rpt,^fast fails:.*hold WNS [0-9.]* ns under the bar of 1.0 ns at fast,the hold under the raised bar,the hold bar)
 
 # excerpts of the last flat timing reports for runs/reports
 .PHONY: flat-timing-excerpts
