@@ -832,11 +832,11 @@ Sign-off
 --------
 
 The lane of release 3.0 passed the whole sign-off with SIGNOFF PASS in run
-51, and again in run 58 on the same layout: setup +0.065 ns (the sample
-feedthrough) and +0.421 ns between registers at the slow corner, hold
-+0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF OPEN in run
-59: setup +0.475 ns at the slow corner, hold +0.125 ns at the fast corner,
-DRC and LVS clean. Its bench, gatesim, coverage and mutant
+51, and again in runs 58 and 68 on the same layout: setup +0.065 ns (the
+sample feedthrough) and +0.421 ns between registers at the slow corner,
+hold +0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF OPEN in
+run 68: setup +0.347 ns at the slow corner, hold +0.128 ns at the fast
+corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
 checks, its power and drop checks and its throughput goal stay open on the
 pending list, because the sign-off's bench simulator sets the locked top
 bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at
@@ -845,11 +845,23 @@ power, drop and goal checks read that bench's workload run. Every case of
 the same bench runs in the project's simulator at 7.692 ns instead, on the
 RTL and on the final netlists (``make bench-top-rtl`` and ``make
 bench-top-netlist``), and every case of both benches also runs at 8.695 ns
-(``make bench-115``). The project's own checks passed (run 60): flat timing
-at every corner at 7.692 ns (setup +0.365 ns at slow, hold +0.126 ns at
-fast) and at 8.695 ns (+1.368 ns and +0.126 ns), every lane budget group in
+(``make bench-115``). The project's own checks passed (run 68): flat timing
+at every corner at 7.692 ns (setup +0.318 ns at slow, hold +0.113 ns at
+fast) and at 8.695 ns (+1.321 ns and +0.113 ns), every lane budget group in
 every instance, the converter interface, the clock balance, flat power
-137.466 mW at the workload, and the drop-in abstract against release 2.1.
+137.312 mW at the workload, and the drop-in abstract against release 2.1.
+
+The lanes' timing views read their clock feedthrough (``clk_thru_in`` to
+``clk_thru_out``) slightly later than the lanes' netlists with their own
+parasitics: timed with the views, the lanes' clock pins in the top arrive
+0.002, 0.011, 0.019 and 0.043 ns later than flat, west to east, at the slow
+corner, since the error adds up along the spine. The block's clock trim
+balances the lanes and the top's regions by flat timing; an integrator who
+times the top with the lanes' views sees the eastern lanes' and regions'
+clocks up to that much late, which is optimistic for setup into them and
+for hold out of them, and pessimistic for the other two; the flat timing
+reports of the hand-off set take the lanes' netlists and hold every path
+at every corner (setup +0.318 ns, hold +0.113 ns at the least).
 
 Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the

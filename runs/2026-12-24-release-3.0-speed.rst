@@ -224,16 +224,16 @@ Without the routed repair the top misses the 0.1 ns bar at sign-off, so the
 repair stays; at 0.10 ns, the bar itself, sign-off reads 0.025 ns above it
 with 1,026 fewer cells, and setup at the slow corner gains 0.061 ns: run
 52's worst path (``ping_valid`` into ``u_motion.ping_ready``) is no longer
-the worst. Why it gained was not traced. Margins between 0 and 0.10 ns were not tried. The top now
+the worst. Why it gained was not traced. Margins between 0 and 0.10 ns were not tried. Run 59's top
 has 2,138 hold cells in all (3,164 in run 52) and 45,496 placed cells
-(46,522). The lane keeps 0.12 ns: its sign-off reads +0.103 ns there.
+(46,522); run 68's has 482 (next section). The lane keeps 0.12 ns: its sign-off reads +0.103 ns there.
 Run 59 (``68038f7``) is the top built from scratch with 0.10 ns and the
 routed-wire procedures that the clock trim and the hold repair now share;
 it gave the same DEF and GDS bytes as the 0.10 ns clone, and the lane the
 same routed DEF as run 51. Its flat power is 137.466 mW (137.481 in run 53).
 
-Scan chains in clock groups (tried, withdrawn)
-----------------------------------------------
+Scan chains in clock groups
+---------------------------
 
 The 2,138 hold cells of run 59 were traced on its routed netlist, each
 run of hold cells followed to the pin that it feeds: 1,007 single cells
@@ -252,13 +252,13 @@ derates on the unshared parts cost about 0.06 ns, the clock reconvergence
 pessimism gives back only what the paths share (0.089 ns), and the hop
 reads +0.131 ns with its hold buffer, about +0.088 ns without.
 
-The change (``5f4f0de``) stitched the top's chains in clock groups: a group
-is the flops whose clock net one cell drives at stitching (a clock gate, a
-spine buffer or the port); each chain's band of a segment visited its
-groups one after another, the next group the one with the nearest flop,
-each group in the same nearest-neighbour order with 2-opt; and the bands
-were cut in whole groups by their flops' mean height. Chain lengths stayed
-4,019, 4,019, 4,018, 4,018 and 121.
+The change (``5f4f0de``, again in ``90f49e5``) stitches the top's chains in
+clock groups: a group is the flops whose clock net one cell drives at
+stitching (a clock gate, a spine buffer or the port); each chain's band of
+a segment visits its groups one after another, the next group the one with
+the nearest flop, each group in the same nearest-neighbour order with
+2-opt; and the bands are cut in whole groups by their flops' mean height.
+Chain lengths stay 4,019, 4,019, 4,018, 4,018 and 121.
 
 .. list-table:: The top with its chains in clock groups
    :header-rows: 1
@@ -342,18 +342,83 @@ means show the same:
 In run 59 the latest lane by the views was the easternmost, so the bias
 pulled the lanes together; in run 66 it was the westernmost, and the bias
 pushed the eastern lanes early. The bias is the views' and is the same in
-both layouts, so it is an open item of the trim rather than of the
-stitching, but the clock measurement is a check that must pass, and the
-change was withdrawn (``b231e8b``): the top's flow and layout are run
-59's again, and the top rebuilt at ``b231e8b`` gave run 59's DEF and GDS
-bytes. Not tried: a trim that takes the feedthroughs' bias into account,
-or views whose feedthrough arc agrees with the flat timing.
+both layouts. The change was withdrawn (``b231e8b``; the top rebuilt there
+gave run 59's DEF and GDS bytes) while the trim was mended, in two steps.
+
+First (``90f49e5``, run 67) the trim took the lanes' register means as the
+clock measurement takes them: the routed top is written out with its
+extraction and timed flat with each lane's own netlist and parasitics, at
+both corners, in a second session of the router (``flow/top/route.tcl``).
+On run 66's routed wires it saw the lanes 0.017, 0.028, 0.050 and 0.070 ns
+earlier flat than by the views at the slow corner, west to east. The clock
+measurement then read 0.023 ns at slow and 0.040 ns at fast, but flat hold
+at the fast corner fell to +0.031 ns at the range outputs
+(``u_motion.range_data[52]`` to its port): the top's regions were still
+timed by the views, which put the centre 0.022 ns late at slow, so the
+trim left the centre early against the lanes, whose registers set the
+outputs' clock reference. Sign-off at the top, which times the lanes by
+their views, read +0.169 ns there. The project's flat timing check held
+flat hold only to 0 and passed run 67; it now holds the fast corner to the
+0.1 ns bar (``FLAT_HOLD_BAR_NS``, with ``make flat-timing-hold-fault``).
+
+Then (``9f1b4fc``, run 68) the regions are timed flat as well, by the
+registers that each region's root drives through buffers and clock gates,
+which the clock measurement's flat mode takes as a list. On the same
+routed wires the west, centre and east regions read 0.008, 0.022 and 0.064
+ns earlier flat than by the views at slow; the trim chose one pad each for
+``u_lane2``, ``u_lane3`` and the east region, three pads in all, for 0.048
+ns of lane spread and 0.084 ns with the regions.
+
+.. list-table:: The top with its chains in clock groups against run 59
+   :header-rows: 1
+
+   * - Figure
+     - Run 59
+     - Run 67
+     - Run 68
+   * - hold cells in the top (routed hold repair)
+     - 2,138 (1,701)
+     - 462 (304)
+     - 482 (324)
+   * - placed cells in the top
+     - 45,496
+     - 43,812
+     - 43,827
+   * - placed cell area (um2)
+     - 738,519
+     - 725,419
+     - 725,502
+   * - sign-off setup at slow, hold at fast (ns)
+     - +0.475, +0.125
+     - +0.287, +0.128
+     - +0.347, +0.128
+   * - flat setup at slow, hold at fast (ns)
+     - +0.365, +0.126
+     - +0.211, +0.031
+     - +0.318, +0.113
+   * - lanes' register means apart, slow / fast (ns)
+     - 0.038 / 0.035
+     - 0.023 / 0.040
+     - 0.033 / 0.043
+   * - flat power at the workload (mW)
+     - 137.466
+     - 137.327
+     - 137.312
+
+Setup at the slow corner fell from +0.475 to +0.347 ns at sign-off: the
+worst path is now ``range_ready`` into the range output register
+(``u_motion.range_data[15]``), an input port path whose clock reference,
+the register whose clock arrives nearest the mean, moved with the new tree;
+why that path lost its margin was not traced further. Hold cells fell by
+1,656 and placed cells by 1,669, and flat power by 0.154 mW. The lane's layout did not change (the same routed DEF and
+GDS as runs 51 and 58): its flow calls the routed repair without the new
+options, and its stitching is unchanged.
 
 Final worst paths
 -----------------
 
-Sign-off of the lane (run 51, the same layout again in run 58) and the top
-(run 59), at each mode and corner the worst setup and hold; the top's at
+Sign-off of the lane (run 51, the same layout again in runs 58 and 68)
+and the top (run 68), at each mode and corner the worst setup and hold; the top's at
 the top on the lanes' views.
 
 .. list-table::
@@ -373,16 +438,15 @@ the top on the lanes' views.
        +0.065
      - +0.103, as in func
    * - top, func
-     - +0.475 (the canceller's starboard complex multiplier, a partial
-       product into the product register)
-     - +0.125 (canceller correction registers, one into the next one's
-       scan data pin)
+     - +0.347 (``range_ready`` into ``u_motion.range_data[15]``)
+     - +0.128 (``ring_in_data[3]`` into ``u_ring_node.in_data[3]``)
    * - top, shift
-     - +5.503 (the ring node's west FIFO into ``cfgw_data``)
-     - +0.125, the same path
+     - +5.675 (the ring node's west FIFO into ``cfgw_data``)
+     - +0.140 (canceller correction registers, one into the next one's
+       scan data pin)
    * - flat, both levels
-     - +0.365 at 7.692 ns, +1.368 at 8.695 ns
-     - +0.126 at both periods
+     - +0.318 at 7.692 ns, +1.321 at 8.695 ns
+     - +0.113 at both periods
 
 The top's sign-off ended SIGNOFF OPEN: every check that did not pass is on
 the pending list with a reason that starts with ``tool:``, because the
@@ -393,7 +457,7 @@ Margins against release 2.1
 ---------------------------
 
 Sign-off's worst slack of each check, mode and corner, release 2.1 (run 49,
-at 8.695 ns) against release 3.0 (runs 51 and 59, at 7.692 ns), from
+at 8.695 ns) against release 3.0 (runs 51 and 68, at 7.692 ns), from
 ``scripts/compare_signoff_slacks.py``:
 
 .. code-block:: text
@@ -427,33 +491,35 @@ at 8.695 ns) against release 3.0 (runs 51 and 59, at 7.692 ns), from
 
    top (release 2.1: aphid_ssp_eco2)
    check          mode   corner             before    after   change
-   hold           func   fast_1p32V_m40C     0.086    0.125   +0.039
-   output_hold    func   fast_1p32V_m40C     0.172    0.180   +0.008
-   output_setup   func   fast_1p32V_m40C     3.230    2.417   -0.813
-   setup          func   fast_1p32V_m40C     3.232    2.372   -0.860
-   hold           func   slow_1p08V_125C     0.246    0.392   +0.147
-   output_hold    func   slow_1p08V_125C     0.509    0.537   +0.029
-   output_setup   func   slow_1p08V_125C     1.692    1.190   -0.502
-   setup          func   slow_1p08V_125C     0.816    0.475   -0.341
-   hold           func   typ_1p20V_25C       0.158    0.226   +0.068
-   output_hold    func   typ_1p20V_25C       0.292    0.307   +0.015
-   output_setup   func   typ_1p20V_25C       2.681    1.971   -0.710
-   setup          func   typ_1p20V_25C       2.445    1.753   -0.692
-   hold           shift  fast_1p32V_m40C     0.060    0.125   +0.065
-   output_hold    shift  fast_1p32V_m40C     0.190    0.171   -0.019
-   output_setup   shift  fast_1p32V_m40C    29.260   29.287   +0.027
-   setup          shift  fast_1p32V_m40C     7.915    6.883   -1.032
-   hold           shift  slow_1p08V_125C     0.222    0.392   +0.171
-   output_hold    shift  slow_1p08V_125C     0.560    0.510   -0.050
-   output_setup   shift  slow_1p08V_125C    28.468   28.571   +0.103
-   setup          shift  slow_1p08V_125C     6.550    5.503   -1.047
-   hold           shift  typ_1p20V_25C       0.142    0.230   +0.088
-   output_hold    shift  typ_1p20V_25C       0.323    0.292   -0.032
-   output_setup   shift  typ_1p20V_25C      28.969   29.022   +0.053
-   setup          shift  typ_1p20V_25C       7.429    6.391   -1.038
+   hold           func   fast_1p32V_m40C     0.086    0.128   +0.043
+   output_hold    func   fast_1p32V_m40C     0.172    0.169   -0.002
+   output_setup   func   fast_1p32V_m40C     3.230    2.473   -0.758
+   setup          func   fast_1p32V_m40C     3.232    2.312   -0.920
+   hold           func   slow_1p08V_125C     0.246    0.397   +0.151
+   output_hold    func   slow_1p08V_125C     0.509    0.531   +0.022
+   output_setup   func   slow_1p08V_125C     1.692    1.324   -0.368
+   setup          func   slow_1p08V_125C     0.816    0.347   -0.468
+   hold           func   typ_1p20V_25C       0.158    0.228   +0.070
+   output_hold    func   typ_1p20V_25C       0.292    0.302   +0.010
+   output_setup   func   typ_1p20V_25C       2.681    2.056   -0.625
+   setup          func   typ_1p20V_25C       2.445    1.625   -0.820
+   hold           shift  fast_1p32V_m40C     0.060    0.140   +0.080
+   output_hold    shift  fast_1p32V_m40C     0.190    0.169   -0.021
+   output_setup   shift  fast_1p32V_m40C    29.260   29.254   -0.006
+   setup          shift  fast_1p32V_m40C     7.915    6.942   -0.973
+   hold           shift  slow_1p08V_125C     0.222    0.414   +0.193
+   output_hold    shift  slow_1p08V_125C     0.560    0.513   -0.048
+   output_setup   shift  slow_1p08V_125C    28.468   28.541   +0.073
+   setup          shift  slow_1p08V_125C     6.550    5.675   -0.874
+   hold           shift  typ_1p20V_25C       0.142    0.245   +0.103
+   output_hold    shift  typ_1p20V_25C       0.323    0.291   -0.032
+   output_setup   shift  typ_1p20V_25C      28.969   28.997   +0.028
+   setup          shift  typ_1p20V_25C       7.429    6.493   -0.936
 
 Setup fell by the 1.003 ns that the period lost, less what the fixes won
-back; every hold at the fast corner rose to at least 0.103 ns.
+back; every hold at the fast corner is at least 0.103 ns, the top's own
+register holds rose, and its output holds at fast fell by up to 0.021 ns
+(+0.169 ns at the least).
 
 Not done
 --------
@@ -461,10 +527,12 @@ Not done
 No fix was judged alone at placement: the RTL changes and the synthesis
 derate went into one run, so the table gives their gain together. The top's
 routed hold margin was tried at 0.12, 0.11, 0.10 and 0 ns only, and the
-lane's stays at 0.12 ns untried below. Scan chains in clock groups cut the
-top's hold cells to 479 but were withdrawn for the clock measurement; a
-trim that counts the views' feedthrough error, or finer clock pads, was
-not tried. The sign-off's power figure of the top is missing, since its
-power check reads the failing workload run (pending list); the flat power
-of both levels at the workload is 137.466 mW (run 60), against 134.100 mW for
-release 2.1 at 115 MHz and a bar of 159.2 mW.
+lane's stays at 0.12 ns untried below. The lanes' views still read their
+clock feedthroughs late against the flat lanes; the trim works around it
+by timing flat, and the views themselves were not mended. Finer clock
+pads than one buffer were not tried. Why the ``range_ready`` input path
+lost 0.128 ns against run 59 was not traced. The sign-off's power figure
+of the top is missing, since its power check reads the failing workload
+run (pending list); the flat power of both levels at the workload is
+137.312 mW (run 68), against 134.100 mW for release 2.1 at 115 MHz and a
+bar of 159.2 mW.

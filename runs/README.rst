@@ -688,9 +688,60 @@ check made outside the project; it has no row.
      - 0
      - 725,508 in 8,456,207 core
 
+   * - 67
+     - ``90f49e5``
+     - ``aphid_lane``
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, the same layout as runs 51 and 58
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 67
+     - ``90f49e5``
+     - ``aphid_ssp``
+     - the same run: chains in clock groups, and the clock trim balancing the lanes by their flat register means; SIGNOFF OPEN on the same seven pending items, DRC and LVS clean, 462 hold cells; every own check passed, the clock measurement at 0.023 / 0.040 ns, but flat hold at fast read +0.031 ns at the range outputs, under the 0.1 ns bar, which the flat timing check then held only to 0 (tightened in ``8a98ec5``); flat power 137.327 mW. Superseded by run 68; its figures in ``signoff.csv`` were replaced
+     - +0.287
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 725,419 in 8,456,207 core
+   * - 68
+     - ``9f1b4fc``
+     - ``aphid_lane``
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, the same layout as runs 51 and 58
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 68
+     - ``9f1b4fc``
+     - ``aphid_ssp``
+     - the same run: chains in clock groups, electrical and setup repair on the routed wires, and the clock trim balancing lanes and regions by their flat register means; SIGNOFF OPEN on the same seven pending items (tool), DRC and LVS clean, 23 checks passed; 482 hold cells (2,138 in run 59), 43,827 placed cells
+     - +0.347
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 725,502 in 8,456,207 core
+   * - 68
+     - ``9f1b4fc``
+     - both
+     - the own checks of ``make signoff`` beside and after it: all passed; flat timing setup +0.318 / +1.628 / +2.323 ns and hold +0.395 / +0.222 / +0.113 ns, at 8.695 ns +1.321 / +3.326 and +0.395 / +0.113 ns; every budget group held; lanes' register means 0.033 ns apart (slow), 0.043 ns (fast); flat power 137.312 mW (bar 159.2); comparison with release 2.1, 24 runs with no mismatch, every fault target caught; both benches at both clocks on the RTL and the routed netlists (45 minutes with the sign-off); at ``8a98ec5`` the fast corner again under the 0.1 ns hold bar (+0.113 ns) and ``flat-timing-hold-fault`` refused the raised bar
+     - +0.318 (flat)
+     - 0
+     - +0.113 (flat, fast)
+     - none
+     - 0
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each configuration that the tree builds (the lane and the top, from runs 58
-and 59); ``signoff run CONFIG --record`` writes it. The rows of release
+each configuration that the tree builds (the lane and the top, from run
+68); ``signoff run CONFIG --record`` writes it. The rows of release
 1.1's configuration left with that configuration; its figures stay in its
 run records. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
@@ -1073,6 +1124,16 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp``
      - slack, electrical (``exp2_so``)
      - PARTIAL, passed: setup +0.287 ns, hold +0.128 ns
+   * - 2026-12-25 06:25
+     - ``5f4f0de`` in the same worktree, with the trim on the lanes' flat register means (``90f49e5``)
+     - ``aphid_ssp``
+     - slack, electrical (``exp3_so``)
+     - PARTIAL, passed: setup +0.287 ns, hold +0.128 ns; the clock measurement 0.023 / 0.040 ns
+   * - 2026-12-25 07:19
+     - ``90f49e5`` in the same worktree, with the regions timed flat too (``9f1b4fc``)
+     - ``aphid_ssp``
+     - slack, electrical (``exp4_so``)
+     - PARTIAL, passed: setup +0.347 ns, hold +0.128 ns; the clock measurement 0.033 / 0.043 ns, flat hold at fast +0.113 ns
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
@@ -1133,7 +1194,7 @@ Records
 - ``2026-12-24-release-3.0-speed.rst``: release 3.0 at 130 MHz, where
   release 2.1 stood at 7.692 ns by class, each fix and its gain, the hold
   attempts, the final worst paths and the margins against release 2.1
-  (runs 50 to 53)
+  (runs 50 to 53, 66 to 68)
 - ``2026-12-25-compare-cycles.rst``: the comparison with release 2.1 held
   to release 2.1's cycles for pings and range words, and its two planted
   faults that keep order and data (run 65)

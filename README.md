@@ -10,9 +10,9 @@ in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of release 3.0 (run 59): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of release 3.0 (run 68): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of release 3.0, run 59 (`make pictures` draws it and the
+The routed top of release 3.0, run 68 (`make pictures` draws it and the
 other pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
@@ -54,7 +54,13 @@ section Starting point). Release 3.0 fixes each class at its cause:
   from the pad through the lanes to every SE and TE pin (on both test
   clocks), which no mode did before;
 - hold is repaired on the routed wires' own extraction at both levels, and
-  the top's own regions are trimmed with the lanes on the routed wires.
+  at the top the electrical rules and setup are repaired there first;
+- the top's scan chains are stitched in clock groups, so that a scan hop
+  seldom crosses from one clock gate's tree to another's, where the
+  derates on the unshared clock paths had taken 1,656 more hold cells;
+- the top's own regions are trimmed with the lanes on the routed wires,
+  by their register means timed flat with the lanes' own netlists, since
+  the lanes' views read their clock feedthroughs up to 0.070 ns late.
 
 The settling register of release 2.1 is now RTL and stays off the scan
 chains. Release 2.1's RTL, bench, case, model and reset-check patches are
@@ -83,18 +89,18 @@ own 8.695 ns):
 | clock | 8.695 ns | 7.692 ns, synthesized, placed and routed | 51, 59 |
 | correlator throughput | 1,797.0 M complex MAC/s | 2,031.3 M complex MAC/s (bar 2,030), in the project's simulator | 60 |
 | lane sign-off | SIGNOFF PASS, setup +0.180, hold +0.062 ns, 30.8 mW | SIGNOFF PASS, setup +0.065, hold +0.103 ns, 35.6 mW | 46, 51 |
-| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns, 152.8 mW | SIGNOFF OPEN: setup +0.475, hold +0.125 ns, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool) | 48, 59 |
-| flat timing, both levels | at 8.695 ns | setup +0.365 / +1.740 / +2.324 ns, hold +0.368 / +0.226 / +0.126 ns (slow / typical / fast) | 60 |
-| flat timing at 8.695 ns | | setup +1.368 / +3.327 ns, hold +0.368 / +0.126 ns (slow / fast) | 60 |
-| one budget set in all four lanes | held | held; least setup margin 0.040 ns (`u_lane2`'s sample feedthrough), least hold margin 0.057 ns (`u_lane2`'s registered inputs); sample bus at `u_lane3` 4.611 ns of 5.000 | 60 |
-| converter interface at the macro pins | data setup +1.888 ns (slow) | data setup +1.199 ns, hold +1.108 ns; controls setup +3.115 ns, hold +0.209 ns | 60 |
-| clock balance | lanes 0.014 ns apart (slow) | lanes' register means 0.038 ns apart (slow), 0.035 ns (fast); top regions 3.267 to 3.345 ns at slow, trimmed on the routed wires | 60 |
-| flat power at the workload | 134.100 mW | 137.466 mW, bar 159.2 mW (2.1 scaled to 130 MHz, plus 5%) | 60 |
-| AVDD drop | 0.011% at 8 mA | 0.011% at 8 mA, 0.013% at 9.04 mA (estimate) | 60 |
-| lane utilization | 54.5% | 55.7% (54% +- 2) | 60 |
-| placed cells (routed) | 4 x 20,251 + 42,871 = 123,875 | 4 x 20,259 + 45,496 = 126,532 | 51, 59 |
+| top sign-off | SIGNOFF PASS, setup +0.816, hold +0.060 ns, 152.8 mW | SIGNOFF OPEN: setup +0.347, hold +0.128 ns, DRC and LVS clean; bench, gatesim, coverage, mutants, power, drop and the throughput goal open on the pending list (tool) | 48, 68 |
+| flat timing, both levels | at 8.695 ns | setup +0.318 / +1.628 / +2.323 ns, hold +0.395 / +0.222 / +0.113 ns (slow / typical / fast) | 68 |
+| flat timing at 8.695 ns | | setup +1.321 / +3.326 ns, hold +0.395 / +0.113 ns (slow / fast) | 68 |
+| one budget set in all four lanes | held | held; least setup margin 0.039 ns (`u_lane2`'s sample feedthrough), least hold margin 0.103 ns (`u_lane1`'s registered outputs); sample bus at `u_lane3` 4.761 ns of 5.000 | 68 |
+| converter interface at the macro pins | data setup +1.888 ns (slow) | data setup +1.152 ns, hold +1.102 ns; controls setup +3.069 ns, hold +0.219 ns | 68 |
+| clock balance | lanes 0.014 ns apart (slow) | lanes' register means 0.033 ns apart (slow), 0.043 ns (fast); top regions 3.157 to 3.248 ns at slow, trimmed on the routed wires | 68 |
+| flat power at the workload | 134.100 mW | 137.312 mW, bar 159.2 mW (2.1 scaled to 130 MHz, plus 5%) | 68 |
+| AVDD drop | 0.011% at 8 mA | 0.011% at 8 mA, 0.013% at 9.04 mA (estimate) | 68 |
+| lane utilization | 54.5% | 55.7% (54% +- 2) | 68 |
+| placed cells (routed) | 4 x 20,251 + 42,871 = 123,875 | 4 x 20,259 + 43,827 = 124,863 | 51, 68 |
 | benches | every case at 8.695 ns | lane: every case in sign-off at 7.692 ns, on both netlists from four starts; top: every case in the project's simulator at 7.692 ns on the RTL and the routed netlists; both benches at 8.695 ns on the RTL and the routed netlists | 51, 60 |
-| comparison with release 2.1 | | 24 runs at 7.692 ns with no mismatch at the ports, frame-edge pings included; the planted one-cycle and late-stamp faults fail | 60 |
+| comparison with release 2.1 | | 24 runs at 7.692 ns with no mismatch at the ports, frame-edge pings included, pings and range words in release 2.1's cycles; the planted one-cycle, late-stamp, late-ready and stall-slip faults fail | 65, 68 |
 | mutants, coverage | lane 29 of 30 and 18 of 20, top 26 of 30 and 16 of 20; 100% | lane 28 of 30 and 18 of 20, coverage 100%; top open (tool) | 51 |
 
 Cells by class against release 2.1 (`make cell-classes upsized-cells`,
@@ -102,12 +108,11 @@ routed): the lane has 2,688 flops (2.1: 2,694; the operand and term
 registers replace the product registers), 11,352 logic cells of which 277
 above the smallest drive (12,015 and 260), 2,290 setup repair buffers
 (2,189) and 862 hold buffers (205). The top has 5,461 flops (5,459: the
-settling register and the step decode), 24,346 logic cells of which 1,758
-above the smallest drive (23,771 and 1,945), 1,906 setup repair buffers
-(1,612) and 2,138 hold cells (385), most of them from hold repair on the
-routed wires (3,164 in run 52, before its margin came down from 0.12 to
-0.10 ns, the bar; speed record, section The top's margin on the routed
-wires). At synthesis the lane has 15,864 cells (16,442) and the top
+settling register and the step decode), 24,363 logic cells of which 1,734
+above the smallest drive (23,771 and 1,945), 2,025 setup repair buffers
+(1,612) and 482 hold cells (385); run 59 had 2,138, 1,701 of them from the
+hold repair on the routed wires, until the chains were stitched in clock
+groups (speed record, section Scan chains in clock groups). At synthesis the lane has 15,864 cells (16,442) and the top
 34,546 (34,128).
 
 The records: [the speed record](runs/2026-12-24-release-3.0-speed.rst)
@@ -773,8 +778,12 @@ wires, with the clock measurement reporting the lanes and the regions at
 slow and fast; every worst hold at fast at least 0.1 ns at both levels, in
 both modes and flat, by hold repair on the routed wires (three attempts in
 the speed record), with the top's margin there brought down to the bar
-(1,026 fewer cells, runs 58 to 60); the settling register in the RTL, off the chains; new
-spare groups by the same rules, with the spare check; flat power 137.481
+(1,026 fewer cells, runs 58 to 60); the top's scan chains stitched in
+clock groups, with electrical and setup repair on the routed wires and the
+clock trim on the lanes' and regions' flat register means, which took the
+top's hold cells from 2,138 to 482 (runs 66 to 68; the flat timing check
+now holds hold at the fast corner to the 0.1 ns bar); the settling register in the RTL, off the chains; new
+spare groups by the same rules, with the spare check; flat power 137.312
 mW against 159.2 mW; both locked benches at 7.692 ns (the top's in the
 project's simulator) and at 8.695 ns, on the RTL and the routed netlists;
 the comparison with release 2.1 with frame-edge pings and its planted
@@ -817,24 +826,23 @@ Open in release 3.0:
   widths) and its AVDD current at 8.125 MS/s are not known here; they are
   conditions of the 130 MHz grade for the SoC to confirm with the macro's
   owner (integration notes). The AVDD drop at 9.04 mA is an estimate.
-- The top's hold repair on the routed wires works to the 0.1 ns bar itself
-  and adds 1,701 cells (2,727 at 0.12 ns in run 52), still far more than
-  release 2.1's 385 hold cells in all; without it sign-off read +0.062 ns.
-  Margins between 0 and 0.10 ns, and a lane margin below 0.12 ns, were not
-  tried. Most of these cells sit on scan hops from the clock tree of one
-  clock gate to another's, where the derates on the unshared clock paths
-  take the margin; chains stitched in clock groups cut the top's hold cells
-  to 479 and signed off the same (run 66, setup +0.287 ns, hold +0.128 ns)
-  but were withdrawn, because the clock measurement then failed (next item).
-- The clock trim on the routed wires balances the lanes by their timing
-  views, in steps of one clock pad (0.115 ns at slow). The views' clock
-  feedthrough arcs read later than the flat lanes, and the error adds up
-  along the spine: 0.002, 0.011, 0.019 and 0.043 ns at the lanes' clock
-  pins, west to east, in run 66. Run 59's lanes measure 0.038 ns apart flat
-  at slow; run 66's, trimmed to 0.072 ns by the views, measured 0.105 ns
-  against the limit of 0.100 ns. Neither a trim that counts the views'
-  error nor finer pads was tried (speed record, section Scan chains in
-  clock groups (tried, withdrawn)).
+- The top's hold repair on the routed wires works to the 0.1 ns bar itself;
+  with the chains in clock groups the top has 482 hold cells (324 from that
+  repair), against release 2.1's 385. Margins between 0 and 0.10 ns, and a
+  lane margin below 0.12 ns, were not tried.
+- The lanes' timing views read their clock feedthroughs later than the flat
+  lanes, by an error that adds up along the spine (0.002, 0.011, 0.019 and
+  0.043 ns at the lanes' clock pins, west to east, at slow in run 66). The
+  clock trim works around it by timing the lanes and the top's regions flat;
+  the views themselves were not mended, so an integrator who times the top
+  with them sees the eastern lanes' clocks up to that much late, optimistic
+  for setup into those lanes and hold out of them (the flat timing reports
+  hold every path). The trim's
+  step is one clock pad (0.115 ns at slow); finer pads were not tried
+  (speed record, section Scan chains in clock groups).
+- The top's sign-off setup at the slow corner is +0.347 ns (run 68) against
+  +0.475 ns in run 59; its worst path moved to the `range_ready` input, and
+  why that path lost its margin was not traced.
 - The comparison's own frame-edge case gives each lane two pings at each
   frame edge. Its transfers are held to release 2.1's cycles only while the
   latency table moves no range word (release 3.0's moves none); with a
