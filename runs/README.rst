@@ -739,6 +739,47 @@ check made outside the project; it has no row.
      - 0
      -
 
+   * - 69
+     - ``7afd58d``
+     - ``aphid_lane``
+     - release run of release 3.0 from a clean clone with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 68, same GDS bytes as runs 51, 58 and 68
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 70
+     - ``7afd58d``
+     - ``aphid_ssp``
+     - release run, same clone: SIGNOFF FAIL under the release bars, which allow nothing open: 24 checks passed, record check against run 68 and same GDS bytes as run 68; failed exactly the pending items (bench, gatesim, coverage, mutants, power, ir, goals, tool)
+     - +0.347
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 725,502 in 8,456,207 core
+   * - 71
+     - ``7afd58d``
+     - both
+     - own checks of the release run: all passed (flat power 137.312 mW against 159.2 mW, both faults refused; flat hold at fast +0.113 ns; lanes 0.033 / 0.043 ns apart; comparison with release 2.1, 24 runs with no mismatch); ``make handoff`` wrote the 3.0 set whose checksums the README lists (43 minutes in all)
+     - +0.318 (flat)
+     - 0
+     - +0.113 (flat, fast)
+     - none
+     - 0
+     -
+   * - 72
+     - ``7afd58d``
+     - CI
+     - ``.ci/run`` on a clean clone with an empty home folder, beside the release run: passed in 5 minutes 49 seconds; the top's bench, coverage and mutants ended open on the pending list, and every case of its bench passed in the project's simulator
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from run
 68); ``signoff run CONFIG --record`` writes it. The rows of release

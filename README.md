@@ -122,35 +122,40 @@ release 2.1), [the comparison with release 2.1](tests/compare/README.rst)
 and the runs table. The review rows S1 to S8 are in
 [doc/design_review.rst](doc/design_review.rst).
 
-Release 3.0 is commit `4a46ed4`. `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` ran from a clean clone of `4a46ed4` with an empty build
-folder beside the lock (runs 61 to 63, 46 minutes in all): the lane passed
-with SIGNOFF PASS under the release bars and the same GDS bytes as runs 51
-and 58. The top rebuilt to the same GDS bytes as run 59 and passed 24
+Release 3.0 is commit `7afd58d`. `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` ran from a clean clone of `7afd58d` with an empty build
+folder beside the lock (runs 69 to 71, 43 minutes in all): the lane passed
+with SIGNOFF PASS under the release bars and the same GDS bytes as runs 51,
+58 and 68. The top rebuilt to the same GDS bytes as run 68 and passed 24
 checks, the record check among them, but ended SIGNOFF FAIL, since the
 release bars allow nothing open and its bench, gatesim, coverage, mutant,
 power, drop and goal checks are the pending items above. Every own check
-passed (flat power 137.466 mW against 159.2 mW). Rebuild it the same way:
+passed (flat power 137.312 mW against 159.2 mW). Rebuild it the same way:
 
-    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 4a46ed4
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout 7afd58d
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-The first release run of release 3.0, from `7e5542d` (runs 55 to 57, with
-the flat power fix of `29d5ecd`), gave the same lane and a top whose routed
+Two earlier release runs of release 3.0 gave the same lane: from `7e5542d`
+(runs 55 to 57, with the flat power fix of `29d5ecd`), a top whose routed
 hold repair worked to 0.12 ns (run 52: setup +0.414 ns, hold +0.144 ns,
-2,727 more cells); `4a46ed4` replaces it.
+2,727 more cells), and from `4a46ed4` (runs 61 to 63), run 59's top with
+its chains stitched by location (setup +0.475 ns, hold +0.125 ns, 2,138
+hold cells). `7afd58d` replaces both.
 
 | Configuration | Verdict | Run |
 |---|---|---|
-| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | runs 51 and 58, `9a98e83` and `68038f7`; release run 61, `4a46ed4` |
-| `aphid_ssp` | SIGNOFF OPEN (run 59), SIGNOFF FAIL under the release bars (run 62): setup +0.475 ns, hold +0.125 ns, DRC and LVS clean; the seven pending items fail, all for the bench simulator's ping offer | run 59, `68038f7`; release run 62, `4a46ed4` |
+| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | runs 51, 58 and 68, `9a98e83`, `68038f7` and `9f1b4fc`; release run 69, `7afd58d` |
+| `aphid_ssp` | SIGNOFF OPEN (run 68), SIGNOFF FAIL under the release bars (run 70): setup +0.347 ns, hold +0.128 ns, DRC and LVS clean; the seven pending items fail, all for the bench simulator's ping offer | run 68, `9f1b4fc`; release run 70, `7afd58d` |
 
 The hand-off set of release 3.0, as `make handoff` wrote it into
-`build/handoff` in release run 63, with the SHA-256 of each file (the list
-is `build/handoff/SHA256SUMS`). Every file of the lane and the top is new;
-the converter's views and the top's abstract but for its antenna figures
-(`make check-abstract`) are release 2.1's. The integration notes describe
+`build/handoff` in release run 71, with the SHA-256 of each file (the list
+is `build/handoff/SHA256SUMS`). Every file of the lane and the top is new
+against release 2.1; the converter's views and the top's abstract but for
+its antenna figures (`make check-abstract`) are release 2.1's. Against the
+set of `4a46ed4` (run 63) the top's GDS, abstract, netlist, timing models,
+parasitics, resolved constraints and flat timing reports changed, and the
+27 other files are the same bytes. The integration notes describe
 each file.
 
 ```
@@ -174,40 +179,40 @@ b7ebc96e122e0fcaffadf85c056d08b6645653e7c2c39ca290632e725583c525  ./aphid_lane/a
 64152d1e7febd1577c589217479958c2a3e941e0670ab88750b1f361c95786d5  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
 9afc5bb3bef0ae989942d7187bf373b38eb9f96cc6dbe23d197a61c21b4f66eb  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
 58528fa1c093ddb87738e337b4746f33e01bd13fb5da3d3eb9d4bf35540bde3b  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
-056404179018a8be23d4bdd1537529e394b439478fa6acd982f578e69aa01a68  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
-d8e9c956e0fbbdd8a9dd2fb7bfa76e58ea7245bdbf408150b3681af40ae01b57  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
-8f5387e6ba6748e5dad20a207f73ebfadd25670cb101b864dc99aadc09175943  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
-56bc55d7822df6f953bc26c29464cbe61526763d42a77cc2f34c898aaf5dd56a  ./aphid_ssp/aphid_ssp.gds
-cce2341c2e69074f93435dcef090a1a432200d5605ea52dadde676de97f7b0c8  ./aphid_ssp/aphid_ssp.lef
-6eaa7042d7bed4b8cd04969d0ea864dc4acbe153eafe863950d445d9e3ace0ce  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
-fa2f289846edaaf63b21f8de59cd67e7a5d84c7ffbe49e85c7fc9f45a96d84f8  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
-90d0be785eb740c54c7a6fbb9b2363ca60abb73da9735ec09436720ff1f5b7e5  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
-7249c69d873555aac0916ebc705cc4c3069e5fb7dddbc4fd9838368722956852  ./aphid_ssp/aphid_ssp.v
-5aa3883147290427b3bc06529ef4e9f89e8c57e124bcca5d221fe78ac4c949c9  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
-d49e12efc37b511d18a794c1a140671c019dd47d69d0bf593361d2d1144235ea  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
-34c4dadf152ab9166f2398c8ab1d58420867b351137cd3df1b2d06e17bcc36d5  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
-0c0febb8ffaff0e1b661b4c31935d72b8493986534359b69eb1edb931d4a78c2  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
-91a116402ae3aad750c2661981d918a5d541a3c042bb630661efdc9563168935  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
-4bbdc937e3d4dd4fe9a36b90750822f4c79144efcf524f137e7452a4657a925a  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
-f40cf02d691623cff7fb533c9d604f58e2546f18af70c28c86de4da99073eb93  ./aphid_ssp/flat_timing/budgets.rpt
-df4ae9bab74d2cc66daa8cdc909dc989a3955d8213a52c120e278b39a5a21850  ./aphid_ssp/flat_timing/fast.rpt
-0135e777a4aff57e120f9b46ba97e67227d9f1e3ff8299b0856dbe29ec77a461  ./aphid_ssp/flat_timing/fast_budgets.rpt
-6c11e3d3b000ea289fcdc73f4825e34be3b3d477ebf368fda6266adc9cea1535  ./aphid_ssp/flat_timing/fast_converter.rpt
-32b73a9d549e9aaddb81c69a90ce47cde8e6ed9b88aa3625a7611b4771ce50be  ./aphid_ssp/flat_timing/fast_groups.rpt
-681f6da225e8fc085b81fffa2876955b06caf6406d02de936db34755fab9ae6f  ./aphid_ssp/flat_timing/fast_paths.rpt
-a36ec1ed0becd4f0bb888a0f2feabab3f602cf1123f5e25aa2548cf6bbf99502  ./aphid_ssp/flat_timing/fast_samples.rpt
-eaa3e2515bf639ce980bfc84497e6da24780f46243c1b983b449544eb16184ef  ./aphid_ssp/flat_timing/slow.rpt
-dc412ae7e19496e2bca073ff81a58f4391f5226b4c4751952f07a6dc0ae67f00  ./aphid_ssp/flat_timing/slow_budgets.rpt
-07a17862b08c8c60a7ec87c81a97656e0f37536003eaf53c03bc1c99cb090a51  ./aphid_ssp/flat_timing/slow_converter.rpt
-7115a618b33865d5f3b99342f4b867f8feca6a8d9684ecf0e1ffb37b74cc1aa3  ./aphid_ssp/flat_timing/slow_groups.rpt
-ad5e8bcb163200e1e79b38c38c09164f20cd09e1c817a81b3575d394a23a643d  ./aphid_ssp/flat_timing/slow_paths.rpt
-8dc253555e4ab47e59e79d87df65dd1b75cecf2feea9de7e7885bfa208f4a392  ./aphid_ssp/flat_timing/slow_samples.rpt
-b43899697e0239045e9500df4aae65873d805a8ad0b8742349dedabe9b4b79c0  ./aphid_ssp/flat_timing/typ.rpt
-bcad68d0d2b7fad6aa47f03186e52eecec1d2087ede913b6337d7ac88f9acc28  ./aphid_ssp/flat_timing/typ_budgets.rpt
-ecbe89f9a4b1bb3ec67b6ae2272bc3bca7d93cff35ec5f66d0c53f21c2288bc9  ./aphid_ssp/flat_timing/typ_converter.rpt
-3e8b14606cd75b6e33bdd3ddf6244ae405aa754ce9255f6fd8edd2600152357e  ./aphid_ssp/flat_timing/typ_groups.rpt
-0799d8550a9b0c45bc846576e1d607d583b11e1abbb4d1f8777d1faf978016b7  ./aphid_ssp/flat_timing/typ_paths.rpt
-22c6d8d8f1730e01f61aa5c69c84a1579cba65c563805932cb0e1bf1f15d580c  ./aphid_ssp/flat_timing/typ_samples.rpt
+a9928165869b4ad067a5145fb243b4a43b67f9533379ed9bc7826c701fb4fa62  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+a8150ed4dacc002224a35122123ed1b27efff1f91c78c6ec6a79e47323d8eec4  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+4ecad2d65aaa2a12ae88328aa08af87c6a9a8f0a8516931d345af69cbb83009f  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+4735da7c3881ca5d869cbb58615e01f4cd0a9570dc2401f0f8fd6518e48360a4  ./aphid_ssp/aphid_ssp.gds
+2e86b00aaf602567a6f4bb0da1a3be4b8945590d35098ab538fb44d7483564df  ./aphid_ssp/aphid_ssp.lef
+77ce5578baf9a59635e56f4589bdf047fcb1e00f63617541a340294f05e90e17  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+fc321991d499b84bab556d70732a55aa3501bcdb20f861595904b22110ef3e72  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+2aaf08b290e894698a6d7839814afa68a603ae94efca85e8e2e9efea4a643cc9  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+42073a0882d38b74964dda611b30d4d853888935ac0d4a624bb140b5c6765cfa  ./aphid_ssp/aphid_ssp.v
+c6633d74ed978da3c1c059f51bbdb468e8f6012b49198ff752521da81ea50d47  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+130db43857beae52211c4d4839dc1fa618b27306d23424e7ea9c3a3a6e5a86d4  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+9acb124e0936da531708649fb494f69724837f1974951eed2470c042578a13c7  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+eae94d63a0c8b43b2817202a850d98a122754d0b2304751b8c8ea464fd1d16b7  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+334a4454de2773308a8da5e025e2e5ad123476240f241a0ba02be0845eb7b75f  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+fbbbe7fbd6df659f8b733034852d4f27ac2aa3e984326f13f09c668947ab3f78  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+7ef48c89ff3fe306b7000a376aed3f9b9bdafa98a0566d70dea533e93f7fd678  ./aphid_ssp/flat_timing/budgets.rpt
+eff09f14352d8ce54220818314cbc48fe8d38774a321e21cd1c26dd0086b4dc2  ./aphid_ssp/flat_timing/fast.rpt
+1aab4329342204e7ffe68351606b8a8ce5f6f0694295fabb6d4ac06a0a712115  ./aphid_ssp/flat_timing/fast_budgets.rpt
+d8fca319607f52ebb072fd8f7b3adfaecab10f3c2c874a2c20484c7e5c2d2b8a  ./aphid_ssp/flat_timing/fast_converter.rpt
+af5b113fadadfd2ebc284551e10a45e9033bd2a0c070d296859186d985793463  ./aphid_ssp/flat_timing/fast_groups.rpt
+553d0bad178b1bf3abed95b18ff70cb63dcb782a5eb28f2fef126c13d9ab7933  ./aphid_ssp/flat_timing/fast_paths.rpt
+1fca05fc26d97136bdcdf7aedc345904c30881550e855ff00879acf9e317b07e  ./aphid_ssp/flat_timing/fast_samples.rpt
+e2eb59e2816b59c80c4d5d9c113c0434c14ea6787d2c36e783cf54ed14eb6777  ./aphid_ssp/flat_timing/slow.rpt
+9bb87ff6cdfde705a96a6f9a713a0e570579961de826342aacc1d88434301b49  ./aphid_ssp/flat_timing/slow_budgets.rpt
+6e90d6c34d3779ea23a78843d6206d9959efdecd78c8dda7ce44ce2e5520d1e3  ./aphid_ssp/flat_timing/slow_converter.rpt
+7b23ebcc82cac3a9062c5c09d23d7a7e8bd4fcb35e05e78391752f87fb1460b7  ./aphid_ssp/flat_timing/slow_groups.rpt
+ebea2440b54bea7a7d99a6a533f62585c7c42aec167f0a3702da08d0e173676d  ./aphid_ssp/flat_timing/slow_paths.rpt
+b1d6a0720dcc4f95443088f212b9773381b817362bdbc8d208f505cdd2c68edf  ./aphid_ssp/flat_timing/slow_samples.rpt
+ff53e523aadec00b4c3ea21f271c2bac1ab2f5ee10a13785dadcb33d5cb82821  ./aphid_ssp/flat_timing/typ.rpt
+c65c6ced5ee45d0179638a7802382459c8cc715f31cb44eaa2585f8f30d3d9e5  ./aphid_ssp/flat_timing/typ_budgets.rpt
+fe9b06516a0dd14ceb07b76f605845534a4352aa6a9ee271798c57f57170ae5d  ./aphid_ssp/flat_timing/typ_converter.rpt
+706eed92487e670acf86d154f0823d9b6460f472df8dc625d0dcb58d8b9b1a30  ./aphid_ssp/flat_timing/typ_groups.rpt
+6e2815892dc86824839e923886760fafe20295c006abe20b12eba137f478b32b  ./aphid_ssp/flat_timing/typ_paths.rpt
+53a8e7d9b69be155943a0559df2da2110ac910b97e2722655ca9ec4fc1cf0c9d  ./aphid_ssp/flat_timing/typ_samples.rpt
 66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
 e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
 ab720fbfa0960d0efe03efcf8dbf8bb7a287ab209fcf08bd40ba76f64f73d8c5  ./aphid_ssp/test_notes.rst
@@ -791,8 +796,8 @@ faults, its pings and range words held to release 2.1's cycles throughout
 the runs, stalls included, with two more planted faults that keep order
 and data (run 65); the timing run at 8.695 ns; the AVDD drop at 8 and 9.04 mA; the
 lane's sign-off (run 51); review rows S1 to S8; CI with the top's bench in
-the project's simulator; the release run from a clean clone of `4a46ed4`
-(runs 61 to 63: the lane SIGNOFF PASS, the top failing only its pending
+the project's simulator; the release run from a clean clone of `7afd58d`
+(runs 69 to 71: the lane SIGNOFF PASS, the top failing only its pending
 items) and the hand-off set with its checksums.
 
 Open in release 3.0:
