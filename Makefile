@@ -194,6 +194,8 @@ include tools/equiv.mk
 # own checks: four-state reset check and the sample-path register count
 include tools/own_checks.mk
 include tests/reset_x/reset_x.mk
+include tests/ring_reply/ring_reply.mk
+include tests/dropped_lines/dropped_lines.mk
 include scripts/own_checks.mk
 include tests/scan_shift/scan_shift.mk
 include tests/compare/compare.mk
@@ -229,9 +231,10 @@ $(BENCH_CASES)/copied: $(BUILD)/bench_cases.md5
 	touch $@
 
 # The test command of CI: model self-tests, the four-state reset check of
-# the RTL, lock, design, bench, mutants and coverage of both levels (the
-# top's bench-based checks are open, and every case of its bench runs in
-# the project's simulator instead), the lane's flow through global
+# the RTL, the ring reply and dropped-line benches with their faults, lock,
+# design, bench, mutants and coverage of both levels (the top's bench-based
+# checks are open, and every case of its bench runs in the project's
+# simulator instead), the lane's flow through global
 # placement with its equivalence and floorplan checks, the top placed on
 # the lane's views, and the early sign-off of both placed levels.
 SIGNOFF_CORES ?= 6
@@ -242,7 +245,7 @@ ci: ci-function ci-lane ci-top
 
 ci-function: bench-cases
 	python3 -m pytest -q model
-	$(MAKE) reset-x-rtl
+	$(MAKE) reset-x-rtl ring-reply ring-reply-fault dropped-lines dropped-lines-fault
 	signoff run signoff/aphid_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_lane_function
 	signoff run signoff/aphid_ssp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_aphid_ssp_function
 	$(MAKE) bench-top-rtl
@@ -302,7 +305,8 @@ OWN_CHECKS_LAYOUT := check-floorplan equiv-lane reset-x-rtl reset-x-netlist coun
     scan-shift-lane scan-shift-top check-top-layout flat-timing flat-timing-115 measure-clocks check-lane-antenna \
     check-handoff-views check-spares check-abstract check-spares-fault check-abstract-fault \
     check-lane-views-power check-lane-views-power-fault check-sram-gate check-sram-gate-mutants \
-    bench-top-rtl bench-top-netlist bench-115 bench-fault scan-shift-top-fault reset-x-fault compare-2.1 compare-2.1-fault
+    bench-top-rtl bench-top-netlist bench-115 bench-fault scan-shift-top-fault reset-x-fault compare-2.1 compare-2.1-fault \
+    ring-reply ring-reply-fault dropped-lines dropped-lines-fault
 OWN_CHECKS_AFTER_SIGNOFF := check-handoff-sdc check-flat-power check-flat-power-fault flat-power-fault
 
 own-checks: $(LANE)/final.gds $(TOP)/final.gds

@@ -126,7 +126,7 @@ module motion (
   // clock gate of the idle stage
   assign stage_enable = !rst_n | clearing | env_valid | visit_active | hold_valid | send_busy
                       | (buffer_state[0] == SEND) | (buffer_state[1] == SEND) | (|read_pipe)
-                      | range_valid | (skid_count != '0) | (|ram_enable);
+                      | range_valid | (skid_count != '0) | (|ram_enable) | dropped_pulse;
 
   clock_gate u_stage_gate (
     .clk         (clk),

@@ -43,7 +43,8 @@ module ring_node (
   logic        east_empty;
   logic        out_active;
   logic [2:0]  out_position;
-  logic        out_pop;
+  logic        out_start;
+  logic [63:0] out_frame;
 
   // reset relay and ring reset
   always_ff @(posedge clk) begin
@@ -210,16 +211,26 @@ module ring_node (
     .write_full   (),
     .read_clk     (ring_clk),
     .read_rst_n   (ring_fifo_rst_n),
-    .read_enable  (out_pop),
+    .read_enable  (out_start),
     .read_data    (east_read_data),
     .read_empty   (east_empty)
   );
 
   // ring_out frames
-  assign out_pop = out_active & (out_position == 3'd7);
+  // A frame is taken whole from the FIFO when it starts, and the output stage has only the ring's
+  // own reset, so that a reset of clk alone never cuts a frame that is already leaving.
+  assign out_start = ring_fifo_rst_n & !out_active & !east_empty;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_fifo_rst_n) begin
+    if (out_start) begin
+      out_frame <= east_read_data;
+    end else if (out_active) begin
+      out_frame <= out_frame >> 8;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_local_n) begin
       out_active     <= 1'b0;
       out_position   <= '0;
       ring_out_valid <= 1'b0;
@@ -228,9 +239,9 @@ module ring_node (
       out_active     <= out_position != 3'd7;
       out_position   <= out_position + 1'b1;
       ring_out_valid <= 1'b1;
-      ring_out_data  <= east_read_data[8*out_position +: 8];
+      ring_out_data  <= out_frame[7:0];
     end else begin
-      out_active     <= !east_empty;
+      out_active     <= out_start;
       out_position   <= '0;
       ring_out_valid <= 1'b0;
     end
