@@ -15,10 +15,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets are one set for all four lane instances. A registered port
-# gets 65% of the period outside the lane (5.65 ns), which leaves 2.78 ns
-# inside after uncertainty, and 2.87 ns between the output pin of one lane and
-# the input pin of the next. The sample bus reaches the pins of u_lane3 about
-# 4.6 ns after the clock at the slow corner, within the same 5.65 ns.
+# gets 65% of the period outside the lane (5.000 ns), which leaves 2.432 ns
+# inside after uncertainty, and 2.568 ns between the output pin of one lane
+# and the input pin of the next. The sample bus reaches the pins of u_lane3
+# after three feedthroughs, and the top's flat timing holds that arrival to
+# the same 5.000 ns at the slow corner.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.65 * $period}]
