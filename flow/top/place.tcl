@@ -24,7 +24,14 @@ set core [$block getCoreArea]
 set_dont_touch [get_nets -of_objects [get_ports ain_*]]
 
 # ports
+# The reset inputs' buffers are held, because setup repair takes one out
+# for no gain and leaves the port on the synchronizer's flops.
 buffer_ports
+foreach port {rst_n ring_rst_n} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
 
 # The SRAM outputs may drive only 64 fF, so the register behind each read
 # data pin is placed at that pin, on the pin side beyond the halo, and held

@@ -155,8 +155,12 @@ set hold_setup_margin 0.03
 set electrical_margin 15
 
 # routing: antenna diodes and fill
+# The sign-off counts an SRAM input pin's own metal inside the macro toward
+# the net's cumulative ratio, and the router does not. At the residual
+# memories' address pins that is about 52 of the 200 allowed on Metal4, so
+# the repair keeps 40% below the limit.
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 40
 set analog_ports {ain_*}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_nets {VDD VSS AVDD AVSS}
