@@ -136,8 +136,8 @@ reason = "Gray-coded FIFO pointers and each domain's reset state, each through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_east_fifo.storage"]
-to = ["u_ring_node.ring_out_data"]
-reason = "east FIFO words are read in ring_clk only below the synchronized write pointer"
+to = ["u_ring_node.out_frame"]
+reason = "east FIFO words are loaded into the ring_clk frame register only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
