@@ -244,7 +244,9 @@ Registers
 ---------
 
 Registers are 32 bits wide on the ring; unused bits read zero and are
-ignored on write. "Next frame" means that the value written is loaded into
+ignored on write. A write to ``COUNTS``, ``INFO`` or ``FRAME`` changes
+nothing. The centre node sets status bit 0 for it, and a lane node sets
+neither bit. "Next frame" means that the value written is loaded into
 the working copy at the start of the unit's next frame. The integration
 notes list the registers whose values follow the sample rate, with their
 rules (section Software values that follow the sample rate).
@@ -285,7 +287,8 @@ Lane node (node 4 + ``lane_id``)
      - 0
      - rw, next frame
      - ``S_ddc`` (0 to 19, larger values read back as written and act as
-       19) and ``S_corr`` (0 to 15, bit 12 ignored)
+       19) and ``S_corr`` (0 to 15); bit 12 is stored and read back but not
+       used
    * - 0x0004
      - ``COUNTS``
      - 15:0, 31:16
@@ -334,7 +337,8 @@ Centre node (node 0)
      - 9:0
      - 512 (written as 0)
      - rw
-     - ``LEN``; 0 stands for 512; takes effect when a line opens
+     - ``LEN``; 0 stands for 512, and 513 to 1023 read back as written
+       and act as 512; takes effect when a line opens
    * - 0x0004
      - ``COUNTS``
      - 15:0, 31:16
@@ -364,7 +368,8 @@ Centre node (node 0)
      - 15:0
      - 0
      - rw, next frame
-     - ``S(a -> b)``; the diagonal (``a = b``) reads zero and ignores writes
+     - ``S(a -> b)``; the diagonal (``a = b``) reads zero and ignores
+       writes, and frames to it set status bit 0 as for the others
    * - 0x1000 to 0x118B
      - ``KERNEL``
      - 31:0
@@ -469,6 +474,13 @@ Where requests meet
      - take effect at the next frame; the current frame uses the old values
    * - NCO frequency changed mid-frame
      - takes effect at the next frame-marked pair
+   * - write to a lane's ``CTRL``, ``TAPS``, ``S_corr``, ``NCO_FREQ`` or
+       ``S_ddc`` just before a lane frame
+     - the frame uses a write to ``CTRL``, ``TAPS`` or ``S_corr`` whose byte
+       7 is on the lane's ``cfgw_in`` at least three cycles before lane
+       cycle 0, and a write to ``NCO_FREQ`` or ``S_ddc`` whose byte 7 is on
+       ``cfgw_in`` at least one cycle before the frame-marked pair is on
+       ``smp_in``
    * - tap-count write above the maximum
      - stores the maximum; clamp counter plus one
    * - ping event while a lane's queue is full
@@ -481,9 +493,11 @@ Where requests meet
    * - ping event during reset or memory clearing
      - refused: ``ping_ready`` is low
    * - south stall past the next line completion
-     - the completed line waits in its buffer; the line after it that
-       would open in the buffer still being sent is dropped for all lanes
-       and counted
+     - the completed line waits in its buffer and in the output stage,
+       which holds up to three words ahead of the port; a line that would
+       open in a buffer whose last word has not yet been read and cleared
+       is dropped for all lanes and counted, and one that opens after that
+       is kept and sent
    * - ring frame during either reset
      - not executed; after the release the ring side discards bytes until
        the next start of frame, and a frame cut by the reset never commits
@@ -491,6 +505,9 @@ Where requests meet
      - the first eight bytes are the frame; the rest are dropped
    * - ring frame shorter than eight bytes
      - abandoned by every node at the next start of frame; nothing commits
+   * - refused access in a frame that a new start of frame cuts before byte
+       7
+     - may or may not be counted
    * - read and write of one register in one frame
      - cannot happen: a frame is either; a read frame after a write frame to
        the same register returns the new value

@@ -376,7 +376,9 @@ queues may move a ping into the next frame, because every bin of its line
 would then land one bin off. An accepted ping always finds room, since
 ``ping_ready`` already counts the ping of the current cycle.
 
-The head event of lane ``l`` writes, in each frame ``f``, the two bytes of
+The stage writes at the end of each frame, so an event accepted in frame
+``f``, up to its last cycle, writes its bin of frame ``f``. The head event of
+lane ``l`` writes, in each frame ``f``, the two bytes of
 that lane (port in byte ``2l``, starboard in byte ``2l + 1``) into word
 ``bin = f - t0 - D_l + o`` of its line's buffer, if ``0 <= bin < LEN``, with
 the SRAM's bit mask, where ``D_l`` is the lane's delay register and ``LEN``
@@ -385,7 +387,8 @@ the correlation peak of an echo that starts at decimated sample ``i`` lies at
 ``i + T - 1``, the canceller finalises an index 32 frames later, and the
 sample path adds two more frames. When ``bin >= LEN - 1`` after the frame's
 write, the lane has passed its last bin: the event leaves the queue and the
-lane's next event belongs to the next line.
+lane's next event belongs to the next line. The next event acts from the
+next frame.
 
 Lines are numbered per lane: the ``k``-th event of each lane belongs to line
 ``k``, held in buffer ``k mod 2`` (two ``RM_IHPSG13_1P_512x64_c2_bm_bist``).
@@ -397,9 +400,12 @@ line, and line ``k`` is dropped for all lanes: no lane writes it, and the
 dropped-line counter counts it once every lane has passed its last bin.
 A line is complete when every lane has passed its last bin, and its buffer
 then sends words 0 to ``LEN - 1`` south in order, one word per accepted
-transfer, clearing each word with a full mask after it is sent. The buffer is
-idle again after the last clear. Bins that no lane wrote therefore read
-zero.
+transfer. Each word is read into an output stage ahead of the port and
+cleared in the buffer with a full mask at once, and the buffer is idle again
+once its last word has been read and cleared. The output stage holds up to
+three words, so a line can open in a buffer while the last three words of
+the line before it still wait at a stalled port. Bins that no lane wrote
+read zero.
 
 Register ring
 -------------
@@ -469,9 +475,11 @@ bit 0 (or bit 1 if it refused the write). A frame cut by a reset therefore
 never writes.
 
 ``ring_node`` takes the east leg back into ``ring_clk`` through a second
-asynchronous FIFO (sixteen entries) and sends a frame on ``ring_out`` only
-once all eight of its bytes are in the FIFO, in eight consecutive cycles,
-with at least one idle cycle between frames.
+asynchronous FIFO of two entries, each a whole frame of eight bytes, which is
+enough because frames leave ``ring_out`` at the rate at which they can enter
+``ring_in``. It sends a frame on ``ring_out`` only once all eight of its
+bytes are in the FIFO, in eight consecutive cycles, with at least one idle
+cycle between frames.
 An incomplete frame, which only a reset can cause, is discarded when the next
 start of frame arrives.
 
@@ -479,9 +487,10 @@ Memory access over the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Replica words may be written and read only while their lane is stopped, and
-kernel words only while the canceller is stopped. An access to a running unit
-is refused: a write is dropped and counted, a read returns zero, and status
-bit 1 is set.
+kernel words only while the canceller is stopped. A unit counts as running
+while its ``CTRL`` run register or the run bit of its current frame is set.
+An access to a running unit is refused: a write is dropped and counted, a
+read returns zero, and status bit 1 is set.
 
 Resets
 ------
@@ -498,7 +507,9 @@ Each side of the two crossing FIFOs is held in reset while either domain is
 in reset: each domain's synchronized reset is synchronized again into the
 other domain and joins its local reset there. A reset of one domain alone
 therefore empties both FIFOs, the ring side discards until the next frame
-start, and no register behind the other domain changes. A FIFO's write side
+start, and no register behind the other domain changes. A frame that has
+started on ``ring_out`` leaves whole, since it is taken from the FIFO whole
+and only ``ring_rst_n`` resets the output stage. A FIFO's write side
 leaves reset only after its read side has been seen in reset, so a reset of
 one domain alone can never replay stale entries. The cost is that a frame
 that starts within six ``ring_clk`` cycles after either reset ends is
@@ -584,7 +595,8 @@ lane frame starts: the down-converters, delay lines and correlators hold,
 no result enters the result chains, the canceller starts no frame, and the
 motion stage's frame index stays where it is. The ring, the registers and
 the memories answer as usual, and the motion stage accepts ping events
-while its queues have room, but no line advances and no range word is sent.
+while its queues have room, but no line advances. A line that is already
+complete is still sent.
 
 Modes and test
 --------------
