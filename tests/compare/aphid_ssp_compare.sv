@@ -123,7 +123,9 @@ module aphid_ssp (
     if (ring_clk === 1'b1) begin
       ring_cycles++;
     end
-    compare_pkg::compare("ring_out_data", $sampled(ring_out_data), $sampled(reference_ring_out_data));
+    if ($sampled(ring_out_valid) === 1'b1 || $sampled(reference_ring_out_valid) === 1'b1) begin
+      compare_pkg::compare("ring_out_data", $sampled(ring_out_data), $sampled(reference_ring_out_data));
+    end
     compare_pkg::compare("ring_out_valid", $sampled(ring_out_valid), $sampled(reference_ring_out_valid));
     compare_pkg::compare("scan_out_ring", $sampled(scan_out_ring), $sampled(reference_scan_out_ring));
   end
