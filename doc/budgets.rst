@@ -66,8 +66,8 @@ reaches all four lanes in the same cycle. In the flat timing of release
 2.1's layout at 7.692 ns it reached the pins of ``u_lane3`` 4.535 ns after
 the top's mean register clock at the slow corner, after three feedthroughs,
 the centre column and two channels, which is within the 5.000 ns of that
-lane's input budget (release 3.0 speed record). In release 3.0 it arrives at
-4.611 ns (own checks of run 60; 4.612 ns in run 53).
+lane's input budget (release 3.0 speed record). It now arrives at 4.760 ns
+(own checks of run 74).
 
 The budgets assume a ``sg13g2_buf_4`` driving each lane input and 20 fF on
 each lane output. The top therefore drives every lane input from a cell at

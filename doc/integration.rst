@@ -14,7 +14,10 @@ and the interface specification.
 
 Release 3.0 is the 130 MHz speed grade of release 2.1. It is a respin of
 every layer at the same outline and pins, and it keeps release 2.1's
-function. Its layout has not yet been signed off.
+function. The tree after release 3.0 also keeps a reply on ``ring_out``
+whole across ``rst_n`` and counts a dropped line when its last lane passes
+(section Releases); its figures below are those of its layout, run 74. Its
+top is not signed off (section Sign-off).
 
 Each figure below names the run that gave it, as numbered in the table of
 runs in the project's run records. Run 39 is the lane's whole sign-off of
@@ -296,11 +299,11 @@ part of every lane port group in each of the four instances against these
 budgets. The tightest group is the sample bus into ``u_lane3``. In the flat
 timing of release 2.1's layout at 7.692 ns it arrived 4.535 ns after the
 top's mean register clock at slow, within its 5.000 ns (release 3.0 speed
-record). In release 3.0 it arrives at 4.611 ns, and every group holds its
-budget in every instance at 7.692 ns and at 8.695 ns; the least setup margin
-is 0.040 ns (``u_lane2``'s sample bus feedthrough, 0.760 of 0.8 ns) and the
-least hold margin 0.057 ns (``u_lane2``'s registered inputs), both at
-7.692 ns (own checks of run 60; the same margins in run 53).
+record). It now arrives at 4.760 ns, and every group holds its budget in
+every instance at 7.692 ns and at 8.695 ns; the least setup margin is
+0.038 ns (``u_lane2``'s sample bus feedthrough, 0.762 of 0.8 ns) and the
+least hold margin 0.080 ns (``u_lane2``'s registered inputs), both at
+7.692 ns (own checks of run 74).
 
 Clocks
 ------
@@ -318,23 +321,27 @@ delay.
      - ``clk``, registers of both levels (ns)
      - ``ring_clk``, mean at its registers (ns)
    * - slow, 1.08 V, 125 C
-     - 3.244
-     - 3.136 to 3.411
-     - 0.529
+     - 3.495
+     - 3.390 to 3.646
+     - 0.578
    * - typical, 1.20 V, 25 C
-     - 2.048
+     - not measured
      - not measured
      - not measured
    * - fast, 1.32 V, -40 C
-     - 1.366
-     - 1.313 to 1.434
-     - 0.221
+     - 1.480
+     - 1.430 to 1.548
+     - 0.243
 
-The figures are release 3.0's routed layout, from the flat timing and the
-clock measurement of runs 53 and 60, which agree to the picosecond, and
-the top's final report. The lanes' register means lie within 0.038 ns of
-each other at slow and 0.035 ns at fast, and the top's own regions, trimmed with the lanes on the routed wires,
-within 3.267 to 3.345 ns at slow (west, centre, east).
+The figures are those of the routed layout of run 74, from the clock
+measurement of its own checks (the mean over the registers of every
+region and lane) and the top's final report (``ring_clk``). The lanes'
+register means lie within 0.032 ns of each other at slow and 0.046 ns at
+fast, and the top's own regions, trimmed with the lanes on the routed
+wires, within 3.506 to 3.568 ns at slow (west, centre, east). The clock
+arrives about 0.25 ns later at slow than in release 3.0's layout (run 68),
+so an SoC that balanced its neighbours against release 3.0 must do so
+again.
 
 Each lane's clock pin is driven by a feed buffer of its own. The lane's
 timing views were made at the slew of that feed (0.09, 0.06 and 0.04 ns at
@@ -415,7 +422,9 @@ relation between a release and either clock.
 
 Either reset may be asserted alone, and the two may be released in any
 order. A reset of one domain empties both crossing FIFOs and changes no
-register behind the other domain. After the release of ``rst_n`` all
+register behind the other domain. A frame that has started on ``ring_out``
+leaves whole after ``rst_n`` alone, while frames still inside the block are
+lost whole. After the release of ``rst_n`` all
 memories are cleared, which takes at most 512 cycles, and the sample path
 starts 640 cycles after the west column leaves reset. While that happens
 ``ping_ready`` is low and ring accesses to the memories are refused with
@@ -610,11 +619,11 @@ be budgeted by the SoC.
    * - ``AVDD`` and ``AVSS`` at 8 mA
      - 2%
      - 0.011% (0.135 mV over 0.0169 ohm)
-     - runs 53 and 60, own checks
+     - run 74, own checks
    * - ``AVDD`` and ``AVSS`` at 9.04 mA, an estimate
      - 2%
      - 0.013% (0.153 mV over 0.0169 ohm)
-     - runs 53 and 60, own checks
+     - run 74, own checks
 
 The rows give release 2.0's layout. Release 3.0 draws more current at its
 faster clock, and its runs replace every row.
@@ -637,8 +646,9 @@ corner: 134.1 mW in release 2.0 (run 41) against 150.3 mW in release 1.1
 (run 30). It comes from one netlist run of the top with the lanes' cells
 in, both levels' routed netlists and extracted parasitics, and the corner
 and settings of the sign-off's power check (``make check-flat-power``, flat
-power record). Release 3.0 runs the same workload at 7.692 ns, so its
-figure is new and is not yet measured.
+power record). At 7.692 ns the same workload gives 137.206 mW (run 74,
+own checks), against a bar of 159.2 mW, release 2.1's figure scaled to
+130 MHz plus 5%.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +819,10 @@ and 1.1 had 4,017 and 4,021. The scan shift simulation passed on all five
 chains of the routed 2.0 top and of the 2.1 top with ``en`` low in every
 shift cycle (own checks after runs 40 and 44). Release 3.0 adds pipeline
 registers, so its chain lengths differ: 4,019, 4,019, 4,018 and 4,018 flops
-on ``clk`` and 121 on ``ring_clk`` (672 in each chain of a lane), and the
-scan shift check shifted all five on its routed top with ``en`` low in
-every shift cycle (``make scan-shift-top``, own checks of runs 53 and 60). A full
+on ``clk`` and 121 on ``ring_clk`` (672 in each chain of a lane), and 185
+on ``ring_clk`` since the frame register of ``ring_node``. The scan shift
+check shifted all five on the routed top with ``en`` low in every shift
+cycle (``make scan-shift-top``, own checks of runs 53, 60 and 74). A full
 load of the longest chain takes 4,019 cycles (160.8 us at 25 MHz). No test patterns or fault coverage figure are part of the block.
 
 The converter's ``en`` pin is held low while ``scan_mode`` is high, by a
@@ -832,11 +843,11 @@ Sign-off
 --------
 
 The lane of release 3.0 passed the whole sign-off with SIGNOFF PASS in run
-51, and again in runs 58 and 68 on the same layout: setup +0.065 ns (the
-sample feedthrough) and +0.421 ns between registers at the slow corner,
-hold +0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF OPEN in
-run 68: setup +0.347 ns at the slow corner, hold +0.128 ns at the fast
-corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
+51, and again in runs 58, 68 and 74 on the same layout: setup +0.065 ns
+(the sample feedthrough) and +0.421 ns between registers at the slow
+corner, hold +0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF
+OPEN in run 74: setup +0.259 ns at the slow corner, hold +0.128 ns at the
+fast corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
 checks, its power and drop checks and its throughput goal stay open on the
 pending list, because the sign-off's bench simulator sets the locked top
 bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at
@@ -845,11 +856,14 @@ power, drop and goal checks read that bench's workload run. Every case of
 the same bench runs in the project's simulator at 7.692 ns instead, on the
 RTL and on the final netlists (``make bench-top-rtl`` and ``make
 bench-top-netlist``), and every case of both benches also runs at 8.695 ns
-(``make bench-115``). The project's own checks passed (run 68): flat timing
-at every corner at 7.692 ns (setup +0.318 ns at slow, hold +0.113 ns at
-fast) and at 8.695 ns (+1.321 ns and +0.113 ns), every lane budget group in
-every instance, the converter interface, the clock balance, flat power
-137.312 mW at the workload, and the drop-in abstract against release 2.1.
+(``make bench-115``). The project's own checks passed (runs 74 and 75):
+flat timing at every corner at 7.692 ns (setup +0.132 ns at slow, hold
++0.107 ns at fast) and at 8.695 ns (+1.135 ns and +0.107 ns), every lane
+budget group in every instance, the converter interface, the clock
+balance, flat power 137.206 mW at the workload, the drop-in abstract
+against release 2.1, the ring reply and dropped-line benches and the
+comparison with release 2.1. The worst path at slow, in the sign-off and
+flat, runs from the canceller's step decode to a residual register.
 
 The lanes' timing views read their clock feedthrough (``clk_thru_in`` to
 ``clk_thru_out``) slightly later than the lanes' netlists with their own
@@ -861,7 +875,7 @@ times the top with the lanes' views sees the eastern lanes' and regions'
 clocks up to that much late, which is optimistic for setup into them and
 for hold out of them, and pessimistic for the other two; the flat timing
 reports of the hand-off set take the lanes' netlists and hold every path
-at every corner (setup +0.318 ns, hold +0.113 ns at the least).
+at every corner (setup +0.132 ns, hold +0.107 ns at the least).
 
 Release 2.1's top passed the whole sign-off with SIGNOFF PASS in run 44,
 with every slack of every mode and corner as in release 2.0's run 40, the
@@ -1011,6 +1025,11 @@ Releases
      - all, at both levels: new RTL, new placement, clock trees and routing
        of the lane and the top, with the outlines, pins and pin order of
        2.1
+   * - after 3.0
+     - a reply on ``ring_out`` leaves whole across ``rst_n`` alone (section
+       Resets), and a dropped line is counted when its last lane passes
+     - top only: new RTL, placement, clock tree and routing of the top with
+       the outline, pins and pin order of 3.0; lane unchanged
 
 Release 1.1 keeps the abstract of 1.0 byte for byte, and the lane's files
 and the converter's views are those of 1.0. The top's GDS, netlist, timing
@@ -1053,6 +1072,13 @@ the SoC confirms the conditions of the grade with the converter's owner
 settling register by its new name, ``u_conv_if.settling``, with the new
 chain lengths (test notes). At 115 MHz the block runs with release 2.1's
 software values.
+
+The tree after release 3.0 changes the top alone. An integrator takes the
+top's new GDS, netlist, abstract, timing models, parasitics, resolved
+constraints and flat timing reports, and times the SoC again, since the
+top's clock latency is new; the lane's files, the converter's views, the
+software and the pin connections stay as they are. The ring scan chain
+holds 185 flops.
 
 Streams whose latency moved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

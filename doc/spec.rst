@@ -624,7 +624,7 @@ it plain by name.
 case analysis on it, at the slow and fast corners and at both levels. That
 covers its tree from the pad through the lanes to every scan enable of a
 ``clk`` flop and every test enable of a clock gate, with a 10 ns budget at
-the pad. The ring chain's 121 flops on ``ring_clk`` take ``scan_en`` across
+the pad. The ring chain's 185 flops on ``ring_clk`` take ``scan_en`` across
 from the ``clk`` side through about 15 ns of tree, which no bound of the
 crossing between the clocks fits, so their scan enables are held at 1 in
 ``shift`` and stay untimed. The top's ``func`` holds it at

@@ -60,9 +60,10 @@ Chains
 
 Release 3.0 adds pipeline registers, so its chain lengths differ from
 release 2.1's (4,023, 4,026, 4,022, 4,026 and 121 flops): 4,019, 4,019,
-4,018, 4,018 and 121, with 672 in each of a lane's four chains. The scan
-shift check counts and shifts them on the routed top (own checks of run
-53). The spare flops of
+4,018, 4,018 and 121, with 672 in each of a lane's four chains. The
+frame register of ``ring_node`` adds 64 flops to the ring chain, which
+holds 185. The scan shift check counts and shifts them on the routed top
+(own checks of runs 53 and 74). The spare flops of
 both levels are on no chain, and their clock and data pins are tied low.
 
 Registers off the chains
