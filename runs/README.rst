@@ -779,10 +779,80 @@ check made outside the project; it has no row.
      -
      -
      -
+   * - 73
+     - ``4119198``
+     - ``aphid_lane``
+     - ``make signoff SIGNOFF_FLAGS=--record`` after the ring reply and dropped-line repairs (top RTL only): SIGNOFF PASS, the same layout as runs 51, 58 and 68
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 73
+     - ``4119198``
+     - ``aphid_ssp``
+     - the same run, the top laid out again with the frame register in ``ring_node`` and the gate enable in the motion stage: SIGNOFF FAIL on crossings (the east FIFO's crossing entry named ``ring_out_data``), electrical (setup repair had taken out ``ring_rst_n``'s port buffer) and antenna (202.29 against 200 at a residual memory's address pin), besides the seven pending items. Superseded by run 74; its figures in ``signoff.csv`` were replaced
+     - +0.370
+     - 0
+     - +0.131 (fast)
+     - none after detailed routing
+     - 0
+     - 732,060 in 8,456,207 core
+   * - 73
+     - ``4119198``
+     - both
+     - the own checks of the same run: all passed but the comparison with release 2.1, which failed in every top run on ``ring_out_data`` while neither copy's byte was valid; the new ring reply and dropped-line benches and their faults passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 74
+     - ``ee0acce``
+     - ``aphid_lane``
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, the same layout
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 74
+     - ``ee0acce``
+     - ``aphid_ssp``
+     - the same run: reset port buffers held and the antenna repair 40% below the limits; SIGNOFF OPEN on the same seven pending items (tool), DRC and LVS clean, 23 checks passed; 427 hold cells, 44,012 placed cells
+     - +0.259
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 730,612 in 8,456,207 core
+   * - 74
+     - ``ee0acce``
+     - both
+     - the own checks of the same run: all passed but the comparison with release 2.1 (as in run 73); flat timing setup +0.132 / +1.576 / +2.284 ns and hold +0.407 / +0.231 / +0.107 ns, at 8.695 ns +1.135 / +3.287 and +0.407 / +0.107 ns; every budget group held; lanes' register means 0.032 ns apart (slow), 0.046 ns (fast); flat power 137.206 mW (bar 159.2); both benches at both clocks on the RTL and the routed netlists
+     - +0.132 (flat)
+     - 0
+     - +0.107 (flat, fast)
+     - none
+     - 0
+     -
+   * - 75
+     - ``b82d59f``
+     - both
+     - ``make compare-2.1 compare-2.1-fault`` with ``ring_out_data`` compared only while a byte is valid: 24 runs with no mismatch, every fault target caught
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from run
-68); ``signoff run CONFIG --record`` writes it. The rows of release
+74); ``signoff run CONFIG --record`` writes it. The rows of release
 1.1's configuration left with that configuration; its figures stay in its
 run records. ``reports/`` keeps
 the verdict lines of whole sign-off runs.
@@ -1175,6 +1245,16 @@ the logs of the stage that replaced them, and have no row.
      - ``aphid_ssp``
      - slack, electrical (``exp4_so``)
      - PARTIAL, passed: setup +0.347 ns, hold +0.128 ns; the clock measurement 0.033 / 0.043 ns, flat hold at fast +0.113 ns
+   * - 2026-12-25 16:53
+     - ``dbcd7ab``, with the repairs of ``48e13de`` in the working tree
+     - ``aphid_ssp``
+     - lock, design (``pre_design``)
+     - PARTIAL, passed
+   * - 2026-12-25 17:29
+     - ``4119198``, with the flow and crossing changes of ``6141805`` and ``ee0acce`` in the working tree
+     - ``aphid_ssp``
+     - antenna, electrical, crossings, slack, clocks (``fix_partial1``)
+     - PARTIAL, passed, on run 74's layout
 
 CI was also run by hand on clean clones with an empty home folder, at
 ``ef4e121`` (8 minutes 20 seconds) and at ``9d3f52c`` (9 minutes 17
@@ -1239,3 +1319,7 @@ Records
 - ``2026-12-25-compare-cycles.rst``: the comparison with release 2.1 held
   to release 2.1's cycles for pings and range words, and its two planted
   faults that keep order and data (run 65)
+- ``2026-12-25-port-repairs.rst``: ring replies kept whole across
+  ``rst_n`` and the dropped-line count at the last lane's pass, their
+  benches, the top laid out again and both levels signed off (runs 73 to
+  75)

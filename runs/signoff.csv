@@ -12,19 +12,19 @@ aphid_lane,setup_slack_ns,0.065474
 aphid_lane,synth_cells,15864
 aphid_lane,timed_endpoints,17015
 aphid_lane,wire_length_um,1.00863e+06
-aphid_ssp,cell_area_um2,725502
+aphid_ssp,cell_area_um2,730612
 aphid_ssp,core_area_um2,8.45621e+06
 aphid_ssp,die_area_um2,8.51566e+06
 aphid_ssp,die_aspect_ratio,4
-aphid_ssp,excepted_endpoints,445
+aphid_ssp,excepted_endpoints,669
 aphid_ssp,exceptions,21
-aphid_ssp,hold_slack_ns,0.128287
+aphid_ssp,hold_slack_ns,0.127719
 aphid_ssp,max_delays_ns,7.692
 aphid_ssp,period_ns,7.692
-aphid_ssp,setup_slack_ns,0.347416
-aphid_ssp,synth_cells,34546
-aphid_ssp,timed_endpoints,28994
-aphid_ssp,wire_length_um,3.06006e+06
+aphid_ssp,setup_slack_ns,0.258739
+aphid_ssp,synth_cells,35247
+aphid_ssp,timed_endpoints,29250
+aphid_ssp,wire_length_um,3.14374e+06
 aphid_ssp_eco2,bench_correlator_mmac_per_s,1797
 aphid_ssp_eco2,bench_measure_end_ns,1.20431e+06
 aphid_ssp_eco2,bench_measure_start_ns,919388

@@ -10,10 +10,10 @@ in two levels: the hardened lane partition
 the motion stage, the register ring and the receive-converter macro. The
 design holds 17 SRAMs.
 
-![aphid_ssp routed, the layout of release 3.0 (run 68): converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
+![aphid_ssp routed, the layout of run 74: converter macro at the west end, four lanes, the centre column with its five SRAMs](doc/pictures/aphid_ssp_routed.png)
 
-The routed top of release 3.0, run 68 (`make pictures` draws it and the
-other pictures in `doc/pictures` from the build).
+The routed top of the tree after release 3.0, run 74 (`make pictures`
+draws it and the other pictures in `doc/pictures` from the build).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -21,6 +21,64 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 are [doc/integration.rst](doc/integration.rst) and the lane's budget set is
 derived in [doc/budgets.rst](doc/budgets.rst). The flow's tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
+
+## After release 3.0
+
+The tree after release 3.0 mends two faults of release 3.0 at the top's
+ports, with no other change of function:
+
+- A reply that has started on `ring_out` leaves whole when `rst_n` alone
+  is asserted. `ring_node` takes each frame from the east crossing FIFO
+  whole when it starts to send it, and only `ring_rst_n` resets its output
+  stage (specification, sections Crossing and configuration ring and
+  Resets). Release 3.0 cut such a reply short.
+- A dropped line is counted when its last lane passes its last bin. The
+  motion stage's clock gate now stays open for the count, which release 3.0
+  took a frame late, or never while no frame ran.
+
+The lane's RTL, layout and files are release 3.0's. The top was laid out
+again (run 74), with its reset inputs' port buffers held and its antenna
+repair 40% below the kit's limits. Both levels ran the whole sign-off and
+every own check: the lane SIGNOFF PASS with the same GDS bytes as release
+3.0, the top SIGNOFF OPEN on release 3.0's seven pending items alone
+(section What is closed and what is open).
+
+| Figure | Release 3.0 (run 68) | After release 3.0 (run 74) |
+|---|---|---|
+| top sign-off | SIGNOFF OPEN: setup +0.347 ns, hold +0.128 ns | SIGNOFF OPEN: setup +0.259 ns, hold +0.128 ns, DRC and LVS clean, same seven pending items |
+| lane sign-off | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW | the same layout and figures |
+| flat timing at 7.692 ns | setup +0.318 / +1.628 / +2.323 ns, hold +0.395 / +0.222 / +0.113 ns | setup +0.132 / +1.576 / +2.284 ns, hold +0.407 / +0.231 / +0.107 ns (slow / typical / fast) |
+| flat timing at 8.695 ns | setup +1.321 / +3.326 ns, hold +0.395 / +0.113 ns | setup +1.135 / +3.287 ns, hold +0.407 / +0.107 ns (slow / fast) |
+| one budget set in all four lanes | least margins 0.039 ns setup, 0.103 ns hold; sample bus at `u_lane3` 4.761 ns | least margins 0.038 ns setup, 0.080 ns hold; sample bus at `u_lane3` 4.760 ns of 5.000 |
+| clock balance | lanes 0.033 / 0.043 ns apart | lanes 0.032 / 0.046 ns apart (slow / fast); registers of both levels 3.390 to 3.646 ns at slow, about 0.25 ns later than in run 73 |
+| flat power at the workload | 137.312 mW | 137.206 mW, bar 159.2 mW |
+| top cells | 5,461 flops, 482 hold cells, 43,827 placed | 5,525 flops, 427 hold cells, 44,012 placed (`make cell-classes`) |
+| ring scan chain | 121 flops | 185 flops |
+
+New benches in the project's simulator, at 7.692 and 8.695 ns, in CI and
+the own checks: `make ring-reply` asserts `rst_n` from each byte of a
+leaving reply and checks a register across `ring_rst_n` alone, and `make
+dropped-lines` drops a line whose last lane passes in the last frame that
+runs and reads the count. `make ring-reply-fault` and `make
+dropped-lines-fault` run them on release 3.0's RTL and must see them fail.
+The comparison with release 2.1 compares `ring_out_data` only while a byte
+is valid, since between frames it keeps the last byte where release 2.1
+cleared it on `rst_n` (comparison README). The run record is
+[runs/2026-12-25-port-repairs.rst](runs/2026-12-25-port-repairs.rst).
+
+The specification and the interface specification also state three rules
+as the design has always behaved (the motion buffers' reuse with the output
+stage, complete lines while the converter is off, the east FIFO's two
+frame entries) and nine rules that they had left open.
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | run 74, `ee0acce` |
+| `aphid_ssp` | SIGNOFF OPEN: setup +0.259 ns, hold +0.128 ns, DRC and LVS clean; the seven pending items open for the bench simulator's ping offer | run 74, `ee0acce` |
+
+Rebuild and sign off both levels with `make signoff`, and write the
+hand-off set with `make handoff`. No release run was made from a clean
+clone of this tree, and no hand-off checksums are listed for it.
 
 ## Release 3.0
 
@@ -770,6 +828,37 @@ corner, +1.888 ns through the new gate, and the top's sign-off power,
 
 ## What is closed and what is open
 
+Closed after release 3.0: replies on `ring_out` whole across `rst_n`
+alone and the dropped-line count at the last lane's pass, each mended in
+the RTL with a bench that failed on release 3.0's RTL and passes now; every
+clock gate of the RTL read for the same cause as the count, with none
+found; the top laid out again, its reset port buffers held and its antenna
+repair margin raised after the first layout failed the sign-off's
+electrical and antenna checks (run 73); both levels' whole sign-off and
+every own check (runs 74 and 75); the lane constraints' budget comment;
+the specification's and interface specification's three corrections and
+nine added rules.
+
+Open after release 3.0: every item open in release 3.0 below, with these
+figures of run 74 where they changed:
+
+- The top's sign-off setup at the slow corner is +0.259 ns and flat
+  +0.132 ns. The worst path runs from the canceller's step decode to a
+  residual register, through two small cells that drive 91 and 115 fF at
+  1.17 and 1.49 ns of slew; the router's estimate put it at +0.475 ns. It
+  was not repaired, and where the margin went against run 68 (+0.347 ns)
+  was not traced.
+- The top's clock arrives about 0.25 ns later at slow than in run 73 (167
+  balancing pads against 135), for a cause not traced.
+- The ring chain's flops on `ring_clk` are now 185, their scan enables
+  still held at 1 in `shift` and untimed.
+- The least lane budget hold margin fell from 0.103 to 0.080 ns
+  (`u_lane2`'s registered inputs at fast). The budget check holds it to 0,
+  and nothing was done to raise it.
+- The comparison with release 2.1 has no case that asserts `rst_n` while a
+  reply leaves, so it shows no run where the two releases differ there.
+- No release run from a clean clone was made of this tree.
+
 Closed in release 3.0: the lock at 7.692 ns copied in; release 2.1's
 patches folded into the RTL, bench, cases, model and reset check; the
 change's configuration, the trial and the 2.0 and 2.1 hand-off targets
@@ -824,7 +913,7 @@ Open in release 3.0:
   loaded in the cycle before every use, so no port shows the mutant, and no
   bench, locked or own, can kill it; it is listed here with that analysis.
   The other three survivors are release 2.1's.
-- The ring chain's 121 flops on `ring_clk` take `scan_en` across from the
+- The ring chain's 121 flops (185 after release 3.0) on `ring_clk` take `scan_en` across from the
   `clk` side through about 15 ns of tree, which no crossing bound fits, so
   their scan enables are held at 1 in `shift` and stay untimed.
 - The converter's rating at a 65 MHz `conv_clk` (minimum period and pulse
@@ -1017,7 +1106,8 @@ The test command, which CI runs:
 
 It passed on a clean clone of `9f3821e` with an empty home folder in
 6 minutes 49 seconds (runs table). It runs the model's self-tests, the four-state
-reset check on the RTL, `signoff run --only
+reset check on the RTL, the ring reply and dropped-line benches with their
+fault targets, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels (the top's
 bench-based checks end open on the pending list, for the reason in
 Release 3.0), every case of the top bench in the project's simulator
@@ -1065,9 +1155,13 @@ ns on the RTL and the routed netlists), `make compare-2.1` (the function at
 the ports against release 2.1, with frame-edge pings, and pings and range
 words in release 2.1's cycles, stalls included; the comparison's README
 lists its fault targets), `make check-lane-views-power`, `make
-check-sram-gate` with `make check-sram-gate-mutants`, and `make
+check-sram-gate` with `make check-sram-gate-mutants`, `make ring-reply`
+(a reply on `ring_out` leaves whole across `rst_n` alone, and `ring_rst_n`
+alone changes no `clk` register), `make dropped-lines` (a dropped line is
+counted when its last lane passes, with no frame after it), and `make
 spare-lists`, with a `-fault` target for each check that must see it fail
 on a bad input (`bench-fault`, `scan-shift-top-fault`, `reset-x-fault`,
-`compare-2.1-fault` among them). `make equiv-1.1` proves the lane against
+`compare-2.1-fault`, `ring-reply-fault`, `dropped-lines-fault` among
+them). `make equiv-1.1` proves the lane against
 release 1.1; the top no longer matches release 1.1, since it holds release
 2.1's settling register.
