@@ -41,7 +41,9 @@ and among the own checks.
   32 cycles from the ``clk`` cycle after byte 1 to 8 of the reply, then
   writes and reads a register across ``ring_rst_n`` alone: 26 checks, 18
   whole replies, none cut. ``ring-reply-fault`` runs it on release 3.0's
-  ``ring_node`` and finds a cut reply (6 bytes after byte 1).
+  ``ring_node`` and finds two cut replies: 6 bytes with the reset from
+  byte 1 and 7 from byte 2; from byte 3 on, the reply had left before the
+  reset reached the ring side.
 - ``dropped-lines`` runs the sequence of the fault with ``LINE_LEN`` 4 and
   ``DELAY`` 2: lines A and B complete with ``range_ready`` low, line C
   opens in A's buffer for lanes 0 to 2 and is dropped, the range is

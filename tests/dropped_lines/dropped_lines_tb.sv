@@ -4,8 +4,6 @@ module dropped_lines_tb;
 
   localparam int RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam int REPLY_LIMIT_CYCLES = 4000;
   localparam int LINE_LEN = 4;
 
   // clk cycles after the release of rst_n
@@ -23,8 +21,6 @@ module dropped_lines_tb;
   // frames that run up to the one of lane 3's last bin of line C
   localparam int LAST_FRAME = 45;
 
-  real period_ns = 8.695;
-
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        range_ready = 1'b0;
@@ -38,78 +34,7 @@ module dropped_lines_tb;
   logic        scan_mode = 1'b0;
 
   `include "tests/harness/aphid_ssp_harness.svh"
-
-  // clocks
-  int unsigned cycle = 0;
-  int unsigned ring_cycle = 0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      cycle++;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #3.1;
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b1;
-      ring_cycle++;
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
-    end
-  end
-
-  // frames in, bytes 0 to 7 from the most significant
-  task automatic send_frame(logic [63:0] frame);
-    for (int index = 0; index < 8; index++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_data  = frame[63 - 8 * index -: 8];
-    end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data  = '0;
-  endtask
-
-  function automatic logic [63:0] frame(bit write, logic [2:0] node, logic [15:0] address,
-                                        logic [31:0] data);
-    return {write, 4'd0, node, address, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00};
-  endfunction
-
-  // replies out, whole frames
-  logic [63:0] reply = '0;
-  logic [63:0] run_bytes = '0;
-  int unsigned run_length = 0;
-  int unsigned replies = 0;
-
-  always @(negedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
-      run_bytes = {run_bytes[55:0], ring_out_data};
-      run_length++;
-    end else begin
-      if (run_length == 8) begin
-        reply = run_bytes;
-        replies++;
-      end
-      run_length = 0;
-    end
-  end
-
-  task automatic transfer(logic [63:0] request, output logic [63:0] answer);
-    int unsigned seen;
-    int unsigned start;
-    seen = replies;
-    start = cycle;
-    send_frame(request);
-    wait (replies != seen || cycle >= start + REPLY_LIMIT_CYCLES);
-    answer = replies != seen ? reply : 'x;
-  endtask
+  `include "tests/harness/aphid_ssp_ring.svh"
 
   // range words taken
   int unsigned range_words = 0;
@@ -162,11 +87,11 @@ module dropped_lines_tb;
     repeat (60) @(negedge ring_clk);
 
     // LINE_LEN, DELAY of each lane, then the converter on
-    transfer(frame(1'b1, 3'd0, 16'h0002, LINE_LEN), answer);
+    transfer(ring_frame(1'b1, 3'd0, 16'h0002, LINE_LEN), answer);
     for (int lane = 0; lane < 4; lane++) begin
-      transfer(frame(1'b1, 3'd0, 16'h0014 + 16'(lane), 32'd2), answer);
+      transfer(ring_frame(1'b1, 3'd0, 16'h0014 + 16'(lane), 32'd2), answer);
     end
-    transfer(frame(1'b1, 3'd1, 16'h0000, 32'd1), answer);
+    transfer(ring_frame(1'b1, 3'd1, 16'h0000, 32'd1), answer);
 
     pings_at(release_cycle + LINE_A_CYCLE, 4'hF);
     pings_at(release_cycle + LINE_B_CYCLE, 4'hF);
@@ -178,10 +103,10 @@ module dropped_lines_tb;
 
     // the converter off once the frame of lane 3's last bin has its pairs
     wait (cycle >= release_cycle + DISABLE_CYCLE);
-    transfer(frame(1'b1, 3'd1, 16'h0000, 32'd0), answer);
+    transfer(ring_frame(1'b1, 3'd1, 16'h0000, 32'd0), answer);
     wait (cycle >= release_cycle + DISABLE_CYCLE + READ_OFFSET_CYCLES);
-    transfer(frame(1'b0, 3'd0, 16'h0004, 32'd0), counts);
-    transfer(frame(1'b0, 3'd0, 16'h0005, 32'd0), frames);
+    transfer(ring_frame(1'b0, 3'd0, 16'h0004, 32'd0), counts);
+    transfer(ring_frame(1'b0, 3'd0, 16'h0005, 32'd0), frames);
     $display("[%t] COUNTS %h and FRAME %h read at clk cycle %0d", $realtime, counts, frames,
              cycle - release_cycle);
 

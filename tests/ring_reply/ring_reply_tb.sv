@@ -5,13 +5,9 @@ module ring_reply_tb;
   localparam int RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
   localparam int SETTLE_CYCLES = 700;
-  localparam int REPLY_LIMIT_CYCLES = 4000;
-  localparam real RING_PERIOD_NS = 40.0;
 
   // TH_0 of the centre node, read and written over the ring
   localparam logic [15:0] TH_ADDRESS = 16'h0010;
-
-  real period_ns = 8.695;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -26,101 +22,28 @@ module ring_reply_tb;
   logic        scan_mode = 1'b0;
 
   `include "tests/harness/aphid_ssp_harness.svh"
-
-  // clocks
-  int unsigned cycle = 0;
-  int unsigned ring_cycle = 0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      cycle++;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #3.1;
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b1;
-      ring_cycle++;
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
-    end
-  end
-
-  // frames in, bytes 0 to 7 from the most significant
-  task automatic send_frame(logic [63:0] frame);
-    for (int index = 0; index < 8; index++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_data  = frame[63 - 8 * index -: 8];
-    end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data  = '0;
-  endtask
+  `include "tests/harness/aphid_ssp_ring.svh"
 
   function automatic logic [63:0] th_frame(bit write, logic [31:0] data, logic [7:0] status);
-    return {write, 7'd0, TH_ADDRESS, data[7:0], data[15:8], data[23:16], data[31:24], status};
+    return ring_frame(write, 3'd0, TH_ADDRESS, data, status);
   endfunction
 
-  // Replies out. A run of valid bytes must be a whole frame; the bytes of the
-  // latest whole one are kept for the checks below.
-  logic [63:0] reply = '0;
-  logic [63:0] run_bytes = '0;
-  int unsigned run_length = 0;
-  int unsigned replies = 0;
-  int unsigned cut_replies = 0;
-  int unsigned reply_byte = 0;
-  bit          replying = 1'b0;
-
-  always @(negedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
-      run_bytes = {run_bytes[55:0], ring_out_data};
-      run_length++;
-      reply_byte = run_length;
-      replying = 1'b1;
-    end else begin
-      if (ring_out_valid !== 1'b0) begin
-        cut_replies++;
-        $display("[%t] ring_out_valid is %b", $realtime, ring_out_valid);
-      end
-      if (run_length == 8) begin
-        reply = run_bytes;
-        replies++;
-      end else if (run_length != 0) begin
-        cut_replies++;
-        $display("[%t] CUT reply of %0d bytes on ring_out: %h", $realtime, run_length,
-                 run_bytes);
-      end
-      run_length = 0;
-      replying = 1'b0;
-    end
-  end
-
-  // waits for the next whole reply and checks it
+  // one transfer and its expected reply
   int unsigned checks = 0;
   int unsigned faults = 0;
 
-  task automatic expect_reply(logic [63:0] expected, string what);
-    int unsigned seen;
-    int unsigned start;
-    seen = replies;
-    start = cycle;
-    wait (replies != seen || cycle >= start + REPLY_LIMIT_CYCLES);
+  task automatic check_reply(logic [63:0] answer, logic [63:0] expected, string what);
     checks++;
-    if (replies == seen) begin
+    if (answer !== expected) begin
       faults++;
-      $display("[%t] NO REPLY %s within %0d clk cycles", $realtime, what, REPLY_LIMIT_CYCLES);
-    end else if (reply !== expected) begin
-      faults++;
-      $display("[%t] REPLY %s is %h, %h expected", $realtime, what, reply, expected);
+      $display("[%t] REPLY %s is %h, %h expected", $realtime, what, answer, expected);
     end
+  endtask
+
+  task automatic write_th(logic [31:0] value);
+    logic [63:0] answer;
+    transfer(th_frame(1'b1, value, 8'h00), answer);
+    check_reply(answer, th_frame(1'b1, value, 8'h01), $sformatf("to the write of TH_0 = %h", value));
   endtask
 
   task automatic reset_clk();
@@ -134,22 +57,22 @@ module ring_reply_tb;
   // appears on ring_out: the reply must still leave whole
   task automatic reply_across_reset(int unsigned at_byte, logic [31:0] value);
     int unsigned seen;
+    logic [63:0] answer;
     repeat (SETTLE_CYCLES) @(negedge clk);
-    send_frame(th_frame(1'b1, value, 8'h00));
-    expect_reply(th_frame(1'b1, value, 8'h01), $sformatf("to the write of TH_0 = %h", value));
+    write_th(value);
     seen = cut_replies;
     fork
-      send_frame(th_frame(1'b0, 32'hFFFF_FFFF, 8'h00));
-      expect_reply(th_frame(1'b0, value, 8'h01),
-                   $sformatf("to the read of TH_0, rst_n from byte %0d", at_byte));
+      transfer(th_frame(1'b0, 32'hFFFF_FFFF, 8'h00), answer);
       begin
-        wait (replying && reply_byte == at_byte);
+        wait (run_length == at_byte);
         @(posedge clk);
         $display("[%t] rst_n asserted after byte %0d of the reply, clk cycle %0d, ring_clk cycle %0d",
                  $realtime, at_byte, cycle, ring_cycle);
         reset_clk();
       end
     join
+    check_reply(answer, th_frame(1'b0, value, 8'h01),
+                $sformatf("to the read of TH_0, rst_n from byte %0d", at_byte));
     checks++;
     if (cut_replies != seen) begin
       faults++;
@@ -159,16 +82,16 @@ module ring_reply_tb;
 
   // ring_rst_n alone leaves the registers behind clk as they were
   task automatic registers_across_ring_reset(logic [31:0] value);
+    logic [63:0] answer;
     repeat (SETTLE_CYCLES) @(negedge clk);
-    send_frame(th_frame(1'b1, value, 8'h00));
-    expect_reply(th_frame(1'b1, value, 8'h01), $sformatf("to the write of TH_0 = %h", value));
+    write_th(value);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (RING_RESET_CYCLES) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
-    send_frame(th_frame(1'b0, 32'hFFFF_FFFF, 8'h00));
-    expect_reply(th_frame(1'b0, value, 8'h01), "to the read of TH_0 after ring_rst_n alone");
+    transfer(th_frame(1'b0, 32'hFFFF_FFFF, 8'h00), answer);
+    check_reply(answer, th_frame(1'b0, value, 8'h01), "to the read of TH_0 after ring_rst_n alone");
   endtask
 
   initial begin
