@@ -847,7 +847,10 @@ The lane of release 3.0 passed the whole sign-off with SIGNOFF PASS in run
 (the sample feedthrough) and +0.421 ns between registers at the slow
 corner, hold +0.103 ns at the fast corner, 35.6 mW. The top ended SIGNOFF
 OPEN in run 74: setup +0.259 ns at the slow corner, hold +0.128 ns at the
-fast corner, DRC and LVS clean. Its bench, gatesim, coverage and mutant
+fast corner, DRC and LVS clean. The release run from a clean clone of
+``e310494`` (runs 76 to 78) rebuilt both levels to the same GDS bytes,
+passed the lane under the release bars and failed the top on its pending
+items alone. Its bench, gatesim, coverage and mutant
 checks, its power and drop checks and its throughput goal stay open on the
 pending list, because the sign-off's bench simulator sets the locked top
 bench's ping data 7.8 ns after the ``clk`` edge, past the next edge at

@@ -1,7 +1,7 @@
 Ring replies across rst_n and the dropped-line count
 ====================================================
 
-Runs 73 to 75: the RTL repair of two faults at the top's ports, the top
+Runs 73 to 79: the RTL repair of two faults at the top's ports, the top
 laid out again, both levels signed off and every own check run again.
 Run 73 is ``make signoff SIGNOFF_FLAGS=--record`` at ``4119198``, run 74
 the same at ``ee0acce``, and run 75 ``make compare-2.1 compare-2.1-fault``
@@ -18,7 +18,12 @@ byte 1 or 2 of a reply, release 3.0 sent 6 and 7 bytes (own bench,
 8.695 ns). The output stage now loads the whole 64-bit entry when a frame
 starts, pops the FIFO then, and has ``ring_rst_n``'s synchronized reset
 alone. Frames leave in the same ``ring_clk`` cycles as before. The frame
-register adds 64 flops to the ring scan chain (185).
+register adds 64 flops to the ring scan chain (185). The other registers
+that a reset of one domain reaches in the other were read: the ring side's
+ingress registers discard bytes until the next start of frame, as the
+specification has it, and the ``clk`` side's FIFO reader, west leg and
+east-leg framing lose only frames still inside the block, which no node
+commits; none of them drives a port.
 
 The motion stage counted a dropped line with a pulse on its gated clock,
 and the gate's enable did not include the pulse. When the last lane passed
@@ -148,6 +153,16 @@ either copy's byte is valid. In run 75 ``compare-2.1`` passed its 24 runs
 with no mismatch, and every fault target was caught as before. A copy that
 flips bit 0 of byte 3 of every frame failed the workload with 4,082
 mismatches (run by hand, not kept).
+
+Release run
+-----------
+
+Runs 76 to 78 made ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+handoff`` from a clean clone of ``e310494`` in 33 minutes. Both levels
+rebuilt to run 74's GDS bytes (the top's SHA-256 ``8b77ad4e...``), both
+record checks passed, the lane ended SIGNOFF PASS and the top SIGNOFF FAIL
+on its seven pending items alone, and every own check passed. Beside it,
+CI on another clean clone passed in 5 minutes 3 seconds (run 79).
 
 Not done
 --------

@@ -849,6 +849,46 @@ check made outside the project; it has no row.
      -
      -
      -
+   * - 76
+     - ``e310494``
+     - ``aphid_lane``
+     - release run from a clean clone with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS under the release bars, record check against run 74, same GDS bytes as runs 51, 58, 68 and 74
+     - +0.065
+     - 0
+     - +0.103 (fast)
+     - none after detailed routing
+     - 0
+     - 339,632 in 1,292,071 core
+   * - 77
+     - ``e310494``
+     - ``aphid_ssp``
+     - release run, same clone: SIGNOFF FAIL under the release bars, which allow nothing open: 24 checks passed, record check against run 74 and same GDS bytes as run 74; failed exactly the pending items (bench, gatesim, coverage, mutants, power, ir, goals, tool)
+     - +0.259
+     - 0
+     - +0.128 (fast)
+     - none after detailed routing
+     - 0
+     - 730,612 in 8,456,207 core
+   * - 78
+     - ``e310494``
+     - both
+     - own checks of the release run: all passed (flat power 137.206 mW against 159.2 mW; flat hold at fast +0.107 ns; lanes 0.032 / 0.046 ns apart; comparison with release 2.1, 24 runs with no mismatch; ring reply and dropped-line benches and their faults); ``make handoff`` wrote the set whose checksums the README lists (33 minutes in all)
+     - +0.132 (flat)
+     - 0
+     - +0.107 (flat, fast)
+     - none
+     - 0
+     -
+   * - 79
+     - ``e310494``
+     - CI
+     - ``.ci/run`` on a clean clone with an empty home folder, beside the release run: passed in 5 minutes 3 seconds; the top's bench, coverage and mutants ended open on the pending list, and every case of its bench passed in the project's simulator
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration that the tree builds (the lane and the top, from run
@@ -1322,4 +1362,4 @@ Records
 - ``2026-12-25-port-repairs.rst``: ring replies kept whole across
   ``rst_n`` and the dropped-line count at the last lane's pass, their
   benches, the top laid out again and both levels signed off (runs 73 to
-  75)
+  79)

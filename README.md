@@ -73,12 +73,91 @@ frame entries) and nine rules that they had left open.
 
 | Configuration | Verdict | Run |
 |---|---|---|
-| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | run 74, `ee0acce` |
-| `aphid_ssp` | SIGNOFF OPEN: setup +0.259 ns, hold +0.128 ns, DRC and LVS clean; the seven pending items open for the bench simulator's ping offer | run 74, `ee0acce` |
+| `aphid_lane` | SIGNOFF PASS: setup +0.065 ns, hold +0.103 ns, 35.6 mW, 55.7% utilization | run 74, `ee0acce`; release run 76, `e310494` |
+| `aphid_ssp` | SIGNOFF OPEN (run 74), SIGNOFF FAIL under the release bars (run 77): setup +0.259 ns, hold +0.128 ns, DRC and LVS clean; the seven pending items fail for the bench simulator's ping offer | run 74, `ee0acce`; release run 77, `e310494` |
 
-Rebuild and sign off both levels with `make signoff`, and write the
-hand-off set with `make handoff`. No release run was made from a clean
-clone of this tree, and no hand-off checksums are listed for it.
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` ran from a clean
+clone of `e310494` with an empty build folder beside the lock (runs 76 to
+78, 33 minutes in all). Both levels rebuilt to the same GDS bytes as run
+74, the lane's release 3.0's. The lane passed with SIGNOFF PASS under the
+release bars; the top passed 24 checks, the record check among them, and
+ended SIGNOFF FAIL on its seven pending items alone. Every own check
+passed. Rebuild it the same way:
+
+    git clone REPOSITORY aphid-ssp && cd aphid-ssp && git checkout e310494
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The hand-off set as `make handoff` wrote it in run 78, with the SHA-256
+of each file (`build/handoff/SHA256SUMS`). Against release 3.0's set the
+top's GDS, abstract, netlist, timing models, parasitics, resolved
+constraints, flat timing reports and test notes changed, and the lane's
+resolved `func` constraints changed in their comment alone; the 23 other
+files are the same bytes.
+
+```
+c87f2236041e9595c7299411bdb0b638b21da334f70b95d01d82492fcfab2fbb  ./aphid_lane/aphid_lane.budgets.func.sdc
+f7c9bfd2306872b8b303901baa347082faa1787467887a6ae5d71d13210ec412  ./aphid_lane/aphid_lane.budgets.shift.sdc
+39de2321fd66901e183b16ee47b06ad7e5cd6f91b5eb9eb8fb18d7d6f3ef022f  ./aphid_lane/aphid_lane.func.fast_1p32V_m40C.sdc
+be35f791275dab41f1914729275c3c9bb4834a4009a2d2a5915540815a163092  ./aphid_lane/aphid_lane.func.slow_1p08V_125C.sdc
+0a71b0c45fbcef5a68c00045c5e96f62982c397ff92b76cd9a8ce142cf4548fd  ./aphid_lane/aphid_lane.func.typ_1p20V_25C.sdc
+d176f8ae9092320e78a865f7aa99f3a1edfc727ac7c29ec0767d2e6bb31548f2  ./aphid_lane/aphid_lane.gds
+fe26a0d1bb17b9136490a2cf45d1fe4d4735ca9790377f282a997c35b943be2e  ./aphid_lane/aphid_lane.lef
+5a9fd86e5d7626c5cfa4edb2979665f29927fd61af7df0ff0aa40a087ab7423d  ./aphid_lane/aphid_lane.shift.fast_1p32V_m40C.sdc
+323c4868b72d114396121c5a7482df341e5eb15ae6e5664489ab3721ae65eb0f  ./aphid_lane/aphid_lane.shift.slow_1p08V_125C.sdc
+9aee8681af648523cc196bba1fd102b26e2194dcaf4ecb491a84a011746b66a1  ./aphid_lane/aphid_lane.shift.typ_1p20V_25C.sdc
+3dc1eb9f8d1205c2944617f42c8ea3e698b5c5f54ce8ab62f9a41b87bbc627d8  ./aphid_lane/aphid_lane.v
+d896b31ae7d187148ada5817b719f5035537844aa288d005a2d0cf55cc1393a2  ./aphid_lane/aphid_lane_clock_fast_1p32V_m40C.txt
+a1476ffc6112803eff45233be9c6c63eef0d934aa7ca22aa77cdf7c977fe166f  ./aphid_lane/aphid_lane_clock_slow_1p08V_125C.txt
+f18161c4c2b9f349f38d7e4a441b1940ffa3a5a7c5b98f939bbc451b752dac57  ./aphid_lane/aphid_lane_clock_typ_1p20V_25C.txt
+36b0ec5e728f924618e024324f00cbb19e60c29796c8e81df024ad04bccadc8e  ./aphid_lane/aphid_lane_fast_1p32V_m40C.lib
+d85f26acecf47e074bd0a7219fbf44796d47aadc695d856c963c37f90dff94ce  ./aphid_lane/aphid_lane_fast_1p32V_m40C.spef
+b7ebc96e122e0fcaffadf85c056d08b6645653e7c2c39ca290632e725583c525  ./aphid_lane/aphid_lane_slow_1p08V_125C.lib
+64152d1e7febd1577c589217479958c2a3e941e0670ab88750b1f361c95786d5  ./aphid_lane/aphid_lane_slow_1p08V_125C.spef
+9afc5bb3bef0ae989942d7187bf373b38eb9f96cc6dbe23d197a61c21b4f66eb  ./aphid_lane/aphid_lane_typ_1p20V_25C.lib
+58528fa1c093ddb87738e337b4746f33e01bd13fb5da3d3eb9d4bf35540bde3b  ./aphid_lane/aphid_lane_typ_1p20V_25C.spef
+44dc4403fc8e31108d16ef95b2c8128066b2ba900eadbaf9c16afef5e93faa38  ./aphid_ssp/aphid_ssp.func.fast_1p32V_m40C.sdc
+1ee586365a15ed9413395224d6fab202459bb9dd6dc72200eae0b09036031607  ./aphid_ssp/aphid_ssp.func.slow_1p08V_125C.sdc
+e8f50629bc59a288563614bfc4387462129619edb950c34dbffbb906a9327744  ./aphid_ssp/aphid_ssp.func.typ_1p20V_25C.sdc
+8b77ad4e93dba5bc53520d4faa361448610723085a98110c2656abcb5fa3100e  ./aphid_ssp/aphid_ssp.gds
+de847b4e5d419b2cd43b50673a47961ff2860f1319c84c821eec15864ac642b5  ./aphid_ssp/aphid_ssp.lef
+a6918ac0ad7e85c522ee296b095dc993c2d471488ff6698dfe493c7c51184ed8  ./aphid_ssp/aphid_ssp.shift.fast_1p32V_m40C.sdc
+aa21cb783d211143c64d04768308250b4282d3ec79d3272dbed88db24f142e56  ./aphid_ssp/aphid_ssp.shift.slow_1p08V_125C.sdc
+20d5324d215c1d17c499ff2bcdabb3244b6acb7e380aaa90583c2ebcefc410df  ./aphid_ssp/aphid_ssp.shift.typ_1p20V_25C.sdc
+358b83f45ebe18960306bd009d6882d9759cefa809162987cd7c79660db3b5fb  ./aphid_ssp/aphid_ssp.v
+a8a47f46dc6ccfee9cdda07be14c4833b92ea9c816246b7fb1b65492ef335da7  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.lib
+e366499c413217fb2f5641ca8fec6585908057f8328064ef95410bd64e8b18a7  ./aphid_ssp/aphid_ssp_fast_1p32V_m40C.spef
+a5bfc3bdea72ba95fee3d22fcfe5955be0df890ce39a74a7b3e09049ef11263c  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.lib
+9a2286f9541892e288b170e549462904baee38fddca126ec4d39469bfc0a9eab  ./aphid_ssp/aphid_ssp_slow_1p08V_125C.spef
+b00f29ff15c30d4cd10b56ceda3ca487e73d8b4dd6ed7babca3d6d51f55407c1  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.lib
+80bb41be63ec0d324c9a669439353642613b63f295f53f63baf342a8449f3bfd  ./aphid_ssp/aphid_ssp_typ_1p20V_25C.spef
+ec933ebb84bb5d5b84e39fc0f4f17324b3d06be59ddabf9a3063da398d8e67ef  ./aphid_ssp/flat_timing/budgets.rpt
+01f6b46ca8e07a3ac23be38a55c1bd60e919b6380ef3b87899fec828fdc3d99f  ./aphid_ssp/flat_timing/fast.rpt
+d406d541741b763b8d1b0c1d754f8677cb85d7b889ec16e647d2a9b1fdf60760  ./aphid_ssp/flat_timing/fast_budgets.rpt
+1dc33c3c11eb4c84bcd5f5106136105f774b59e88a46cb968d1ec6b88a2e50d4  ./aphid_ssp/flat_timing/fast_converter.rpt
+d70631b16668984e0a7b022e172764e1f5f0eb3a3c712461b5d4e9812434474e  ./aphid_ssp/flat_timing/fast_groups.rpt
+9d55101180949999ec7a1d903bf929e206f48f6a4536aaa3b180f45a7d4d35e9  ./aphid_ssp/flat_timing/fast_paths.rpt
+b689a1af47c3d12ab0570812d41d3a3290cac485dfab217bc5b7b483fc867161  ./aphid_ssp/flat_timing/fast_samples.rpt
+311fdbbd0da9dbf9853408c425296d422761ee647229447299b0083497ca3951  ./aphid_ssp/flat_timing/slow.rpt
+1c89c41af416a89aa87aa0e540a2bd3e172ef203be3127e277166a86d3257dbe  ./aphid_ssp/flat_timing/slow_budgets.rpt
+a7aebf921f8fdb1bbebff23d8d44f19a9c8cddd3a77ca25c069050b9357958c8  ./aphid_ssp/flat_timing/slow_converter.rpt
+54fb33fafb0cdb6cebe0febda716221cee94ea60d00e550fe4181a575031646e  ./aphid_ssp/flat_timing/slow_groups.rpt
+918eb6ffd2253b960e65ce3f024fedf1eb6839d6721b76f88824ac220fce1329  ./aphid_ssp/flat_timing/slow_paths.rpt
+dc2cd7f3d64cec4126634a3ddbc18e12634c4f76401a5e4f39a3abf6389857eb  ./aphid_ssp/flat_timing/slow_samples.rpt
+d65ebdeb80b7e0b83593bcc4759e88956ebe7e06afc9ae24b05c3323779257d0  ./aphid_ssp/flat_timing/typ.rpt
+024ce264a208447a1597e43c9bd38e4e0a88e9569ffa833bad48be5db4a380d4  ./aphid_ssp/flat_timing/typ_budgets.rpt
+037593b0acdef915ba9278c629a536f437667ff6ea6735a26ea8310e7c0f5222  ./aphid_ssp/flat_timing/typ_converter.rpt
+43a21a042bab1ab842be45aef0e7d756093dda6b2c071ae577ef5a7ec2873f9f  ./aphid_ssp/flat_timing/typ_groups.rpt
+240ed292dda2a1b37bd0a67e5587f76ecceed70a1369b0cd3397544370473244  ./aphid_ssp/flat_timing/typ_paths.rpt
+b11c4998779ada5b97cb52c811c652b014859c8774910aed9a5a464ee102cc06  ./aphid_ssp/flat_timing/typ_samples.rpt
+66cd61e126540cac319d5e86b6d1692dc42398f7690fa463b514dc5ffc0b8bdb  ./aphid_ssp/pin_groups.rst
+e0906f6ad37a1afee8313830863d500508a6315acab053960cbed3e0b8db68dd  ./aphid_ssp/pins.rst
+622e8a655f50518f05e14a60dacf42f91268534e0170f5a1765b853d09e5a99c  ./aphid_ssp/test_notes.rst
+9a5a0d4325a9a26e9873697c578d168f8b382e16e53800b02e7db0aec20dea26  ./rx_converter/rx_converter.lef
+1ec07e3cef044245473a668a137df31059b4c843003db700b5b863e7788bbecd  ./rx_converter/rx_converter_fast_1p32V_m40C.lib
+162e6230cc9070697c4de4dbdc059cb1ab613bfe9a4f0f9783cea8cfb55de8bb  ./rx_converter/rx_converter_slow_1p08V_125C.lib
+cd1eab9f70912f6c80a1c04944bb9bec4e90a29a48c8f9ed05a8117651391f4e  ./rx_converter/rx_converter_typ_1p20V_25C.lib
+```
 
 ## Release 3.0
 
@@ -857,7 +936,6 @@ figures of run 74 where they changed:
   and nothing was done to raise it.
 - The comparison with release 2.1 has no case that asserts `rst_n` while a
   reply leaves, so it shows no run where the two releases differ there.
-- No release run from a clean clone was made of this tree.
 
 Closed in release 3.0: the lock at 7.692 ns copied in; release 2.1's
 patches folded into the RTL, bench, cases, model and reset check; the
@@ -1104,8 +1182,8 @@ The test command, which CI runs:
 
     make ci
 
-It passed on a clean clone of `9f3821e` with an empty home folder in
-6 minutes 49 seconds (runs table). It runs the model's self-tests, the four-state
+It passed on a clean clone of `e310494` with an empty home folder in
+5 minutes 3 seconds (run 79). It runs the model's self-tests, the four-state
 reset check on the RTL, the ring reply and dropped-line benches with their
 fault targets, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels (the top's
