@@ -936,6 +936,9 @@ figures of run 74 where they changed:
   and nothing was done to raise it.
 - The comparison with release 2.1 has no case that asserts `rst_n` while a
   reply leaves, so it shows no run where the two releases differ there.
+- Duplicates that the change left: the ring reply and dropped-line benches
+  declare the same clocks, resets and scan inputs ahead of the shared
+  harness as each other and the reset check's top bench.
 
 Closed in release 3.0: the lock at 7.692 ns copied in; release 2.1's
 patches folded into the RTL, bench, cases, model and reset check; the
